@@ -1,0 +1,323 @@
+Interface of tg_top
+===================
+
+All figures are for ``CHANNELS = 8`` unless a width is given as a formula.
+Channel ``c`` of the block is local channel ``c mod CHANNELS`` of group
+``g = c div CHANNELS``. Edge type ``e`` of channel ``c`` is bit ``4c+e`` of
+``edge_valid`` and bits ``10(4c+e)+9 : 10(4c+e)`` of ``edge_fine``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``tclk``
+     - in
+     - 1
+     -
+     - timing clock, 150 MHz, enters at the southwest corner
+   * - ``tclk_rst_n``
+     - in
+     - 1
+     - async
+     - tclk-domain reset, active low
+   * - ``lclk``
+     - in
+     - 1
+     -
+     - link clock, 75 MHz, asynchronous to ``tclk``
+   * - ``lclk_rst_n``
+     - in
+     - 1
+     - async
+     - lclk-domain reset, active low
+   * - ``link_valid``
+     - in
+     - 4
+     - lclk
+     - one per group, a word is offered
+   * - ``link_ready``
+     - out
+     - 4
+     - lclk
+     - one per group, the FIFO takes the word
+   * - ``link_data``
+     - in
+     - 160
+     - lclk
+     - group ``g`` uses bits ``40g+39 : 40g``
+   * - ``sync_start``
+     - in
+     - 1
+     - lclk
+     - burst sync for every armed group
+   * - ``status_req``
+     - in
+     - 1
+     - lclk
+     - status read request (four-phase)
+   * - ``status_addr``
+     - in
+     - 6
+     - lclk
+     - status register address, stable while ``status_req`` is high
+   * - ``status_ack``
+     - out
+     - 1
+     - lclk
+     - status read acknowledge
+   * - ``status_data``
+     - out
+     - 32
+     - lclk
+     - read data, valid while ``status_ack`` is high, held until the next read
+   * - ``status_busy``
+     - out
+     - 4
+     - lclk
+     - group is in RUN, DRAIN or DISCARD (synchronized, two lclk clocks late)
+   * - ``status_alert``
+     - out
+     - 1
+     - lclk
+     - OR of every sticky error bit of every group (synchronized)
+   * - ``edge_valid``
+     - out
+     - ``16*CHANNELS``
+     - tclk
+     - edge released in this clock, high for one clock
+   * - ``edge_fine``
+     - out
+     - ``160*CHANNELS``
+     - tclk
+     - fine code of the edge, zero while ``edge_valid`` of that edge is low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test: clock gates open, macros disabled, reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - tclk, lclk
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 32
+     - tclk, lclk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     - tclk, lclk
+     - chain outputs, tied low in the RTL
+
+Scan chains ``6g`` to ``6g+5`` run through tile ``g`` (tclk). Chains 24 to 28
+are the top's lclk chains and chains 29 to 31 the top's tclk chains.
+
+Link word
+---------
+
+Every group's link word is 40 bits for every value of ``CHANNELS``. Bit 39
+tells a vector (0) from a config packet (1).
+
+Vector
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39
+     - 0
+   * - 38:32
+     - timing set (0 to 127)
+   * - ``4c+3 : 4c``
+     - control nibble of local channel ``c``; bit ``e`` enables the edge of type ``e``
+   * - 31 : ``4*CHANNELS``
+     - ignored (channels that are not built)
+
+The edge types are 0 drive on, 1 drive data, 2 drive off and 3 compare strobe.
+The block treats all four alike.
+
+Config packet
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39
+     - 1
+   * - 38:36
+     - opcode
+   * - 35:24
+     - address
+   * - 23:0
+     - data
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - address
+     - data
+     - action
+   * - 0
+     - NOP
+     - ignored
+     - ignored
+     - nothing (serves as a burst terminator)
+   * - 1
+     - OFFSET
+     - 35:33 channel, 32:26 set, 25:24 edge type
+     - 15:0 offset, Q4.12
+     - writes one offset; a channel at or above ``CHANNELS`` is ignored
+   * - 2
+     - PERIOD
+     - 32:26 set
+     - 23:0 period, Q8.16
+     - writes the group's period of that set; below 2.0 (``0x020000``) the
+       write is dropped and sticky bit ``period_rejected`` is set
+   * - 3
+     - MODE
+     - 24 register
+     - 7:0 value
+     - register 0 is the channel enable (bit ``c`` for local channel ``c``),
+       register 1 the edge type enable (bits 3:0)
+   * - 4
+     - CLEAR
+     - ignored
+     - bit 0 clears the group's channel counters, bit 1 its sticky bits
+     - clears
+   * - 5 to 7
+     -
+     -
+     -
+     - ignored; sticky bit ``bad_opcode`` is set
+
+Unused address and data bits are ignored. A config packet is executed only
+while its group is IDLE. It takes effect before any later word of the same
+group, so a vector behind a PERIOD or OFFSET write always uses the new value.
+
+Status registers
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+   * - ``0x00`` to ``0x1F``
+     - counters of block channel ``addr`` (group ``addr[4:3]``, local channel
+       ``addr[2:0]``); zero for a local channel at or above ``CHANNELS``
+     - 31:16 collisions, 15:0 overflows; both saturate at ``0xFFFF``
+   * - ``0x20`` to ``0x23``
+     - status of group ``addr[1:0]``
+     - see below
+   * - ``0x24``
+     - identification
+     - ``0x5447_01NN`` with ``NN`` = ``CHANNELS``
+   * - others
+     - none
+     - read zero
+
+Group status word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 2:0
+     - state: 0 IDLE, 1 ARMED, 2 RUN, 3 DRAIN, 4 DISCARD
+   * - 3
+     - armed: the first vector and its period are in the tile
+   * - 4
+     - busy: RUN, DRAIN or DISCARD (the same as ``status_busy``)
+   * - 8
+     - sticky ``underrun``
+   * - 9
+     - sticky ``link_reset``: an lclk reset ended an ARMED or RUN burst
+   * - 10
+     - sticky ``period_clamped``: a period below 2.0 was read and used as 2.0
+   * - 11
+     - sticky ``period_rejected``
+   * - 12
+     - sticky ``bad_opcode``
+   * - 23:16
+     - channel enable (mode register 0), reset value all ones
+   * - 27:24
+     - edge type enable (mode register 1), reset value ``0xF``
+   * - others
+     - zero
+
+Status read
+~~~~~~~~~~~
+
+The sequencer puts the address on ``status_addr`` and then raises
+``status_req``. The block takes one snapshot of the register in tclk, returns
+it on ``status_data`` and raises ``status_ack``. The sequencer then drops
+``status_req``, the block drops ``status_ack``, and the next read may start.
+``status_data`` keeps its value until the next read returns.
+
+Edge outputs
+------------
+
+Vector ``n`` of a burst starts at clock ``S(n)``, counted from the burst's
+first clock ``T0`` (``S(0) = 0``). Its edge of type ``e`` on channel ``c``,
+when enabled, drives ``edge_valid[4c+e]`` high for exactly the clock
+``T0 + S(n) + coarse + 10``, with the fine code on the matching ``edge_fine``
+bits. The specification gives the edge rule and the queue rules that decide
+whether the edge survives.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Two edges of one channel and type with the same release clock
+     - The later vector's edge replaces the queued one and the channel's
+       collision counter counts one. Only the later edge reaches the pins.
+   * - More edges than free queue entries
+     - Edges take free entries in edge type order, lowest first. Each edge
+       that finds none is dropped and counts one overflow.
+   * - An entry released in the clock in which a new vector is inserted
+     - The entry is still taken in that clock. It is free from the next clock.
+   * - A config packet behind a running burst
+     - It waits at the FIFO head and ends the burst once the last vector
+       ahead of it has started. It is executed after DRAIN, in IDLE.
+   * - A config packet at the head of an ARMED group
+     - Cannot happen: the prefetch never reads past a config packet, and a
+       group arms only on a vector.
+   * - Period macro shared by two groups
+     - Groups 0 and 2 use even tclk clocks of a free-running slot counter,
+       groups 1 and 3 odd ones. Reads and writes of one group never meet the
+       other group's accesses, and the order between the groups is free.
+   * - A PERIOD or OFFSET write followed by a vector of the same set
+     - The vector uses the new value.
+   * - A status read across a tclk reset
+     - The read completes after the reset with a snapshot taken after it.
+   * - A status read across an lclk reset
+     - The read is abandoned. ``status_ack`` is low while the lclk side is in
+       reset; the sequencer starts the read again.
+   * - ``sync_start`` while a group is IDLE, RUN, DRAIN or DISCARD
+     - Ignored by that group. Every ARMED group starts on the same clock.
+   * - A late vector (underrun)
+     - The burst ends with sticky ``underrun``. Every vector up to the next
+       config packet is then discarded.
+   * - Counter clear and a counted event in the same clock
+     - Cannot happen: CLEAR executes only in IDLE, when no queue inserts.
