@@ -426,3 +426,717 @@ and mask pins beside the macro, so any hold delay goes on the compact nets.
 No falling-edge registers are used; if they are ever added at the macro
 inputs, they must stand at the scan-in end of their chains, ahead of every
 rising-edge flop.
+
+Sizes
+-----
+
+Every figure in this section is an estimate, made from the pipeline and the
+queue sizes above before the first synthesis. We count each flop as the
+kit's scan flop (sg13g2_sdfrbpq_1, 63.5 um2), because every flop is swapped
+for one after the floorplan. Other cells are counted by bit slice at about
+10.5 um2 each, which lies between a NAND2 (7.3 um2) and a MUX2 (18.1 um2). The
+FIFOs' multiplexers are counted as MUX2.
+
+The method is that of The Influence of Hardware Mapping on High-Level
+Synthesis (Section 4.5.1). Instance area is the control logic plus, for each
+register, adder and multiplexer, the area of one bit slice times its width.
+The same report (Section 4.5.2) ties the total area as much to the number of
+global buses as to the instance area. Our global buses are the four 256-bit
+offset buses and the four links, and they get channels and a strip of their
+own.
+
+Statistical Area and Delay Models of Function Modules (in its experiment
+section) gives the shape of the adder terms. Ripple structures grow linearly
+with the width, and parallel-prefix adders add an n log n term. The phase
+adder and the 16 edge adders must close in one clock, so we count them as
+prefix adders, at about 90 cells for 16 bits. The counters and the 8-bit
+release-clock adders are counted as ripple structures.
+
+Practical Experiences with Standard-Cell Based Datapath Design Tools
+(Sections 3 and 4) found that placing datapath slices by rule saves routing
+area but is no faster than synthesis with ordinary placement. We place
+ordinarily and only guide each channel's slice to stand above its own output
+pins, so the utilization targets must leave room for ordinary routing.
+
+Tile
+~~~~
+
+.. list-table:: Tile flops at CHANNELS = 8 (estimate)
+   :header-rows: 1
+
+   * - registers
+     - size
+     - flops
+   * - event queues
+     - 8 channels of 12 entries, 21 bits each
+     - 2,016
+   * - collision and overflow counters
+     - 8 channels, two of 16 bits
+     - 256
+   * - output registers
+     - 32 edges, valid and 10-bit fine code
+     - 352
+   * - offset words at the north edge
+     - 256 bits, even words and then odd words
+     - 256
+   * - edge sums
+     - adder output and even wait register, 16 edges of 16 bits
+     - 512
+   * - prefetch queue
+     - 4 entries of set, control and period (63 bits)
+     - 252
+   * - vector pipeline from pop to insertion
+     - start fraction to the adders, start clock and 32 edge enables to
+       insertion
+     - about 420
+   * - group control, mode and status registers, registered ports
+     -
+     - about 200
+   * - total
+     -
+     - about 4,300
+
+.. list-table:: Tile cells at CHANNELS = 8 (estimate)
+   :header-rows: 1
+
+   * - logic
+     - cells
+   * - flops
+     - 4,300
+   * - event queues (compare, allocation, entry write, release select),
+       8 times about 1,650
+     - 13,200
+   * - counters, 16 times about 60
+     - 1,000
+   * - edge adders with rounding, 16 times about 90
+     - 1,400
+   * - release-clock adders, 16 times about 30
+     - 500
+   * - phase adder, group control, status select
+     - 1,000
+   * - clock tree, fan-out and hold buffers, about 10%
+     - 1,800
+   * - total
+     - about 23,200
+
+The event queues hold about half of the flops and, with their compare,
+allocation and release logic, two thirds of the cells. The tile comes to
+about 23,000 cells against the budget of 25,000. Its cell area is about
+0.47 mm2 (4,300 flops at 63.5 um2 and 18,900 other cells at about 10.5 um2).
+At 68% that needs 0.69 mm2, so the planned tile of 632 x 1108 um (0.70 mm2)
+has almost no spare area at this estimate.
+
+Top
+~~~
+
+.. list-table:: Top flops at CHANNELS = 8 (estimate)
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - flops
+   * - link FIFO storage, 4 FIFOs of 16 words of 40 bits
+     - lclk
+     - 2,560
+   * - FIFO write pointers and their synchronizers
+     - lclk
+     - 80
+   * - status, ``sync_start`` and reset registers
+     - lclk
+     - about 65
+   * - capture registers at the macro pins, 16 macros of 64 bits
+     - tclk
+     - 1,024
+   * - offset registers in the strip, 4 groups of 256 bits
+     - tclk
+     - 1,024
+   * - prefetch readers (vectors in flight, period capture, push
+       registers)
+     - tclk
+     - about 1,000
+   * - compact write buses and read addresses of the 8 offset channels
+     - tclk
+     - about 390
+   * - period macro ports
+     - tclk
+     - about 120
+   * - decoders, FIFO read sides, status, burst sync, wake
+     - tclk
+     - about 520
+   * - total
+     -
+     - about 6,800 (2,700 on lclk, 4,100 on tclk)
+
+The top's own logic comes to about 16,800 cells, well under its budget of
+24,000, but its area is mostly flops. We expect about 0.43 mm2 of flops,
+0.09 mm2 of FIFO multiplexers (a hold multiplexer on each storage bit and a
+16-to-1 read multiplexer on each output bit, 4,960 MUX2 in all) and 0.05 mm2
+of other logic, so 0.57 mm2 in all. The 18 macros add 1.59 mm2
+(16 x 0.0932 mm2 and 2 x 0.0495 mm2).
+
+Where these cells stand matters more than their total. The channels take
+the capture registers, the address and write-bus registers and the hold
+delays, about 0.10 mm2 on 0.38 mm2 of channel, so they stay near 27% and keep
+their tracks for routing. Everything else, about 0.46 mm2, belongs in the
+strip. A strip of 225 um over the usable width of 2,590 um holds 0.36 mm2 at
+62%, so at this estimate the strip is about 0.10 mm2 short. Two measures
+close most of the gap:
+
+- FIFO storage written through one clock gate per entry instead of a hold
+  multiplexer per bit saves about 0.05 mm2.
+- The end gaps (2 x 40 x 784 um) can take the storage of the two outer
+  groups' FIFOs next to their link pins.
+
+With both, the strip needs about 235 um, and with neither about 290 um. The
+outline is fixed at RTL freeze from the measured area, and a taller strip
+raises the die by the same amount.
+
+Block
+~~~~~
+
+The block has about 24,000 flops (4 x 4,300 and 6,800) and, at this estimate,
+about 110,000 cells, against the budget of 124,000 and the locked ceilings
+of 50,000 per tile and 48,000 at the top. The measured counts are recorded
+here after the first synthesis, and the value of ``CHANNELS`` is set from
+them.
+
+Floorplan
+---------
+
+The die is about 2650 x 2165 um (5.74 mm2). Its width follows from the macro
+row and its height from the tiles, the strip and the rotated macros.
+
+.. list-table:: Macro row from west to east
+   :header-rows: 1
+
+   * - part
+     - width (um)
+   * - end gap
+     - 40
+   * - tiles 0 and 1, four facing pairs of 2 x 118.78 um with a 60 um channel
+     - 1,190.2
+   * - period slot, one macro width and a 70 um channel
+     - 188.8
+   * - tiles 2 and 3, four facing pairs
+     - 1,190.2
+   * - end gap
+     - 40
+   * - total
+     - 2,649.3
+
+.. list-table:: Die height from south to north
+   :header-rows: 1
+
+   * - part
+     - height (um)
+   * - margin below the tiles
+     - 30
+   * - tiles
+     - 1,108
+   * - strip
+     - 225
+   * - macro row (256x64 macros rotated, 784.48 um)
+     - 784.5
+   * - margin above the row
+     - 17.5
+   * - total
+     - 2,165
+
+The four tiles (632 x 1108 um each) stand in a row 30 um above the south
+edge, 20 um apart, which leaves 31 um at each side (4 x 632 + 3 x 20 =
+2,588 um). Each tile's four offset macros stand above it as two facing pairs.
+Tile 0's and tile 3's pairs lie within their tiles' width. The period slot
+shifts tile 1's pairs about 50 to 85 um west of the tile and tile 2's about
+50 to 85 um east, and the strip takes up that offset.
+
+Every macro is rotated by 90 degrees so that its 784 um pin edge stands
+vertical, and the two macros of a pair are mirrored so that their pin edges
+face each other across the channel between them. No wire can cross a macro,
+because Metal1 to Metal3 are blocked and the rotated Metal4 supply bars cut
+every north-south Metal4 wire. Every wire between the macro row and the strip
+therefore runs in a channel or an end gap. The two period macros are stacked
+in the period slot at the centre. The stack is 833.3 um tall (2 x 416.64 um),
+48.8 um more than the row, so it overhangs the strip and leaves 176 um of
+strip below it.
+
+The capture registers stand in the channels within about 50 um of the
+macro pins, together with the read-address registers and the compact
+write-bus drivers. The offset words run straight south down the channels,
+across the strip, into the tiles' north edges. The link FIFOs, packet
+decoders, prefetch readers, status logic and the offset registers of the
+strip stand in the strip.
+
+Inside a tile each channel's adders, queue and output registers form a
+vertical slice above its own output pins. The tile's inputs enter at its
+north edge, with the clock pin at the middle of that edge, and its 352 edge
+outputs leave from the south edge in channel order, about 1.8 um apart.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - ``link_*`` of group 0
+     - north, above the west end gap
+   * - ``link_*`` of group 3
+     - north, above the east end gap
+   * - ``link_*`` of groups 1 and 2, ``sync_start``, ``status_*``, ``lclk``,
+       ``lclk_rst_n``
+     - north, above the period channel
+   * - ``edge_valid``, ``edge_fine``
+     - south, in channel order, below the tiles' own edge pins
+   * - ``tclk``, ``tclk_rst_n``
+     - southwest corner
+   * - ``scan_*``, ``test_mode``
+     - west and east
+
+The 216 north-edge signals (4 links of 42, ``sync_start``, 45 status
+signals, ``lclk`` and ``lclk_rst_n``) cross the macro row only in the end
+gaps and the period channel. Offset channels carry none of them.
+
+Tiles route signals on Metal1 to Metal4 and keep Metal5 and TopMetal1 for
+their grid. The top routes signals on Metal1 to Metal5, and none of its
+signals cross a tile.
+
+Track budget of an offset channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An offset channel is 60 um wide. Less a 2 um keep-out along each macro,
+56 um remain, which hold 116 tracks on each vertical layer (Metal2 and
+Metal4 at 0.48 um pitch), 232 in all. At the channel's south end it carries:
+
+- 128 read-data wires from the capture registers (two macros of 64 bits),
+- 30 wires of the compact write bus (16 data bits, 4 lane enables, 8 address
+  bits and a write enable for each macro),
+- 9 wires of read address and read enable,
+- about 4 wires for the clock tap, ``scan_en``, ``test_mode`` and the scan
+  path.
+
+That is about 171 wires on 232 tracks (74%), close to the planned 70%. Each
+macro has 346 signal pins (BIST pins included) along its 784 um pin edge,
+about 2.3 um apart, which the horizontal layers reach from the channel.
+
+The period channel is 70 um wide and holds about 274 tracks. It carries the
+132 north-edge signals of the centre and the ports of both period macros
+(24 read-data, 24 write-data, 8 address and 3 enable wires each, 118 in
+all), so about 250 wires at its south end (91%). This is well above the
+offset channels' figure and is the first place the congestion map of the top
+is read. If it does not route, the links of groups 1 and 2 move to the end
+gaps, which brings the period channel to about 61% and each end gap
+(150 tracks) to about 56%.
+
+Clock distribution
+------------------
+
+``tclk`` enters at the southwest corner. A designed trunk runs north beside
+tile 0 to the strip and then east along the strip. It has taps to each
+tile's clock pin at the middle of the tile's north edge and taps up each
+offset channel and the period channel for the capture registers and the
+macro clock pins. The tile's clock gate stands at the root of the tile's own
+tree (Clock gating above), so the trunk and its taps are never gated and
+the gate's delay counts in the tile's insertion delay.
+
+The vernier macros are clocked straight from the reference receiver that
+also drives ``tclk``, so they sample the edge outputs on the source clock
+one period after the edge that launched them. Insertion delay therefore
+comes straight out of the edge outputs' period. The block caps it at 5.1 ns
+and holds the skew to 0.8 ns. Both limits apply at both corners to every flop
+and every macro clock pin of the block, tiles included. The skew bound also
+covers the clock share of every path between a tile and the top.
+
+.. list-table:: Insertion delay to tile 3's output registers (estimate, slow
+   corner)
+   :header-rows: 1
+
+   * - stage
+     - delay (ns)
+   * - port buffer
+     - 0.1
+   * - trunk, 1,140 um north and 2,300 um east, a buffer every 300 um
+     - 1.4
+   * - tile clock gate
+     - 0.4
+   * - tile tree, five levels of fan-out 8 or less to about 4,300 flops
+     - 0.9
+   * - total
+     - about 2.8
+
+The far end of the trunk sets the insertion delay at about 3 ns. The near
+taps are padded to match it, so the skew is a matter of balance rather than
+distance.
+
+Edge outputs
+~~~~~~~~~~~~
+
+An edge output starts as a tclk edge at the port. It passes through the
+tree to its output register and from the register to the pin, and it must
+meet the vernier's setup before the next source edge::
+
+    t_tree + t_register + t_wire + t_setup(vernier) <= 6.666 - 0.2 = 6.466 ns
+
+The sign-off port check counts the 2.7 ns output budget from the mean clock
+arrival at the registers, so it leaves ``t_tree`` out. Without this rule a
+register at the 5.1 ns cap, with the 3.77 ns that the port budget allows
+from register to pin, would reach the pin 8.87 ns after the source edge.
+The vernier's own setup is not known to the block. Until chip integration
+gives it, we take the 2.7 ns of the output budget for it, which leaves
+3.77 ns from the tclk port to every edge pin. Our estimate is 3.3 ns (2.8 ns
+of tree, 0.4 ns from clock to output and 0.1 ns of wire), a margin of about
+0.45 ns, so the output registers must stay well under the 5.1 ns cap. A
+flat check at both corners, from the tclk port through the tree and the
+output register to every edge pin, is planned and not yet built.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+The macro clock pins take an early tap, about 0.3 ns ahead of the capture
+registers and within the 0.8 ns skew. The read path has about 0.6 ns of
+slack with equal clock arrival (5.2 to 5.4 ns from clock to output, then a
+short wire to a capture register), and the early tap raises it to about
+0.9 ns. It also takes 0.3 ns off the macros' input hold of about 1.0 ns, so
+one delay cell (sg13g2_dlygate4sd3_1, 16.3 um2, about 0.55 ns at slow and
+0.27 ns at fast) is enough on each compact write-bus net, on each address
+and enable net common to a pair and on each period macro input. About 340
+such nets need about 5,600 um2, 1.0% of the top's cell area against the 2%
+allowed for hold buffers. The cost is setup at the macro inputs, whose
+registers stand beside the macros and have most of a cycle.
+
+``lclk``
+~~~~~~~~
+
+``lclk`` enters at the north edge centre, crosses the macro row in the period
+channel and clocks only the top's logic in the strip (about 2,700 flops). Its
+tree is balanced across the strip so that the registers on its port paths
+stay within 0.3 ns of their mean arrival, as the sign-off clock check asks.
+
+Shift mode
+~~~~~~~~~~
+
+In shift mode both clocks run at 25 MHz (40 ns) and ``test_mode`` holds the
+tile clock gates open. No chain mixes clocks, so no lockup latches are
+needed. No register uses the falling edge (Memories).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - direction
+     - use
+   * - tile
+     - Metal1
+     - horizontal
+     - rails on every row
+   * - tile
+     - Metal5
+     - horizontal
+     - straps between the rails
+   * - tile
+     - TopMetal1
+     - vertical
+     - straps, the tile's supply pins
+   * - top
+     - Metal1
+     - horizontal
+     - rails in the strip, the channels and the gaps
+   * - top
+     - Metal5
+     - horizontal
+     - straps outside the tiles
+   * - top
+     - TopMetal1
+     - vertical
+     - straps outside the tiles, crossing the macros
+   * - top
+     - TopMetal2
+     - horizontal
+     - straps over the whole die, the only top layer over the tiles
+
+The rotated macros' Metal4 supply bars run east to west. The top's
+TopMetal1 straps cross them, with a via stack through Metal5 at each
+crossing, and every macro's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins must
+reach the grid. The top's TopMetal2 straps meet each tile's TopMetal1 pins
+with TopVia2 at each crossing. check_power_grid must pass on every supply net
+from the first floorplan on.
+
+A tile's supply pins sit at whatever voltage the top's grid delivers there,
+so the drop inside a tile adds to the top's. The 3% static limit on each rail
+is therefore split as 1.5% inside a tile and 1.5% at the top, and each
+level's limits hold its own share. At the typical corner (1.2 V), where the
+drop is judged, that is 18 mV per level.
+
+The estimated current at the peak workload (period 2.0 on every group) is
+about 175 mA:
+
+- the 16 offset macros are each read on every clock, at about 50 pJ a read,
+  so 16 x 50 pJ x 150 MHz = 120 mW,
+- the two period macros take about 8 mW (26 pJ a read),
+- each tile takes about 15 mW, about two thirds of it in its clock network
+  and flops,
+- the top's logic takes about 20 mW.
+
+The macro row draws more than half of the current. The Metal1 rails are not
+the limit. A tile draws about 18 mA/mm2, so a 0.44 um rail (0.31 ohm/um)
+between via stacks 75.6 um apart drops about 0.02 mV at its middle. The drop
+lies in the via stacks and in the feed from the top's TopMetal2, so the
+strap pitches are set by the via stacks and by the routing they block. The
+first IR run, on the workload's activity, replaces these figures.
+
+Scan
+----
+
+The block has full scan on 32 chains, and no chain mixes clocks:
+
+- chains ``6g`` to ``6g+5`` run through tile ``g`` on tclk (the gated clock,
+  open in test mode),
+- chains 24 to 28 run through the top's lclk flops, mostly FIFO storage,
+- chains 29 to 31 run through the top's tclk flops.
+
+Scan ports stand in the RTL of both levels, with ``scan_out`` tied low. Flops
+are swapped for scan flops after the floorplan and stitched by location
+after a first global placement, each chain within its own level. A chain
+never ends on a synchronizer's first stage. That flop can capture a value
+from another clock or from an asynchronous reset, and at the end of a chain
+it would drive ``scan_out`` with no time to settle. ``scan_en`` gets a
+buffer tree of its own at each level.
+
+``test_mode`` holds every clock gate open, holds each macro's memory enable
+low and passes each reset synchronizer's reset port straight through, so
+that shifting never resets a chain.
+
+.. list-table:: Chain lengths at CHANNELS = 8 (estimate)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - chains
+     - flops per chain
+   * - tile ``g``
+     - tclk
+     - 4,300
+     - 6
+     - about 720
+   * - top
+     - lclk
+     - 2,700
+     - 5
+     - about 540
+   * - top
+     - tclk
+     - 4,100
+     - 3
+     - about 1,370
+
+We aim to keep every chain under about 600 flops, and at this estimate only
+the lclk chains do. The block has about 24,000 flops, 750 a chain on
+average, so no split of 32 chains reaches 600. At 25 MHz the longest chain
+shifts in about 55 us a pattern. If the measured counts confirm this, group
+``g``'s capture and strip registers (512 flops) can lead its six tile chains
+from the top, which brings every chain to about 800 flops.
+
+Budgets
+-------
+
+.. list-table:: Budgets by level
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+     - block
+   * - cells, estimate of the plan
+     - 25,000
+     - 24,000
+     - 124,000
+   * - cells, locked ceiling
+     - 50,000
+     - 48,000
+     -
+   * - cell area, estimate (Sizes)
+     - 0.47 mm2
+     - 0.57 mm2 and 1.59 mm2 of macros
+     - 4.0 mm2 with the macros
+   * - outline
+     - 632 x 1108 um (0.70 mm2)
+     - 2650 x 2165 um (5.74 mm2)
+     -
+   * - utilization
+     - 68%
+     - 62%
+     -
+   * - static IR drop on each rail
+     - 1.5%
+     - 1.5%
+     - 3%
+   * - routing layers
+     - Metal1 to Metal4
+     - Metal1 to Metal5
+     -
+   * - hold buffers
+     -
+     -
+     - under 2% of cell area
+   * - tclk insertion delay and skew
+     -
+     -
+     - 5.1 ns and 0.8 ns
+
+Utilization is the standard-cell area over the level's core area less the
+macros, the tiles and their halos. At the top that figure hides the strip,
+so the density of the strip at placement is the figure to watch (Sizes).
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period (ns)
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+   * - ``tclk``
+     - func
+     - 6.666
+     - 0.2
+     - 0.05
+   * - ``lclk``
+     - func
+     - 13.333
+     - 0.4
+     - 0.05
+   * - ``tclk``, ``lclk``
+     - shift
+     - 40.0
+     - 0.2, 0.4
+     - 0.05
+
+.. list-table:: Port budgets in func mode
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+     - left inside (ns)
+   * - ``link_*``, ``status_*``
+     - lclk
+     - 6.7
+     - 6.0
+     - 6.23 in, 6.93 out
+   * - ``sync_start``
+     - lclk
+     - 6.7
+     -
+     - 6.23
+   * - ``edge_valid``, ``edge_fine``
+     - tclk
+     -
+     - 2.7
+     - 3.77 (see Edge outputs)
+
+Budgets count from the mean clock arrival at the registers, and the minimum
+delay of every port is zero. Every input is driven by sg13g2_buf_2 and every
+output carries 10 fF. The resets enter through their synchronizers, and
+``test_mode`` is static.
+
+Verification plan
+-----------------
+
+The reference model and the self-checking testbench are written from this
+specification and the interface document. The testbench drives and reads
+only the ports of ``tg_top`` at ``CHANNELS = 8``. It compares every edge
+output in every clock with the model, valid or not, and every status read.
+Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does and checks
+   * - ``workload``
+     - sustained traffic at period 2.0 on all four groups from one sync, one
+       pop every two clocks and no underrun, with the figures below
+   * - ``coprime``
+     - 40,000 tclk clocks with the four groups at co-prime fractional periods,
+       edge for edge with the model and with no phase drift
+   * - ``overflow``
+     - period 2.0 with offsets near 16 on even and odd channels, every dropped
+       edge and every counter compared
+   * - ``config_then_run``
+     - PERIOD and OFFSET writes immediately ahead of a burst that uses them
+   * - ``underrun``
+     - an underrun whose last vector carries edges, every edge released and
+       ``status_busy`` falling only afterwards, then the discarded tail and a
+       correct new burst
+   * - ``lclk_reset``
+     - ``lclk_rst_n`` alone in mid-burst at a long period, then a new burst
+       and link and status accesses in the first lclk clock after the reset
+   * - ``tclk_reset``
+     - ``tclk_rst_n`` alone in mid-traffic and during config writes, with
+       the tables kept, counters, modes and sticky bits cleared, and accesses
+       in the first clock after the reset
+   * - ``rounding``
+     - start fractions 0xFFE0 to 0xFFFF with offset zero and the largest
+       offset, coarse counts up to 17
+   * - ``status``
+     - every address class, counters and CLEAR, sticky bits, armed and busy,
+       mode registers and the identification word
+   * - ``idle_wake``
+     - long idle gaps with the tile clocks gated, wake by link words, sync and
+       status reads
+   * - ``sync_rules``
+     - ``sync_start`` while groups are IDLE or not yet armed, a sync that only
+       some groups see armed, a sync during a burst
+
+A config smoke run at ``CHANNELS = 4`` loads offsets and periods through the
+40-bit config packets and runs a short burst against the model. It has its
+own bench top and runs from the project's own make target, because the
+sign-off bench may not override parameters.
+
+The workload run prints three figures, which the top's limits hold as goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - goal
+   * - ``FIGURE vector_interval_clocks``
+     - mean tclk clocks between accepted vectors of one group over the
+       sustained part
+     - at most 2.0
+   * - ``FIGURE edges_per_clock_max``
+     - most edges one channel released in one clock
+     - at least 4
+   * - ``FIGURE edge_latency_clocks``
+     - pin clock minus ``T0``, ``S(n)`` and the coarse count, asserted equal
+       for every edge
+     - at most 12 (10 by this specification)
+
+Besides the sign-off command, our own short checks cover what it does not
+measure. None of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+   * - scan shift simulation
+     - a pattern shifts in and out of every chain with ``test_mode`` set
+   * - four-state reset simulation
+     - no control output is unknown after reset
+   * - flat edge-output timing, both corners
+     - every edge pin within 3.77 ns of the tclk port (Edge outputs)
+   * - flat clock report, both corners
+     - insertion delay at most 5.1 ns and skew at most 0.8 ns over every flop
+       and macro clock pin, tiles included
+   * - hold-buffer share, both corners
+     - hold buffers under 2% of cell area
+   * - floorplan and scan check in CI
+     - utilization, keep-outs, pin sides, macro orientation, chains and
+       routing layers
+   * - congestion map of the top
+     - global-route overflow, first read at the period channel

@@ -1,0 +1,226 @@
+Design review
+=============
+
+Before design work the architecture plan was reviewed by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Each row below gives a failing case that the review showed, its
+severity, the fix in the specification or the reason for none, and the run
+or check that covers it.
+
+Rows 1 to 14 come from the first review of the plan and rows a to e from a
+second one. The rows marked C list where the specification departs from the
+plan, with the case behind each change. Runs are those of the testbench
+(Verification plan in the specification). Checks marked not yet run have no
+result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Groups 0 and 1 share a period macro and both run at period 2.0 from
+       one sync. The period of vector n+2 is needed four clocks after vector
+       n pops, but a read takes up to six with the slot wait and the wire
+       from the die centre, so a group stalls or uses a stale period.
+     - serious
+     - The tile keeps four vectors with their periods. A late vector is an
+       underrun, decided by the test at ``T0 + S(k) - 1``.
+     - ``workload`` (all groups at period 2.0 from one sync, one pop every
+       two clocks, no underrun), ``coprime``
+   * - 2
+     - Period 2.0 with four edges at offset 4.0. Whether an entry freed by a
+       release can be reused in the same clock, and the one-clock skew
+       between even and odd channels, decide which edges are dropped, so the
+       two parities drop differently and the model cannot match.
+     - serious
+     - Both parities insert in the same clock. Entry lifetime, reuse from
+       the next clock, collision before allocation and allocation in edge
+       type order are fixed in Event queue.
+     - ``overflow``
+   * - 3
+     - A PERIOD write for set 5 is followed by vectors on set 5. The
+       prefetch reads the old period before the write lands, and the whole
+       burst runs off the model.
+     - serious
+     - The prefetch never reads past a config packet, and a config packet
+       executes only with the prefetch empty and no read in flight (row C6).
+     - ``config_then_run``
+   * - 4
+     - A start fraction of 0xFFE0 with offset zero rounds up to 1.0, so its
+       edge leaves a clock later than other offset-zero edges, and the
+       largest sum is exactly 17.0, outside a range below 17.
+     - moderate
+     - Coarse count 0 to 17, with the fine code wrapping to 0. Latency is
+       counted as pin clock minus ``S(n)`` minus the coarse count.
+     - ``rounding``
+   * - 5
+     - At ``CHANNELS = 4`` a link word sized by the channels would be
+       24 bits, and a period write (about 34 bits) cannot be encoded.
+     - serious
+     - The link word is 40 bits for every ``CHANNELS``. Offset macros per
+       group are ``(CHANNELS+1)/2``.
+     - config smoke run at ``CHANNELS = 4``, outside the sign-off bench
+   * - 6
+     - Period 4.0 and the FIFO runs dry after vector n. DRAIN sees empty
+       queues before vector n's edges are inserted, returns to IDLE and
+       gates the clock with an edge still in the pipeline.
+     - serious
+     - DRAIN lasts at least nine clocks after the last pop and until every
+       queue and output register is empty. ``status_busy`` is high
+       throughout.
+     - ``underrun``
+   * - 7
+     - Group 0 runs at period 200 and a 40 ns lclk reset clears its FIFO.
+       The tile stays in RUN with stale periods, takes the refill as the same
+       burst and ignores the next sync.
+     - serious
+     - The lclk reset, seen in tclk, ends an ARMED or RUN burst with sticky
+       ``link_reset`` and clears the prefetch.
+     - ``lclk_reset``
+   * - 8
+     - A tclk reset edge 0.3 ns before a table write clock falls inside the
+       write enable's setup and the address hold, and corrupts another set's
+       word. The status hold register and the FIFO read side under an lclk
+       reset fail the same way.
+     - moderate
+     - Data registers have no reset, and each domain enters and leaves reset
+       on its own clock edges (row b). The minimum pulse is 8 tclk and
+       4 lclk clocks.
+     - ``tclk_reset`` (tables read back by bursts over the written sets),
+       ``lclk_reset``
+   * - 9
+     - Every zero shifted through a reset synchronizer clears the tile's
+       flops, so a shift test fails.
+     - moderate
+     - In test mode each reset synchronizer passes its reset port straight
+       through.
+     - scan shift simulation through every chain (not yet run)
+   * - 10
+     - A tile has at least 2,464 flops and the top about 2,600 lclk FIFO
+       flops, so 20 chains cannot stay under 600 flops.
+     - moderate
+     - 32 chains, six per tile and five lclk and three tclk chains at the
+       top. The flop estimate of the specification (Scan) still puts tile
+       chains near 720 flops and the top's tclk chains near 1,370.
+     - scan chain report in the floorplan and scan check (not yet run)
+   * - 11
+     - A strip of 150 um holds 240,900 um2 at 62%, but the FIFOs alone
+       take about 193,000 um2 and the rest of the top about 167,000 um2.
+     - serious
+     - Strip about 225 um and die about 2650 x 2165 um, with the outline
+       fixed at RTL freeze from the measured area. The estimate of the
+       specification (Sizes) puts the strip's cells near 0.46 mm2, so the
+       strip may grow to between 235 and 290 um.
+     - utilization of the strip and global-route overflow at the first top
+       placement (not yet run)
+   * - 12
+     - An offset channel has about 230 usable vertical tracks. One wire per
+       macro pin needs 406, and the 216 north-edge wires would add about 20
+       to each channel.
+     - serious
+     - Compact write bus, expanded beside the macros. North-edge signals
+       cross only in the end gaps and the period channel. An offset channel
+       carries about 171 wires (74%), the period channel about 250 (91%).
+     - global-route congestion map of the top (not yet run)
+   * - 13
+     - The macros' slow-corner hold of about 1.05 ns on data and mask pins,
+       against 0.45 ns from clock to output, needs a delay cell on each of
+       2,374 macro input pins, about 8% of the top's cells.
+     - moderate
+     - Hold delay only on the compact nets before their fan-out, and the
+       macro clock pins on an early tap. About 340 delay cells, 1.0% of the
+       top's cell area.
+     - hold-buffer share script at both corners (not yet run)
+   * - 14
+     - The two period macros, rotated and stacked, are 833 um tall, 49 um
+       more than the macro row, and the die height did not allow for it.
+     - moderate
+     - The period slot overhangs the strip, and the die height counts it.
+     - floorplan check in CI (not yet run)
+   * - a
+     - Sign-off times the edge outputs from the mean clock arrival, but the
+       vernier macros sample on the source clock. With 5.1 ns of insertion
+       and the 3.77 ns that the port budget allows from register to pin, an
+       edge reaches the pin 8.87 ns after the source edge, past the next
+       sampling edge.
+     - serious
+     - Rule in Clock distribution: tree, output register and wire, plus the
+       vernier's setup, within 6.666 - 0.2 ns of the tclk port edge.
+     - flat check from the tclk port to every edge pin at both corners
+       (planned, not built yet)
+   * - b
+     - An asynchronous reset clears the FIFO read side while a table write
+       is under way, so a macro captures parts of two entries and writes a
+       wrong table word.
+     - serious
+     - Each domain enters and leaves reset on its own clock edges. The tclk
+       side stops and clears first, and the lclk write pointers clear only
+       after they see it in reset.
+     - ``tclk_reset``, ``lclk_reset``
+   * - c
+     - After an underrun the rest of the failed burst is still in the FIFO,
+       and the next sync would play its tail as a new burst.
+     - serious
+     - DISCARD state, which drops every vector up to the next config
+       packet.
+     - ``underrun``
+   * - d
+     - A sequencer cannot tell when every group is armed, and a sync that
+       comes too early is ignored without a trace.
+     - moderate
+     - ``armed`` bit in the group status word. ``status_busy`` is high in
+       RUN, DRAIN and DISCARD only.
+     - ``sync_rules``
+   * - e
+     - A falling-edge register at the end of a scan chain takes the bit that
+       its neighbour has just shifted in, so the neighbour's captured bit is
+       lost.
+     - moderate
+     - No falling-edge registers, because the compact write bus carries the
+       hold delay. Any added later stand at the scan-in end of their chains.
+     - floorplan and scan check (not yet run)
+   * - C1
+     - The plan's pipeline table gave a latency of 8. The macro read, the
+       capture at the macro pins, the strip register and the tile's
+       north-edge register each take a clock.
+     - change
+     - ``L = 10`` with the pipeline of the specification, within the limit
+       of 12.
+     - ``workload`` (latency asserted for every edge)
+   * - C2
+     - The plan asserted resets asynchronously (row b).
+     - change
+     - Each domain enters and leaves reset on a clock edge of its own.
+     - ``tclk_reset``, ``lclk_reset``
+   * - C3
+     - The plan had no state between an underrun and the next config packet
+       (row c).
+     - change
+     - DISCARD state.
+     - ``underrun``
+   * - C4
+     - The plan armed a group when a vector reached the FIFO head and gave
+       the sequencer nothing to read (row d).
+     - change
+     - A group arms once its first vector and period are in the tile. The
+       ``armed`` bit reads it, and ``status_busy`` is low in ARMED.
+     - ``sync_rules``, ``status``
+   * - C5
+     - The plan left open how many clocks ahead a missing vector ends a
+       burst.
+     - change
+     - The burst ends by the test in clock ``T0 + S(k) - 1`` (``K = 1``).
+     - ``underrun``, ``workload`` (no underrun at period 2.0)
+   * - C6
+     - The plan discarded prefetched periods on any period write.
+     - change
+     - A config packet executes only while the group is IDLE, its prefetch
+       queue is empty and no period read is in flight, so there is nothing
+       to discard.
+     - ``config_then_run``
