@@ -1,0 +1,286 @@
+source flow/lib/setup.tcl
+
+read_kit slow
+open_stage $::env(CHECK_STAGE)
+
+set block [ord::get_db_block]
+set failures 0
+
+proc verdict {name ok detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+# OUTLINE
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set width  [expr {$die_x1 - $die_x0}]
+set height [expr {$die_y1 - $die_y0}]
+verdict outline [expr {abs($width - $tile_width) < 1.0 && abs($height - $tile_height) < 4.0}] \
+    [format "die %.2f x %.2f um, set %.2f x %.2f" $width $height $tile_width $tile_height]
+
+# UTILIZATION
+set utilization [expr {100 * [cell_area] / [core_area]}]
+verdict utilization [expr {$utilization <= $utilization_max}] \
+    [format "%.1f%% of the core, at most %.1f%%" $utilization $utilization_max]
+
+# KEEP-OUTS
+# Every cell lies inside the core, and none within a macro's halo.
+set outside 0
+set macros {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[microns [$box xMin]] < $core_x0 - 0.01 || [microns [$box xMax]] > $core_x1 + 0.01 ||
+        [microns [$box yMin]] < $core_y0 - 0.01 || [microns [$box yMax]] > $core_y1 + 0.01} {
+        incr outside
+    }
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+verdict cells_in_core [expr {$outside == 0}] "$outside cells outside the core"
+
+set intruders 0
+foreach macro $macros {
+    set halo [$macro getHalo]
+    set box [$macro getBBox]
+    set keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$halo ne "NULL"} {
+        set keep_out [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                           [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+    lassign $keep_out x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+        if {$inst eq $macro || [[$inst getMaster] isBlock]} continue
+        set other [$inst getBBox]
+        if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+            incr intruders
+        }
+    }
+}
+verdict macro_keep_outs [expr {$intruders == 0}] "[llength $macros] macros, $intruders cells in their keep-outs"
+
+# MACRO ORIENTATION
+set wrong {}
+foreach macro $macros {
+    if {[$macro getOrient] ni $macro_orientations} {
+        lappend wrong "[$macro getName] [$macro getOrient]"
+    }
+}
+verdict macro_orientation [expr {[llength $wrong] == 0}] \
+    "[llength $macros] macros, [llength $wrong] not in {$macro_orientations} [lrange $wrong 0 4]"
+
+# PIN SIDES
+proc pin_edge {bterm} {
+    lassign [die_box] x0 y0 x1 y1
+    set box [$bterm getBBox]
+    set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+    set gaps [list [expr {$y - $y0}] bottom [expr {$y1 - $y}] top [expr {$x - $x0}] left [expr {$x1 - $x}] right]
+    set nearest [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
+    list $nearest $x $y
+}
+
+set misplaced {}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+        lappend unplaced $name
+        continue
+    }
+    foreach {pattern side} $pin_sides {
+        if {[string match $pattern $name]} break
+    }
+    lassign [pin_edge $bterm] edge x y
+    if {$edge ne $side} {
+        lappend misplaced "$name on $edge, not $side"
+    }
+}
+verdict pins_placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] unplaced"
+verdict pin_sides [expr {[llength $misplaced] == 0}] \
+    "[llength $misplaced] on the wrong edge [lrange $misplaced 0 4]"
+
+lassign [pin_edge [$block findBTerm $clock_port]] edge x y
+set offset [expr {$x - ($die_x0 + $die_x1) / 2}]
+verdict clock_pin [expr {$edge eq "top" && abs($offset) < 5.0}] \
+    [format "%s on the %s edge, %.2f um from its middle" $clock_port $edge $offset]
+
+# Edge outputs run west to east in channel order: bit 4c+e of edge_valid
+# and its ten fine bits lie west of every bit of channel c+1.
+set edge_valid [bus_bits edge_valid]
+set edge_fine [bus_bits edge_fine]
+set channels [expr {[llength $edge_valid] / 4}]
+set order_faults 0
+set previous_east -1e9
+for {set channel 0} {$channel < $channels} {incr channel} {
+    set xs {}
+    for {set type 0} {$type < 4} {incr type} {
+        set edge [expr {4 * $channel + $type}]
+        foreach name [concat [lindex $edge_valid $edge] [lrange $edge_fine [expr {10 * $edge}] [expr {10 * $edge + 9}]]] {
+            lappend xs [lindex [pin_edge [$block findBTerm $name]] 1]
+        }
+    }
+    if {[tcl::mathfunc::min {*}$xs] < $previous_east} {
+        incr order_faults
+    }
+    set previous_east [tcl::mathfunc::max {*}$xs]
+}
+verdict edge_output_order [expr {$order_faults == 0 && $channels > 0}] \
+    "$channels channels, $order_faults out of order"
+
+# ROUTING LAYERS
+# The signal layers of the flow, the block's pins and the limits file agree.
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set limit_layer ""
+if {[file exists $limits_file]} {
+    set channel [open $limits_file]
+    set text [read $channel]
+    close $channel
+    regexp {top_layer\s*=\s*"([^"]+)"} $text -> limit_layer
+}
+verdict limits_top_layer [expr {$limit_layer eq $top_signal_layer}] \
+    "flow $top_signal_layer, limits '$limit_layer'"
+
+set max_level [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getRoutingLevel]
+verdict flow_top_layer [expr {$max_level > 0 && $max_level <= $top_level}] \
+    "routing up to [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high_pins [$bterm getName]
+            }
+        }
+    }
+}
+verdict signal_pin_layers [expr {[llength $high_pins] == 0}] \
+    "[llength $high_pins] signal pins above $top_signal_layer"
+
+set supply_pin_layers {}
+foreach net {VDD VSS} {
+    foreach bterm [[$block findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict set supply_pin_layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+}
+verdict supply_pins [expr {[dict keys $supply_pin_layers] eq [list $grid_pin_layer]}] \
+    "supply pins on [dict keys $supply_pin_layers]"
+
+# POWER GRID
+foreach net {VDD VSS} {
+    set ok [expr {![catch {check_power_grid -net $net} message]}]
+    verdict grid_$net $ok [expr {$ok ? "connected" : $message}]
+}
+
+# SCAN CHAINS
+proc net_reaches_port {net port} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isInputSignal] && ([regexp $::kit_buffer_pattern $master] || [regexp $::kit_inverter_pattern $master])} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set scan_masters [dict values $scan_pairs]
+set plain 0
+set all_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $scan_pairs $master]} {
+        incr plain
+    }
+    if {$master in $scan_masters} {
+        dict set all_flops [$inst getName] 0
+    }
+}
+verdict scan_swap [expr {$plain == 0}] "$plain flops without scan, [dict size $all_flops] scan flops"
+
+set lengths {}
+set ends_on_sync {}
+foreach in_port $scan_in_ports out_port $scan_out_ports {
+    set chain [trace_scan_chain $in_port $scan_data_pin $scan_out_pin]
+    lappend lengths [llength $chain]
+    foreach flop $chain {
+        dict incr all_flops [$flop getName]
+    }
+    if {[llength $chain] && [regexp -- $sync_first_stage [[lindex $chain end] getName]]} {
+        lappend ends_on_sync [[lindex $chain end] getName]
+    }
+    if {[llength $chain]} {
+        set last_net [[[lindex $chain end] findITerm $scan_out_pin] getNet]
+        set reaches [net_reaches_port $last_net $out_port]
+        verdict scan_out_$in_port $reaches "last flop [[lindex $chain end] getName] drives $out_port"
+    }
+}
+set missing 0
+set repeated 0
+dict for {name count} $all_flops {
+    if {$count == 0} { incr missing }
+    if {$count > 1} { incr repeated }
+}
+verdict scan_chain_count [expr {[llength $lengths] == $scan_chain_count && 0 ni $lengths}] "lengths $lengths"
+verdict scan_chain_length [expr {[tcl::mathfunc::max {*}$lengths] <= $scan_chain_max}] \
+    "longest [tcl::mathfunc::max {*}$lengths], at most $scan_chain_max"
+verdict scan_coverage [expr {$missing == 0 && $repeated == 0}] "$missing flops in no chain, $repeated in two"
+verdict scan_chain_ends [expr {[llength $ends_on_sync] == 0}] \
+    "[llength $ends_on_sync] chains end on a synchronizer's first stage $ends_on_sync"
+
+# Every scan enable pin hangs on the scan_en port through buffers and
+# inverter pairs, and no net of that tree drives more than eight pins.
+set queue [list [list [[$block findBTerm $scan_enable_port] getNet] 0]]
+set reached 0
+set inverted 0
+set widest 0
+while {[llength $queue]} {
+    lassign [lindex $queue 0] net parity
+    set queue [lrange $queue 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq $scan_enable_pin && $master in $scan_masters} {
+            incr reached
+            incr inverted $parity
+        } elseif {[regexp $kit_buffer_pattern $master] || [regexp $kit_inverter_pattern $master]} {
+            set next [expr {$parity ^ [regexp $kit_inverter_pattern $master]}]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} { lappend queue [list [$out getNet] $next] }
+            }
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+verdict scan_enable_tree [expr {$reached == [dict size $all_flops] && $inverted == 0 && $widest <= 8}] \
+    "$reached of [dict size $all_flops] scan enables reached, $inverted inverted, widest net drives $widest pins"
+
+puts "floorplan check: $failures failed"
+exit [expr {$failures > 0}]

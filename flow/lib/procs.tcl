@@ -1,0 +1,155 @@
+# STAGES
+proc open_netlist {netlist} {
+    read_verilog $netlist
+    link_design $::design
+}
+
+proc open_stage {stage} {
+    read_db $::build_dir/$stage.odb
+}
+
+# Sign-off reads DEF, so every stage leaves both.
+proc save_stage {stage} {
+    write_db $::build_dir/$stage.odb
+    write_def $::build_dir/$stage.def
+}
+
+# CONSTRAINTS
+# The flow reads the functional constraints with the ports of
+# flow_free_ports released from case analysis, so that shift paths are
+# timed and repaired too.
+proc read_constraints {} {
+    read_sdc $::flow_sdc
+    if {[llength $::flow_free_ports]} {
+        unset_case_analysis [get_ports $::flow_free_ports]
+    }
+}
+
+# GEOMETRY
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc die_box {} {
+    set box [[ord::get_db_block] getDieArea]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
+}
+
+proc core_box {} {
+    set box [[ord::get_db_block] getCoreArea]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
+}
+
+proc find_site {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $name]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    error "site $name is in no library"
+}
+
+# A die at the origin that comes nearest to width x height microns, with a
+# core of whole rows and sites and a margin of at least margin on each side.
+proc floorplan_from_die {width height margin site_name} {
+    set site [find_site $site_name]
+    set site_width [microns [$site getWidth]]
+    set row_height [microns [$site getHeight]]
+    set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+    set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+    set sites [expr {round(($width - 2 * $margin_x) / $site_width)}]
+    set rows [expr {round(($height - 2 * $margin_y) / $row_height)}]
+    set die_x [expr {$sites * $site_width + 2 * $margin_x}]
+    set die_y [expr {$rows * $row_height + 2 * $margin_y}]
+    initialize_floorplan -site $site_name -die_area [list 0 0 $die_x $die_y] \
+        -core_area [list $margin_x $margin_y [expr {$die_x - $margin_x}] [expr {$die_y - $margin_y}]]
+}
+
+# PINS
+# Places ports in the given order, evenly along one stretch of an edge
+# (begin and end in microns along it), on a layer that crosses that edge.
+proc place_pin_row {ports edge layer begin end} {
+    lassign [die_box] x0 y0 x1 y1
+    set count [llength $ports]
+    set step [expr {($end - $begin) / double($count)}]
+    set index 0
+    foreach port $ports {
+        set along [expr {$begin + ($index + 0.5) * $step}]
+        switch $edge {
+            bottom { set location [list $along $y0] }
+            top    { set location [list $along $y1] }
+            left   { set location [list $x0 $along] }
+            right  { set location [list $x1 $along] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# Bits of a bus port, lowest first, as the database names them.
+proc bus_bits {bus} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[string first "$bus\[" $name] != 0} continue
+        set index [string range $name [string length $bus]+1 end-1]
+        if {[string is integer -strict $index]} {
+            lappend bits [list $index $name]
+        }
+    }
+    lmap entry [lsort -integer -index 0 $bits] { lindex $entry 1 }
+}
+
+# REPORTS
+proc cell_area {} {
+    set area 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    expr {$area / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
+}
+
+proc core_area {} {
+    lassign [core_box] x0 y0 x1 y1
+    expr {($x1 - $x0) * ($y1 - $y0)}
+}
+
+proc cell_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Timing, electrical limits and size of a stage, into reports/STAGE_*.txt;
+# the summary holds one figure a line for runs/runs.csv.
+proc report_stage {stage} {
+    set prefix $::report_dir/$stage
+    report_checks -path_delay max -group_path_count 30 -fields {slew cap fanout} -digits 3 > ${prefix}_setup.txt
+    report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > ${prefix}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.txt
+    report_design_area > ${prefix}_area.txt
+
+    set summary [open ${prefix}_summary.txt w]
+    puts $summary "wns_ns [format %.3f [expr {min(0, [worst_slack -max])}]]"
+    puts $summary "tns_ns [format %.3f [total_negative_slack -max]]"
+    puts $summary "worst_setup_ns [format %.3f [worst_slack -max]]"
+    puts $summary "worst_hold_ns [format %.3f [worst_slack -min]]"
+    puts $summary "cells [cell_count]"
+    puts $summary "cell_area_um2 [format %.0f [cell_area]]"
+    puts $summary "core_area_um2 [format %.0f [core_area]]"
+    puts $summary "utilization_pct [format %.1f [expr {100 * [cell_area] / [core_area]}]]"
+    close $summary
+    puts [read [set channel [open ${prefix}_summary.txt]]]
+    close $channel
+}

@@ -1,0 +1,70 @@
+# NETLIST AND CONSTRAINTS
+set netlist         $build_dir/synth/tg_tile.v
+set flow_sdc        constraints/tg_tile.func.sdc
+set flow_free_ports {test_mode scan_en}
+
+# OUTLINE
+# Four tiles and their 20 um channels fit the die's width, so the tile's
+# width stays at 632 um and its height follows the measured cell area at
+# placement (see runs/).
+set tile_width      632.16
+set tile_height     1258.74
+set core_margin     3.78
+set utilization_max 68.0          ;# percent of the core at placement
+
+# LAYERS
+set signal_layers   Metal2-Metal4 ;# Metal1 carries pin access only
+set top_signal_layer Metal4
+set pin_layer_across_north_south Metal4
+set pin_layer_across_west_east  Metal3
+
+# POWER GRID
+# TopMetal1 straps are the tile's supply pins, which the top joins from
+# TopMetal2. Metal5 straps run along the middle of a row, between its rails.
+set grid_pin_layer  TopMetal1
+set tm1_width       2.2
+set tm1_pitch       75.6
+set m5_width        1.2
+set m5_pitch        37.8
+
+# SCAN
+set scan_chain_count 6
+set scan_pairs {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_enable_pin SCE
+set scan_data_pin   SCD
+set scan_out_pin    Q
+set scan_enable_port scan_en
+# Six chains carry the tile's 4,300 flops, so a chain holds about 720.
+set scan_chain_max  760
+set scan_in_ports   {}
+set scan_out_ports  {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    lappend scan_in_ports "scan_in\[$chain\]"
+    lappend scan_out_ports "scan_out\[$chain\]"
+}
+# First stages of synchronizers, which must not end a chain.
+set sync_first_stage {first_stage}
+
+# PLACEMENT
+set place_density   0.72
+
+# TARGETS OF THE FLOORPLAN CHECK
+# Edge of each port, by the first pattern that matches it.
+set pin_sides {
+    tclk        top
+    edge_valid* bottom
+    edge_fine*  bottom
+    scan_in*    left
+    scan_en     left
+    test_mode   left
+    scan_out*   right
+    *           top
+}
+set clock_port      tclk
+set macro_orientations {}         ;# the tile holds no macros
+set limits_file     signoff/tg_tile.limits.toml
