@@ -1,0 +1,213 @@
+// Event queue of one channel with its edge output registers.
+module tg_event_queue #(
+  parameter int ENTRIES = 12
+) (
+  input  logic        clock,
+  input  logic        rst_n,
+  input  logic        insert,           // vector insertion clock
+  input  logic [3:0]  new_valid,
+  input  logic [19:0] new_release,      // release clock of type e in bits 5e+4:5e
+  input  logic [39:0] new_fine,
+  input  logic [3:0]  new_immediate,    // release clock is the next clock
+  input  logic [4:0]  release_next,     // number of the next clock, modulo 32
+  output logic [3:0]  edge_valid,
+  output logic [39:0] edge_fine,
+  output logic [2:0]  collision_events,
+  output logic [2:0]  overflow_events,
+  output logic        occupied
+);
+
+  // ENTRIES
+  // An entry keeps the release clock modulo 32. A queued edge releases within
+  // 18 clocks of the clock counter, so the five bits compare exactly.
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_due;
+  logic [1:0]         entry_type    [ENTRIES];
+  logic [4:0]         entry_release [ENTRIES];
+  logic [9:0]         entry_fine    [ENTRIES];
+  logic [ENTRIES-1:0] releasing;
+
+  assign releasing = entry_valid & entry_due;
+
+  // COLLISION
+  // Each entry compares its release clock with the new edge of its own type
+  // only, so one compare per entry serves all four types.
+  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] hit [4];
+  logic [3:0]         arriving;
+  logic [3:0]         collide;
+  logic [3:0]         request;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      match[i] = entry_valid[i] && entry_release[i] == new_release[5*entry_type[i] +: 5];
+    end
+    for (int e = 0; e < 4; e++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        hit[e][i] = match[i] && entry_type[i] == 2'(e);
+      end
+      arriving[e] = insert && new_valid[e];
+      collide[e] = arriving[e] && |hit[e];
+      request[e] = arriving[e] && !(|hit[e]);
+    end
+  end
+
+  // FREE ENTRY RANKS
+  // free_rank[k] marks the free entry with k free entries below it. Insertions
+  // are at least two clocks apart, so the ranks for the next clock are built
+  // from the entries that stay after this clock's releases and are registered.
+  logic [ENTRIES-1:0] free_next;
+  logic [ENTRIES-1:0] rank_next [4];
+  logic [ENTRIES-1:0] free_rank [4];
+
+  assign free_next = ~entry_valid | releasing;
+
+  // Count the free entries up to each entry as "at least 1 to 4" flags, in a
+  // prefix tree to keep the count shallow.
+  function automatic logic [4:1] join_counts(input logic [4:1] low, input logic [4:1] high);
+    join_counts[1] = low[1] | high[1];
+    join_counts[2] = low[2] | high[2] | (low[1] & high[1]);
+    join_counts[3] = low[3] | high[3] | (low[2] & high[1]) | (low[1] & high[2]);
+    join_counts[4] = low[4] | high[4] | (low[3] & high[1]) | (low[2] & high[2]) | (low[1] & high[3]);
+  endfunction
+
+  logic [4:1] free_upto [ENTRIES];
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_upto[i] = {3'b0, free_next[i]};
+    end
+    for (int span = 1; span < ENTRIES; span = 2 * span) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if ((i / span) % 2 == 1) begin
+          free_upto[i] = join_counts(free_upto[(i / span) * span - 1], free_upto[i]);
+        end
+      end
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic [4:0] below;
+      below = i == 0 ? 5'b00001 : {free_upto[i-1], 1'b1};
+      for (int k = 0; k < 4; k++) begin
+        rank_next[k][i] = free_next[i] && below[k] && !below[k+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        free_rank[k] <= ENTRIES'(1) << k;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        free_rank[k] <= rank_next[k];
+      end
+    end
+  end
+
+  // ALLOCATION
+  logic [ENTRIES-1:0] grant [4];
+  logic [3:0]         overflow;
+
+  always_comb begin
+    logic [1:0] rank;
+    rank = 2'd0;
+    for (int e = 0; e < 4; e++) begin
+      grant[e] = request[e] ? free_rank[rank] : '0;
+      overflow[e] = request[e] && !(|free_rank[rank]);
+      rank = rank + 2'(request[e]);
+    end
+  end
+
+  assign collision_events = 3'(collide[0]) + 3'(collide[1]) + 3'(collide[2]) + 3'(collide[3]);
+  assign overflow_events = 3'(overflow[0]) + 3'(overflow[1]) + 3'(overflow[2]) + 3'(overflow[3]);
+
+  // RELEASE
+  logic [ENTRIES-1:0] release_select [4];
+  logic [3:0]         release_valid;
+  logic [39:0]        release_fine;
+
+  always_comb begin
+    release_fine = '0;
+    for (int e = 0; e < 4; e++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        release_select[e][i] = releasing[i] && entry_type[i] == 2'(e);
+        if (release_select[e][i]) begin
+          release_fine[10*e +: 10] = release_fine[10*e +: 10] | entry_fine[i];
+        end
+      end
+      release_valid[e] = |release_select[e];
+    end
+  end
+
+  // ENTRY UPDATE
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic [3:0] granted;
+    logic [3:0] written;
+    logic       taken;
+    logic [1:0] taken_type;
+    logic [4:0] taken_release;
+    logic [9:0] written_fine;
+    logic       taken_immediate;
+
+    always_comb begin
+      taken_release = '0;
+      written_fine = '0;
+      taken_immediate = 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        granted[e] = grant[e][i];
+        written[e] = grant[e][i] || (arriving[e] && hit[e][i]);
+        if (granted[e]) begin
+          taken_release = taken_release | new_release[5*e +: 5];
+          taken_immediate = taken_immediate | new_immediate[e];
+        end
+        if (written[e]) begin
+          written_fine = written_fine | new_fine[10*e +: 10];
+        end
+      end
+      taken = |granted;
+      taken_type = {granted[3] | granted[2], granted[3] | granted[1]};
+    end
+
+    always_ff @(posedge clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid[i] <= 1'b0;
+      end else begin
+        entry_valid[i] <= (entry_valid[i] && !releasing[i]) || taken;
+      end
+    end
+
+    // Precompute the match with the next clock, so release needs no compare.
+    always_ff @(posedge clock) begin
+      if (taken) begin
+        entry_due[i] <= taken_immediate;
+      end else begin
+        entry_due[i] <= entry_release[i] == release_next;
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (taken) begin
+        entry_type[i] <= taken_type;
+        entry_release[i] <= taken_release;
+      end
+      if (|written) begin
+        entry_fine[i] <= written_fine;
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_valid <= '0;
+      edge_fine <= '0;
+    end else begin
+      edge_valid <= release_valid;
+      edge_fine <= release_fine;
+    end
+  end
+
+  assign occupied = |entry_valid || |edge_valid;
+
+endmodule
