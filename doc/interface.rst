@@ -77,6 +77,7 @@ Ports
      - 32
      - lclk
      - read data, valid while ``status_ack`` is high, held until the next read
+       (zero after an lclk reset)
    * - ``status_busy``
      - out
      - 4
@@ -269,7 +270,8 @@ The sequencer puts the address on ``status_addr`` and then raises
 ``status_req``. The block takes one snapshot of the register in tclk, returns
 it on ``status_data`` and raises ``status_ack``. The sequencer then drops
 ``status_req``, the block drops ``status_ack``, and the next read may start.
-``status_data`` keeps its value until the next read returns.
+``status_data`` keeps its value until the next read returns, and is zero
+after an lclk reset.
 
 Edge outputs
 ------------

@@ -93,9 +93,10 @@ coarse = 10`` for every edge.
 Event queue
 -----------
 
-Each channel has 12 entries. An entry holds the release clock (8 bits), the
-fine code, the edge type and a valid bit. ``Q(t)`` is the set of entries at
-the start of clock ``t``.
+Each channel has 12 entries. An entry holds the release clock modulo 32, the
+fine code, the edge type and a valid bit. A queued edge releases at most 18
+clocks after its insertion, so five bits compare exactly. ``Q(t)`` is the
+set of entries at the start of clock ``t``.
 
 - Insertion. All edges of vector ``n``, on every channel and of both channel
   parities, are inserted in the same clock ``I(n) = T0 + S(n) + 8``.
@@ -181,9 +182,14 @@ is in flight, so a configure-then-run sequence always uses the new period. A
 table word below 2.0, which can only come from a word that was never
 written, is used as 2.0 and sets sticky ``period_clamped``.
 
-At period 2.0 the period of vector ``n+3`` is needed six clocks after vector
-``n`` is popped, counting the wait for the group's slot, the macro access and
-the wires from the die centre. Four entries cover that with one to spare.
+At period 2.0 a popped entry is replaced only after ten clocks: the
+``pf_taken`` pulse and its register at the top, the wait for the group's
+slot, the macro access, the capture register, the ``pf`` register and the
+tile's input register. Four entries in the tile alone would therefore let
+the sibling group that waits for its slot fall one clock late. The top keeps
+a fifth vector with its period in a held register and pushes it as soon as
+the tile has room, so up to five vectors are read ahead in all and the
+waiting group keeps one clock of margin.
 
 Resets
 ------
@@ -197,7 +203,10 @@ domain. An asynchronous reset edge can then never change a FIFO word, a
 pointer or a macro input inside another register's setup window. The link
 FIFOs are cleared in a fixed order: the tclk side stops popping and writing
 tables and clears its pointers first, and the lclk side clears its write
-pointers only once it sees the tclk side in reset.
+pointers only once it sees the tclk side in reset. The lclk side stops
+accepting words two lclk clocks after either reset pin falls. After both
+pins rise, ``link_ready`` stays low until the tclk side has left reset and
+the lclk side has seen it, which takes at most 8 lclk clocks.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,88 @@
+// One offset macro with its input, capture and strip registers.
+module tg_offset_bank (
+  input  logic        tclk,
+  input  logic        reset_n,        // tclk reset
+  input  logic        test_mode,
+
+  // read request from the tile, high in clock S+1
+  input  logic        read_valid,
+  input  logic [6:0]  read_set,
+
+  // compact write bus
+  input  logic        write_valid,
+  input  logic        write_parity,
+  input  logic [6:0]  write_set,
+  input  logic [15:0] write_value,
+  input  logic [3:0]  write_lanes,
+
+  // even words in clock S+5, odd words in S+6
+  output logic [63:0] offset_word
+);
+
+  // INPUT REGISTERS
+  logic        enable;
+  logic        read_enable;
+  logic        write_enable;
+  logic        odd_due;
+  logic [7:0]  address;
+  logic [15:0] value;
+  logic [3:0]  lanes;
+
+  always_ff @(posedge tclk or negedge reset_n) begin
+    if (!reset_n) begin
+      enable <= 1'b0;
+      read_enable <= 1'b0;
+      write_enable <= 1'b0;
+      odd_due <= 1'b0;
+    end else begin
+      enable <= read_valid || odd_due || write_valid;
+      read_enable <= read_valid || odd_due;
+      write_enable <= write_valid;
+      odd_due <= read_valid;
+    end
+  end
+
+  // Even address {0, set} in S+2, odd address {1, set} in S+3.
+  always_ff @(posedge tclk) begin
+    if (read_valid) begin
+      address <= {1'b0, read_set};
+    end else if (odd_due) begin
+      address <= {1'b1, address[6:0]};
+    end else begin
+      address <= {write_parity, write_set};
+    end
+    value <= write_value;
+    lanes <= write_lanes;
+  end
+
+  // MACRO
+  logic [63:0] read_data;
+
+  tg_sram_256x64 u_sram (
+    .clock        (tclk),
+    .test_mode    (test_mode),
+    .enable       (enable),
+    .write_enable (write_enable),
+    .read_enable  (read_enable),
+    .address      (address),
+    .write_data   (value),
+    .write_lanes  (lanes),
+    .read_data    (read_data)
+  );
+
+  // CAPTURE AND STRIP
+  // The capture register sits at the macro pins and does nothing else, since
+  // the macro's clock-to-output takes most of the clock.
+  logic [63:0] capture;
+
+  always_ff @(posedge tclk) begin
+    capture <= read_data;
+    offset_word <= capture;
+  end
+
+  // CHECKS
+  // Starts are two clocks apart at least, and the tables are written only in IDLE.
+  assert property (@(posedge tclk) disable iff (reset_n !== 1'b1) !(read_valid && odd_due));
+  assert property (@(posedge tclk) disable iff (reset_n !== 1'b1) !(write_valid && (read_valid || odd_due)));
+
+endmodule

@@ -1,0 +1,40 @@
+// Wrapper of the 256x64 single-port offset macro with its compact write bus.
+module tg_sram_256x64 (
+  input  logic        clock,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic        read_enable,
+  input  logic [7:0]  address,
+  input  logic [15:0] write_data,    // one Q4.12 offset, copied to every lane
+  input  logic [3:0]  write_lanes,   // one bit per 16-bit lane
+  output logic [63:0] read_data
+);
+
+  logic [63:0] lane_mask;
+
+  // EXPANSION AT THE PINS
+  assign lane_mask = {{16{write_lanes[3]}}, {16{write_lanes[2]}}, {16{write_lanes[1]}}, {16{write_lanes[0]}}};
+
+  // MACRO
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clock),
+    .A_MEN       (enable & ~test_mode),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       ({4{write_data}}),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (lane_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule

@@ -1,0 +1,280 @@
+// Top level of the dombra-TG edge timing generator.
+module tg_top #(
+  parameter int CHANNELS = 8
+) (
+  input  logic                      tclk,
+  input  logic                      tclk_rst_n,
+  input  logic                      lclk,
+  input  logic                      lclk_rst_n,
+
+  input  logic [3:0]                link_valid,
+  output logic [3:0]                link_ready,
+  input  logic [159:0]              link_data,
+  input  logic                      sync_start,
+
+  input  logic                      status_req,
+  input  logic [5:0]                status_addr,
+  output logic                      status_ack,
+  output logic [31:0]               status_data,
+  output logic [3:0]                status_busy,
+  output logic                      status_alert,
+
+  output logic [16*CHANNELS-1:0]    edge_valid,
+  output logic [160*CHANNELS-1:0]   edge_fine,
+
+  input  logic                      test_mode,
+  input  logic                      scan_en,
+  input  logic [31:0]               scan_in,
+  output logic [31:0]               scan_out
+);
+
+  localparam int GROUPS = 4;
+  localparam int PAIRS = (CHANNELS + 1) / 2;
+
+  // RESET SYNCHRONIZERS
+  // Each reset pin has its own chain into each domain.
+  logic tclk_reset_n;
+  logic tclk_link_reset_n;
+  logic tclk_any_reset_n;
+  logic lclk_reset_n;
+  logic lclk_tclk_reset_n;
+  logic tclk_any_reset_q_n;
+  logic lclk_read_side_reset_n;
+  logic write_stop;
+  logic write_clear;
+
+  tg_reset_sync u_tclk_reset (
+    .clock       (tclk),
+    .test_mode   (test_mode),
+    .reset_in_n  (tclk_rst_n),
+    .reset_out_n (tclk_reset_n)
+  );
+
+  tg_reset_sync u_tclk_link_reset (
+    .clock       (tclk),
+    .test_mode   (test_mode),
+    .reset_in_n  (lclk_rst_n),
+    .reset_out_n (tclk_link_reset_n)
+  );
+
+  tg_reset_sync u_lclk_reset (
+    .clock       (lclk),
+    .test_mode   (test_mode),
+    .reset_in_n  (lclk_rst_n),
+    .reset_out_n (lclk_reset_n)
+  );
+
+  tg_reset_sync u_lclk_tclk_reset (
+    .clock       (lclk),
+    .test_mode   (test_mode),
+    .reset_in_n  (tclk_rst_n),
+    .reset_out_n (lclk_tclk_reset_n)
+  );
+
+  // Both inputs change on tclk edges only, so the AND cannot pulse a release.
+  assign tclk_any_reset_n = tclk_reset_n && tclk_link_reset_n;
+
+  // The lclk side stops writing as soon as it sees either reset pin, but
+  // clears its write pointers only once it sees the read side in reset, so
+  // the read side can never sample a pointer that jumps.
+  always_ff @(posedge tclk) begin
+    tclk_any_reset_q_n <= tclk_any_reset_n;
+  end
+
+  tg_reset_sync u_lclk_read_side (
+    .clock       (lclk),
+    .test_mode   (test_mode),
+    .reset_in_n  (tclk_any_reset_q_n),
+    .reset_out_n (lclk_read_side_reset_n)
+  );
+
+  assign write_stop = !(lclk_reset_n && lclk_tclk_reset_n);
+  assign write_clear = !lclk_read_side_reset_n;
+
+  // SLOT COUNTER
+  logic slot;
+
+  always_ff @(posedge tclk or negedge tclk_reset_n) begin
+    if (!tclk_reset_n) begin
+      slot <= 1'b0;
+    end else begin
+      slot <= !slot;
+    end
+  end
+
+  // BURST SYNC
+  logic [GROUPS-1:0] burst_start;
+  logic              burst_pending;
+
+  tg_burst_sync #(
+    .TILES(GROUPS)
+  ) u_burst_sync (
+    .lclk         (lclk),
+    .lclk_reset_n (lclk_reset_n),
+    .sync_start   (sync_start),
+    .tclk         (tclk),
+    .tclk_reset_n (tclk_reset_n),
+    .burst_start  (burst_start),
+    .pending      (burst_pending)
+  );
+
+  // GROUP SIGNALS
+  logic                  period_request [GROUPS];
+  logic                  period_write [GROUPS];
+  logic [6:0]            period_set [GROUPS];
+  logic [23:0]           period_value [GROUPS];
+  logic [23:0]           period_word [GROUPS];
+
+  logic                  pf_valid [GROUPS];
+  logic [6:0]            pf_set [GROUPS];
+  logic [4*CHANNELS-1:0] pf_control [GROUPS];
+  logic [23:0]           pf_period [GROUPS];
+  logic                  pf_end [GROUPS];
+  logic                  pf_taken [GROUPS];
+  logic                  rd_valid [GROUPS];
+  logic [6:0]            rd_set [GROUPS];
+  logic [64*PAIRS-1:0]   offset_data [GROUPS];
+  logic                  cfg_valid [GROUPS];
+  logic [1:0]            cfg_op [GROUPS];
+  logic [7:0]            cfg_data [GROUPS];
+  logic [3:0]            status_sel [GROUPS];
+  logic [31:0]           status_word [GROUPS];
+  logic [2:0]            tile_state [GROUPS];
+  logic [GROUPS-1:0]     tile_busy;
+  logic [1:0]            tile_sticky [GROUPS];
+  logic [2:0]            top_sticky [GROUPS];
+  logic                  wake [GROUPS];
+  logic                  link_rst [GROUPS];
+  logic                  status_pending;
+
+  // GROUPS
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    tg_group_slice #(
+      .CHANNELS (CHANNELS),
+      .GROUP    (g)
+    ) u_slice (
+      .lclk              (lclk),
+      .write_stop        (write_stop),
+      .write_clear       (write_clear),
+      .link_valid        (link_valid[g]),
+      .link_data         (link_data[40*g +: 40]),
+      .link_ready        (link_ready[g]),
+      .tclk              (tclk),
+      .tclk_reset_n      (tclk_reset_n),
+      .tclk_link_reset_n (tclk_link_reset_n),
+      .tclk_any_reset_n  (tclk_any_reset_n),
+      .test_mode         (test_mode),
+      .slot              (slot),
+      .period_request    (period_request[g]),
+      .period_write      (period_write[g]),
+      .period_set        (period_set[g]),
+      .period_value      (period_value[g]),
+      .period_word       (period_word[g]),
+      .pf_valid          (pf_valid[g]),
+      .pf_set            (pf_set[g]),
+      .pf_control        (pf_control[g]),
+      .pf_period         (pf_period[g]),
+      .pf_end            (pf_end[g]),
+      .pf_taken          (pf_taken[g]),
+      .rd_valid          (rd_valid[g]),
+      .rd_set            (rd_set[g]),
+      .offset_data       (offset_data[g]),
+      .cfg_valid         (cfg_valid[g]),
+      .cfg_op            (cfg_op[g]),
+      .cfg_data          (cfg_data[g]),
+      .tile_state        (tile_state[g]),
+      .wake              (wake[g]),
+      .link_rst          (link_rst[g]),
+      .burst_pending     (burst_pending),
+      .status_pending    (status_pending),
+      .sticky            (top_sticky[g])
+    );
+  end
+
+  // PERIOD MACROS
+  // Macro k serves group 2k in even slots and group 2k+1 in odd slots.
+  for (genvar k = 0; k < GROUPS / 2; k++) begin : g_period
+    logic [23:0] word;
+
+    tg_period_bank u_bank (
+      .tclk           (tclk),
+      .reset_n        (tclk_reset_n),
+      .test_mode      (test_mode),
+      .slot           (slot),
+      .request_valid  ({period_request[2*k+1], period_request[2*k]}),
+      .request_write  ({period_write[2*k+1], period_write[2*k]}),
+      .request_set    ('{period_set[2*k], period_set[2*k+1]}),
+      .request_period ('{period_value[2*k], period_value[2*k+1]}),
+      .period_word    (word)
+    );
+
+    assign period_word[2*k] = word;
+    assign period_word[2*k+1] = word;
+  end
+
+  // STATUS
+  tg_status_read #(
+    .CHANNELS (CHANNELS),
+    .TILES    (GROUPS)
+  ) u_status (
+    .lclk             (lclk),
+    .lclk_reset_n     (lclk_reset_n),
+    .status_req       (status_req),
+    .status_addr      (status_addr),
+    .status_ack       (status_ack),
+    .status_data      (status_data),
+    .status_busy      (status_busy),
+    .status_alert     (status_alert),
+    .tclk             (tclk),
+    .tclk_reset_n     (tclk_reset_n),
+    .tclk_any_reset_n (tclk_any_reset_n),
+    .status_sel       (status_sel),
+    .status_word      (status_word),
+    .tile_state       (tile_state),
+    .tile_busy        (tile_busy),
+    .tile_sticky      (tile_sticky),
+    .top_sticky       (top_sticky),
+    .pending          (status_pending)
+  );
+
+  // TILES
+  for (genvar g = 0; g < GROUPS; g++) begin : g_tile
+    tg_tile #(
+      .CHANNELS (CHANNELS)
+    ) u_tile (
+      .tclk        (tclk),
+      .rst_n       (tclk_reset_n),
+      .link_rst    (link_rst[g]),
+      .wake        (wake[g]),
+      .pf_valid    (pf_valid[g]),
+      .pf_set      (pf_set[g]),
+      .pf_control  (pf_control[g]),
+      .pf_period   (pf_period[g]),
+      .pf_end      (pf_end[g]),
+      .pf_taken    (pf_taken[g]),
+      .burst_start (burst_start[g]),
+      .rd_valid    (rd_valid[g]),
+      .rd_set      (rd_set[g]),
+      .offset_data (offset_data[g]),
+      .cfg_valid   (cfg_valid[g]),
+      .cfg_op      (cfg_op[g]),
+      .cfg_data    (cfg_data[g]),
+      .status_sel  (status_sel[g]),
+      .status_word (status_word[g]),
+      .state       (tile_state[g]),
+      .busy        (tile_busy[g]),
+      .sticky      (tile_sticky[g]),
+      .edge_valid  (edge_valid[4*CHANNELS*g +: 4*CHANNELS]),
+      .edge_fine   (edge_fine[40*CHANNELS*g +: 40*CHANNELS]),
+      .test_mode   (test_mode),
+      .scan_en     (scan_en),
+      .scan_in     (scan_in[6*g +: 6]),
+      .scan_out    (scan_out[6*g +: 6])
+    );
+  end
+
+  // TOP SCAN CHAINS
+  // Chains 24 to 31 are stitched after placement.
+  assign scan_out[31:24] = '0;
+
+endmodule
