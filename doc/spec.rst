@@ -605,9 +605,18 @@ Block
 
 The block has about 24,000 flops (4 x 4,300 and 6,800) and, at this estimate,
 about 110,000 cells, against the budget of 124,000 and the locked ceilings
-of 50,000 per tile and 48,000 at the top. The measured counts are recorded
-here after the first synthesis, and the value of ``CHANNELS`` is set from
-them.
+of 50,000 per tile and 48,000 at the top. The measured counts follow.
+
+Measured size and CHANNELS
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the tile gave 28,831 cells (28,385 without buffers
+and ties) and 4,302 registers at ``CHANNELS = 8``, 25,752 at 7 and 22,016
+at 6 (run ``tile_channels``). Seven channels come nearest the estimate of
+25,000 cells, but they would give 28 channels a chip, and the instrument
+card needs 32 from each of its eight chips. ``CHANNELS`` therefore stays at
+8. The tile is 13% over its estimate and well within its locked ceiling of
+50,000 cells.
 
 Floorplan
 ---------

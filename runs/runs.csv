@@ -1,0 +1,7 @@
+run,block,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,cells,record
+tile-synth-1,tg_tile,synthesis,-1.075,-551.563,,,,489559,,34059,tile_synth_1.rst
+tile-floorplan-1,tg_tile,floorplan (grid failed),,,,,,,,,tile_floorplan_1.rst
+tile-place-1,tg_tile,placement,0.000,0.000,0.222,,,529963,63.8,32584,tile_place_1.rst
+tile-place-2,tg_tile,placement,0.000,0.000,0.223,22,,528763,67.7,32429,tile_place_2.rst
+tile-place-3,tg_tile,placement,-0.225,-5.748,0.245,,,528437,67.6,32504,tile_place_3.rst
+tile-channels,tg_tile,synthesis (CHANNELS 6 7 8),,,,,,438407,,28831,tile_channels.rst
