@@ -238,40 +238,137 @@ module tg_top #(
   );
 
   // TILES
-  for (genvar g = 0; g < GROUPS; g++) begin : g_tile
-    tg_tile #(
-      .CHANNELS (CHANNELS)
-    ) u_tile (
-      .tclk        (tclk),
-      .rst_n       (tclk_reset_n),
-      .link_rst    (link_rst[g]),
-      .wake        (wake[g]),
-      .pf_valid    (pf_valid[g]),
-      .pf_set      (pf_set[g]),
-      .pf_control  (pf_control[g]),
-      .pf_period   (pf_period[g]),
-      .pf_end      (pf_end[g]),
-      .pf_taken    (pf_taken[g]),
-      .burst_start (burst_start[g]),
-      .rd_valid    (rd_valid[g]),
-      .rd_set      (rd_set[g]),
-      .offset_data (offset_data[g]),
-      .cfg_valid   (cfg_valid[g]),
-      .cfg_op      (cfg_op[g]),
-      .cfg_data    (cfg_data[g]),
-      .status_sel  (status_sel[g]),
-      .status_word (status_word[g]),
-      .state       (tile_state[g]),
-      .busy        (tile_busy[g]),
-      .sticky      (tile_sticky[g]),
-      .edge_valid  (edge_valid[4*CHANNELS*g +: 4*CHANNELS]),
-      .edge_fine   (edge_fine[40*CHANNELS*g +: 40*CHANNELS]),
-      .test_mode   (test_mode),
-      .scan_en     (scan_en),
-      .scan_in     (scan_in[6*g +: 6]),
-      .scan_out    (scan_out[6*g +: 6])
-    );
-  end
+  tg_tile #(
+    .CHANNELS (CHANNELS)
+  ) u_tile0 (
+    .tclk        (tclk),
+    .rst_n       (tclk_reset_n),
+    .link_rst    (link_rst[0]),
+    .wake        (wake[0]),
+    .pf_valid    (pf_valid[0]),
+    .pf_set      (pf_set[0]),
+    .pf_control  (pf_control[0]),
+    .pf_period   (pf_period[0]),
+    .pf_end      (pf_end[0]),
+    .pf_taken    (pf_taken[0]),
+    .burst_start (burst_start[0]),
+    .rd_valid    (rd_valid[0]),
+    .rd_set      (rd_set[0]),
+    .offset_data (offset_data[0]),
+    .cfg_valid   (cfg_valid[0]),
+    .cfg_op      (cfg_op[0]),
+    .cfg_data    (cfg_data[0]),
+    .status_sel  (status_sel[0]),
+    .status_word (status_word[0]),
+    .state       (tile_state[0]),
+    .busy        (tile_busy[0]),
+    .sticky      (tile_sticky[0]),
+    .edge_valid  (edge_valid[4*CHANNELS*0 +: 4*CHANNELS]),
+    .edge_fine   (edge_fine[40*CHANNELS*0 +: 40*CHANNELS]),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[6*0 +: 6]),
+    .scan_out    (scan_out[6*0 +: 6])
+  );
+
+  tg_tile #(
+    .CHANNELS (CHANNELS)
+  ) u_tile1 (
+    .tclk        (tclk),
+    .rst_n       (tclk_reset_n),
+    .link_rst    (link_rst[1]),
+    .wake        (wake[1]),
+    .pf_valid    (pf_valid[1]),
+    .pf_set      (pf_set[1]),
+    .pf_control  (pf_control[1]),
+    .pf_period   (pf_period[1]),
+    .pf_end      (pf_end[1]),
+    .pf_taken    (pf_taken[1]),
+    .burst_start (burst_start[1]),
+    .rd_valid    (rd_valid[1]),
+    .rd_set      (rd_set[1]),
+    .offset_data (offset_data[1]),
+    .cfg_valid   (cfg_valid[1]),
+    .cfg_op      (cfg_op[1]),
+    .cfg_data    (cfg_data[1]),
+    .status_sel  (status_sel[1]),
+    .status_word (status_word[1]),
+    .state       (tile_state[1]),
+    .busy        (tile_busy[1]),
+    .sticky      (tile_sticky[1]),
+    .edge_valid  (edge_valid[4*CHANNELS*1 +: 4*CHANNELS]),
+    .edge_fine   (edge_fine[40*CHANNELS*1 +: 40*CHANNELS]),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[6*1 +: 6]),
+    .scan_out    (scan_out[6*1 +: 6])
+  );
+
+  tg_tile #(
+    .CHANNELS (CHANNELS)
+  ) u_tile2 (
+    .tclk        (tclk),
+    .rst_n       (tclk_reset_n),
+    .link_rst    (link_rst[2]),
+    .wake        (wake[2]),
+    .pf_valid    (pf_valid[2]),
+    .pf_set      (pf_set[2]),
+    .pf_control  (pf_control[2]),
+    .pf_period   (pf_period[2]),
+    .pf_end      (pf_end[2]),
+    .pf_taken    (pf_taken[2]),
+    .burst_start (burst_start[2]),
+    .rd_valid    (rd_valid[2]),
+    .rd_set      (rd_set[2]),
+    .offset_data (offset_data[2]),
+    .cfg_valid   (cfg_valid[2]),
+    .cfg_op      (cfg_op[2]),
+    .cfg_data    (cfg_data[2]),
+    .status_sel  (status_sel[2]),
+    .status_word (status_word[2]),
+    .state       (tile_state[2]),
+    .busy        (tile_busy[2]),
+    .sticky      (tile_sticky[2]),
+    .edge_valid  (edge_valid[4*CHANNELS*2 +: 4*CHANNELS]),
+    .edge_fine   (edge_fine[40*CHANNELS*2 +: 40*CHANNELS]),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[6*2 +: 6]),
+    .scan_out    (scan_out[6*2 +: 6])
+  );
+
+  tg_tile #(
+    .CHANNELS (CHANNELS)
+  ) u_tile3 (
+    .tclk        (tclk),
+    .rst_n       (tclk_reset_n),
+    .link_rst    (link_rst[3]),
+    .wake        (wake[3]),
+    .pf_valid    (pf_valid[3]),
+    .pf_set      (pf_set[3]),
+    .pf_control  (pf_control[3]),
+    .pf_period   (pf_period[3]),
+    .pf_end      (pf_end[3]),
+    .pf_taken    (pf_taken[3]),
+    .burst_start (burst_start[3]),
+    .rd_valid    (rd_valid[3]),
+    .rd_set      (rd_set[3]),
+    .offset_data (offset_data[3]),
+    .cfg_valid   (cfg_valid[3]),
+    .cfg_op      (cfg_op[3]),
+    .cfg_data    (cfg_data[3]),
+    .status_sel  (status_sel[3]),
+    .status_word (status_word[3]),
+    .state       (tile_state[3]),
+    .busy        (tile_busy[3]),
+    .sticky      (tile_sticky[3]),
+    .edge_valid  (edge_valid[4*CHANNELS*3 +: 4*CHANNELS]),
+    .edge_fine   (edge_fine[40*CHANNELS*3 +: 40*CHANNELS]),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in[6*3 +: 6]),
+    .scan_out    (scan_out[6*3 +: 6])
+  );
 
   // TOP SCAN CHAINS
   // Chains 24 to 31 are stitched after placement.
