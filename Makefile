@@ -113,3 +113,5 @@ help:
 	@echo "make tile-place      scan, placement and the tile's abstract ($(TILE_LEF))"
 	@echo "make tile-check      floorplan and scan targets of the placed tile"
 	@echo "make tile-early      early sign-off of the placed tile"
+include flow/tg_tile/back.mk
+include tests/checks.mk

@@ -238,9 +238,9 @@ module tg_top #(
   );
 
   // TILES
-  tg_tile #(
-    .CHANNELS (CHANNELS)
-  ) u_tile0 (
+  // A hardened tile takes no parameter override, so its own default of
+  // CHANNELS must equal the top's.
+  tg_tile u_tile0 (
     .tclk        (tclk),
     .rst_n       (tclk_reset_n),
     .link_rst    (link_rst[0]),
@@ -271,9 +271,7 @@ module tg_top #(
     .scan_out    (scan_out[6*0 +: 6])
   );
 
-  tg_tile #(
-    .CHANNELS (CHANNELS)
-  ) u_tile1 (
+  tg_tile u_tile1 (
     .tclk        (tclk),
     .rst_n       (tclk_reset_n),
     .link_rst    (link_rst[1]),
@@ -304,9 +302,7 @@ module tg_top #(
     .scan_out    (scan_out[6*1 +: 6])
   );
 
-  tg_tile #(
-    .CHANNELS (CHANNELS)
-  ) u_tile2 (
+  tg_tile u_tile2 (
     .tclk        (tclk),
     .rst_n       (tclk_reset_n),
     .link_rst    (link_rst[2]),
@@ -337,9 +333,7 @@ module tg_top #(
     .scan_out    (scan_out[6*2 +: 6])
   );
 
-  tg_tile #(
-    .CHANNELS (CHANNELS)
-  ) u_tile3 (
+  tg_tile u_tile3 (
     .tclk        (tclk),
     .rst_n       (tclk_reset_n),
     .link_rst    (link_rst[3]),

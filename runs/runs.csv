@@ -5,3 +5,8 @@ tile-place-1,tg_tile,placement,0.000,0.000,0.222,,,529963,63.8,32584,tile_place_
 tile-place-2,tg_tile,placement,0.000,0.000,0.223,22,,528763,67.7,32429,tile_place_2.rst
 tile-place-3,tg_tile,placement,-0.225,-5.748,0.245,,,528437,67.6,32504,tile_place_3.rst
 tile-channels,tg_tile,synthesis (CHANNELS 6 7 8),,,,,,438407,,28831,tile_channels.rst
+top-synth-1,tg_top,synthesis,-0.532,-15.841,,,,417922,,17805,top_synth_1.rst
+top-synth-2,tg_top,synthesis,0.832,0.000,,,,440872,,19167,top_synth_1.rst
+top-place-1,tg_top,placement,-2.376,-10.728,-0.641,0,,589027,,27334,top_place_1.rst
+top-place-2,tg_top,placement,0.000,0.000,-0.636,0,,576141,60.6,26475,top_place_1.rst
+top-place-3,tg_top,placement,0.000,0.000,-0.669,0,,717062,59.5,33449,top_place_1.rst

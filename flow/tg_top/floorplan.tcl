@@ -1,0 +1,154 @@
+source flow/lib/setup.tcl
+
+read_kit slow $macro_lefs $macro_libs
+open_netlist $netlist
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# MACROS BY MASTER
+set offset_master [$db findMaster $offset_macro]
+set period_master [$db findMaster $period_macro]
+set tile_master [$db findMaster $tile_macro]
+set offset_macros {}
+set period_macros {}
+set tiles {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {$master == $offset_master} {
+        lappend offset_macros $inst
+    } elseif {$master == $period_master} {
+        lappend period_macros $inst
+    } elseif {$master == $tile_master} {
+        lappend tiles $inst
+    }
+}
+if {[llength $offset_macros] != 16 || [llength $period_macros] != 2 || [llength $tiles] != 4} {
+    error "expected 16 offset macros, 2 period macros and 4 tiles, found\
+        [llength $offset_macros], [llength $period_macros] and [llength $tiles]"
+}
+
+# Row slot of an offset macro, 4g+m for macro m of group g, from the two
+# numbers in its instance name, so that macro m stands above channels 2m
+# and 2m+1 of tile g.
+proc table_slot {inst} {
+    if {![regexp $::offset_slot_pattern [$inst getName] -> group macro]} {
+        error "no group and macro number in [$inst getName]"
+    }
+    return [expr {4 * $group + $macro}]
+}
+proc by_slot {a b} {
+    expr {[table_slot $a] - [table_slot $b]}
+}
+proc by_name {a b} {
+    string compare [$a getName] [$b getName]
+}
+set offset_macros [lsort -command by_slot $offset_macros]
+set period_macros [lsort -command by_name $period_macros]
+set tiles [lsort -command by_name $tiles]
+
+# The macros stand turned by 90 degrees, so their width in the row is the
+# master's height.
+set offset_width [microns [$offset_master getHeight]]
+set offset_height [microns [$offset_master getWidth]]
+set period_width [microns [$period_master getHeight]]
+set period_height [microns [$period_master getWidth]]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+
+# DIE AND CORE
+# The end gaps carry only wires, so the core stops at their inner edge.
+foreach lib [$db getLibs] {
+    set site [$lib findSite $kit_site]
+    if {$site ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set macro_row [expr {2 * $end_gap + 16 * $offset_width + 8 * $offset_channel + $period_width + $period_channel}]
+set die_width [expr {ceil($macro_row / $site_width) * $site_width}]
+set core_left [expr {$end_gap - $macro_halo}]
+set core_bottom [expr {2 * $row_height}]
+set core_right [expr {$die_width - $core_left}]
+set macro_row_top [expr {$tile_lift + $tile_height + $strip_height + $offset_height}]
+set core_top [expr {$core_bottom + ceil(($macro_row_top - $core_bottom) / $row_height) * $row_height}]
+set die_height [expr {$core_top + $core_bottom}]
+initialize_floorplan -site $kit_site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+make_kit_tracks
+set_routing_layers -signal $signal_layers
+lassign [core_box] core_left core_bottom core_right core_top
+
+# TILES
+# Four tiles in a row above the south edge, the row centred on the die. The
+# outer tiles reach a few microns past the core's edge, which place_macro
+# refuses, so the tiles are placed in the database directly.
+set tile_row [expr {4 * $tile_width + 3 * $tile_gap}]
+set x [expr {round(($die_width - $tile_row) / 2 / $site_width) * $site_width}]
+foreach tile $tiles {
+    $tile setOrient R0
+    $tile setLocation [dbu $x] [dbu $tile_lift]
+    $tile setPlacementStatus FIRM
+    set x [expr {$x + $tile_width + $tile_gap}]
+}
+set tile_top [expr {$tile_lift + $tile_height}]
+
+# TABLE MACROS
+# One row under the north edge, west to east: the end gap, the offset macros
+# of tiles 0 and 1, the period slot, the offset macros of tiles 2 and 3 and
+# the other end gap. Each pair of offset macros faces one channel, so the
+# first of a pair turns its pins east (R90) and the second west (R270), and
+# neighbouring pairs stand back to back. The two period macros are stacked
+# in one slot with their pins east, facing the centre channel.
+set macro_top $core_top
+set macro_bottom [expr {$macro_top - $offset_height}]
+set x $end_gap
+foreach macro $offset_macros {
+    set slot [table_slot $macro]
+    if {$slot == 8} {
+        set y $macro_top
+        foreach period $period_macros {
+            set y [expr {$y - $period_height}]
+            place_macro -macro_name [$period getName] -location [list $x $y] -orientation R90 -exact
+            $period setPlacementStatus FIRM
+        }
+        set period_channel_left [expr {$x + $period_width}]
+        set x [expr {$period_channel_left + $period_channel}]
+    }
+    set orientation [expr {$slot % 2 ? "R270" : "R90"}]
+    place_macro -macro_name [$macro getName] -location [list $x $macro_bottom] -orientation $orientation -exact
+    $macro setPlacementStatus FIRM
+    set x [expr {$x + $offset_width + ($slot % 2 ? 0 : $offset_channel)}]
+}
+
+# ROWS AND BLOCKAGES
+# Rows stop short of every macro, which leaves the router room to reach the
+# table macros' side pins.
+cut_rows -halo_width_x $macro_halo -halo_width_y $row_height
+
+# No rows between the tiles, where a cell would only lengthen wires, and a
+# blockage over the whole tile row for every later step.
+foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
+    set gap_left [[$left getBBox] xMax]
+    set gap_right [[$right getBBox] xMin]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $gap_left && [$box xMax] <= $gap_right && [$box yMin] < [dbu [expr {$tile_top + $row_height}]]} {
+            odb::dbRow_destroy $row
+        }
+    }
+}
+create_blockage -region [list [microns [[[lindex $tiles 0] getBBox] xMin]] $tile_lift \
+    [microns [[[lindex $tiles end] getBBox] xMax]] $tile_top]
+
+# PINS
+source $block_dir/pins.tcl
+
+# POWER GRID
+source $block_dir/pdn.tcl
+
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
+    [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
+report_design_area
+save_stage 1_floorplan

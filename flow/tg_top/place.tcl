@@ -1,0 +1,80 @@
+source flow/lib/setup.tcl
+
+read_kit slow $macro_lefs $macro_libs
+open_stage 3_1_global_place
+read_constraints
+read_kit_wires
+
+# PORT BUFFERS AND REPAIR
+# Repair builds the scan enable's buffer tree with the other high-fanout
+# nets, since the flow leaves scan_en free of case analysis.
+estimate_parasitics -placement
+buffer_ports
+
+# Every port that switches keeps a buffer of its own. Ports that the step
+# above passed over get one here, and repairs may not take them away.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $port in {tclk lclk test_mode}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set others [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $others] != 1 || ![regexp $kit_buffer_pattern [[[lindex $others 0] getMaster] getName]]} {
+        set name [string map {[ _ ] _} $port]
+        insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -buffer_name port_$name -net_name port_net_$name
+        set others [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+    }
+    lappend port_buffers [[lindex $others 0] getName]
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers]"
+
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+# Wires across the strip decide most paths, so setup is repaired on the
+# placement, with ideal clocks, before the tree is built.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+write_scan_chains $report_dir/3_2_scan_chains.tsv \
+    [lmap chain [concat {*}[dict values $scan_chains]] { string cat "scan_in\[$chain\]" }] \
+    $scan_data_pin $scan_out_pin
+
+# TIMING
+estimate_parasitics -placement
+report_stage 3_2_place
+
+# The top's utilization counts its own cells over the rows that the tiles,
+# the table macros and their halos leave.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+}
+set row_area [expr {$row_area / pow([$block getDbUnitsPerMicron], 2)}]
+set own_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set own_area [expr {$own_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set own_area [expr {$own_area / pow([$block getDbUnitsPerMicron], 2)}]
+set summary [open $report_dir/3_2_place_summary.txt a]
+puts $summary "row_area_um2 [format %.0f $row_area]"
+puts $summary "own_cell_area_um2 [format %.0f $own_area]"
+puts $summary "row_utilization_pct [format %.1f [expr {100 * $own_area / $row_area}]]"
+close $summary
+
+save_stage 3_2_place
+
+# CONGESTION
+# A first global route judges the channels. Its guides are not kept.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -allow_congestion -congestion_report_file $report_dir/3_2_congestion.rpt
