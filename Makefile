@@ -115,3 +115,4 @@ help:
 	@echo "make tile-early      early sign-off of the placed tile"
 include flow/tg_tile/back.mk
 include tests/checks.mk
+include tests/channels4.mk
