@@ -205,9 +205,14 @@ module tg_tb;
     return value;
   endfunction
 
+  function automatic bit [15:0] high_offset(int group, int channel, int set, int edge_type);
+    bit [31:0] hash;
+    hash = mix(32'(PATTERN_HIGH) * 32'h0100_0193 ^ 32'(group) << 24 ^ 32'(channel) << 16 ^ 32'(set) << 4 ^ 32'(edge_type));
+    return ((channel % 2 == 0) ? 16'hF000 : 16'hE800) | 16'(hash[10:0]);
+  endfunction
+
   function automatic bit [15:0] table_offset(int pattern, int group, int channel, int set, int edge_type);
     bit [31:0] hash;
-    bit [15:0] high;
     hash = mix(32'(pattern) * 32'h0100_0193 ^ 32'(group) << 24 ^ 32'(channel) << 16 ^ 32'(set) << 4 ^ 32'(edge_type));
     case (pattern)
       PATTERN_WORK: begin
@@ -215,11 +220,8 @@ module tg_tb;
         return hash[14:0];
       end
       PATTERN_ZERO: return 16'h0000;
-      PATTERN_HIGH: begin
-        high = (channel % 2 == 0) ? 16'hF000 : 16'hE800;
-        return high | 16'(hash[10:0]);
-      end
-      PATTERN_HIGH_LESS_TWO: return table_offset(PATTERN_HIGH, group, channel, set, edge_type) - 16'h2000;
+      PATTERN_HIGH: return high_offset(group, channel, set, edge_type);
+      PATTERN_HIGH_LESS_TWO: return high_offset(group, channel, set, edge_type) - 16'h2000;
       PATTERN_MAX: return 16'hFFFF;
       PATTERN_ROUND_TOP: begin
         bit [15:0] corners[6][4];
@@ -240,7 +242,7 @@ module tg_tb;
       PATTERN_PROBE_OLD: return 16'h4000 + 16'h0040 * 16'(4 * channel + edge_type);
       PATTERN_PROBE_NEW: return 16'h4008 + 16'h0040 * 16'(4 * channel + edge_type);
       PATTERN_MIXED: begin
-        if (channel % 2 == 0) return table_offset(PATTERN_HIGH, group, channel, set, edge_type);
+        if (channel % 2 == 0) return high_offset(group, channel, set, edge_type);
         return hash[12:0];
       end
       default: return hash[15:0];
