@@ -10,3 +10,7 @@ top-synth-2,tg_top,synthesis,0.832,0.000,,,,440872,,19167,top_synth_1.rst
 top-place-1,tg_top,placement,-2.376,-10.728,-0.641,0,,589027,,27334,top_place_1.rst
 top-place-2,tg_top,placement,0.000,0.000,-0.636,0,,576141,60.6,26475,top_place_1.rst
 top-place-3,tg_top,placement,0.000,0.000,-0.669,0,,717062,59.5,33449,top_place_1.rst
+tile-grt-1,tg_tile,global route (overflow),0.000,0.000,0.083,39,,540786,69.2,33371,tile_grt_1.rst
+tile-route-1,tg_tile,final (GDS and views),0.000,0.000,0.113,0,0,542324,69.4,33753,tile_route_1.rst
+tile-signoff-1,tg_tile,sign-off (FAIL: bench does not build),0.000,0.000,0.109,0,0,542324,69.4,33753,tile_signoff_1.rst
+tile-edge-1,tg_tile,final (trial SDC with 5.37 ns edge budget),0.000,0.000,0.095,0,0,544766,69.7,33731,tile_edge_1.rst

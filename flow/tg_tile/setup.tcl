@@ -53,6 +53,13 @@ set sync_first_stage {first_stage}
 # PLACEMENT
 set place_density   0.72
 
+# TIMING REPAIR
+# The hold margin covers the step from estimated to extracted wires.
+set hold_margin       0.03
+# Detailed routing starts only from at least this setup slack at global
+# route.
+set route_slack_floor -0.05
+
 # TARGETS OF THE FLOORPLAN CHECK
 # Edge of each port, by the first pattern that matches it.
 set pin_sides {

@@ -1,0 +1,83 @@
+# TILE BACK END
+# Clock tree, routing, fill and the hand-off views of the tile, from the
+# placed database of tile-place.
+FAST_LIB  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+KIT_LYT   := $(PLATFORM_DIR)/sg13g2.lyt
+KIT_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+RC_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
+TILE_BACK := $(TILE_SETUP) $(FAST_LIB)
+TILE_FINAL := $(TILE)/final
+TILE_VIEWS := $(TILE)/views
+
+# Detailed routing runs on eight threads.
+ROUTE_CORES ?= 8
+
+$(TILE)/4_1_cts.stamp: $(TILE)/3_2_place.odb $(TILE_BACK) flow/tg_tile/cts.tcl FORCE
+	$(stamp)
+
+$(TILE)/5_1_global_route.stamp: $(TILE)/4_1_cts.odb $(TILE_BACK) flow/tg_tile/route.tcl FORCE
+	$(stamp)
+
+$(TILE)/5_2_detailed_route.stamp: $(TILE)/5_1_global_route.odb $(TILE_BACK) flow/tg_tile/route.tcl FORCE
+	$(stamp)
+
+$(TILE)/6_final.stamp: $(TILE)/5_2_detailed_route.odb $(TILE_BACK) $(RC_RULES) flow/tg_tile/finish.tcl FORCE
+	$(stamp)
+
+# One stage of the back end: STAGE.odb, STAGE.def and any further results
+# from flow/tg_tile/SCRIPT.tcl, run with the settings given as a fourth
+# argument.
+define tile_back_stage
+$(TILE)/$(1).odb $(TILE)/$(1).def $(3) &: $(TILE)/$(1).stamp
+	@mkdir -p $(TILE)/logs
+	$(TILE_ENV) $(4) $(LAYOUT) flow/tg_tile/$(2).tcl 2>&1 | tee $(TILE)/logs/$(1).log
+endef
+$(eval $(call tile_back_stage,4_1_cts,cts))
+$(eval $(call tile_back_stage,5_1_global_route,route,,ROUTE_STAGE=5_1_global_route))
+$(eval $(call tile_back_stage,5_2_detailed_route,route,,ROUTE_STAGE=5_2_detailed_route NUM_CORES=$(ROUTE_CORES)))
+$(eval $(call tile_back_stage,6_final,finish,$(TILE_FINAL)/tg_tile.def $(TILE_FINAL)/tg_tile.v \
+    $(TILE_FINAL)/tg_tile_slow.spef $(TILE_FINAL)/tg_tile_typ.spef $(TILE_FINAL)/tg_tile_fast.spef))
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts.
+$(TILE)/gds.stamp: $(TILE_FINAL)/tg_tile.def $(TECH_LEF) $(CELL_LEF) $(KIT_LYT) $(KIT_GDS) flow/lib/def2gds.py FORCE
+	$(stamp)
+
+$(TILE_FINAL)/tg_tile.gds: $(TILE)/gds.stamp
+	klayout -zz -r flow/lib/def2gds.py -rd tech=$(KIT_LYT) -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF))" \
+	    -rd cells=$(KIT_GDS) -rd def_file=$(TILE_FINAL)/tg_tile.def -rd gds_file=$@ 2>&1 | tee $(TILE)/logs/gds.log
+
+# TIMING VIEWS AND ABSTRACT
+# Each corner's view is written in a session of its own; the typical
+# session also writes the abstract.
+$(TILE)/views.stamp: $(TILE)/6_final.odb $(TILE_FINAL)/tg_tile_slow.spef $(TILE_FINAL)/tg_tile_typ.spef \
+                     $(TILE_FINAL)/tg_tile_fast.spef $(TILE_SETUP) $(FAST_LIB) $(TYP_LIB) flow/tg_tile/views.tcl FORCE
+	$(stamp)
+
+TILE_VIEW_FILES := $(TILE_VIEWS)/tg_tile.lef $(TILE_VIEWS)/tg_tile_slow.lib \
+                   $(TILE_VIEWS)/tg_tile_typ.lib $(TILE_VIEWS)/tg_tile_fast.lib
+$(TILE_VIEW_FILES) &: $(TILE)/views.stamp
+	@mkdir -p $(TILE)/logs
+	for corner in typ slow fast; do \
+	    $(TILE_ENV) VIEW_CORNER=$$corner $(LAYOUT) flow/tg_tile/views.tcl 2>&1 | tee $(TILE)/logs/views_$$corner.log; \
+	done
+
+# PICTURE
+$(TILE)/reports/tile_final.png: $(TILE_FINAL)/tg_tile.def flow/lib/image.tcl
+	@mkdir -p $(@D) $(TILE)/logs
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=1.0 TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/lib/image.tcl > $(TILE)/logs/tile_final_image.log 2>&1
+
+.PHONY: tile-cts tile-global-route tile-route tile-final tile-gds tile-views tile-image tile-signoff
+tile-cts: $(TILE)/4_1_cts.def
+tile-global-route: $(TILE)/5_1_global_route.def
+tile-route: $(TILE)/5_2_detailed_route.def
+tile-final: $(TILE_FINAL)/tg_tile.def $(TILE_FINAL)/tg_tile.gds
+tile-gds: $(TILE_FINAL)/tg_tile.gds
+tile-views: $(TILE_VIEW_FILES)
+tile-image: $(TILE)/reports/tile_final.png
+
+# The full sign-off of the tile takes tens of minutes.
+tile-signoff: $(TILE_FINAL)/tg_tile.def $(TILE_FINAL)/tg_tile.gds $(TILE)/synth/tg_tile.v
+	signoff run signoff/tg_tile.toml --out $(BUILD)/signoff/tg_tile -j 8

@@ -1,0 +1,86 @@
+source flow/lib/setup.tcl
+
+read_kit {slow fast}
+set route_stage $::env(ROUTE_STAGE)
+set ::clock_tree_built 1
+
+# The router reports overflow and rule violations as marker files, and
+# writes a congestion report only where there is some.
+proc count_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# GLOBAL ROUTE
+# Metal2 keeps the most room in hand, because the cells' pins are reached
+# from it. The 0.65 that served larger IHP blocks overflowed by 39 tracks
+# over the channel 4 queue (runs/tile_grt_1.rst), so it is held at 0.4.
+if {$route_stage eq "5_1_global_route"} {
+    open_stage 4_1_cts
+    read_constraints
+    read_kit_wires
+
+    set_global_routing_layer_adjustment Metal2 0.4
+    set_global_routing_layer_adjustment Metal3 0.2
+    set_global_routing_layer_adjustment Metal4 0.2
+    set congestion_report $report_dir/5_1_congestion.rpt
+    file delete -force $congestion_report
+    global_route -congestion_report_file $congestion_report -verbose
+
+    # Timing on the global routes, with the new cells routed in place.
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    file delete -force $congestion_report
+    global_route -end_incremental
+
+    # Diodes now, so that the detailed route sees them.
+    estimate_parasitics -global_routing
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    check_placement -verbose
+    check_antennas -report_file $report_dir/5_1_antennas.txt
+
+    report_stage 5_1_global_route
+    save_stage 5_1_global_route
+
+    # Detailed routing starts only from a global route without overflow and
+    # with setup nearly met. The router ends with overflow left rather than
+    # stop, so the overflowing edges are counted in its congestion report.
+    set overflow_edges [count_markers $congestion_report]
+    puts "global route: $overflow_edges edges over capacity"
+    if {$overflow_edges > 0} {
+        error "global route overflows on $overflow_edges edges, see $congestion_report"
+    }
+    if {[worst_slack -max] < $route_slack_floor} {
+        error "setup slack [format %.3f [worst_slack -max]] ns at global route, under $route_slack_floor ns"
+    }
+}
+
+# DETAILED ROUTE
+if {$route_stage eq "5_2_detailed_route"} {
+    open_stage 5_1_global_route
+    read_constraints
+    read_kit_wires
+
+    detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
+        -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
+    check_antennas -report_file $report_dir/5_2_antennas.txt
+
+    set drc_report $report_dir/5_2_route_check.rpt
+    file delete -force $drc_report
+    detailed_route -check_only -output_drc $drc_report
+    set violations [count_markers $drc_report]
+    puts "detailed route: $violations violations"
+    save_stage 5_2_detailed_route
+    if {$violations > 0} {
+        error "$violations routing violations left"
+    }
+}
