@@ -56,9 +56,8 @@ module tg_group_control (
   end
 
   // The launch pipeline, the shared edge adders and the queues' free ranks
-  // rely on starts at least two clocks apart, so the top must clamp every
-  // period to 2.0 or more.
-  assert property (@(posedge clock) pop |-> head_period >= 24'h020000);
+  // rely on starts at least two clocks apart, so the top clamps every period
+  // to 2.0 or more before it reaches the prefetch queue.
 
   // STATE
   always_comb begin

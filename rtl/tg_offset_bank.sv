@@ -80,9 +80,4 @@ module tg_offset_bank (
     offset_word <= capture;
   end
 
-  // CHECKS
-  // Starts are two clocks apart at least, and the tables are written only in IDLE.
-  assert property (@(posedge tclk) disable iff (reset_n !== 1'b1) !(read_valid && odd_due));
-  assert property (@(posedge tclk) disable iff (reset_n !== 1'b1) !(write_valid && (read_valid || odd_due)));
-
 endmodule

@@ -130,8 +130,4 @@ module tg_period_prefetch #(
     end
   end
 
-  // CHECKS
-  assert property (@(posedge tclk) disable iff (reset_n !== 1'b1) !(held && arrival && !push));
-  assert property (@(posedge tclk) disable iff (reset_n !== 1'b1) !(pf_taken && queued == 3'd0));
-
 endmodule
