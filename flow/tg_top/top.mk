@@ -2,9 +2,8 @@
 TOP      := $(BUILD)/tg_top
 TOP_RTL  := $(filter-out $(TILE_RTL),$(sort $(wildcard rtl/*.sv)))
 TOP_SDC  := constraints/tg_top.func.sdc
-# The tile's abstract; another file may stand in for it while the tile is
-# placed anew.
-TOP_TILE_LEF ?= $(TILE_LEF)
+# The routed tile's abstract and slow timing view, written by tile-views.
+TOP_TILE_LEF ?= $(TILE)/views/tg_tile.lef
 TOP_ENV  := FLOW_DESIGN=tg_top FLOW_BLOCK_DIR=flow/tg_top FLOW_BUILD_DIR=$(TOP) TILE_LEF=$(TOP_TILE_LEF)
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MACRO_LIBS := $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -24,7 +23,7 @@ $(TOP)/synth/tg_top.v: $(TOP)/synth.stamp
 	SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(@D) SYNTH_NETLIST=$@ SYNTH_LIBS="$(SLOW_LIB) $(TOP_MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
 	$(SYNTH_TOOL) tools/top_synth.tcl 2>&1 | tee $(@D)/synth.log
 
-TOP_SETUP := $(FLOW_LIB) flow/tg_top/setup.tcl $(TOP_SDC) $(TOP_TILE_LEF) $(wildcard $(TILE_SLOW_LIB))
+TOP_SETUP := $(FLOW_LIB) flow/tg_top/setup.tcl $(TOP_SDC) $(TOP_TILE_LEF) $(TILE_SLOW_LIB)
 
 $(TOP)/1_floorplan.stamp: $(TOP)/synth/tg_top.v $(TOP_SETUP) flow/tg_top/floorplan.tcl \
                           flow/tg_top/pins.tcl flow/tg_top/pdn.tcl FORCE
