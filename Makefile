@@ -116,3 +116,8 @@ help:
 include flow/tg_tile/back.mk
 include tests/checks.mk
 include tests/channels4.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

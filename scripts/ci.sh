@@ -1,0 +1,85 @@
+#!/bin/bash
+# Runs every CI step in order, prints a result line for each and a closing count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+JOBS=${JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    mkdir -p build/ci
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# A sign-off run exits non-zero on FAIL or ERROR; OPEN and PARTIAL exit 0.
+
+# A floorplan check of BLOCK passes, or is open when every item that it
+# fails stands in signoff/pending as floorplan/BLOCK/ITEM. A failure that
+# names no item is a failure.
+floorplan_check() {
+    local block=$1
+    shift
+    local log=build/ci/floorplan_$block.out
+    if "$@" > "$log" 2>&1; then
+        cat "$log"
+        return 0
+    fi
+    cat "$log"
+    local items
+    items=$(sed -n 's/^FAIL \([A-Za-z0-9_]*\):.*/\1/p' "$log")
+    if [ -z "$items" ]; then
+        echo "the check failed without naming an item"
+        return 1
+    fi
+    local item open=1
+    for item in $items; do
+        if grep -qE "^floorplan/$block/$item[[:space:]]" signoff/pending 2>/dev/null; then
+            echo "open: floorplan/$block/$item is listed in signoff/pending"
+        else
+            echo "not listed in signoff/pending: floorplan/$block/$item"
+            open=0
+        fi
+    done
+    [ "$open" -eq 1 ]
+}
+# FUNCTION
+step lock              signoff lock
+step top_function      signoff run signoff/tg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top_function -j "$JOBS"
+step tile_function     signoff run signoff/tg_tile.toml --only lock,design --out build/ci/so_tile_function -j "$JOBS"
+step channels4         make bench-channels4
+step reset_x           make check-reset-x
+step check_cases       make check-cases
+
+# TILE, FROM SYNTHESIS TO GDS AND VIEWS
+step tile_final        make tile-final tile-views tile-image
+step tile_check        floorplan_check tg_tile make tile-check
+step tile_early        signoff run signoff/tg_tile.toml --early build/tg_tile/3_2_place.def --out build/ci/so_tile_early -j "$JOBS"
+step tile_scan         make check-scan-tile
+step tile_equiv        make check-equiv-tile
+
+# TOP, AS FAR AS IT GOES
+step top_place         make top-place
+step top_check         floorplan_check tg_top make top-check
+step top_early         signoff run signoff/tg_top.toml --early build/tg_top/3_2_place.def --out build/ci/so_top_early -j "$JOBS"
+step top_scan          make check-scan-top
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
