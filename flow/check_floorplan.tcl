@@ -1,6 +1,10 @@
 source flow/lib/setup.tcl
 
-read_kit slow
+if {[info exists macro_lefs]} {
+    read_kit slow $macro_lefs $macro_libs
+} else {
+    read_kit slow
+}
 open_stage $::env(CHECK_STAGE)
 
 set block [ord::get_db_block]
@@ -15,49 +19,166 @@ proc verdict {name ok detail} {
     }
 }
 
-# OUTLINE
+# LEVEL ITEMS
+# A level may keep a check.tcl of its own. It sets the targets that its
+# setup.tcl lacks and checks what only that level has. Every item below
+# whose target a level does not set is left out at that level.
+if {[file exists $block_dir/check.tcl]} {
+    source $block_dir/check.tcl
+}
+if {![info exists top_signal_layer]} {
+    set top_signal_layer [lindex [split $signal_layers -] end]
+}
+if {![info exists limits_file]} {
+    set limits_file signoff/$design.limits.toml
+}
+
+# CELLS AND MACROS
+# Keep-outs are the instance halos, or else block_halo (x and y in
+# microns) around every macro and tile.
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set width  [expr {$die_x1 - $die_x0}]
-set height [expr {$die_y1 - $die_y0}]
-verdict outline [expr {abs($width - $tile_width) < 1.0 && abs($height - $tile_height) < 4.0}] \
-    [format "die %.2f x %.2f um, set %.2f x %.2f" $width $height $tile_width $tile_height]
-
-# UTILIZATION
-set utilization [expr {100 * [cell_area] / [core_area]}]
-verdict utilization [expr {$utilization <= $utilization_max}] \
-    [format "%.1f%% of the core, at most %.1f%%" $utilization $utilization_max]
-
-# KEEP-OUTS
-# Every cell lies inside the core, and none within a macro's halo.
-set outside 0
 set macros {}
+set cell_boxes {}
+set cell_area 0.0
+set outside 0
 foreach inst [$block getInsts] {
+    set master [$inst getMaster]
     set box [$inst getBBox]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    if {![$master isFiller]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    }
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {[microns [$box xMin]] < $core_x0 - 0.01 || [microns [$box xMax]] > $core_x1 + 0.01 ||
         [microns [$box yMin]] < $core_y0 - 0.01 || [microns [$box yMax]] > $core_y1 + 0.01} {
         incr outside
     }
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
-    }
 }
+
+set cell_area [expr {$cell_area / pow([$block getDbUnitsPerMicron], 2)}]
+
+set keep_outs {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set halo [$macro getHalo]
+    if {$halo ne "NULL"} {
+        set margins [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+    } elseif {[info exists block_halo]} {
+        lassign $block_halo halo_x halo_y
+        set margins [list [dbu $halo_x] [dbu $halo_y] [dbu $halo_x] [dbu $halo_y]]
+    } else {
+        set margins {0 0 0 0}
+    }
+    lassign $margins left bottom right top
+    lappend keep_outs [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+                            [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
+}
+
+# Area of the union of boxes {x0 y0 x1 y1}, clipped to clip.
+proc union_area {boxes clip} {
+    lassign $clip clip_x0 clip_y0 clip_x1 clip_y1
+    set clipped {}
+    set xs [list $clip_x0 $clip_x1]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($x0, $clip_x0)}]
+        set y0 [expr {max($y0, $clip_y0)}]
+        set x1 [expr {min($x1, $clip_x1)}]
+        set y1 [expr {min($y1, $clip_y1)}]
+        if {$x0 >= $x1 || $y0 >= $y1} continue
+        lappend clipped [list $x0 $y0 $x1 $y1]
+        lappend xs $x0 $x1
+    }
+    set xs [lsort -real -unique $xs]
+    set area 0.0
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set spans {}
+        foreach box $clipped {
+            lassign $box x0 y0 x1 y1
+            if {$x0 <= $left && $x1 >= $right} {
+                lappend spans [list $y0 $y1]
+            }
+        }
+        set covered 0.0
+        set reach -1e18
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span y0 y1
+            if {$y1 <= $reach} continue
+            set covered [expr {$covered + $y1 - max($y0, $reach)}]
+            set reach $y1
+        }
+        set area [expr {$area + ($right - $left) * $covered}]
+    }
+    return $area
+}
+
+# OUTLINE
+# Only the tile sets its outline directly. A level that derives its
+# outline from its parts checks it in its own check.tcl.
+if {[info exists tile_width] && [info exists tile_height]} {
+    set width  [expr {$die_x1 - $die_x0}]
+    set height [expr {$die_y1 - $die_y0}]
+    verdict outline [expr {abs($width - $tile_width) < 1.0 && abs($height - $tile_height) < 4.0}] \
+        [format "die %.2f x %.2f um, set %.2f x %.2f" $width $height $tile_width $tile_height]
+}
+
+# UTILIZATION
+# Standard cells over the core less the macros, the tiles and their
+# keep-outs.
+set core_dbu [list [dbu $core_x0] [dbu $core_y0] [dbu $core_x1] [dbu $core_y1]]
+set free_area [expr {[core_area] - [union_area $keep_outs $core_dbu] / pow([$block getDbUnitsPerMicron], 2)}]
+set utilization [expr {100 * $cell_area / $free_area}]
+if {[llength $macros] == 0} {
+    verdict utilization [expr {$utilization <= $utilization_max}] \
+        [format "%.1f%% of the core, at most %.1f%%" $utilization $utilization_max]
+} else {
+    verdict utilization [expr {$utilization <= $utilization_max}] \
+        [format "%.1f%% of the core less %d macros and tiles with their keep-outs (%.0f um2 of cells on %.0f um2), at most %.1f%%" \
+            $utilization [llength $macros] $cell_area $free_area $utilization_max]
+}
+
+# KEEP-OUTS
 verdict cells_in_core [expr {$outside == 0}] "$outside cells outside the core"
 
-set intruders 0
-foreach macro $macros {
-    set halo [$macro getHalo]
-    set box [$macro getBBox]
-    set keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {$halo ne "NULL"} {
-        set keep_out [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-                           [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+if {[llength $macros]} {
+    set tech [ord::get_db_tech]
+    set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    set off_die {}
+    set off_grid {}
+    set overlaps {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {[microns $x0] < $die_x0 - 0.001 || [microns $y0] < $die_y0 - 0.001 ||
+            [microns $x1] > $die_x1 + 0.001 || [microns $y1] > $die_y1 + 0.001} {
+            lappend off_die [$macro getName]
+        }
+        if {$x0 % $grid || $y0 % $grid || $x1 % $grid || $y1 % $grid} {
+            lappend off_grid [$macro getName]
+        }
+        foreach other [lrange $macros [lsearch -exact $macros $macro]+1 end] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] > $x0 && [$other_box xMin] < $x1 && [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
+                lappend overlaps "[$macro getName] [$other getName]"
+            }
+        }
     }
-    lassign $keep_out x0 y0 x1 y1
-    foreach inst [$block getInsts] {
-        if {$inst eq $macro || [[$inst getMaster] isBlock]} continue
-        set other [$inst getBBox]
-        if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+    verdict macro_placement [expr {[llength $off_die] + [llength $off_grid] + [llength $overlaps] == 0}] \
+        [format "%d macros and tiles, %d outside the die, %d off the %.3f um grid, %d overlapping pairs %s" \
+            [llength $macros] [llength $off_die] [llength $off_grid] [microns $grid] [llength $overlaps] \
+            [lrange [concat $off_die $off_grid $overlaps] 0 3]]
+}
+
+set intruders 0
+foreach cell $cell_boxes {
+    lassign $cell cell_x0 cell_y0 cell_x1 cell_y1
+    foreach keep_out $keep_outs {
+        lassign $keep_out x0 y0 x1 y1
+        if {$cell_x1 > $x0 && $cell_x0 < $x1 && $cell_y1 > $y0 && $cell_y0 < $y1} {
             incr intruders
         }
     }
@@ -65,14 +186,16 @@ foreach macro $macros {
 verdict macro_keep_outs [expr {$intruders == 0}] "[llength $macros] macros, $intruders cells in their keep-outs"
 
 # MACRO ORIENTATION
-set wrong {}
-foreach macro $macros {
-    if {[$macro getOrient] ni $macro_orientations} {
-        lappend wrong "[$macro getName] [$macro getOrient]"
+if {[info exists macro_orientations]} {
+    set wrong {}
+    foreach macro $macros {
+        if {[$macro getOrient] ni $macro_orientations} {
+            lappend wrong "[$macro getName] [$macro getOrient]"
+        }
     }
+    verdict macro_orientation [expr {[llength $wrong] == 0}] \
+        "[llength $macros] macros, [llength $wrong] not in {$macro_orientations} [lrange $wrong 0 4]"
 }
-verdict macro_orientation [expr {[llength $wrong] == 0}] \
-    "[llength $macros] macros, [llength $wrong] not in {$macro_orientations} [lrange $wrong 0 4]"
 
 # PIN SIDES
 proc pin_edge {bterm} {
@@ -98,7 +221,7 @@ foreach bterm [$block getBTerms] {
         if {[string match $pattern $name]} break
     }
     lassign [pin_edge $bterm] edge x y
-    if {$edge ne $side} {
+    if {$edge ni $side} {
         lappend misplaced "$name on $edge, not $side"
     }
 }
@@ -106,10 +229,13 @@ verdict pins_placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] unpla
 verdict pin_sides [expr {[llength $misplaced] == 0}] \
     "[llength $misplaced] on the wrong edge [lrange $misplaced 0 4]"
 
-lassign [pin_edge [$block findBTerm $clock_port]] edge x y
-set offset [expr {$x - ($die_x0 + $die_x1) / 2}]
-verdict clock_pin [expr {$edge eq "top" && abs($offset) < 5.0}] \
-    [format "%s on the %s edge, %.2f um from its middle" $clock_port $edge $offset]
+# The tile takes its clock at the middle of its north edge.
+if {[info exists clock_port]} {
+    lassign [pin_edge [$block findBTerm $clock_port]] edge x y
+    set offset [expr {$x - ($die_x0 + $die_x1) / 2}]
+    verdict clock_pin [expr {$edge eq "top" && abs($offset) < 5.0}] \
+        [format "%s on the %s edge, %.2f um from its middle" $clock_port $edge $offset]
+}
 
 # Edge outputs run west to east in channel order: bit 4c+e of edge_valid
 # and its ten fine bits lie west of every bit of channel c+1.
@@ -176,8 +302,10 @@ foreach net {VDD VSS} {
         }
     }
 }
-verdict supply_pins [expr {[dict keys $supply_pin_layers] eq [list $grid_pin_layer]}] \
-    "supply pins on [dict keys $supply_pin_layers]"
+if {[info exists grid_pin_layer]} {
+    verdict supply_pins [expr {[dict keys $supply_pin_layers] eq [list $grid_pin_layer]}] \
+        "supply pins on [dict keys $supply_pin_layers]"
+}
 
 # POWER GRID
 foreach net {VDD VSS} {
@@ -224,8 +352,10 @@ verdict scan_swap [expr {$plain == 0}] "$plain flops without scan, [dict size $a
 
 set lengths {}
 set ends_on_sync {}
+set chain_flops {}
 foreach in_port $scan_in_ports out_port $scan_out_ports {
     set chain [trace_scan_chain $in_port $scan_data_pin $scan_out_pin]
+    dict set chain_flops $in_port $chain
     lappend lengths [llength $chain]
     foreach flop $chain {
         dict incr all_flops [$flop getName]
@@ -251,6 +381,36 @@ verdict scan_chain_length [expr {[tcl::mathfunc::max {*}$lengths] <= $scan_chain
 verdict scan_coverage [expr {$missing == 0 && $repeated == 0}] "$missing flops in no chain, $repeated in two"
 verdict scan_chain_ends [expr {[llength $ends_on_sync] == 0}] \
     "[llength $ends_on_sync] chains end on a synchronizer's first stage $ends_on_sync"
+
+# A level with two clocks names each clock's chains in scan_chains, and
+# every flop of such a chain must be clocked by it.
+if {[info exists scan_chains]} {
+    read_constraints
+    set strangers {}
+    set by_clock {}
+    dict for {clock chains} $scan_chains {
+        set clocked {}
+        foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+            dict set clocked [[sta::sta_to_db_inst $cell] getName] 1
+        }
+        set clock_lengths {}
+        foreach chain $chains {
+            set flops {}
+            if {[dict exists $chain_flops "scan_in\[$chain\]"]} {
+                set flops [dict get $chain_flops "scan_in\[$chain\]"]
+            }
+            lappend clock_lengths [llength $flops]
+            foreach flop $flops {
+                if {![dict exists $clocked [$flop getName]]} {
+                    lappend strangers "[$flop getName] on chain $chain"
+                }
+            }
+        }
+        lappend by_clock "$clock chains [join $chains ,] hold $clock_lengths"
+    }
+    verdict scan_chain_clocks [expr {[llength $strangers] == 0}] \
+        "[join $by_clock {, }] flops, [llength $strangers] flops of another clock [lrange $strangers 0 2]"
+}
 
 # Every scan enable pin hangs on the scan_en port through buffers and
 # inverter pairs, and no net of that tree drives more than eight pins.

@@ -17,6 +17,24 @@ if {[info exists ::env(TILE_SLOW_LIB)] && [file exists $::env(TILE_SLOW_LIB)]} {
     lappend macro_libs $::env(TILE_SLOW_LIB)
 }
 
+# The back end loads the slow and fast corners together, each with its own
+# views of the macros.
+set tile_view_dir [file dirname $::env(TILE_SLOW_LIB)]
+set macro_corner_libs {}
+foreach {corner sram_corner} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} {
+    dict set macro_corner_libs $corner [list $sram_dir/lib/${offset_macro}_$sram_corner.lib \
+        $sram_dir/lib/${period_macro}_$sram_corner.lib $tile_view_dir/${tile_macro}_$corner.lib]
+}
+
+proc read_corners {corners} {
+    read_kit $corners $::macro_lefs
+    foreach corner $corners {
+        foreach lib [dict get $::macro_corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 # OUTLINE
 # The die is as wide as the macro row and as tall as the tiles, the strip
 # for the top's own logic and the macro row.
@@ -52,3 +70,9 @@ set sync_first_stage {first_stage}
 
 # PLACEMENT
 set place_density   0.62
+
+# CLOCK TREE AND TIMING REPAIR
+set clock_cluster_size 8          ;# the kit's fanout limit holds on clock nets too
+set hold_margin        0.1        ;# the step to extraction and the SRAM inputs' steep hold
+set route_slack_floor  -0.05
+set top_signal_layer   Metal5

@@ -71,3 +71,15 @@ top-help:
 	@echo "make top-floorplan   tiles, table macros, pins and power grid of the top"
 	@echo "make top-place       scan, placement, timing and congestion of the top"
 	@echo "make top-early       early sign-off of the placed top"
+
+# Floorplan and scan targets of the placed top, as CI holds them.
+TOP_CHECK_LOG ?= $(TOP)/logs/check.log
+
+.PHONY: top-check top-check-help
+top-check: $(TOP)/3_2_place.odb
+	@mkdir -p $(dir $(TOP_CHECK_LOG))
+	$(TOP_ENV) CHECK_STAGE=3_2_place $(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(TOP_CHECK_LOG)
+
+help: top-check-help
+top-check-help:
+	@echo "make top-check       floorplan and scan targets of the placed top"
