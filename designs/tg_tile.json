@@ -50,7 +50,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=coprime",
+      "+test=overflow",
+      "+test=config_then_run",
+      "+test=underrun",
+      "+test=lclk_reset",
+      "+test=tclk_reset",
+      "+test=rounding",
+      "+test=status",
+      "+test=idle_wake",
+      "+test=sync_rules",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
