@@ -102,7 +102,8 @@ Ports
      - in
      - 1
      - static
-     - scan test: clock gates open, macros disabled, reset synchronizers bypassed
+     - scan test: clock gates open, macros disabled (table writes are lost),
+       reset synchronizers bypassed
    * - ``scan_en``
      - in
      - 1

@@ -197,6 +197,7 @@ package tg_model;
     bit        period_clamped;
     bit        period_rejected;
     bit        bad_opcode;
+    bit        test_mode;           // macros disabled, table writes lost
 
     // LINK STREAM AND BURST
     link_entry_t stream[$];
@@ -314,7 +315,7 @@ package tg_model;
       case (opcode)
         3'd0: ;
         3'd1: begin
-          if (channel < channels) begin
+          if (channel < channels && !test_mode) begin
             offset_write_t record;
             record.channel = channel;
             record.set = set;
@@ -331,7 +332,7 @@ package tg_model;
         3'd2: begin
           if (int'(data) < MIN_PERIOD) begin
             period_rejected = 1;
-          end else begin
+          end else if (!test_mode) begin
             period_write_t record;
             record.set = set;
             record.old_known = period_known[set];
@@ -653,6 +654,11 @@ package tg_model;
       end
       alert.change(tclk_reset_clock, tick + RESET_SPAN, 0);
       clear_at = -1;
+    endfunction
+
+    // Table writes in scan test mode never reach the disabled macros
+    function void set_test_mode(bit value);
+      foreach (groups[g]) groups[g].test_mode = value;
     endfunction
 
     function void lclk_reset(longint clock);

@@ -180,6 +180,23 @@ module tg_model_tb;
     check(model.status('h20) == 32'h0FFF_0000, "sticky bits cleared");
     check(model.status('h24) == 32'h5447_0108, "identification");
 
+    // TEST MODE
+    // The macros are disabled, so table writes are lost, while a period below
+    // 2.0 is still rejected by the decoder.
+    model = new(8);
+    model.accept(1, period_word(9, 24'h030000), 820);
+    model.accept(1, offset_word(2, 9, 1, 16'h1234), 820);
+    run_until(830);
+    model.set_test_mode(1);
+    model.accept(1, period_word(9, 24'h050000), 830);
+    model.accept(1, offset_word(2, 9, 1, 16'h4321), 830);
+    model.accept(1, period_word(10, 24'h010000), 830);
+    run_until(840);
+    model.set_test_mode(0);
+    check(model.groups[1].period[9] == 24'h030000, "period write in test mode is lost");
+    check(model.groups[1].offset[2][9][1] == 16'h1234, "offset write in test mode is lost");
+    check(model.groups[1].period_rejected, "period below 2.0 rejected in test mode");
+
     if (failures == 0) $display("MODEL PASS");
     else $display("MODEL FAIL: %0d checks", failures);
     $finish;

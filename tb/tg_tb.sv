@@ -429,6 +429,25 @@ module tg_tb;
     end
   endtask
 
+  task automatic wait_state(bit [3:0] mask, state_t state);
+    int  waited;
+    bit  reached;
+    waited = 0;
+    reached = 0;
+    while (!reached) begin
+      @(negedge tclk);
+      reached = 1;
+      for (int g = 0; g < 4; g++) begin
+        if (mask[g] && model.groups[g].state != state) reached = 0;
+      end
+      waited++;
+      if (waited > 100000) begin
+        fail($sformatf("groups %b never reach state %0d together", mask, int'(state)));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic wait_burst_end(bit [3:0] mask);
     bit running;
     running = 1;
@@ -602,26 +621,62 @@ module tg_tb;
   end
 
   // RESETS
+  // A reset pin that falls in lclk clock k stops the lclk side two clocks
+  // later: link_ready is low from the third rising lclk edge after the fall,
+  // so no word is taken after that edge.
+  task automatic check_link_stop(string pin, bit [3:0] ready_before);
+    if (ready_before == 4'b0000) stimulus_error($sformatf("every link is full as %s falls, so its stop is not seen", pin));
+    repeat (3) @(posedge lclk);
+    #0.1;
+    if (link_ready !== 4'b0000)
+      fail($sformatf("link_ready %b at the third lclk edge after %s fell (%b before)", link_ready, pin, ready_before));
+  endtask
+
+  // Leaves the bench just after a tclk edge whose next lclk edge comes before
+  // the next tclk edge, so that a reset falling now can reach the lclk side at
+  // that lclk edge only by the test-mode bypass. The two clocks drift by 2 ps
+  // an lclk clock, so a bad phase passes within a few hundred clocks.
+  task automatic lclk_edge_ahead();
+    for (int tries = 0; tries < 400; tries++) begin
+      realtime low_start;
+      realtime tclk_edge;
+      @(negedge lclk);
+      low_start = $realtime;
+      @(posedge tclk);
+      tclk_edge = $realtime;
+      if (low_start + lclk_low_ns - tclk_edge >= 0.3) begin
+        #0.1;
+        return;
+      end
+    end
+    fail("no lclk edge lies clear of the tclk edges");
+    finish_run();
+  endtask
+
   task automatic lclk_reset(int lclk_clocks, bit [3:0] offer_mask, bit [39:0] offer_word[4], bit read_after, int read_address);
+    bit [3:0] ready_before;
     link_hold = 1;
     @(negedge lclk);
     @(negedge lclk);
+    ready_before = link_ready;
     lclk_rst_n = 0;
     lclk_reset_count++;
     model.lclk_reset(cycle);
     held_valid = 0;
     port_check = 0;
     status_req = 0;
-    repeat (5) @(negedge lclk);
+    check_link_stop("lclk_rst_n", ready_before);
     ready_low = 1;
     ack_low = 1;
+
+    // words on offer through the rest of the reset
     for (int g = 0; g < 4; g++) begin
       send_queue[g].delete();
       if (offer_mask[g]) send_queue[g].push_back(offer_word[g]);
     end
     link_hold = 0;
     status_addr = 6'(read_address);
-    repeat (lclk_clocks - 5) @(negedge lclk);
+    repeat (lclk_clocks - 3) @(negedge lclk);
     ready_low = 0;
     ack_low = 0;
     lclk_rst_n = 1;
@@ -652,15 +707,18 @@ module tg_tb;
   // The reset edges fall 0.5 ns after a falling tclk edge, away from every active clock edge.
   task automatic tclk_reset(int lclk_clocks, bit [3:0] offer_mask, bit [39:0] offer_word[4], bit read_after, int read_address, output bit [31:0] read_data);
     int waited;
+    bit [3:0] ready_before;
     link_hold = 1;
     @(negedge lclk);
     @(negedge lclk);
     @(negedge tclk);
     #0.5;
+    ready_before = link_ready;
     tclk_rst_n = 0;
     model.tclk_reset(cycle);
-    repeat (6) @(negedge lclk);
+    check_link_stop("tclk_rst_n", ready_before);
     ready_low = 1;
+    repeat (3) @(negedge lclk);
     for (int g = 0; g < 4; g++) begin
       send_queue[g].delete();
       if (offer_mask[g]) send_queue[g].push_back(offer_word[g]);
@@ -695,11 +753,13 @@ module tg_tb;
 
   // Both resets together, which is also the only time test_mode may change
   task automatic reset_all(bit test);
+    bit [3:0] ready_before;
     link_hold = 1;
     @(negedge lclk);
     @(negedge lclk);
     @(negedge tclk);
     #0.5;
+    ready_before = link_ready;
     tclk_rst_n = 0;
     lclk_rst_n = 0;
     model.tclk_reset(cycle);
@@ -707,11 +767,15 @@ module tg_tb;
     port_check = 0;
     held_valid = 0;
     status_req = 0;
-    repeat (4) @(negedge lclk);
+    check_link_stop("both reset pins", ready_before);
+    ready_low = 1;
+    repeat (2) @(negedge lclk);
     test_mode = test;
+    model.set_test_mode(test);
     repeat (6) @(negedge lclk);
     @(negedge tclk);
     #0.5;
+    ready_low = 0;
     lclk_rst_n = 1;
     tclk_rst_n = 1;
     model.tclk_reset_release(cycle);
@@ -719,6 +783,66 @@ module tg_tb;
     for (int g = 0; g < 4; g++) ready_wait[g] = 24;
     repeat (8) @(negedge lclk);
     port_check = 1;
+  endtask
+
+  // Each reset synchronizer passes its pin straight through in scan test
+  // mode, so the lclk side reacts at the first lclk edge after a pin falls.
+  task automatic test_mode_resets();
+    bit [31:0] data;
+    bit        completed;
+    bit [3:0]  ready_before;
+    status_read('h24, 1, data, completed);
+    wait_clocks(CONFIG_SPAN);
+
+    // lclk_rst_n alone
+    link_hold = 1;
+    lclk_edge_ahead();
+    ready_before = link_ready;
+    if (ready_before != 4'hF || status_data === 32'h0)
+      stimulus_error("links full or status data zero ahead of the test-mode link reset");
+    lclk_rst_n = 0;
+    lclk_reset_count++;
+    model.lclk_reset(cycle);
+    held_valid = 0;
+    port_check = 0;
+    @(posedge lclk);
+    #0.1;
+    if (link_ready !== 4'b0000 || status_ack !== 1'b0 || status_data !== 32'h0)
+      fail($sformatf("test mode: link_ready %b, status_ack %b, status_data 0x%08h at the first lclk edge after lclk_rst_n fell",
+                     link_ready, status_ack, status_data));
+    ready_low = 1;
+    ack_low = 1;
+    repeat (5) @(negedge lclk);
+    ready_low = 0;
+    ack_low = 0;
+    lclk_rst_n = 1;
+    link_hold = 0;
+    for (int g = 0; g < 4; g++) ready_wait[g] = 24;
+    repeat (8) @(negedge lclk);
+    if (status_data !== 32'h0) fail($sformatf("status_data 0x%08h after the test-mode link reset", status_data));
+    port_check = 1;
+    status_read('h24, 1, data, completed);
+
+    // tclk_rst_n alone
+    link_hold = 1;
+    lclk_edge_ahead();
+    ready_before = link_ready;
+    if (ready_before != 4'hF) stimulus_error("links full ahead of the test-mode tclk reset");
+    tclk_rst_n = 0;
+    model.tclk_reset(cycle);
+    @(posedge lclk);
+    #0.1;
+    if (link_ready !== 4'b0000)
+      fail($sformatf("test mode: link_ready %b at the first lclk edge after tclk_rst_n fell", link_ready));
+    ready_low = 1;
+    repeat (5) @(negedge lclk);
+    @(negedge tclk);
+    #0.5;
+    ready_low = 0;
+    tclk_rst_n = 1;
+    model.tclk_reset_release(cycle);
+    link_hold = 0;
+    for (int g = 0; g < 4; g++) ready_wait[g] = 24;
   endtask
 
   // TESTS
@@ -906,8 +1030,27 @@ module tg_tb;
       for (int n = 0; n < 12; n++) send(g, vector_word(5 + random_below(2), random32()));
       send(g, mode_word(0, 8'hFF));
       send(g, nop_word());
+
+      // Burst 5 runs over sets one address bit apart, with periods that
+      // differ from group to group and offsets from channel to channel, so an
+      // address bit of any table that is stuck or crossed moves an edge.
+      for (int b = 0; b < 8; b++) begin
+        for (int side = 0; side < 2; side++) begin
+          int set;
+          set = (b == 7) ? 0 : 1 << b;
+          if (side == 1) set = 127 ^ set;
+          load_set(g, set, 24'h040000 + 24'(mix(32'h5E70_0000 ^ 32'(g) << 8 ^ 32'(set)) & 32'h0001_FFFF), PATTERN_ANY);
+        end
+      end
+      for (int n = 0; n < 32; n++) begin
+        int set;
+        set = (n % 8 == 7) ? 0 : 1 << (n % 8);
+        if ((n / 8) % 2 == 1) set = 127 ^ set;
+        send(g, vector_word(set, (n % 2 == 0) ? 32'hFFFF_FFFF : random32()));
+      end
+      send(g, nop_word());
     end
-    for (int burst = 0; burst < 4; burst++) begin
+    for (int burst = 0; burst < 5; burst++) begin
       longint first_clock;
       wait_armed(4'hF);
       sync_burst(4'hF, first_clock);
@@ -946,9 +1089,10 @@ module tg_tb;
     if (busy_fall_clock[1] <= model.groups[1].last_out)
       fail($sformatf("status_busy[1] fell in clock %0d, before the last edge in clock %0d", busy_fall_clock[1], model.groups[1].last_out));
 
-    // the tail of the failed burst is dropped
+    // the tails of the failed bursts are dropped
     for (int n = 0; n < 3; n++) send(0, vector_word(5, 32'hFFFF_FFFF));
-    wait_sent(4'b0001);
+    for (int n = 0; n < 6; n++) send(2, vector_word(7 - 2 * (n % 2), 32'hFFFF_FFFF));
+    wait_sent(4'b0101);
     wait_clocks(300);
     status_read('h20, 1, data, completed);
     send(0, nop_word());
@@ -967,6 +1111,46 @@ module tg_tb;
     for (int g = 0; g < 4; g++) send(g, clear_word(0, 1));
     wait_quiet(4'hF);
     check_status('h20, 'h23);
+
+    // Every group runs dry after a vector with late edges. Its tail follows,
+    // first while the group drains, so that the prefetch takes it into the
+    // tile, and then while it discards, more than the prefetch queue holds.
+    for (int g = 0; g < 4; g++) begin
+      load_set(g, 12, 24'h030000, PATTERN_ANY);
+      load_set(g, 13, 24'h030000, PATTERN_MAX);
+    end
+    wait_quiet(4'hF);
+    for (int g = 0; g < 4; g++) begin
+      for (int n = 0; n < 4; n++) send(g, vector_word(12, random32()));
+      send(g, vector_word(13, 32'hFFFF_FFFF));
+    end
+    wait_armed(4'hF);
+    sync_burst(4'hF, first_clock);
+    wait_state(4'hF, DRAIN);
+    for (int g = 0; g < 4; g++) begin
+      for (int n = 0; n < 3; n++) send(g, vector_word(12 + n % 2, 32'hFFFF_FFFF));
+    end
+    wait_state(4'hF, DISCARD);
+    for (int g = 0; g < 4; g++) begin
+      if (!model.groups[g].underrun || model.groups[g].underrun_index != 5)
+        stimulus_error($sformatf("group %0d did not underrun at vector 5", g));
+      for (int n = 0; n < 8; n++) send(g, vector_word(12 + n % 2, 32'hFFFF_FFFF));
+    end
+    wait_sent(4'hF);
+    wait_clocks(100);
+    check_status('h20, 'h23);
+
+    // the end packet returns every group to IDLE and a new burst is exact
+    for (int g = 0; g < 4; g++) send(g, nop_word());
+    wait_quiet(4'hF);
+    check_status('h20, 'h23);
+    for (int g = 0; g < 4; g++) begin
+      if (status_busy[g] !== 1'b0) fail($sformatf("status_busy[%0d] stays high after the discard", g));
+      for (int n = 0; n < 10; n++) send(g, vector_word(12 + random_below(2), random32()));
+      send(g, nop_word());
+    end
+    run_burst(4'hF);
+    check_all_status();
   endtask
 
   task automatic test_lclk_reset();
@@ -1169,6 +1353,22 @@ module tg_tb;
     send(1, mode_word(1, 8'h03));
     send(2, config_word(6, 12'h000, 24'h000000));
     send(3, clear_word(1, 1));
+    wait_quiet(4'hF);
+    check_status('h20, 'h24);
+
+    // table writes that the disabled macros never take
+    for (int g = 0; g < 4; g++) begin
+      send(g, period_word(30, 24'h070000));
+      send(g, period_word(31, 24'h024000));
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
+        for (int e = 0; e < TYPES; e++) begin
+          send(g, offset_word(c, 30, e, table_offset(PATTERN_HIGH, g, c, 30, e)));
+          send(g, offset_word(c, 31, e, table_offset(PATTERN_PROBE_OLD, g, c, 31, e)));
+        end
+      end
+    end
+    wait_quiet(4'hF);
+    test_mode_resets();
     wait_quiet(4'hF);
     check_status('h20, 'h24);
 
