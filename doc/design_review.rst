@@ -11,8 +11,7 @@ or check that covers it.
 Rows 1 to 14 come from the first review of the plan and rows a to e from a
 second one. The rows marked C list where the specification departs from the
 plan, with the case behind each change. Runs are those of the testbench
-(Verification plan in the specification). Checks marked not yet run have no
-result yet.
+(Verification plan in the specification).
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +99,8 @@ result yet.
      - moderate
      - In test mode each reset synchronizer passes its reset port straight
        through.
-     - scan shift simulation through every chain (not yet run)
+     - scan shift simulation through every chain (``check-scan-tile``,
+       ``check-scan-top``), which passes
    * - 10
      - A tile has at least 2,464 flops and the top about 2,600 lclk FIFO
        flops, so 20 chains cannot stay under 600 flops.
@@ -108,7 +108,9 @@ result yet.
      - 32 chains, six per tile and five lclk and three tclk chains at the
        top. The flop estimate of the specification (Scan) still puts tile
        chains near 720 flops and the top's tclk chains near 1,370.
-     - scan chain report in the floorplan and scan check (not yet run)
+     - scan chain report in the floorplan and scan check: tile chains of
+       717 flops and the top's lclk chains of 541 pass, the top's tclk
+       chains of 1,368 are open
    * - 11
      - A strip of 150 um holds 240,900 um2 at 62%, but the FIFOs alone
        take about 193,000 um2 and the rest of the top about 167,000 um2.
@@ -117,8 +119,9 @@ result yet.
        fixed at RTL freeze from the measured area. The estimate of the
        specification (Sizes) puts the strip's cells near 0.46 mm2, so the
        strip may grow to between 235 and 290 um.
-     - utilization of the strip and global-route overflow at the first top
-       placement (not yet run)
+     - first top placement (``top_place_1``): the strip had to grow to
+       320 um, the die is 2649.6 x 2404.1 um, utilization 56.9% and no
+       global-route overflow at full capacity
    * - 12
      - An offset channel has about 230 usable vertical tracks. One wire per
        macro pin needs 406, and the 216 north-edge wires would add about 20
@@ -127,7 +130,9 @@ result yet.
      - Compact write bus, expanded beside the macros. North-edge signals
        cross only in the end gaps and the period channel. An offset channel
        carries about 171 wires (74%), the period channel about 250 (91%).
-     - global-route congestion map of the top (not yet run)
+     - global-route congestion of the placed top (``top_place_1``): no
+       overflow at full capacity, the channels are the vertical hot spot;
+       the routed top is not yet read
    * - 13
      - The macros' slow-corner hold of about 1.05 ns on data and mask pins,
        against 0.45 ns from clock to output, needs a delay cell on each of
@@ -136,13 +141,16 @@ result yet.
      - Hold delay only on the compact nets before their fan-out, and the
        macro clock pins on an early tap. About 340 delay cells, 1.0% of the
        top's cell area.
-     - hold-buffer share script at both corners (not yet run)
+     - hold-buffer share at both corners: the routed tile needs none
+       (``tile_route_1``); the top is not yet routed and the script is not
+       written
    * - 14
      - The two period macros, rotated and stacked, are 833 um tall, 49 um
        more than the macro row, and the die height did not allow for it.
      - moderate
      - The period slot overhangs the strip, and the die height counts it.
-     - floorplan check in CI (not yet run)
+     - floorplan check of the top in CI (``top-check``, item
+       ``period_stack``), which passes
    * - a
      - Sign-off times the edge outputs from the mean clock arrival, but the
        vernier macros sample on the source clock. With 5.1 ns of insertion
@@ -184,7 +192,8 @@ result yet.
      - moderate
      - No falling-edge registers, because the compact write bus carries the
        hold delay. Any added later stand at the scan-in end of their chains.
-     - floorplan and scan check (not yet run)
+     - the RTL has no falling-edge register; scan shift simulation through
+       every chain passes
    * - C1
      - The plan's pipeline table gave a latency of 8. The macro read, the
        capture at the macro pins, the strip register and the tile's
@@ -224,3 +233,19 @@ result yet.
        queue is empty and no period read is in flight, so there is nothing
        to discard.
      - ``config_then_run``
+   * - C7
+     - Four prefetched vectors in the tile let the sibling group that waits
+       for its period slot fall one clock late at period 2.0, because a
+       popped entry is replaced only ten clocks later.
+     - change
+     - The top holds a fifth vector with its period and pushes it as soon as
+       the tile has room.
+     - ``workload`` (all four groups at period 2.0 from one sync, one
+       accepted vector per group every lclk clock)
+   * - C8
+     - A write pointer cleared by the lclk side's own reset synchronizer is
+       later than the tclk side's reset only by the ratio of the clocks.
+     - change
+     - The lclk side clears its write pointers only once it sees the read
+       side in reset, through a synchronizer of that reset.
+     - ``lclk_reset``, ``tclk_reset``

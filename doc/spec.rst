@@ -1110,9 +1110,9 @@ Its runs are:
        some groups see armed, a sync during a burst
 
 A config smoke run at ``CHANNELS = 4`` loads offsets and periods through the
-40-bit config packets and runs a short burst against the model. It has its
-own bench top and runs from the project's own make target, because the
-sign-off bench may not override parameters.
+40-bit config packets and runs four of the bench's runs against the model.
+The tiles take no parameter override, so it elaborates copies of the top
+and the tile whose default is 4, from the project's own make target.
 
 The workload run prints three figures, which the top's limits hold as goals:
 
@@ -1135,7 +1135,9 @@ The workload run prints three figures, which the top's limits hold as goals:
      - at most 12 (10 by this specification)
 
 Besides the sign-off command, our own short checks cover what it does not
-measure. None of them has run yet.
+measure. The scan shift simulation, the four-state reset simulation and the
+floorplan and scan check run in CI. The flat timing, clock and hold-buffer
+checks are not written yet.
 
 .. list-table::
    :header-rows: 1
