@@ -121,3 +121,12 @@ include tests/channels4.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# PICTURES FOR THE README
+# doc/images holds reduced copies of the layout pictures that the flow draws.
+.PHONY: doc-images
+doc-images: $(TOP)/reports/3_2_place.png $(TILE)/reports/tile_final.png
+	mkdir -p doc/images
+	convert $(TOP)/reports/3_2_place.png -resize 720x -colors 64 -strip doc/images/tg_top_place.png
+	convert $(TILE)/reports/tile_final.png -resize 300x -colors 64 -strip doc/images/tg_tile_final.png
+include flow/tg_top/back.mk

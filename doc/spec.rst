@@ -624,6 +624,13 @@ Floorplan
 The die is about 2650 x 2165 um (5.74 mm2). Its width follows from the macro
 row and its height from the tiles, the strip and the rotated macros.
 
+The first placements changed two heights. The tile needs 632.16 x 1258.74 um
+to hold its measured cells at 68% (run ``tile_place_2``), and the strip
+needs 320 um once the top's repair sees the tile's timing view (run
+``top_place_1``). The die is therefore 2649.6 x 2404.1 um (6.37 mm2) for
+now. The outline is fixed at RTL freeze, and the figures below are those of
+the plan.
+
 .. list-table:: Macro row from west to east
    :header-rows: 1
 
