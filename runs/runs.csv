@@ -14,3 +14,4 @@ tile-grt-1,tg_tile,global route (overflow),0.000,0.000,0.083,39,,540786,69.2,333
 tile-route-1,tg_tile,final (GDS and views),0.000,0.000,0.113,0,0,542324,69.4,33753,tile_route_1.rst
 tile-signoff-1,tg_tile,sign-off (FAIL: bench does not build),0.000,0.000,0.109,0,0,542324,69.4,33753,tile_signoff_1.rst
 tile-edge-1,tg_tile,final (trial SDC with 5.37 ns edge budget),0.000,0.000,0.095,0,0,544766,69.7,33731,tile_edge_1.rst
+tile-signoff-2,tg_tile,sign-off (SIGNOFF PASS),0.397,0.000,0.109,0,0,542324,69.4,33753,tile_signoff_2.rst
