@@ -59,8 +59,6 @@ Verdict lines
     figures: bench_vector_interval_clocks=2 bench_edges_per_clock_max=4 bench_edge_latency_clocks=10 synth_cells=28831 die_area_um2=7.9573e+05 core_area_um2=7.8134e+05 cell_area_um2=5.4232e+05 wire_length_um=1.7337e+06 power_mw=34.214 period_ns=6.666 setup_slack_ns=0.39651 hold_slack_ns=0.10901 timed_endpoints=20408 exceptions=4 excepted_endpoints=0
     SIGNOFF PASS tg_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
 
-Three mutants survive, within the bars (all: 27 of 30 or better; control:
-at least 14 of 20). Each changes behaviour only where the ports cannot show
-it: a start test that also runs outside RUN, where no vector is popped; a
-launch-pipeline register that is overwritten before use; and a pop in the
-one clock of an lclk reset, which the minimum reset width keeps covered.
+Three mutants survive, within the bars (27 of 30 or better over all
+modules, at least 14 of 20 in control logic). Whether a port-level test can
+catch them has not been analysed yet, so they stand as survivors.
