@@ -114,8 +114,10 @@ help:
 	@echo "make tile-check      floorplan and scan targets of the placed tile"
 	@echo "make tile-early      early sign-off of the placed tile"
 include flow/tg_tile/back.mk
+include flow/tg_top/back.mk
 include tests/checks.mk
 include tests/channels4.mk
+include flow/targets.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -125,8 +127,7 @@ ci:
 # PICTURES FOR THE README
 # doc/images holds reduced copies of the layout pictures that the flow draws.
 .PHONY: doc-images
-doc-images: $(TOP)/reports/3_2_place.png $(TILE)/reports/tile_final.png
+doc-images: $(TOP)/reports/top_final.png $(TILE)/reports/tile_final.png
 	mkdir -p doc/images
-	convert $(TOP)/reports/3_2_place.png -resize 720x -colors 64 -strip doc/images/tg_top_place.png
+	convert $(TOP)/reports/top_final.png -resize 720x -colors 64 -strip doc/images/tg_top_final.png
 	convert $(TILE)/reports/tile_final.png -resize 300x -colors 64 -strip doc/images/tg_tile_final.png
-include flow/tg_top/back.mk

@@ -27,13 +27,12 @@ step() {
 
 # A sign-off run exits non-zero on FAIL or ERROR; OPEN and PARTIAL exit 0.
 
-# A floorplan check of BLOCK passes, or is open when every item that it
-# fails stands in signoff/pending as floorplan/BLOCK/ITEM. A failure that
-# names no item is a failure.
-floorplan_check() {
-    local block=$1
+# An own check passes, or is open when every item that it fails stands in
+# signoff/pending as PREFIX/ITEM. A failure that names no item is a failure.
+own_check() {
+    local prefix=$1
     shift
-    local log=build/ci/floorplan_$block.out
+    local log=build/ci/${prefix//\//_}.out
     if "$@" > "$log" 2>&1; then
         cat "$log"
         return 0
@@ -47,10 +46,10 @@ floorplan_check() {
     fi
     local item open=1
     for item in $items; do
-        if grep -qE "^floorplan/$block/$item[[:space:]]" signoff/pending 2>/dev/null; then
-            echo "open: floorplan/$block/$item is listed in signoff/pending"
+        if grep -qE "^$prefix/$item[[:space:]]" signoff/pending 2>/dev/null; then
+            echo "open: $prefix/$item is listed in signoff/pending"
         else
-            echo "not listed in signoff/pending: floorplan/$block/$item"
+            echo "not listed in signoff/pending: $prefix/$item"
             open=0
         fi
     done
@@ -66,16 +65,21 @@ step check_cases       make check-cases
 
 # TILE, FROM SYNTHESIS TO GDS AND VIEWS
 step tile_final        make tile-final tile-views tile-image
-step tile_check        floorplan_check tg_tile make tile-check
+step tile_check        own_check floorplan/tg_tile make tile-check
 step tile_early        signoff run signoff/tg_tile.toml --early build/tg_tile/3_2_place.def --out build/ci/so_tile_early -j "$JOBS"
 step tile_scan         make check-scan-tile
 step tile_equiv        make check-equiv-tile
 
-# TOP, AS FAR AS IT GOES
+# TOP, FROM SYNTHESIS TO GDS
 step top_place         make top-place
-step top_check         floorplan_check tg_top make top-check
+step top_check         own_check floorplan/tg_top make top-check
 step top_early         signoff run signoff/tg_top.toml --early build/tg_top/3_2_place.def --out build/ci/so_top_early -j "$JOBS"
 step top_scan          make check-scan-top
+step top_final         make top-final top-final-image
+
+# FLAT TIMING AND THE TARGETS THAT SIGN-OFF DOES NOT MEASURE
+step flat_timing       own_check targets make check-flat-timing
+step targets           own_check targets make check-targets
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -9,123 +9,105 @@ estimate_parasitics -placement
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Clock arrival at a pin, midway between early and late, in ns.
-proc clock_arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
-    if {![regexp {\(tclk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "no tclk arrival at $pin"
-    }
-    expr {($early + $late) / 2}
-}
-
-# TILE INSERTION DELAY
-# With ideal clocks a tile's clock pin is timed ahead of its registers by
-# the tree inside it, as its timing view gives it.
-set tile_insts {}
+# STALE HOLD BUFFERS
+# Placement put these in against ideal clocks. Hold is repaired again on
+# the built tree.
+set stale {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tile_macro} {
-        lappend tile_insts $inst
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+        lappend stale [$inst getName]
     }
 }
-set tile_insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tile_insts]
+if {[llength $stale]} {
+    remove_buffers {*}$stale
+}
+puts "hold buffers of the placement removed: [llength $stale]"
+
+# TILE TREES
 foreach corner {slow fast} {
-    set inside [expr {-[clock_arrival [[lindex $tile_insts 0] getName]/tclk $corner]}]
-    dict set tile_latency $corner $inside
-    puts [format "tile insertion delay at %s: %.3f ns" $corner $inside]
+    dict set tile_delays $corner [tile_insertion_delay $corner]
+    puts [format "tree inside a tile at %s: %.3f ns" $corner [dict get $tile_delays $corner]]
 }
 
 # FLOORPLAN OF THE TREE
-# The trunk runs in the first rows above the tiles. Each tile's node stands
-# above its clock pin, the strip between two nodes is split at the middle,
-# and a channel is the gap between two columns of table macros.
-proc centre {box} {
-    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# The trunk runs in the first rows above the tiles. Each tile has a node
+# above its clock pin, and a channel is a gap between two columns of table
+# macros.
 lassign [core_box] core_left core_bottom core_right core_top
-set strip_bottom [microns [[[lindex $tile_insts 0] getBBox] yMax]]
-set trunk_y [expr {$strip_bottom + 8.0}]
 
-set tile_pins {}
-foreach tile $tile_insts {
-    lappend tile_pins [centre [[$tile findITerm tclk] getBBox]]
-}
-
+set tiles {}
 set columns {}
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq $tile_macro} continue
-    set box [$inst getBBox]
-    lappend columns [list [microns [$box xMin]] [microns [$box xMax]]]
-    lappend macro_clock_pins [$inst findITerm A_CLK]
+    if {[$master getName] eq $tile_macro} {
+        lappend tiles [list [lindex [box_centre [[$inst findITerm tclk] getBBox]] 0] $inst]
+    } elseif {[$master isBlock]} {
+        set box [$inst getBBox]
+        lappend columns [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]]]
+        lappend macro_clock_pins [$inst findITerm A_CLK]
+    }
 }
+set tiles [lsort -real -index 0 $tiles]
+set node_x [lmap tile $tiles { lindex $tile 0 }]
+set tile_insts [lmap tile $tiles { lindex $tile 1 }]
+set trunk_y [expr {[microns [[[lindex $tile_insts 0] getBBox] yMax]] + 8.0}]
+
 set columns [lsort -real -index 0 -unique $columns]
-set macro_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tile_macro} continue
-    microns [[$inst getBBox] yMin]
-}]]
+set macro_bottom [tcl::mathfunc::min {*}[lmap column $columns { lindex $column 2 }]]
 set channels {}
 foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
     if {[lindex $right 0] - [lindex $left 1] > 20.0} {
         lappend channels [list [lindex $left 1] [lindex $right 0]]
     }
 }
-puts "channels: [llength $channels]"
 
-# CELLS AND NETS OF THE TRUNK
+# CELLS OF THE TRUNK
+set trunk_master sg13g2_buf_16
+set tap_master   sg13g2_buf_8
 set trunk_cells {}
+
+set site [find_site $kit_site]
 proc clock_cell {name master x y} {
-    global block db trunk_cells
+    global block db trunk_cells site
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    set site_width [dbu 0.48]
-    set row_height [dbu 3.78]
+    set step [$site getWidth]
+    set row [$site getHeight]
     $inst setOrient R0
-    $inst setLocation [expr {round([dbu $x] / double($site_width)) * $site_width}] \
-        [expr {round([dbu $y] / double($row_height)) * $row_height}]
+    $inst setLocation [expr {round([dbu $x] / double($step)) * $step}] [expr {round([dbu $y] / double($row)) * $row}]
     $inst setPlacementStatus PLACED
     lappend trunk_cells $inst
     return $inst
 }
 
-proc clock_net {name} {
-    set net [odb::dbNet_create $::block $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-# A new buffer at x y whose input joins from_net; returns its output net.
-proc clock_stage {name master x y from_net} {
+# A buffer at x y fed from the net from; returns the net that it drives.
+proc clock_stage {name master x y from} {
     set inst [clock_cell $name $master $x $y]
-    [$inst findITerm A] connect $from_net
-    set net [clock_net ${name}_net]
+    [$inst findITerm A] connect $from
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $net
 }
 
-# SINKS
+# Every sink leaves the port's net and joins a tap below.
 set tclk_net [$block findNet tclk]
-set sinks {}
-foreach iterm [$tclk_net getITerms] {
-    lappend sinks $iterm
-}
+set sinks [$tclk_net getITerms]
 foreach iterm $sinks {
     $iterm disconnect
 }
 
 # ROOT AND FEED
 # The port is at the southwest corner, below tile 0. The feed climbs the
-# west end gap, where no rows stand, in one wire to the strip, and then
-# runs east to the middle of the strip.
-lassign [centre [[$block findBTerm tclk] getBBox]] port_x port_y
-set trunk_master sg13g2_buf_16
-set tap_master sg13g2_buf_8
-set root [clock_stage clock_root $trunk_master [expr {$core_left + 2.0}] [expr {max($core_bottom, $port_y - 2.0)}] $tclk_net]
-set feed [clock_stage clock_feed_0 $trunk_master [expr {$core_left + 2.0}] $trunk_y $root]
+# west end gap, which has no rows, in one wire to the strip and runs east
+# to the middle of the strip.
+lassign [box_centre [[$block findBTerm tclk] getBBox]] port_x port_y
+set feed_x [expr {$core_left + 2.0}]
+set root [clock_stage clock_root $trunk_master $feed_x [expr {max($core_bottom, $port_y - 2.0)}] $tclk_net]
+set feed [clock_stage clock_feed_0 $trunk_master $feed_x $trunk_y $root]
 
-set node_x [lmap pin $tile_pins { lindex $pin 0 }]
 set half_x [list [expr {([lindex $node_x 0] + [lindex $node_x 1]) / 2}] [expr {([lindex $node_x 2] + [lindex $node_x 3]) / 2}]]
 set centre_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
-set feed_x [expr {$core_left + 2.0}]
 set feed_steps [expr {int(ceil(($centre_x - $feed_x) / 330.0))}]
 for {set step 1} {$step < $feed_steps} {incr step} {
     set x [expr {$feed_x + $step * ($centre_x - $feed_x) / $feed_steps}]
@@ -134,91 +116,80 @@ for {set step 1} {$step < $feed_steps} {incr step} {
 set centre_net [clock_stage clock_centre $trunk_master $centre_x $trunk_y $feed]
 
 # BALANCED TRUNK
-# From the middle an H-tree of two levels reaches the four tile nodes, each
-# branch the same length and with the same stages.
+# From the middle of the strip an H-tree of two levels, each branch of the
+# same length and stages, reaches the four tile nodes.
 set node_nets {}
-foreach side {0 1} hx $half_x {
-    set middle_x [expr {($centre_x + $hx) / 2}]
-    set middle [clock_stage clock_half_${side}_a $trunk_master $middle_x $trunk_y $centre_net]
-    set half [clock_stage clock_half_${side} $trunk_master $hx $trunk_y $middle]
+foreach side {0 1} x [list [lindex $half_x 0] [lindex $half_x 1]] {
+    set middle [clock_stage clock_half_${side}_a $trunk_master [expr {($centre_x + $x) / 2}] $trunk_y $centre_net]
+    set half [clock_stage clock_half_$side $trunk_master $x $trunk_y $middle]
     foreach index [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
         lappend node_nets [clock_stage clock_node_$index $trunk_master [lindex $node_x $index] $trunk_y $half]
     }
 }
 
-# TAPS
-# Each sink joins a tap of the node of its tile. The tiles take their own
-# tap at the clock pin. A channel's tap stands at its mouth and feeds the
-# registers in it, and its two macro clock pins through a buffer of their
-# own at the pins' height, an earlier tap than the registers' tree.
 proc nearest_node {x} {
-    global node_x
     set best 0
-    foreach index {0 1 2 3} {
-        if {abs($x - [lindex $node_x $index]) < abs($x - [lindex $node_x $best])} {
+    foreach index {1 2 3} {
+        if {abs($x - [lindex $::node_x $index]) < abs($x - [lindex $::node_x $best])} {
             set best $index
         }
     }
     return $best
 }
 
-set tap_nets {}
-set groups {}
-foreach tile $tile_insts index {0 1 2 3} {
-    set net [clock_stage clock_tile_$index $tap_master [lindex $node_x $index] [expr {$trunk_y + 3.78}] [lindex $node_nets $index]]
-    dict set groups tile_$index $net
+# TAPS
+# A tile takes a tap of its own at its clock pin. A channel has a buffer at
+# its mouth that feeds two taps: one for the registers in the channel and
+# one at the height of its two macro clock pins, which is the earlier. The
+# strip's registers take one tap for each half of a tile's width.
+foreach index {0 1 2 3} {
+    clock_stage clock_tap_tile_$index $tap_master [lindex $node_x $index] [expr {$trunk_y + 3.78}] [lindex $node_nets $index]
 }
 
-set channel_nets {}
+set channel_taps {}
 set index 0
 foreach channel $channels {
     lassign $channel left right
     set x [expr {($left + $right) / 2}]
-    set node [nearest_node $x]
-    set mouth [clock_stage clock_channel_$index $tap_master $x [expr {$macro_bottom - 8.0}] [lindex $node_nets $node]]
+    set mouth [clock_stage clock_mouth_$index $tap_master $x [expr {$macro_bottom - 8.0}] [lindex $node_nets [nearest_node $x]]]
     set pins {}
     foreach iterm $macro_clock_pins {
-        lassign [centre [$iterm getBBox]] pin_x pin_y
+        set pin_x [lindex [box_centre [$iterm getBBox]] 0]
         if {$pin_x >= $left - 1.0 && $pin_x <= $right + 1.0} {
             lappend pins $iterm
         }
     }
-    set height [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [centre [$iterm getBBox]] 1 }]] / [llength $pins]}]
-    set macro_net [clock_stage clock_macros_$index $tap_master $x $height $mouth]
+    set height [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [box_centre [$iterm getBBox]] 1 }]] / [llength $pins]}]
+    set macro_net [clock_stage clock_tap_macros_$index $tap_master $x $height $mouth]
     foreach iterm $pins {
         $iterm connect $macro_net
     }
-    set register_net [clock_stage clock_channel_regs_$index $tap_master $x [expr {$macro_bottom + 20.0}] $mouth]
-    dict set groups channel_$index $register_net
-    dict set groups macros_$index $macro_net
-    lappend channel_nets [list $left $right $register_net]
-    lappend tap_nets $register_net
+    lappend channel_taps [list $left $right [clock_stage clock_tap_channel_$index $tap_master $x [expr {$macro_bottom + 20.0}] $mouth]]
     incr index
 }
 
-# Strip taps: one for each half of a tile's width.
-set strip_nets {}
-for {set index 0} {$index < 4} {incr index} {
+set strip_taps {}
+foreach index {0 1 2 3} {
     foreach half {0 1} {
-        lappend strip_nets [clock_net clock_strip_${index}_$half]
+        set net [odb::dbNet_create $block clock_tap_strip_${index}_${half}_net]
+        $net setSigType CLOCK
+        lappend strip_taps $net
     }
 }
 
-# Sinks to their taps.
 foreach iterm $sinks {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master getName] eq $tile_macro} {
-        set index [lsearch $tile_insts $inst]
-        $iterm connect [dict get $groups tile_$index]
+        $iterm connect [$block findNet clock_tap_tile_[lsearch $tile_insts $inst]_net]
         continue
     }
     if {[$master isBlock]} continue
-    lassign [centre [$inst getBBox]] x y
+    lassign [box_centre [$inst getBBox]] x y
     if {$y > $macro_bottom - 4.0} {
         set best {}
-        foreach channel $channel_nets {
-            lassign $channel left right net
+        foreach tap $channel_taps {
+            lassign $tap left right net
             set gap [expr {max(0.0, $left - $x, $x - $right)}]
             if {$best eq "" || $gap < [lindex $best 0]} {
                 set best [list $gap $net]
@@ -228,120 +199,106 @@ foreach iterm $sinks {
         continue
     }
     set node [nearest_node $x]
-    set half [expr {$x < [lindex $node_x $node] ? 0 : 1}]
-    $iterm connect [lindex $strip_nets [expr {2 * $node + $half}]]
-}
-foreach net $strip_nets index {0 0 1 1 2 2 3 3} half {0 1 0 1 0 1 0 1} {
-    set loads [$net getITerms]
-    set x [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [centre [[$iterm getInst] getBBox]] 0 }]] / [llength $loads]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [centre [[$iterm getInst] getBBox]] 1 }]] / [llength $loads]}]
-    set inst [clock_cell clock_strip_tap_${index}_$half $tap_master $x $y]
-    [$inst findITerm A] connect [lindex $node_nets $index]
-    [$inst findITerm X] connect $net
-    dict set groups strip_${index}_$half $net
-    lappend tap_nets $net
+    $iterm connect [lindex $strip_taps [expr {2 * $node + ($x < [lindex $node_x $node] ? 0 : 1)}]]
 }
 foreach iterm $sinks {
     if {[$iterm getNet] eq "NULL"} {
         error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on no tap"
     }
 }
+
+# A strip tap stands at the centre of its registers.
+foreach net $strip_taps {
+    regexp {clock_tap_strip_(\d)_(\d)_net} [$net getName] -> index half
+    set places [lmap iterm [$net getITerms] { box_centre [[$iterm getInst] getBBox] }]
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+    set inst [clock_cell clock_tap_strip_${index}_$half $tap_master $x $y]
+    [$inst findITerm A] connect [lindex $node_nets $index]
+    [$inst findITerm X] connect $net
+}
+
 global_connect
 detailed_placement
 foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }
-set_dont_touch [get_cells [lmap inst $trunk_cells { $inst getName }]]
-puts "trunk cells: [llength $trunk_cells]"
+set trunk_names [lmap inst $trunk_cells { $inst getName }]
+set_dont_touch [get_cells $trunk_names]
+puts "trunk and taps: [llength $trunk_cells] cells, [llength $channels] channels"
 
 # TREES BELOW THE TAPS
+# lclk has no trunk. It enters at the north edge, comes down the centre
+# channel and gets a tree of its own in the strip.
+set register_taps [lmap tap [dict keys [clock_taps]] {
+    if {[regexp {^(tile|macros)_} $tap]} continue
+    string cat clock_tap_${tap}_net
+}]
 set clock_skew_max 0.3
-clock_tree_synthesis -clk_nets [concat lclk [lmap net $tap_nets { $net getName }]] \
+clock_tree_synthesis -clk_nets [concat lclk $register_taps] \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_skew_max
-estimate_parasitics -placement
 
-# Sinks behind a net, through the buffers of the tree.
-proc group_sinks {net} {
-    set pins {}
-    set front [list $net]
-    while {[llength $front]} {
-        set next {}
-        foreach current $front {
-            foreach iterm [$current getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                if {[$master isSequential] || [$master isBlock]} {
-                    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-                } else {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                            lappend next [$out getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set front $next
+# A tap with few registers can get more leaf buffers than the fanout limit
+# allows, since the tap cell is held. Such a tap gets one more level.
+unset_dont_touch [get_cells $trunk_names]
+foreach name $register_taps {
+    set loads [lmap iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        list [lindex [box_centre [[$iterm getInst] getBBox]] 0] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    if {[llength $loads] <= $clock_cluster_size} continue
+    set loads [lsort -real -index 0 $loads]
+    set parts [expr {int(ceil([llength $loads] / double($clock_cluster_size)))}]
+    set size [expr {int(ceil([llength $loads] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set pins [lmap load [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] { lindex $load 1 }]
+        lappend trunk_cells [$block findInst [get_full_name [insert_buffer -buffer_cell $tap_master \
+            -load_pins $pins -buffer_name ${name}_split_$part -net_name ${name}_split_$part]]]
     }
-    return $pins
+    puts "[llength $loads] loads of $name split over $parts buffers"
 }
-
-# Mean clock arrival of a group's sinks at a corner, the tiles' own tree
-# included.
-proc group_arrival {group corner} {
-    global groups group_pins tile_latency
-    set times [lmap pin [dict get $group_pins $group] { clock_arrival $pin $corner }]
-    if {[string match tile_* $group]} {
-        set times [lmap time $times { expr {$time + [dict get $tile_latency $corner]} }]
-    }
-    list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
-}
-
-set ::clock_tree_built 1
-read_constraints
+detailed_placement
 estimate_parasitics -placement
-set group_pins {}
-dict for {group net} $groups {
-    dict set group_pins $group [group_sinks $net]
-}
 
 # BALANCE
 # The tiles' registers come last, behind the tree inside each tile. Every
 # other tap is padded with delay cells at its input until its registers
 # meet the tiles' mean arrival at the slow corner, and the macro clock pins
-# come a set lead earlier. Delay cells keep about the speed ratio between
-# the corners of the tiles' own buffers.
+# are left a set lead ahead. A delay cell slows at the slow corner about as
+# much as the tiles' own buffers do, so the balance holds at the fast one.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set tap_pins {}
+dict for {tap net} [clock_taps] {
+    dict set tap_pins $tap [tree_sinks $net]
+}
+proc slow_mean {tap} {
+    lindex [tap_arrival $tap [dict get $::tap_pins $tap] slow [dict get $::tile_delays slow]] 0
+}
+
 set macro_lead 0.3
 set pad_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.12}
-set target [tcl::mathfunc::max {*}[lmap group [dict keys $groups] {
-    if {![string match tile_* $group]} continue
-    lindex [group_arrival $group slow] 0
+set target [tcl::mathfunc::max {*}[lmap tap [dict keys $tap_pins] {
+    if {![string match tile_* $tap]} continue
+    slow_mean $tap
 }]]
-puts [format "target arrival at slow: %.3f ns" $target]
-unset_dont_touch [get_cells [lmap inst $trunk_cells { $inst getName }]]
+puts [format "tiles' registers at slow: %.3f ns" $target]
 set pads 0
 for {set round 0} {$round < 10} {incr round} {
     set added 0
-    dict for {group net} $groups {
-        if {[string match tile_* $group]} continue
-        set wanted [expr {[string match macros_* $group] ? $target - $macro_lead : $target}]
-        set short [expr {$wanted - [lindex [group_arrival $group slow] 0]}]
+    dict for {tap net} [clock_taps] {
+        if {[string match tile_* $tap]} continue
+        set short [expr {$target - ([string match macros_* $tap] ? $macro_lead : 0.0) - [slow_mean $tap]}]
         foreach {master delay} $pad_cells {
             if {$delay <= $short + 0.04} break
         }
         if {$delay > $short + 0.04} continue
-        set tap [[$net getFirstOutput] getInst]
-        set input [$tap findITerm A]
+        set input [[[$net getFirstOutput] getInst] findITerm A]
         set feed [$input getNet]
         $input disconnect
-        lassign [$tap getLocation] x y
-        set pad [clock_cell clock_pad_$pads $master [microns $x] [microns $y]]
-        [$pad findITerm A] connect $feed
-        set padded [clock_net clock_pad_${pads}_net]
-        [$pad findITerm X] connect $padded
-        $input connect $padded
+        lassign [box_centre [[$input getInst] getBBox]] x y
+        $input connect [clock_stage clock_pad_$pads $master $x $y $feed]
         incr pads
         incr added
     }
@@ -354,14 +311,68 @@ foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }
 set_dont_touch [get_cells [lmap inst $trunk_cells { $inst getName }]]
-puts "pad cells: $pads"
+puts "delay cells in the trunk: $pads"
+report_clock_taps $report_dir/4_1_cts_taps_tree.txt $tile_delays
 
-dict for {group net} $groups {
-    set line [format "%-12s %4d sinks" $group [llength [dict get $group_pins $group]]]
-    foreach corner {slow fast} {
-        lassign [group_arrival $group $corner] mean early late
-        append line [format "  %s %.3f (%.3f to %.3f)" $corner $mean $early $late]
+# RESET INTO THE TILES
+# Placement buffers the tclk reset as one tree for all its registers, and
+# the tiles' reset pins can end up 20 buffers deep in it, which the tiles'
+# reset recovery cannot take. The four pins get a net of their own from the
+# tree's root, which repair then buffers along the strip.
+proc tree_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp $::kit_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    puts $line
 }
+set reset_pins [lmap tile $tile_insts { $tile findITerm rst_n }]
+set reset_root [lsort -unique [lmap iterm $reset_pins { [tree_root [$iterm getNet]] getName }]]
+if {[llength $reset_root] != 1} {
+    error "the tiles' reset pins come from [llength $reset_root] roots: $reset_root"
+}
+set reset_root [$block findNet $reset_root]
+lassign [box_centre [[[$reset_root getFirstOutput] getInst] getBBox]] x y
+set reset_driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] tile_reset_driver]
+$reset_driver setLocation [dbu $x] [dbu $y]
+$reset_driver setPlacementStatus PLACED
+[$reset_driver findITerm A] connect $reset_root
+set tile_reset [odb::dbNet_create $block tile_reset]
+[$reset_driver findITerm X] connect $tile_reset
+foreach iterm $reset_pins {
+    $iterm disconnect
+    $iterm connect $tile_reset
+}
+global_connect
+
+# TIMING REPAIR
+# The SDC is read again on the balanced tree, so that the port budgets
+# count from the registers' mean arrival.
+read_constraints
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+
+# HOLD AT THE TABLE MACROS
+puts "delay cells on the macros' write nets: [delay_macro_inputs $sram_hold_margin]"
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -include_internal_latency -digits 3 > $report_dir/4_1_cts_latency_$corner.txt
+    report_clock_skew -scenes $corner -include_internal_latency -digits 3 > $report_dir/4_1_cts_skew_$corner.txt
+}
+report_clock_taps $report_dir/4_1_cts_taps.txt $tile_delays
+report_stage 4_1_cts
+report_top_stage 4_1_cts
 save_stage 4_1_cts

@@ -100,26 +100,51 @@ set tile_top [expr {$tile_lift + $tile_height}]
 # the other end gap. Each pair of offset macros faces one channel, so the
 # first of a pair turns its pins east (R90) and the second west (R270), and
 # neighbouring pairs stand back to back. The two period macros are stacked
-# in one slot with their pins east, facing the centre channel.
+# in one slot with their pins east, facing the centre channel. Their Metal4
+# supply bars do not line up with those of the offset macro to the west,
+# where VDD would touch VSS, so the stack stands period_gap apart from it.
+#
+# A macro's pins are Metal2 squares on its pin edge, about 0.5 um apart. A
+# wire on a Metal2 track closer to that edge than the spacing rule allows
+# blocks the way into them, and the router then leaves violations there.
+# Each macro is therefore moved by less than half a track, never onto its
+# west neighbour, so that the nearest track on the channel side stands
+# pin_clearance from its pin edge.
+proc pin_edge_on_track {x width pins_east west_limit} {
+    global pin_track_pitch pin_clearance
+    set track [expr {$pins_east ? $x + $width + $pin_clearance : $x - $pin_clearance}]
+    set x [expr {$x + round($track / $pin_track_pitch) * $pin_track_pitch - $track}]
+    if {$x < $west_limit - 0.001} {
+        set x [expr {$x + $pin_track_pitch}]
+    }
+    expr {round($x * 200) / 200.0}
+}
+
 set macro_top $core_top
 set macro_bottom [expr {$macro_top - $offset_height}]
 set x $end_gap
+set east_end 0.0
 foreach macro $offset_macros {
     set slot [table_slot $macro]
     if {$slot == 8} {
+        set stack_x [pin_edge_on_track [expr {$x + $period_gap}] $period_width 1 [expr {$east_end + $period_gap}]]
         set y $macro_top
         foreach period $period_macros {
             set y [expr {$y - $period_height}]
-            place_macro -macro_name [$period getName] -location [list $x $y] -orientation R90 -exact
+            place_macro -macro_name [$period getName] -location [list $stack_x $y] -orientation R90 -exact
             $period setPlacementStatus FIRM
         }
-        set period_channel_left [expr {$x + $period_width}]
-        set x [expr {$period_channel_left + $period_channel}]
+        set period_channel_left [expr {$stack_x + $period_width}]
+        set east_end $period_channel_left
+        set x [expr {$x + $period_width + $period_channel}]
     }
-    set orientation [expr {$slot % 2 ? "R270" : "R90"}]
-    place_macro -macro_name [$macro getName] -location [list $x $macro_bottom] -orientation $orientation -exact
+    set pins_east [expr {$slot % 2 == 0}]
+    set orientation [expr {$pins_east ? "R90" : "R270"}]
+    set macro_x [pin_edge_on_track $x $offset_width $pins_east $east_end]
+    place_macro -macro_name [$macro getName] -location [list $macro_x $macro_bottom] -orientation $orientation -exact
     $macro setPlacementStatus FIRM
-    set x [expr {$x + $offset_width + ($slot % 2 ? 0 : $offset_channel)}]
+    set east_end [expr {$macro_x + $offset_width}]
+    set x [expr {$x + $offset_width + ($pins_east ? $offset_channel : 0)}]
 }
 
 # ROWS AND BLOCKAGES
