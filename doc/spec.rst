@@ -834,6 +834,25 @@ channel and clocks only the top's logic in the strip (about 2,700 flops). Its
 tree is balanced across the strip so that the registers on its port paths
 stay within 0.3 ns of their mean arrival, as the sign-off clock check asks.
 
+As built
+~~~~~~~~
+
+The first routed top (run ``top_route_1``) carries the trunk from the
+southwest port up the west end gap to the strip, along the strip to its
+middle, and through a two-level H-tree to a node above each tile. Each node
+feeds the tile's clock pin, the mouths of its macro channels and the strip
+taps, and delay cells pad every tap to the tiles' internal insertion delay,
+with the macro taps about 0.3 ns early. Flat across both levels, insertion
+delay is 2.68 ns at slow and 1.14 ns at fast, and skew 0.41 ns and 0.18 ns
+(run ``targets_1``). The macros stand 0.28 um apart, and the offset and
+period channels are 59.76 um and 69.86 um wide, so that the nearest Metal2
+track clears each macro's pin edge.
+
+The edge outputs miss their rule at the slow corner: the latest edge pin is
+reached 4.43 ns after the tclk port, against 3.77 ns. About 1.5 ns of that
+is the path to the tile's clock pin and the rest the tile's own tree, output
+register and pin wire.
+
 Shift mode
 ~~~~~~~~~~
 
@@ -1142,9 +1161,8 @@ The workload run prints three figures, which the top's limits hold as goals:
      - at most 12 (10 by this specification)
 
 Besides the sign-off command, our own short checks cover what it does not
-measure. The scan shift simulation, the four-state reset simulation and the
-floorplan and scan check run in CI. The flat timing, clock and hold-buffer
-checks are not written yet.
+measure. All of them run in CI, and the figures of the first routed top are
+in run ``targets_1``.
 
 .. list-table::
    :header-rows: 1

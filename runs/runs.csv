@@ -15,3 +15,7 @@ tile-route-1,tg_tile,final (GDS and views),0.000,0.000,0.113,0,0,542324,69.4,337
 tile-signoff-1,tg_tile,sign-off (FAIL: bench does not build),0.000,0.000,0.109,0,0,542324,69.4,33753,tile_signoff_1.rst
 tile-edge-1,tg_tile,final (trial SDC with 5.37 ns edge budget),0.000,0.000,0.095,0,0,544766,69.7,33731,tile_edge_1.rst
 tile-signoff-2,tg_tile,sign-off (SIGNOFF PASS),0.397,0.000,0.109,0,0,542324,69.4,33753,tile_signoff_2.rst
+top-fence-1,tg_top,placement trial (registers held in the strip; will not route),0.000,0.000,-0.706,,,711912,59.1,33363,top_route_1.rst
+top-route-1,tg_top,detailed route (5 violations at macro pin edges),0.000,0.000,0.050,0,5,687407,57.1,37913,top_route_1.rst
+top-route-2,tg_top,final (GDS; layout and timing sign-off pass),0.000,0.000,0.021,0,0,692041,57.6,38130,top_route_1.rst
+targets-1,tg_top,flat timing and own targets on the routed top and tiles,0.048,0.000,0.021,0,0,692041,55.0,38130,targets_1.rst

@@ -8,7 +8,7 @@ tiles (`tg_tile`, one channel group of eight channels each) stand in a row
 along the south edge, and the top (`tg_top`) holds the link FIFOs, the table
 macros along the north edge, the clock trunk and the status logic.
 
-![Placed top: tiles in the south row, 18 table macros rotated in the north row, the strip between them](doc/images/tg_top_place.png)
+![Routed top: tiles in the south row, 18 table macros rotated in the north row, the strip between them](doc/images/tg_top_final.png)
 
 The pictures are reduced copies of the flow's own (`make doc-images`).
 
@@ -18,21 +18,21 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from the runs named in brackets, all on the RTL and flow of
-this commit's parent line (records in [runs/](runs/)); "not yet" marks a
-target that no run has measured.
+Each figure names the run record in [runs/](runs/) that made it. The runs
+used the RTL and flow of this commit; "not yet" marks a target that no run
+has measured.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.397 ns, hold +0.109 ns, routed (sign-off, `tile_signoff_2`) | met at placement, WNS 0, worst +0.257 ns (`top_place_1`); not yet routed |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_2`) | not yet run in full |
+| clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.397 ns, hold +0.109 ns, routed (sign-off, `tile_signoff_2`) | met routed, setup +0.098 ns, hold +0.025 ns (sign-off layout and timing, `top_route_1`); flat across both levels +0.048 / +0.051 ns (`targets_1`) |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_2`) | layout and timing checks pass (15 of 15); the full run with DRC and LVS not yet made |
 | cells at first synthesis | estimate 25,000 / 24,000, ceiling 50,000 / 48,000 | 28,831 (`tile_channels`) | 19,189 |
 | channels per tile | 8 planned, 4 to 8 accepted | 8 (decision in the specification) | 32 in all |
-| utilization | 68% tiles, 62% top | 67.7% placed, 69.4% routed | 56.9% placed |
-| tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | tile alone 1.07 to 1.25 ns, skew 0.18 ns (slow) | not yet |
-| hold buffers | under 2% of cell area | 0% (`tile_route_1`) | not yet |
-| static IR drop | 1.5% per level | 0.09% (`tile_signoff_2`) | not yet |
-| DRC, LVS, antennas | clean | clean (`tile_signoff_2`) | not yet |
+| utilization | 68% tiles, 62% top | 67.7% placed, 69.4% routed (open) | 55.0% routed |
+| tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | | 2.68 ns and 0.41 ns slow, 1.14 ns and 0.18 ns fast, over every flop and macro clock pin (flat, `targets_1`) |
+| edge outputs, port to pin | at most 3.77 ns (specification) | | 4.43 ns slow, 675 of 1,408 pins over (open); 1.75 ns fast |
+| hold buffers | under 2% of cell area | 0% (`tile_route_1`) | 1.20% of the top, 0.29% block-wide (`targets_1`) |
+| static IR drop | 1.5% per level | 0.09% (`tile_signoff_2`) | 0.21% (`top_route_1`) |
 | vector interval | at most 2.0 clocks | 2.0 (bench `workload`) | |
 | edges per channel per clock | at least 4 | 4 (bench `workload`) | |
 | FIFO head to offset-zero edge | at most 12 clocks | 10, for every edge (bench `workload`) | |
@@ -43,16 +43,18 @@ target that no run has measured.
 
 ## Status
 
-The tile is signed off. The top is placed on the designed floorplan with
-no negative slack at the slow corner and passes early sign-off, and its
-clock trees and routing are in progress. The testbench passes all twelve
-runs against the reference model, and CI runs the mutant and coverage
-checks. Open items, each with its figure, stand in
-[signoff/pending](signoff/pending): the top's tclk scan chains are longer
-than the flow's limit, and the edge-output path from the tclk port to the
-edge pins is not yet checked flat (a tile trial exceeds its share, see
-`runs/tile_edge_1.rst`). The RTL is not frozen and the outline is not
-fixed.
+The tile is signed off (`SIGNOFF PASS`). The top is routed to GDS on the
+designed floorplan, passes the layout and timing checks of the sign-off
+command, meets timing flat across both levels at both corners and in both
+modes, and passes early sign-off; its full sign-off run, with DRC, LVS and
+the function checks on the routed top, has not been made yet. The
+testbench passes all twelve runs against the reference model, and CI runs
+the mutant and coverage checks. Open items, each with its figure, stand in
+[signoff/pending](signoff/pending): the edge-output path from the tclk port
+to the edge pins misses the specification's 3.77 ns at the slow corner, the
+routed tile is at 69.4% utilization against 68%, and the top's tclk scan
+chains are longer than the flow's limit. The RTL is not frozen and the
+outline is not fixed. The design is not signed off.
 
 ## Tools
 
@@ -71,14 +73,16 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the top, the
 configuration smoke run at `CHANNELS = 4`, the four-state reset simulation,
 the tile from synthesis to GDS with its floorplan check, early sign-off,
-scan shift simulation and equivalence proof, and the top through placement
-with its floorplan check, early sign-off and scan shift simulation. It ends
-with a line `ci: N passed, M failed`.
+scan shift simulation and equivalence proof, the top from synthesis to GDS
+with its floorplan check, early sign-off and scan shift simulation, and
+flat timing and the targets across both levels. It ends with a line
+`ci: N passed, M failed`.
 
 | target | what it builds |
 |---|---|
 | `make tile-place`, `make tile-final tile-views` | the tile to placement, then to GDS and its LEF and Liberty views |
-| `make top-place` | the top to placement, with the routed tile's views |
+| `make top-place`, `make top-final` | the top to placement, then to GDS, with the routed tile's views |
+| `make check-flat-timing`, `make check-targets` | flat timing of both levels, and the targets that sign-off does not measure |
 | `make tile-check`, `make top-check` | floorplan and scan targets of the placed levels |
 | `make check-reset-x`, `check-scan-tile`, `check-scan-top`, `check-equiv-tile` | the project's own checks |
 | `make bench-channels4` | the bench at `CHANNELS = 4` |
