@@ -18,9 +18,11 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Each figure names the run record in [runs/](runs/) that made it. The runs
-used the RTL and flow of this commit; "not yet" marks a target that no run
-has measured.
+Each figure names the run record in [runs/](runs/) or the bench run that
+made it. The RTL, model and bench have not changed since commit 748d19f, and
+the sign-off, routing and flat runs were made on them; "not yet" marks a
+target that no run has
+measured.
 
 | target | limit | tile | top |
 |---|---|---|---|
