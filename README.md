@@ -21,8 +21,7 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 Each figure names the run record in [runs/](runs/) or the bench run that
 made it. The RTL, model and bench have not changed since commit 748d19f, and
 the sign-off, routing and flat runs were made on them; "not yet" marks a
-target that no run has
-measured.
+target that no run has measured.
 
 | target | limit | tile | top |
 |---|---|---|---|
