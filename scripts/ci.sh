@@ -76,6 +76,7 @@ step top_check         own_check floorplan/tg_top make top-check
 step top_early         signoff run signoff/tg_top.toml --early build/tg_top/3_2_place.def --out build/ci/so_top_early -j "$JOBS"
 step top_scan          make check-scan-top
 step top_final         make top-final top-final-image
+step top_equiv         make check-equiv-top
 
 # FLAT TIMING AND THE TARGETS THAT SIGN-OFF DOES NOT MEASURE
 step flat_timing       own_check targets make check-flat-timing

@@ -159,3 +159,44 @@ checks-help:
 	@echo "make check-scan-top    a pattern through all 32 chains of the top's netlist"
 	@echo "make check-equiv-tile  synthesized and layout netlists of the tile against its RTL"
 	@echo "make check-cases       each of these checks fails on a netlist with one fault"
+
+# EQUIVALENCE OF THE TOP
+# The synthesized and the routed netlist of the top against its RTL. The
+# tiles are black boxes on both sides and the SRAMs are compared at their
+# pins, with scan_en held low and scan_out taken off both sides.
+EQUIV_TOP        := $(CHECKS)/equiv_top
+EQUIV_TOP_SYNTH  ?= $(TOP)/synth/tg_top.v
+EQUIV_TOP_LAYOUT ?= $(TOP_FINAL)/tg_top.v
+
+$(EQUIV_TOP)/ref.v: $(CHECK_TOP_RTL) rtl/tg_tile.sv $(SLOW_LIB) $(TOP_MACRO_LIBS) tools/equiv.mk
+	@mkdir -p $(@D)
+	$(call equiv_reference,tg_top,$(CHECK_TOP_RTL) rtl/tg_tile.sv,scan_out,$@,tg_tile,$(TOP_MACRO_LIBS)) > $(@D)/ref.log 2>&1
+
+# $(call equiv_top,NAME,NETLIST)
+define equiv_top
+	@rm -rf $(EQUIV_TOP)/$(1)
+	@mkdir -p $(EQUIV_TOP)/$(1)/in
+	@cp $(EQUIV_TOP)/ref.v $(EQUIV_TOP)/ref.v.boxes $(EQUIV_TOP)/$(1)/in/
+	@cp -r $(TOP)/synth/stages $(EQUIV_TOP)/$(1)/in/stages
+	@cp $(SLOW_LIB) $(EQUIV_TOP)/$(1)/in/cells.lib
+	@cp $(TOP_MACRO_LIBS) $(EQUIV_TOP)/$(1)/in/
+	@cp $(EQUIV_TOP_JOB) $(EQUIV_TOP)/$(1)/job.yaml
+	@tclsh tests/equiv/drop_outputs.tcl $(2) $(EQUIV_TOP)/$(1)/in/netlist.v tg_top scan_out
+	@start=$$SECONDS; \
+	if ( $(call prove,$(EQUIV_TOP)/$(1)) ); then \
+	    echo "PASS  equiv_top_$(1)  ($$((SECONDS - start)) s)"; \
+	else \
+	    echo "FAIL  equiv_top_$(1), log in $(EQUIV_TOP)/$(1)/run.log"; \
+	    exit 1; \
+	fi
+endef
+
+.PHONY: check-equiv-top
+check-equiv-top: $(EQUIV_TOP)/ref.v $(TOP)/synth/tg_top.v $(EQUIV_TOP_SYNTH) $(EQUIV_TOP_LAYOUT)
+	$(call equiv_top,synth,$(EQUIV_TOP_SYNTH))
+	$(call equiv_top,layout,$(EQUIV_TOP_LAYOUT))
+
+help: equiv-top-help
+.PHONY: equiv-top-help
+equiv-top-help:
+	@echo "make check-equiv-top   synthesized and routed netlists of the top against its RTL"
