@@ -130,9 +130,9 @@ plan, with the case behind each change. Runs are those of the testbench
      - Compact write bus, expanded beside the macros. North-edge signals
        cross only in the end gaps and the period channel. An offset channel
        carries about 171 wires (74%), the period channel about 250 (91%).
-     - global-route congestion of the placed top (``top_place_1``): no
-       overflow at full capacity, the channels are the vertical hot spot;
-       the routed top is not yet read
+     - global route of the top (``top_route_1``): no overflow, the edges
+       past the derated capacity lie in the macro channels; detailed route
+       with no violation
    * - 13
      - The macros' slow-corner hold of about 1.05 ns on data and mask pins,
        against 0.45 ns from clock to output, needs a delay cell on each of
@@ -141,9 +141,9 @@ plan, with the case behind each change. Runs are those of the testbench
      - Hold delay only on the compact nets before their fan-out, and the
        macro clock pins on an early tap. About 340 delay cells, 1.0% of the
        top's cell area.
-     - hold-buffer share at both corners: the routed tile needs none
-       (``tile_route_1``); the top is not yet routed and the script is not
-       written
+     - hold-buffer share (``check-targets``, run ``targets_1``): none in
+       the tile, 1.20% of the top's cell area (388 delay cells on the
+       compact nets and 203 repair buffers), 0.29% block-wide
    * - 14
      - The two period macros, rotated and stacked, are 833 um tall, 49 um
        more than the macro row, and the die height did not allow for it.
@@ -161,7 +161,9 @@ plan, with the case behind each change. Runs are those of the testbench
      - Rule in Clock distribution: tree, output register and wire, plus the
        vernier's setup, within 6.666 - 0.2 ns of the tclk port edge.
      - flat check from the tclk port to every edge pin at both corners
-       (planned, not built yet)
+       (``check-targets``, run ``targets_1``): 1.75 ns at fast, but 4.43 ns
+       at slow with 675 of 1,408 pins over 3.77 ns, so the case holds and
+       stays open
    * - b
      - An asynchronous reset clears the FIFO read side while a table write
        is under way, so a macro captures parts of two entries and writes a
