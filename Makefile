@@ -118,6 +118,7 @@ include flow/tg_top/back.mk
 include tests/checks.mk
 include tests/channels4.mk
 include flow/targets.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

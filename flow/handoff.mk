@@ -1,0 +1,108 @@
+# TOP VIEWS
+TOP_VIEWS := $(TOP)/views
+TOP_MACRO_TYP_LIBS := $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+                 $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+                 $(TILE_VIEWS)/tg_tile_typ.lib
+
+$(TOP)/views.stamp: $(TOP)/6_final.odb $(TOP_FINAL)/tg_top_slow.spef $(TOP_FINAL)/tg_top_typ.spef \
+                    $(TOP_FINAL)/tg_top_fast.spef $(TOP_BACK) $(TYP_LIB) $(TOP_MACRO_TYP_LIBS) $(TOP_SRAM_LEFS) \
+                    $(KIT) $(SDC_HELPER) flow/tg_top/views.tcl FORCE
+	$(stamp)
+
+TOP_VIEW_FILES := $(TOP_VIEWS)/tg_top.lef $(TOP_VIEWS)/tg_top_slow.lib \
+                  $(TOP_VIEWS)/tg_top_typ.lib $(TOP_VIEWS)/tg_top_fast.lib
+$(TOP_VIEW_FILES) &: $(TOP)/views.stamp
+	@mkdir -p $(TOP)/logs
+	rm -f $(TOP_VIEW_FILES)
+	for corner in typ slow fast; do \
+	    $(TOP_ENV) VIEW_CORNER=$$corner $(LAYOUT) flow/tg_top/views.tcl 2>&1 | tee $(TOP)/logs/views_$$corner.log; \
+	done
+	@for view in $(TOP_VIEW_FILES); do test -s $$view || { echo "not written: $$view"; exit 1; }; done
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_FILES)
+
+# HAND-OFF SET
+# MANIFEST is written by sha256sum, so `sha256sum -c MANIFEST` in the
+# folder checks a received copy.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(TOP_FINAL)/tg_top.gds $(TOP_VIEWS)/tg_top.lef \
+                 $(TOP_VIEWS)/tg_top_slow.lib $(TOP_VIEWS)/tg_top_typ.lib $(TOP_VIEWS)/tg_top_fast.lib \
+                 $(TOP_FINAL)/tg_top.v $(TILE_FINAL)/tg_tile.v \
+                 $(TOP_FINAL)/tg_top_slow.spef $(TOP_FINAL)/tg_top_typ.spef $(TOP_FINAL)/tg_top_fast.spef \
+                 constraints/tg_top.func.sdc constraints/tg_top.shift.sdc \
+                 doc/spec.rst doc/interface.rst model/tg_model.sv
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $^ $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(notdir $^) > MANIFEST
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST
+	@cat $<
+
+# SIGN-OFF
+# Every step runs even after another has failed, so that one run lists all
+# that is left to do. Only a failed build stops the run.
+SIGNOFF_LOGS ?= $(BUILD)/signoff/logs
+SIGNOFF_JOBS := 8
+SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-equiv-tile check-equiv-top \
+                  check-flat-timing check-targets
+
+# The scan check of the top reads the routed database here, not the placed
+# one that CI has at that point of its run.
+SIGNOFF_CHECK_SETTINGS := TOP_LAST_DB=$(TOP)/6_final.odb
+
+# $(call signoff_level,NAME)
+# Only SIGNOFF PASS passes: OPEN and PARTIAL exit 0 but are not signed off.
+define signoff_level
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || true
+	@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log); \
+	if [ "$$verdict" = "SIGNOFF PASS" ]; then result=PASS; else result=FAIL; fi; \
+	echo "$$result  sign-off $(1): $${verdict:-no verdict} (log $(SIGNOFF_LOGS)/$(1).log)" | tee -a $(SIGNOFF_LOGS)/results
+endef
+
+.PHONY: signoff
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS); \
+	if $(MAKE) --no-print-directory tile-final tile-views top-final top-views; then \
+	    echo "PASS  build of both levels" >> $(SIGNOFF_LOGS)/results; \
+	else \
+	    echo "FAIL  build of both levels, nothing judged" >> $(SIGNOFF_LOGS)/results; \
+	    $(MAKE) --no-print-directory signoff-summary; \
+	    exit 1; \
+	fi
+	$(call signoff_level,tg_tile)
+	$(call signoff_level,tg_top)
+	@for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_SETTINGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$check.log; then \
+	        result=PASS; \
+	    else \
+	        result=FAIL; \
+	    fi; \
+	    echo "$$result  $$check (log $(SIGNOFF_LOGS)/$$check.log)" >> $(SIGNOFF_LOGS)/results; \
+	done
+	@$(MAKE) --no-print-directory signoff-summary
+
+.PHONY: signoff-summary
+signoff-summary:
+	@echo; echo "SIGN-OFF SUMMARY"
+	@test -s $(SIGNOFF_LOGS)/results || { echo "no results in $(SIGNOFF_LOGS)"; exit 1; }
+	@cat $(SIGNOFF_LOGS)/results
+	@failed=$$(grep -c -v '^PASS' $(SIGNOFF_LOGS)/results || true); \
+	if [ "$$failed" -eq 0 ]; then \
+	    echo "signed off: every level and check passed"; \
+	else \
+	    echo "not signed off: $$failed of $$(wc -l < $(SIGNOFF_LOGS)/results) steps failed"; \
+	    exit 1; \
+	fi
+
+help: handoff-help
+.PHONY: handoff-help
+handoff-help:
+	@echo "make top-views       abstract and timing views of the routed top, per corner"
+	@echo "make handoff         the hand-off set with its MANIFEST in $(HANDOFF)"
+	@echo "make signoff         both levels from source to GDS, sign-off command and own checks"

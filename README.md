@@ -88,6 +88,8 @@ flat timing and the targets across both levels. It ends with a line
 | `make check-reset-x`, `check-scan-tile`, `check-scan-top`, `check-equiv-tile` | the project's own checks |
 | `make bench-channels4` | the bench at `CHANNELS = 4` |
 | `make tile-signoff` | a full sign-off run of the tile |
+| `make signoff` | both levels from source to GDS, the sign-off command on each, and the project's own checks |
+| `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, specification and model, with a MANIFEST |
 
 `build/` holds every result and is not committed. Open items of the
 sign-off stand in [signoff/pending](signoff/pending), and run records in
