@@ -84,3 +84,47 @@ output_ns = [0.0, 6.0]
 name = "edge_*"
 modes = ["shift"]
 output_ns = [0.0, 2.7]
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_group[*].u_slice.u_fifo.read_gray", "g_group[*].u_slice.u_fifo.write_gray"]
+reason = "link FIFO pointers in Gray code, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_burst_sync.sync_registered"]
+reason = "burst sync, registered on lclk and taken into tclk through one shared synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.request_registered", "u_status.acknowledge"]
+reason = "four-phase status handshake, request into tclk and acknowledge into lclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.alert", "u_tile*.busy"]
+reason = "status_alert and status_busy levels, taken into lclk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tclk_any_reset_q_n"]
+reason = "the read side's reset state, taken into lclk so that the write pointers clear only while the read side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.hold"]
+to = ["u_status.status_data"]
+reason = "the status hold register is stable while the acknowledge crosses, and status_data loads when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.address_registered"]
+to = ["u_status.address", "u_status.status_sel"]
+reason = "the address is held while the request is high, and tclk loads it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_group[*].u_slice.u_fifo.storage"]
+to = ["g_group[*].u_slice.u_fifo.head_word"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
