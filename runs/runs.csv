@@ -19,3 +19,4 @@ top-fence-1,tg_top,placement trial (registers held in the strip; will not route)
 top-route-1,tg_top,detailed route (5 violations at macro pin edges),0.000,0.000,0.050,0,5,687407,57.1,37913,top_route_1.rst
 top-route-2,tg_top,final (GDS; layout and timing sign-off pass),0.000,0.000,0.021,0,0,692041,57.6,38130,top_route_1.rst
 targets-1,tg_top,flat timing and own targets on the routed top and tiles,0.048,0.000,0.021,0,0,692041,55.0,38130,targets_1.rst
+top-signoff-1,tg_top,sign-off (FAIL: crossings not listed yet; DRC NW.b1 5126; no record),0.098,0.000,0.025,0,0,692041,55.0,38130,top_signoff_1.rst
