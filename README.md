@@ -25,8 +25,8 @@ target that no run has measured.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.397 ns, hold +0.109 ns, routed (sign-off, `tile_signoff_2`) | met routed, setup +0.098 ns, hold +0.025 ns (sign-off layout and timing, `top_route_1`); flat across both levels +0.048 / +0.051 ns (`targets_1`) |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_2`) | layout and timing checks pass (15 of 15); the full run with DRC and LVS not yet made |
+| clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.397 ns, hold +0.109 ns, routed (sign-off, `tile_signoff_2`) | met routed, setup +0.098 ns, hold +0.025 ns (sign-off layout and timing, `top_route_1`); flat across both levels at both corners, worst setup +0.048 ns and hold +0.021 ns (`targets_1`) |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_2`) | SIGNOFF FAIL in the first full run: 28 checks pass, LVS included; DRC has 5,126 NW.b1 markers, the crossings were not listed yet (now listed, and they pass), no recorded figures (`top_signoff_1`) |
 | cells at first synthesis | estimate 25,000 / 24,000, ceiling 50,000 / 48,000 | 28,831 (`tile_channels`) | 19,189 |
 | channels per tile | 8 planned, 4 to 8 accepted | 8 (decision in the specification) | 32 in all |
 | utilization | 68% tiles, 62% top | 67.7% placed, 69.4% routed (open) | 55.0% routed |
@@ -34,6 +34,7 @@ target that no run has measured.
 | edge outputs, port to pin | at most 3.77 ns (specification) | | 4.43 ns slow, 675 of 1,408 pins over (open); 1.75 ns fast |
 | hold buffers | under 2% of cell area | 0% (`tile_route_1`) | 1.20% of the top, 0.29% block-wide (`targets_1`) |
 | static IR drop | 1.5% per level | 0.09% (`tile_signoff_2`) | 0.21% (`top_route_1`) |
+| DRC, LVS, antennas | clean | clean (`tile_signoff_2`) | LVS and antennas clean; DRC 5,126 NW.b1 markers (open, `top_signoff_1`) |
 | vector interval | at most 2.0 clocks | 2.0 (bench `workload`) | |
 | edges per channel per clock | at least 4 | 4 (bench `workload`) | |
 | FIFO head to offset-zero edge | at most 12 clocks | 10, for every edge (bench `workload`) | |
@@ -45,17 +46,17 @@ target that no run has measured.
 ## Status
 
 The tile is signed off (`SIGNOFF PASS`). The top is routed to GDS on the
-designed floorplan, passes the layout and timing checks of the sign-off
-command, meets timing flat across both levels at both corners and in both
-modes, and passes early sign-off; its full sign-off run, with DRC, LVS and
-the function checks on the routed top, has not been made yet. The
-testbench passes all twelve runs against the reference model, and CI runs
-the mutant and coverage checks. Open items, each with its figure, stand in
-[signoff/pending](signoff/pending): the edge-output path from the tclk port
-to the edge pins misses the specification's 3.77 ns at the slow corner, the
-routed tile is at 69.4% utilization against 68%, and the top's tclk scan
-chains are longer than the flow's limit. The RTL is not frozen and the
-outline is not fixed. The design is not signed off.
+designed floorplan, meets timing flat across both levels at both corners
+and in both modes, and its first full sign-off run passed 28 checks, LVS,
+gate-level simulation, mutants and coverage among them. It failed on one
+DRC rule (NW.b1, 5,126 markers near the top of the strip), on crossings
+that were not yet listed (listed since, and a crossings run passes) and on
+its missing figure record. Open items, each with its figure, stand in
+[signoff/pending](signoff/pending): that DRC rule, the edge-output path from
+the tclk port to the edge pins, which misses the specification's 3.77 ns at
+the slow corner, the routed tile's 69.4% utilization against 68%, and the
+top's tclk scan chains, which are longer than the flow's limit. The RTL is
+not frozen and the outline is not fixed. The design is not signed off.
 
 ## Tools
 
