@@ -5,12 +5,12 @@ set flow_free_ports {test_mode scan_en}
 
 # OUTLINE
 # Four tiles and their 20 um channels fit the die's width, so the tile's
-# width stays at 632 um and its height follows the measured cell area at
-# placement (see runs/).
+# width stays at 632 um. The height gives 343 rows, which hold the routed
+# cell area of the tile, clock tree and repairs included, at 67.3%.
 set tile_width      632.16
-set tile_height     1258.74
+set tile_height     1304.10
 set core_margin     3.78
-set utilization_max 68.0          ;# percent of the core at placement
+set utilization_max 68.0          ;# percent of the core, routed
 
 # LAYERS
 set signal_layers   Metal2-Metal4 ;# Metal1 carries pin access only
