@@ -62,11 +62,14 @@ set read_out [get_ports {rd_valid rd_set*}]
 set_output_delay {*}$outside -max [expr {$period - 1.7}] $read_out
 set_output_delay {*}$outside -min 0.0 $read_out
 
-# Edge outputs have 2.7 ns outside the block. The tile lies 30 um from the
-# die's south edge, and the top adds its port buffer and wire (0.4 ns) and
-# the spread between the tile's clock and the block's mean (0.4 ns).
+# Edge outputs must reach the block's pins 3.77 ns after the tclk port edge,
+# because the vernier samples them on the source clock. The top takes
+# 1.45 ns to the tile's clock pin and 0.15 ns from the tile's pin to its own,
+# and the registers sit 1.15 ns after the tile's clock pin on average. That
+# leaves 1.02 ns from the mean arrival to the tile's pin.
+set edge_share [expr {3.77 - 1.45 - 0.15 - 1.15}]
 set edge_out [get_ports {edge_valid* edge_fine*}]
-set_output_delay {*}$outside -max [expr {2.7 + 0.8}] $edge_out
+set_output_delay {*}$outside -max [expr {$period - 0.2 - $edge_share}] $edge_out
 set_output_delay {*}$outside -min 0.0 $edge_out
 
 # Scan ports run to the neighbouring tile or the top's scan pins.

@@ -57,6 +57,8 @@ set read_out [get_ports {rd_valid rd_set*}]
 set_output_delay {*}$outside -max [expr {$fast_period - 1.7}] $read_out
 set_output_delay {*}$outside -min 0.0 $read_out
 
+# The functional budget of the edge outputs (1.02 ns after the mean arrival)
+# stands in shift mode too.
 set edge_out [get_ports {edge_valid* edge_fine*}]
-set_output_delay {*}$outside -max [expr {2.7 + 0.8}] $edge_out
+set_output_delay {*}$outside -max [expr {6.666 - 0.2 - 1.02}] $edge_out
 set_output_delay {*}$outside -min 0.0 $edge_out

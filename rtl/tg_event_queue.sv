@@ -198,16 +198,22 @@ module tg_event_queue #(
   end
 
   // OUTPUT REGISTERS
+  // The output registers drive their pins alone, so the idle term takes a
+  // register of its own rather than a load on the edge path.
+  logic released;
+
   always_ff @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
       edge_valid <= '0;
       edge_fine <= '0;
+      released <= 1'b0;
     end else begin
       edge_valid <= release_valid;
       edge_fine <= release_fine;
+      released <= |release_valid;
     end
   end
 
-  assign occupied = |entry_valid || |edge_valid;
+  assign occupied = |entry_valid || released;
 
 endmodule

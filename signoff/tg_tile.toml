@@ -115,8 +115,8 @@ name = "rd_*"
 output_ns = [0.0, 4.966]
 
 [[timing.port]]
-name = "edge_*"
-output_ns = [0.0, 3.5]
+name = "edge_*"                # 3.77 ns from the tclk port, less the top's clock path
+output_ns = [0.0, 5.4]
 
 [[timing.port]]
 name = "scan_in*"

@@ -31,6 +31,24 @@ foreach bterm [$block getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 puts "port buffers: [llength $port_buffers]"
 
+# Each edge output runs straight from its tile pin to its port buffer. Any
+# cell on that wire adds to the edge's delay at the slow corner, where the
+# vernier rule binds, so repairs must leave it alone, hold padding included.
+set edge_nets {}
+foreach bterm [$block getBTerms] {
+    if {![string match edge_* [$bterm getName]]} continue
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend edge_nets [[$iterm getNet] getName]
+        }
+    }
+}
+if {[llength $edge_nets] != 1408} {
+    error "expected 1408 edge output nets before the port buffers, found [llength $edge_nets]"
+}
+set_dont_touch [get_nets $edge_nets]
+
 repair_design
 detailed_placement
 

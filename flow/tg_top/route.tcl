@@ -36,7 +36,10 @@ if {$route_stage eq "5_1_global_route"} {
         $diode setOrient R0
         $diode setLocation [dbu $x] [dbu $y]
         $diode setPlacementStatus PLACED
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$diode findITerm A] connect $net
+        $net setDoNotTouch $kept
         incr diodes
     }
     foreach tile [$block getInsts] {
