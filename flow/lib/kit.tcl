@@ -58,6 +58,35 @@ proc read_kit_wires {} {
     source $kit_dir/setRC.tcl
 }
 
+# The extraction takes the capacitance 12% up at the slow corner and 12%
+# down at the fast one. Once the tree is built, the signal wires' estimates
+# of each corner follow it, since long repeated wires otherwise read up to
+# 0.5 ns faster at the slow corner than once extracted. The kit's values
+# stay as the default.
+proc read_kit_wires_by_corner {corners} {
+    global kit_dir
+    set scales {slow 1.12 typ 1.0 fast 0.88}
+    set channel [open $kit_dir/setRC.tcl]
+    set commands [lsearch -all -inline -regexp [split [read $channel] \n] {^\s*set_(layer|wire)_rc\s}]
+    close $channel
+    if {[llength $commands] == 0} {
+        error "no wire values in $kit_dir/setRC.tcl"
+    }
+    foreach command $commands {
+        {*}$command
+    }
+    foreach corner $corners {
+        set scale [dict get $scales $corner]
+        foreach command $commands {
+            set index [lsearch -exact $command -capacitance]
+            if {$index >= 0 && [lsearch -exact $command -clock] < 0} {
+                lset command [incr index] [expr {[lindex $command $index] * $scale}]
+            }
+            {*}$command -corner $corner
+        }
+    }
+}
+
 # TRACKS
 # The platform's tracks miss the cells' pin grid. These pitches follow the
 # site (0.48 um) across and the pin rows (0.42 um) along.

@@ -19,7 +19,7 @@ proc count_markers {file} {
 if {$route_stage eq "5_1_global_route"} {
     open_stage 4_1_cts
     read_constraints
-    read_kit_wires
+    read_kit_wires_by_corner {slow fast}
     set db [ord::get_db]
     set block [ord::get_db_block]
 
