@@ -20,3 +20,7 @@ top-route-1,tg_top,detailed route (5 violations at macro pin edges),0.000,0.000,
 top-route-2,tg_top,final (GDS; layout and timing sign-off pass),0.000,0.000,0.021,0,0,692041,57.6,38130,top_route_1.rst
 targets-1,tg_top,flat timing and own targets on the routed top and tiles,0.048,0.000,0.021,0,0,692041,55.0,38130,targets_1.rst
 top-signoff-1,tg_top,sign-off (FAIL: crossings not listed yet; DRC NW.b1 5126; no record),0.098,0.000,0.025,0,0,692041,55.0,38130,top_signoff_1.rst
+tile-route-2,tg_tile,final (edge budget from the vernier rule; 343 rows),0.000,0.000,0.114,0,0,545938,67.4,33939,targets_2.rst
+top-route-3,tg_top,final (edge wires kept free of repair; corner wire estimates at global route),0.000,0.000,0.054,0,0,691724,54.9,37544,targets_2.rst
+targets-2,tg_top,flat timing and own targets (every target passes),0.348,0.000,0.054,0,0,691724,54.9,37544,targets_2.rst
+tile-signoff-3,tg_tile,sign-off (SIGNOFF PASS),0.244,0.000,0.111,0,0,545938,67.4,33939,tile_signoff_3.rst
