@@ -80,7 +80,7 @@ $(TILE)/$(1).odb $(TILE)/$(1).def $(3) &: $(TILE)/$(1).stamp
 endef
 $(eval $(call tile_stage,1_floorplan,floorplan))
 $(eval $(call tile_stage,2_scan,scan))
-$(eval $(call tile_stage,3_1_global_place,global_place))
+$(eval $(call tile_stage,3_1_global_place,global_place,$(TILE)/reports/3_1_scan_chains.tsv))
 $(eval $(call tile_stage,3_2_place,place,$(TILE_LEF)))
 
 # Pictures of the tile's stages, drawn by OpenROAD's viewer from the DEF.

@@ -350,24 +350,49 @@ foreach inst [$block getInsts] {
 }
 verdict scan_swap [expr {$plain == 0}] "$plain flops without scan, [dict size $all_flops] scan flops"
 
+# A chain that passes through a tile counts the tile chain's flops, whose
+# lengths the level takes from the tile's chain report (tile_chain_lengths).
 set lengths {}
 set ends_on_sync {}
 set chain_flops {}
+set crossings {}
+set unmeasured {}
 foreach in_port $scan_in_ports out_port $scan_out_ports {
-    set chain [trace_scan_chain $in_port $scan_data_pin $scan_out_pin]
-    dict set chain_flops $in_port $chain
-    lappend lengths [llength $chain]
-    foreach flop $chain {
-        dict incr all_flops [$flop getName]
+    set path [trace_scan_path $in_port $scan_data_pin $scan_out_pin]
+    set flops {}
+    set length 0
+    set last_net [[$block findBTerm $in_port] getNet]
+    foreach element $path {
+        lassign $element inst index
+        if {$index ne ""} {
+            dict lappend crossings [list $inst $index] $in_port
+            if {[info exists tile_chain_lengths] && [dict exists $tile_chain_lengths $index]} {
+                incr length [dict get $tile_chain_lengths $index]
+            } else {
+                lappend unmeasured "[$inst getName]/scan_out\[$index\]"
+            }
+            set last_net [[$inst findITerm "scan_out\[$index\]"] getNet]
+        } else {
+            lappend flops $inst
+            incr length
+            dict incr all_flops [$inst getName]
+            set last_net [[$inst findITerm $scan_out_pin] getNet]
+        }
     }
-    if {[llength $chain] && [regexp -- $sync_first_stage [[lindex $chain end] getName]]} {
-        lappend ends_on_sync [[lindex $chain end] getName]
+    dict set chain_flops $in_port $flops
+    lappend lengths $length
+    if {[llength $path] == 0} continue
+
+    lassign [lindex $path end] inst index
+    if {$index eq ""} {
+        set last "flop [$inst getName]"
+        if {[regexp -- $sync_first_stage [$inst getName]]} {
+            lappend ends_on_sync [$inst getName]
+        }
+    } else {
+        set last "tile pin [$inst getName]/scan_out\[$index\]"
     }
-    if {[llength $chain]} {
-        set last_net [[[lindex $chain end] findITerm $scan_out_pin] getNet]
-        set reaches [net_reaches_port $last_net $out_port]
-        verdict scan_out_$in_port $reaches "last flop [[lindex $chain end] getName] drives $out_port"
-    }
+    verdict scan_out_$in_port [net_reaches_port $last_net $out_port] "$last ends the chain at $out_port"
 }
 set missing 0
 set repeated 0
@@ -382,34 +407,99 @@ verdict scan_coverage [expr {$missing == 0 && $repeated == 0}] "$missing flops i
 verdict scan_chain_ends [expr {[llength $ends_on_sync] == 0}] \
     "[llength $ends_on_sync] chains end on a synchronizer's first stage $ends_on_sync"
 
-# A level with two clocks names each clock's chains in scan_chains, and
-# every flop of such a chain must be clocked by it.
+# Every chain of each tile is taken up by exactly one chain of the top.
+if {[info exists tile_chain_lengths]} {
+    set faults $unmeasured
+    set crossed 0
+    set tile_count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst findITerm "scan_in\[0\]"] eq "NULL"} continue
+        incr tile_count
+        dict for {index length} $tile_chain_lengths {
+            set key [list $inst $index]
+            set ports [expr {[dict exists $crossings $key] ? [dict get $crossings $key] : {}}]
+            if {[llength $ports] == 1} {
+                incr crossed
+            } else {
+                lappend faults "[$inst getName] chain $index in [llength $ports] chains"
+            }
+        }
+    }
+    set passes {}
+    foreach port [concat {*}[dict values $crossings]] {
+        dict incr passes $port
+    }
+    dict for {port count} $passes {
+        if {$count > 1} {
+            lappend faults "$port through $count tile chains"
+        }
+    }
+    verdict scan_tile_chains [expr {[llength $faults] == 0 && $crossed > 0}] \
+        "$crossed of [expr {$tile_count * [dict size $tile_chain_lengths]}] tile chains in a chain of the top, tile chains of [lsort -unique [dict values $tile_chain_lengths]] flops, [llength $faults] faults [lrange $faults 0 3]"
+}
+
+# A level with two clocks names each clock's own chains in scan_chains.
+# A chain through a tile is on the clock that launches the tile's scan
+# output. Every flop of a chain must be clocked by the chain's clock.
 if {[info exists scan_chains]} {
     read_constraints
-    set strangers {}
-    set by_clock {}
+    set chain_clock {}
     dict for {clock chains} $scan_chains {
-        set clocked {}
-        foreach cell [all_registers -clock [get_clocks $clock] -cells] {
-            dict set clocked [[sta::sta_to_db_inst $cell] getName] 1
-        }
-        set clock_lengths {}
         foreach chain $chains {
-            set flops {}
-            if {[dict exists $chain_flops "scan_in\[$chain\]"]} {
-                set flops [dict get $chain_flops "scan_in\[$chain\]"]
+            dict set chain_clock "scan_in\[$chain\]" $clock
+        }
+    }
+    set strangers {}
+    dict for {key ports} $crossings {
+        lassign $key tile index
+        set clock [block_scan_clock $tile $index]
+        foreach port $ports {
+            if {[dict exists $chain_clock $port] && [dict get $chain_clock $port] ne $clock} {
+                lappend strangers "[$tile getName] on $port"
             }
-            lappend clock_lengths [llength $flops]
-            foreach flop $flops {
-                if {![dict exists $clocked [$flop getName]]} {
-                    lappend strangers "[$flop getName] on chain $chain"
-                }
+            dict set chain_clock $port $clock
+        }
+    }
+
+    set clocked {}
+    set by_clock {}
+    foreach in_port $scan_in_ports length $lengths {
+        if {![dict exists $chain_clock $in_port]} {
+            lappend strangers "$in_port on no clock"
+            continue
+        }
+        set clock [dict get $chain_clock $in_port]
+        if {![dict exists $clocked $clock]} {
+            dict set clocked $clock {}
+            foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+                dict set clocked $clock [[sta::sta_to_db_inst $cell] getName] 1
             }
         }
-        lappend by_clock "$clock chains [join $chains ,] hold $clock_lengths"
+        foreach flop [dict get $chain_flops $in_port] {
+            if {![dict exists [dict get $clocked $clock] [$flop getName]]} {
+                lappend strangers "[$flop getName] on $in_port"
+            }
+        }
+        dict lappend by_clock $clock $length
     }
+    set summary [lmap {clock clock_lengths} $by_clock { string cat "$clock [llength $clock_lengths] chains of [lsort -integer -unique $clock_lengths]" }]
     verdict scan_chain_clocks [expr {[llength $strangers] == 0}] \
-        "[join $by_clock {, }] flops, [llength $strangers] flops of another clock [lrange $strangers 0 2]"
+        "[join $summary {, }] flops, [llength $strangers] flops of another clock [lrange $strangers 0 2]"
+
+    # The chains of a clock can be no shorter than an even share of its
+    # flops, so the longest chain is held to that share.
+    set uneven {}
+    set shares {}
+    dict for {clock clock_lengths} $by_clock {
+        set total [tcl::mathop::+ {*}$clock_lengths]
+        set share [expr {($total + [llength $clock_lengths] - 1) / [llength $clock_lengths]}]
+        set longest [tcl::mathfunc::max {*}$clock_lengths]
+        lappend shares "$clock longest $longest, share $share of $total"
+        if {$longest > $share} {
+            lappend uneven $clock
+        }
+    }
+    verdict scan_chain_balance [expr {[llength $uneven] == 0}] [join $shares {, }]
 }
 
 # Every scan enable pin hangs on the scan_en port through buffers and

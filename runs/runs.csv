@@ -24,3 +24,5 @@ tile-route-2,tg_tile,final (edge budget from the vernier rule; 343 rows),0.000,0
 top-route-3,tg_top,final (edge wires kept free of repair; corner wire estimates at global route),0.000,0.000,0.054,0,0,691724,54.9,37544,targets_2.rst
 targets-2,tg_top,flat timing and own targets (every target passes),0.348,0.000,0.054,0,0,691724,54.9,37544,targets_2.rst
 tile-signoff-3,tg_tile,sign-off (SIGNOFF PASS),0.244,0.000,0.111,0,0,545938,67.4,33939,tile_signoff_3.rst
+scan-balance-1,tg_top,final (tile chains run on through the top's tclk flops; longest chain 791),0.000,0.000,0.060,0,0,692148,54.9,38353,scan_balance_1.rst
+top-strip-1,tg_top,final trial (strip of 264.6 um from the area at 62%; not kept),0.000,0.000,0.049,0,0,689537,61.9,37947,top_strip_1.rst

@@ -75,6 +75,7 @@ step top_place         make top-place
 step top_check         own_check floorplan/tg_top make top-check
 step top_early         signoff run signoff/tg_top.toml --early build/tg_top/3_2_place.def --out build/ci/so_top_early -j "$JOBS"
 step top_scan          make check-scan-top
+step top_scan_case     make check-cases-top
 step top_final         make top-final top-final-image
 step top_equiv         make check-equiv-top
 

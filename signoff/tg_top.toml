@@ -32,7 +32,7 @@ report = "build/signoff/tg_tile/report.json"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+reason = "scan chains are stitched after placement; the RTL ties the top's scan outputs low or wires them to the tiles', and the layout drives every scan output from the last flop of its chain"
 
 [[crossing]]
 scheme = "reset"

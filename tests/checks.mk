@@ -64,13 +64,16 @@ check-reset-x: $(RESET_X_TILE)
 
 # SCAN SHIFT
 # A chain report gives its chains in the order of the ports named with it.
-# The top's check also shifts the tile chains through the tiles' netlists.
+# Chains 0 to 23 of the top run through a tile's chain and then through the
+# top's own flops, so each of them takes its length from both reports.
 SCAN_TILE_NETLIST ?= $(TILE_NETLIST)
 SCAN_TOP_NETLIST  ?= $(TOP_NETLIST)
 TILE_CHAIN_GROUPS := "$(TILE_CHAINS) $(TILE_NETLIST) {0 1 2 3 4 5}" \
                      "$(TILE_CHAINS) $(TILE_NETLIST) {6 7 8 9 10 11}" \
                      "$(TILE_CHAINS) $(TILE_NETLIST) {12 13 14 15 16 17}" \
                      "$(TILE_CHAINS) $(TILE_NETLIST) {18 19 20 21 22 23}"
+
+TOP_CHAIN_PORTS   := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
 
 SCAN_TILE_FILES   := tests/scan_shift/tb_scan_shift.sv $(SCAN_TILE_NETLIST) $(CELL_MODELS)
 SCAN_TOP_FILES    := tests/scan_shift/tb_scan_shift.sv $(SCAN_TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) $(CELL_MODELS)
@@ -85,7 +88,7 @@ check-scan-tile: $(SCAN_TILE_NETLIST)
 check-scan-top: $(SCAN_TOP_NETLIST) $(TILE_NETLIST)
 	@mkdir -p $(CHECKS)/scan_top
 	@tclsh tests/scan_shift/chain_lengths.tcl $(CHECKS)/scan_top/chains.f '$(SCAN_CELLS)' \
-	    "$(TOP_CHAINS) $(SCAN_TOP_NETLIST) {24 25 26 27 28 29 30 31}" $(TILE_CHAIN_GROUPS)
+	    "$(TOP_CHAINS) $(SCAN_TOP_NETLIST) {$(TOP_CHAIN_PORTS)}" $(TILE_CHAIN_GROUPS)
 	$(call bench,scan_top,tb_scan_shift,$(SCAN_TOP_FILES),SCAN_TOP FUNCTIONAL,$(CHECKS)/scan_top/chains.f,scan_shift: PASS)
 
 # EQUIVALENCE
@@ -151,6 +154,13 @@ check-cases: $(TILE)/synth/tg_tile.v $(TILE_NETLIST)
 	$(call must_fail,check-scan-tile SCAN_TILE_NETLIST=$(CASES)/short_chain.v,scan_tile)
 	$(call must_fail,check-equiv-tile EQUIV_TILE_LAYOUT=$(CASES)/changed_gate.v,equiv_tile_layout)
 
+# A chain of the top that loses the first flop behind its tile.
+.PHONY: check-cases-top
+check-cases-top: $(TOP_NETLIST)
+	@mkdir -p $(CASES)
+	@tclsh tests/cases/break_netlist.tcl skip $(TOP_NETLIST) $(CASES)/short_tile_chain.v $(TOP_CHAINS) 3 0
+	$(call must_fail,check-scan-top SCAN_TOP_NETLIST=$(CASES)/short_tile_chain.v,scan_top)
+
 help: checks-help
 .PHONY: checks-help
 checks-help:
@@ -159,6 +169,7 @@ checks-help:
 	@echo "make check-scan-top    a pattern through all 32 chains of the top's netlist"
 	@echo "make check-equiv-tile  synthesized and layout netlists of the tile against its RTL"
 	@echo "make check-cases       each of these checks fails on a netlist with one fault"
+	@echo "make check-cases-top   the top's scan shift fails on a chain that skips a flop"
 
 # EQUIVALENCE OF THE TOP
 # The synthesized and the routed netlist of the top against its RTL. The

@@ -131,6 +131,26 @@ proc drive_port {port_name net} {
     }
 }
 
+# Moves synchronizer first stages off the end of a chain, links its flops in
+# order from start_net and drives out_port from the last one.
+proc link_scan_chain {members start_net out_port data_pin out_pin avoid_last} {
+    set turns 0
+    while {[regexp -- $avoid_last [[lindex $members end] getName]] && [incr turns] < [llength $members]} {
+        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    }
+    if {[regexp -- $avoid_last [[lindex $members end] getName]]} {
+        error "the chain to $out_port holds only synchronizer first stages"
+    }
+
+    set previous $start_net
+    foreach flop $members {
+        [$flop findITerm $data_pin] connect $previous
+        set previous [output_net $flop $out_pin]
+    }
+    drive_port $out_port $previous
+    return [llength $members]
+}
+
 proc stitch_scan_chains {flops chain_count in_ports out_ports data_pin out_pin avoid_last} {
     set core [[ord::get_db_block] getCoreArea]
     set core_width [expr {[$core xMax] - [$core xMin]}]
@@ -151,27 +171,60 @@ proc stitch_scan_chains {flops chain_count in_ports out_ports data_pin out_pin a
         set first [expr {$chain * $total / $chain_count}]
         set last [expr {($chain + 1) * $total / $chain_count - 1}]
         set members [order_chain [lrange $by_height $first $last] $core_width]
-
-        set turns 0
-        while {[regexp -- $avoid_last [[lindex $members end] getName]] && [incr turns] < [llength $members]} {
-            set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-        }
-        if {[regexp -- $avoid_last [[lindex $members end] getName]]} {
-            error "chain $chain holds only synchronizer first stages"
-        }
-
-        set previous [port_net [lindex $in_ports $chain]]
-        foreach flop $members {
-            [$flop findITerm $data_pin] connect $previous
-            set previous [output_net $flop $out_pin]
-        }
-        drive_port [lindex $out_ports $chain] $previous
-        lappend lengths [llength $members]
+        lappend lengths [link_scan_chain $members [port_net [lindex $in_ports $chain]] \
+            [lindex $out_ports $chain] $data_pin $out_pin $avoid_last]
     }
     return $lengths
 }
 
-# The flops of one chain, from its scan input port, followed through the
+# CHAINS THROUGH BLOCKS
+# A chain of the top may pass through a hardened block, in at the block's
+# scan_in[i] and out at its scan_out[i]. Such a pin is returned as a pair of
+# the block instance and i.
+proc block_scan_pin {iterm} {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        return ""
+    }
+    if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+        return ""
+    }
+    list $inst $index
+}
+
+# Clock that launches a block's scan_out[index], from the block's timing view.
+proc block_scan_clock {inst index} {
+    set pin [get_pins "[$inst getName]/scan_out\[$index\]"]
+    set edges [get_timing_edges -to $pin]
+    if {[llength $edges] == 0} {
+        error "[$inst getName]/scan_out\[$index\] has no timing arc from a clock pin"
+    }
+    get_name [get_property [get_property [lindex $edges 0] from_pin] clocks]
+}
+
+# Lengths of the chains of a chain report, by chain.
+proc read_chain_report {file} {
+    set channel [open $file]
+    gets $channel header
+    if {[lrange [split $header \t] 0 1] ne {chain position}} {
+        close $channel
+        error "$file does not start with the columns chain and position"
+    }
+    set lengths {}
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] chain position
+        set expected [expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : 0}]
+        if {$position != $expected} {
+            close $channel
+            error "$file: chain $chain has position $position where $expected was due"
+        }
+        dict set lengths $chain [expr {$expected + 1}]
+    }
+    close $channel
+    return $lengths
+}
+
+# The next flop or block scan pin behind a net, followed through the
 # buffers and inverter pairs that repair put on the chain's nets.
 proc next_scan_flop {net data_pin} {
     set queue [list $net]
@@ -187,6 +240,10 @@ proc next_scan_flop {net data_pin} {
             if {[[$iterm getMTerm] getName] eq $data_pin} {
                 return $inst
             }
+            set block_pin [block_scan_pin $iterm]
+            if {$block_pin ne ""} {
+                return $block_pin
+            }
             set master [[$inst getMaster] getName]
             if {[regexp $::kit_buffer_pattern $master] || [regexp $::kit_inverter_pattern $master]} {
                 foreach out [$inst getITerms] {
@@ -200,22 +257,31 @@ proc next_scan_flop {net data_pin} {
     return ""
 }
 
-proc trace_scan_chain {in_port data_pin out_pin} {
+# The path of one chain from its scan input port: its flops in order, with
+# a pair {block index} where it passes through a block.
+proc trace_scan_path {in_port data_pin out_pin} {
     set net [[[ord::get_db_block] findBTerm $in_port] getNet]
-    set flops {}
+    set path {}
     set seen {}
-    while {[set flop [next_scan_flop $net $data_pin]] ne ""} {
-        if {[dict exists $seen [$flop getName]]} {
-            error "scan chain from $in_port loops at [$flop getName]"
+    while {[set next [next_scan_flop $net $data_pin]] ne ""} {
+        lassign $next inst index
+        set key [list [$inst getName] $index]
+        if {[dict exists $seen $key]} {
+            error "scan chain from $in_port loops at [$inst getName]"
         }
-        dict set seen [$flop getName] 1
-        lappend flops $flop
-        set net [[$flop findITerm $out_pin] getNet]
+        dict set seen $key 1
+        lappend path $next
+        if {$index ne ""} {
+            set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+        } else {
+            set net [[$inst findITerm $out_pin] getNet]
+        }
     }
-    return $flops
+    return $path
 }
 
 # Writes one line per flop: chain, position, instance, x and y in microns.
+# A chain through a block lists only the flops of this level.
 proc write_scan_chains {file in_ports data_pin out_pin} {
     set unit [[ord::get_db_block] getDbUnitsPerMicron]
     set channel [open $file w]
@@ -223,7 +289,9 @@ proc write_scan_chains {file in_ports data_pin out_pin} {
     set chain 0
     foreach port $in_ports {
         set position 0
-        foreach flop [trace_scan_chain $port $data_pin $out_pin] {
+        foreach element [trace_scan_path $port $data_pin $out_pin] {
+            lassign $element flop index
+            if {$index ne ""} continue
             lassign [inst_center $flop] x y
             puts $channel [format "%d\t%d\t%s\t%.2f\t%.2f" $chain $position [$flop getName] \
                 [expr {double($x) / $unit}] [expr {double($y) / $unit}]]

@@ -16,15 +16,17 @@ set pin_sides {
     *           top
 }
 
-set scan_in_ports {}
-set scan_out_ports {}
-dict for {clock chains} $scan_chains {
-    foreach chain $chains {
-        lappend scan_in_ports "scan_in\[$chain\]"
-        lappend scan_out_ports "scan_out\[$chain\]"
-    }
-}
+# Every chain, the top's own and those that run through a tile and on
+# through the top's flops. A tile chain counts the lengths of the tile's
+# own chain report, which check-scan-top proves against the tile's netlist.
+set scan_in_ports [bus_bits scan_in]
+set scan_out_ports [bus_bits scan_out]
 set scan_chain_count [llength $scan_in_ports]
+set tile_report [file dirname [file dirname $::env(TILE_LEF)]]/reports/3_1_scan_chains.tsv
+if {[catch {read_chain_report $tile_report} tile_chain_lengths]} {
+    verdict scan_tile_report 0 $tile_chain_lengths
+    set tile_chain_lengths {}
+}
 
 # MACROS AND TILES
 set db [ord::get_db]

@@ -38,8 +38,8 @@ odb::dbRegion_destroy $region
 # Chains never mix clocks, so each clock's flops are dealt to its own
 # chains by where they landed.
 set scan_masters [dict values $scan_pairs]
-set in_ports {}
 set unclocked [llength [scan_flops $scan_masters]]
+set clock_flops {}
 dict for {clock chains} $scan_chains {
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
@@ -49,19 +49,139 @@ dict for {clock chains} $scan_chains {
         }
     }
     incr unclocked -[llength $flops]
-    set chain_in [lmap chain $chains { string cat "scan_in\[$chain\]" }]
-    set chain_out [lmap chain $chains { string cat "scan_out\[$chain\]" }]
-    set lengths [stitch_scan_chains $flops [llength $chains] $chain_in $chain_out \
-        $scan_data_pin $scan_out_pin $sync_first_stage]
-    puts "scan chains on $clock: $lengths flops"
-    if {[tcl::mathfunc::max {*}$lengths] > $scan_chain_max} {
-        puts "warning: a $clock chain is longer than $scan_chain_max flops"
-    }
-    lappend in_ports {*}$chain_in
+    dict set clock_flops $clock $flops
 }
 if {$unclocked != 0} {
     error "$unclocked scan flops are on neither clock"
 }
-write_scan_chains $report_dir/3_1_scan_chains.tsv $in_ports $scan_data_pin $scan_out_pin
+
+# TILE CHAINS
+# Each scan port that scan_chains leaves out enters a tile chain, and the
+# tile's scan output drives the scan_out port of the same number. That
+# chain goes on from the tile's pin through a segment of the top's flops of
+# the tile's clock before it reaches the port, so that the tile chains and
+# the top's own chains of that clock come out about equally long. The tile's
+# chain lengths come from its own chain report.
+set tile_report [file dirname [file dirname $::env(TILE_LEF)]]/reports/3_1_scan_chains.tsv
+set tile_lengths [read_chain_report $tile_report]
+set named [concat {*}[dict values $scan_chains]]
+set tile_chains {}
+foreach in_port [bus_bits scan_in] {
+    regexp {\[(\d+)\]$} $in_port -> chain
+    if {$chain in $named} continue
+    set entry [next_scan_flop [port_net $in_port] $scan_data_pin]
+    if {[llength $entry] != 2} {
+        error "$in_port does not lead into a tile"
+    }
+    lassign $entry tile index
+    set out_port "scan_out\[$chain\]"
+    set tile_net [[$tile findITerm "scan_out\[$index\]"] getNet]
+    if {$tile_net eq "NULL" || [llength [$tile_net getITerms]] != 1 ||
+        [lmap bterm [$tile_net getBTerms] { $bterm getName }] ne [list $out_port]} {
+        error "[$tile getName]/scan_out\[$index\] does not drive $out_port alone"
+    }
+    set clock [block_scan_clock $tile $index]
+    if {![dict exists $scan_chains $clock]} {
+        error "[$tile getName] shifts on $clock, which has no chains at the top"
+    }
+    dict set tile_chains $chain [list $tile $index $clock [dict get $tile_lengths $index]]
+}
+
+# Every chain of a clock is held to the even share of the clock's flops,
+# those in the tiles included. A tile chain's segment makes up the rest.
+set segment_sizes {}
+dict for {clock chains} $scan_chains {
+    set total [llength [dict get $clock_flops $clock]]
+    set count [llength $chains]
+    dict for {chain entry} $tile_chains {
+        lassign $entry tile index tile_clock length
+        if {$tile_clock ne $clock} continue
+        incr total $length
+        incr count
+    }
+    set share [expr {($total + $count - 1) / $count}]
+    dict for {chain entry} $tile_chains {
+        lassign $entry tile index tile_clock length
+        if {$tile_clock eq $clock} {
+            dict set segment_sizes $chain [expr {max(1, $share - $length)}]
+        }
+    }
+}
+
+# A tile's segments take the top's flops nearest above it, lowest first,
+# one band per chain in the order of the tile's own bands. Each band is
+# walked west to east like a chain of its own.
+set tiles {}
+dict for {chain entry} $tile_chains {
+    lassign $entry tile index
+    dict lappend tiles $tile [list $index $chain]
+}
+set tile_order {}
+foreach tile [dict keys $tiles] {
+    lappend tile_order [list [[$tile getBBox] xMin] $tile]
+}
+set chain_lengths {}
+foreach pair [lsort -integer -index 0 $tile_order] {
+    set tile [lindex $pair 1]
+    set box [$tile getBBox]
+    set chains [lmap entry [lsort -integer -index 0 [dict get $tiles $tile]] { lindex $entry 1 }]
+    set clock [lindex [dict get $tile_chains [lindex $chains 0]] 2]
+    set needed 0
+    foreach chain $chains {
+        incr needed [dict get $segment_sizes $chain]
+    }
+
+    set keyed {}
+    foreach flop [dict get $clock_flops $clock] {
+        lassign [inst_center $flop] x y
+        set gap [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+        lappend keyed [list $gap $y [$flop getName] $flop]
+    }
+    set nearest [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+    if {[llength $nearest] < $needed} {
+        error "[$tile getName] needs $needed flops on $clock, [llength $nearest] are left"
+    }
+    set taken [lsort -integer -index 1 [lsort -index 2 [lrange $nearest 0 $needed-1]]]
+    dict set clock_flops $clock [lmap entry [lrange $nearest $needed end] { lindex $entry 3 }]
+
+    set first 0
+    foreach chain $chains {
+        lassign [dict get $tile_chains $chain] - index - length
+        set size [dict get $segment_sizes $chain]
+        set band [lmap entry [lrange $taken $first [expr {$first + $size - 1}]] { lindex $entry 3 }]
+        incr first $size
+        set members [order_chain $band [expr {[$box xMax] - [$box xMin]}]]
+
+        set tile_pin [$tile findITerm "scan_out\[$index\]"]
+        $tile_pin disconnect
+        set tile_net [odb::dbNet_create $block "[$tile getName]_scan_out_$index"]
+        $tile_pin connect $tile_net
+        set segment [link_scan_chain $members $tile_net "scan_out\[$chain\]" \
+            $scan_data_pin $scan_out_pin $sync_first_stage]
+        dict set chain_lengths $chain [expr {$length + $segment}]
+    }
+}
+
+# TOP CHAINS
+dict for {clock chains} $scan_chains {
+    set chain_in [lmap chain $chains { string cat "scan_in\[$chain\]" }]
+    set chain_out [lmap chain $chains { string cat "scan_out\[$chain\]" }]
+    set lengths [stitch_scan_chains [dict get $clock_flops $clock] [llength $chains] $chain_in $chain_out \
+        $scan_data_pin $scan_out_pin $sync_first_stage]
+    foreach chain $chains length $lengths {
+        dict set chain_lengths $chain $length
+    }
+}
+
+set longest 0
+foreach chain [lsort -integer [dict keys $chain_lengths]] {
+    set length [dict get $chain_lengths $chain]
+    set longest [expr {max($longest, $length)}]
+    puts "scan chain $chain: $length flops"
+}
+if {$longest > $scan_chain_max} {
+    puts "warning: the longest chain holds $longest flops, more than $scan_chain_max"
+}
+write_scan_chains $report_dir/3_1_scan_chains.tsv [bus_bits scan_in] $scan_data_pin $scan_out_pin
 
 save_stage 3_1_global_place

@@ -59,9 +59,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
-write_scan_chains $report_dir/3_2_scan_chains.tsv \
-    [lmap chain [concat {*}[dict values $scan_chains]] { string cat "scan_in\[$chain\]" }] \
-    $scan_data_pin $scan_out_pin
+write_scan_chains $report_dir/3_2_scan_chains.tsv [bus_bits scan_in] $scan_data_pin $scan_out_pin
 
 # TIMING
 estimate_parasitics -placement

@@ -32,7 +32,11 @@ $(TOP)/1_floorplan.stamp: $(TOP)/synth/tg_top.v $(TOP_SETUP) flow/tg_top/floorpl
 $(TOP)/2_scan.stamp: $(TOP)/1_floorplan.odb $(TOP_SETUP) flow/tg_top/scan.tcl FORCE
 	$(stamp)
 
-$(TOP)/3_1_global_place.stamp: $(TOP)/2_scan.odb $(TOP_SETUP) flow/tg_top/global_place.tcl FORCE
+# The top's chains run on through the tile's, whose lengths come from the
+# tile's chain report.
+TOP_TILE_CHAINS := $(TILE)/reports/3_1_scan_chains.tsv
+
+$(TOP)/3_1_global_place.stamp: $(TOP)/2_scan.odb $(TOP_SETUP) $(TOP_TILE_CHAINS) flow/tg_top/global_place.tcl FORCE
 	$(stamp)
 
 $(TOP)/3_2_place.stamp: $(TOP)/3_1_global_place.odb $(TOP_SETUP) flow/tg_top/place.tcl FORCE
@@ -76,7 +80,7 @@ top-help:
 TOP_CHECK_LOG ?= $(TOP)/logs/check.log
 
 .PHONY: top-check top-check-help
-top-check: $(TOP)/3_2_place.odb
+top-check: $(TOP)/3_2_place.odb $(TOP_TILE_CHAINS)
 	@mkdir -p $(dir $(TOP_CHECK_LOG))
 	$(TOP_ENV) CHECK_STAGE=3_2_place $(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(TOP_CHECK_LOG)
 

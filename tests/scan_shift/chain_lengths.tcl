@@ -48,8 +48,10 @@ proc report_lengths {report} {
 # PLUSARGS
 # Chain i of a report is scan port i of its PORTS. A report must hold
 # exactly the scan flops of its netlist, so a flop that left every chain,
-# or a report older than the netlist, fails here.
-set plusargs {}
+# or a report older than the netlist, fails here. A port named in several
+# groups runs through each of their chains in turn, and its length is the
+# sum of theirs.
+set port_lengths {}
 foreach group $groups {
     lassign $group report netlist ports
     foreach file [list $report $netlist] {
@@ -70,7 +72,7 @@ foreach group $groups {
         }
         set length [dict get $lengths $chain]
         incr total $length
-        lappend plusargs "+chain_length_[lindex $ports $chain]=$length"
+        dict incr port_lengths [lindex $ports $chain] $length
     }
 
     set flops [scan_flop_count $netlist $scan_cells]
@@ -81,5 +83,8 @@ foreach group $groups {
 }
 
 set channel [open $output w]
-puts $channel [join $plusargs \n]
+foreach port [lsort -integer [dict keys $port_lengths]] {
+    puts $channel "+chain_length_$port=[dict get $port_lengths $port]"
+}
 close $channel
+puts "chains of [join [lsort -integer -unique [dict values $port_lengths]] {, }] flops"
