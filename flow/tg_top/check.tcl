@@ -2,6 +2,7 @@
 set utilization_max  62.0         ;# percent of the core less the tiles, the macros and their keep-outs
 set tile_channel_max 25.0         ;# between neighbouring tiles
 set macro_turns      {R90 R270 MXR90 MYR90}
+set nwell_gap_min    1.8          ;# rule NW.b1, PWell between NWells of different nets
 
 # Edge of each port, by the first pattern that matches it. The north pins
 # are held to their stretch of the edge further down.
@@ -104,7 +105,8 @@ if {$complete} {
     set offset_height [microns [$offset_master getWidth]]
     set period_width [microns [$period_master getHeight]]
     set tile_height_set [microns [$tile_master getHeight]]
-    set macro_row [expr {2 * $end_gap + 16 * $offset_width + 8 * $offset_channel + $period_width + $period_channel}]
+    set macro_row [expr {2 * $end_gap + 16 * $offset_width + 8 * $offset_channel + $period_width + $period_channel +
+                         7 * $macro_back_gap}]
     set die_width_set [expr {ceil($macro_row / $site_width) * $site_width}]
     set core_left_set [expr {$end_gap - $macro_halo}]
     set core_bottom_set [expr {2 * $row_height}]
@@ -209,6 +211,29 @@ if {$complete} {
                         [lsort -unique $edges] eq "east" && abs($channel - $period_channel) < 0.5}]
     verdict period_stack $stack_ok [format "%.2f um tall, %.2f um below the row, pins %s, channel %.2f um (set %.2f)" \
         [expr {$upper_y1 - $lower_y0}] $overhang $edges $channel $period_channel]
+
+    # BACK-TO-BACK JOINTS
+    # The array NWell reaches a table macro's back edge, so neighbouring
+    # macros, the period stack among them, stand macro_back_gap apart or
+    # more, and that setting keeps to NW.b1.
+    set spans {}
+    foreach macro [concat $offset_macros [lindex $period_macros 0]] {
+        lassign [box_um $macro] x0 - x1 -
+        lappend spans [list $x0 $x1]
+    }
+    set spans [lsort -real -index 0 $spans]
+    set gaps {}
+    set narrow 0
+    foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+        set gap [expr {[lindex $east 0] - [lindex $west 1]}]
+        lappend gaps $gap
+        if {$gap < $macro_back_gap - 0.005} {
+            incr narrow
+        }
+    }
+    verdict macro_back_gaps [expr {$narrow == 0 && $macro_back_gap >= $nwell_gap_min}] \
+        [format "narrowest gap between table macros %.2f um, %d under %.2f (set), NWell rule %.2f" \
+            [tcl::mathfunc::min {*}$gaps] $narrow $macro_back_gap $nwell_gap_min]
 
     # NORTH EDGE
     # Links, sync, status and lclk cross the macro row only where no macro

@@ -58,14 +58,17 @@ set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
 
 # DIE AND CORE
-# The end gaps carry only wires, so the core stops at their inner edge.
+# The end gaps carry only wires, so the core stops at their inner edge. The
+# macro row has seven back-to-back joints, three in each half and one at the
+# period stack.
 foreach lib [$db getLibs] {
     set site [$lib findSite $kit_site]
     if {$site ne "NULL"} break
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set macro_row [expr {2 * $end_gap + 16 * $offset_width + 8 * $offset_channel + $period_width + $period_channel}]
+set macro_row [expr {2 * $end_gap + 16 * $offset_width + 8 * $offset_channel + $period_width + $period_channel +
+                     7 * $macro_back_gap}]
 set die_width [expr {ceil($macro_row / $site_width) * $site_width}]
 set core_left [expr {$end_gap - $macro_halo}]
 set core_bottom [expr {2 * $row_height}]
@@ -100,9 +103,15 @@ set tile_top [expr {$tile_lift + $tile_height}]
 # the other end gap. Each pair of offset macros faces one channel, so the
 # first of a pair turns its pins east (R90) and the second west (R270), and
 # neighbouring pairs stand back to back. The two period macros are stacked
-# in one slot with their pins east, facing the centre channel. Their Metal4
-# supply bars do not line up with those of the offset macro to the west,
-# where VDD would touch VSS, so the stack stands period_gap apart from it.
+# in one slot with their pins east, facing the centre channel, and their
+# back to slot 7.
+#
+# The bit-cell array's NWell runs out to a macro's back edge, so macros
+# that stand back to back face each other's NWell across the gap between
+# them. Sign-off holds that gap to rule NW.b1 (1.8 um of PWell between NWells
+# of different nets), so every back-to-back joint is at least macro_back_gap
+# wide. The gap also keeps the stack's Metal4 supply bars, which do not line
+# up with those of slot 7, clear of that macro's bars.
 #
 # A macro's pins are Metal2 squares on its pin edge, about 0.5 um apart. A
 # wire on a Metal2 track closer to that edge than the spacing rule allows
@@ -127,7 +136,7 @@ set east_end 0.0
 foreach macro $offset_macros {
     set slot [table_slot $macro]
     if {$slot == 8} {
-        set stack_x [pin_edge_on_track [expr {$x + $period_gap}] $period_width 1 [expr {$east_end + $period_gap}]]
+        set stack_x [pin_edge_on_track $x $period_width 1 [expr {$east_end + $macro_back_gap}]]
         set y $macro_top
         foreach period $period_macros {
             set y [expr {$y - $period_height}]
@@ -140,11 +149,12 @@ foreach macro $offset_macros {
     }
     set pins_east [expr {$slot % 2 == 0}]
     set orientation [expr {$pins_east ? "R90" : "R270"}]
-    set macro_x [pin_edge_on_track $x $offset_width $pins_east $east_end]
+    set west_limit [expr {$pins_east ? $east_end + $macro_back_gap : $east_end}]
+    set macro_x [pin_edge_on_track $x $offset_width $pins_east $west_limit]
     place_macro -macro_name [$macro getName] -location [list $macro_x $macro_bottom] -orientation $orientation -exact
     $macro setPlacementStatus FIRM
     set east_end [expr {$macro_x + $offset_width}]
-    set x [expr {$x + $offset_width + ($pins_east ? $offset_channel : 0)}]
+    set x [expr {$x + $offset_width + ($pins_east ? $offset_channel : $macro_back_gap)}]
 }
 
 # ROWS AND BLOCKAGES

@@ -1,7 +1,7 @@
 # NETLIST AND CONSTRAINTS
 set netlist         $build_dir/synth/tg_top.v
 set flow_sdc        constraints/tg_top.func.sdc
-set flow_free_ports {scan_en}     ;# test_mode stays 0: its reset bypass is timed in shift mode
+set flow_free_ports {scan_en test_mode} ;# shift paths through the reset bypass are repaired too
 
 # MACRO VIEWS
 # The tiles come as the abstract and, once written, the slow timing view of
@@ -42,7 +42,7 @@ set strip_height    320.0         ;# between the tiles and the offset macros
 set end_gap         40.0          ;# west and east of the macro row
 set offset_channel  60.0          ;# between the macros of a facing pair
 set period_channel  70.0          ;# east of the stacked period macros
-set period_gap      0.2           ;# at least, west of them
+set macro_back_gap  2.0           ;# at least, between macros that stand back to back
 set pin_track_pitch 0.48          ;# of the Metal2 tracks
 set pin_clearance   0.36          ;# from a table macro's pin edge to the nearest Metal2 track
 set macro_halo      4.8           ;# rows stop this far from a macro's side
