@@ -22,6 +22,15 @@ $(TOP_VIEW_FILES) &: $(TOP)/views.stamp
 .PHONY: top-views
 top-views: $(TOP_VIEW_FILES)
 
+# Resolved constraints of each mode for the hand-off.
+TOP_HANDOFF_SDCS := $(TOP_VIEWS)/tg_top.func.sdc $(TOP_VIEWS)/tg_top.shift.sdc
+$(TOP_VIEWS)/tg_top.%.sdc: $(TOP)/6_final.odb $(TOP_FINAL)/tg_top_slow.spef constraints/tg_top.%.sdc \
+                           $(SDC_HELPER) flow/tg_top/handoff_sdc.tcl
+	@mkdir -p $(TOP)/logs
+	$(TOP_ENV) HANDOFF_MODE=$* $(LAYOUT) flow/tg_top/handoff_sdc.tcl 2>&1 | tee $(TOP)/logs/handoff_sdc_$*.log
+	@test -s $@ || { echo "not written: $@"; exit 1; }
+	@! grep -q 'sdc.tcl\|at_mean_arrival' $@ || { echo "$@ still calls the helper"; exit 1; }
+
 # HAND-OFF SET
 # MANIFEST is written by sha256sum, so `sha256sum -c MANIFEST` in the
 # folder checks a received copy.
@@ -30,7 +39,7 @@ HANDOFF_FILES := $(TOP_FINAL)/tg_top.gds $(TOP_VIEWS)/tg_top.lef \
                  $(TOP_VIEWS)/tg_top_slow.lib $(TOP_VIEWS)/tg_top_typ.lib $(TOP_VIEWS)/tg_top_fast.lib \
                  $(TOP_FINAL)/tg_top.v $(TILE_FINAL)/tg_tile.v \
                  $(TOP_FINAL)/tg_top_slow.spef $(TOP_FINAL)/tg_top_typ.spef $(TOP_FINAL)/tg_top_fast.spef \
-                 constraints/tg_top.func.sdc constraints/tg_top.shift.sdc \
+                 $(TOP_HANDOFF_SDCS) \
                  doc/spec.rst doc/interface.rst model/tg_model.sv
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
