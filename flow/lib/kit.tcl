@@ -58,14 +58,16 @@ proc read_kit_wires {} {
     source $kit_dir/setRC.tcl
 }
 
-# The extraction takes the capacitance 12% up at the slow corner and 12%
-# down at the fast one. Once the tree is built, the signal wires' estimates
-# of each corner follow it, since long repeated wires otherwise read up to
-# 0.5 ns faster at the slow corner than once extracted. The kit's values
-# stay as the default.
+# Capacitance of each corner against the extraction rules, the spread that
+# sign-off gives them.
+set kit_capacitance_scales {slow 1.12 typ 1.0 fast 0.88}
+
+# Once the tree is built, the signal wires' estimates of each corner follow
+# the extraction, since long repeated wires otherwise read up to 0.5 ns
+# faster at the slow corner than once extracted. The kit's values stay as
+# the default.
 proc read_kit_wires_by_corner {corners} {
-    global kit_dir
-    set scales {slow 1.12 typ 1.0 fast 0.88}
+    global kit_dir kit_capacitance_scales
     set channel [open $kit_dir/setRC.tcl]
     set commands [lsearch -all -inline -regexp [split [read $channel] \n] {^\s*set_(layer|wire)_rc\s}]
     close $channel
@@ -76,7 +78,7 @@ proc read_kit_wires_by_corner {corners} {
         {*}$command
     }
     foreach corner $corners {
-        set scale [dict get $scales $corner]
+        set scale [dict get $kit_capacitance_scales $corner]
         foreach command $commands {
             set index [lsearch -exact $command -capacitance]
             if {$index >= 0 && [lsearch -exact $command -clock] < 0} {

@@ -153,3 +153,71 @@ proc report_stage {stage} {
     puts [read [set channel [open ${prefix}_summary.txt]]]
     close $channel
 }
+
+# ROUTER MARKERS
+# The router writes overflow and rule violations as marker files, and a
+# congestion report only where there is some.
+proc count_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# FINAL RESULTS
+# Plain fill cells only, because the kit's decap cells break rule M1.b.
+proc fill_and_save_final {final_dir} {
+    global design kit_fill_cells
+    filler_placement $kit_fill_cells
+    global_connect
+    check_placement -verbose
+
+    file mkdir $final_dir
+    save_stage 6_final
+    write_def $final_dir/$design.def
+    write_verilog $final_dir/$design.v
+    write_verilog -include_pwr_gnd $final_dir/${design}_power.v
+}
+
+# One extraction serves every corner, each taking its capacitance scale,
+# and the corners' parasitics are read back.
+proc extract_corners {final_dir corners} {
+    global design kit_dir kit_capacitance_scales
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $final_dir/${design}_typ.spef
+
+    set channel [open $final_dir/${design}_typ.spef]
+    set spef [read $channel]
+    close $channel
+    foreach corner $corners {
+        set scale [dict get $kit_capacitance_scales $corner]
+        set channel [open $final_dir/${design}_$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+        close $channel
+    }
+
+    foreach corner $corners {
+        read_spef -corner $corner $final_dir/${design}_$corner.spef
+    }
+}
+
+# VIEW CONSTRAINTS
+# A timing model would count the input driver into every arc, the clock's
+# too, so the views are written from a copy of the SDC without
+# set_driving_cell, which then stands as the flow's SDC.
+proc read_view_constraints {view_dir} {
+    global design flow_sdc
+    set channel [open $flow_sdc]
+    set lines [split [read $channel] \n]
+    close $channel
+    set flow_sdc $view_dir/${design}_views.sdc
+    set channel [open $flow_sdc w]
+    puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+    close $channel
+
+    set ::clock_tree_built 1
+    read_constraints
+}

@@ -4,18 +4,6 @@ read_kit {slow fast}
 set route_stage $::env(ROUTE_STAGE)
 set ::clock_tree_built 1
 
-# The router reports overflow and rule violations as marker files, and
-# writes a congestion report only where there is some.
-proc count_markers {file} {
-    if {![file exists $file]} {
-        return 0
-    }
-    set channel [open $file]
-    set count [regexp -all {violation type} [read $channel]]
-    close $channel
-    return $count
-}
-
 # GLOBAL ROUTE
 # Metal2 keeps the most room in hand, because the cells' pins are reached
 # from it. The 0.65 that served larger IHP blocks overflowed by 39 tracks

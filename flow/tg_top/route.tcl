@@ -4,18 +4,6 @@ read_corners {slow fast}
 set route_stage $::env(ROUTE_STAGE)
 set ::clock_tree_built 1
 
-# The router writes rule violations and congested gcell edges as marker
-# files.
-proc count_markers {file} {
-    if {![file exists $file]} {
-        return 0
-    }
-    set channel [open $file]
-    set count [regexp -all {violation type} [read $channel]]
-    close $channel
-    return $count
-}
-
 if {$route_stage eq "5_1_global_route"} {
     open_stage 4_1_cts
     read_constraints

@@ -12,18 +12,7 @@ read_kit $corner $macro_lefs [dict get $macro_corner_libs $corner]
 open_stage 6_final
 
 # CONSTRAINTS
-# The model would count the input driver into every arc, the clock's too,
-# so the views are written from a copy of the SDC without set_driving_cell.
-set channel [open $flow_sdc]
-set lines [split [read $channel] \n]
-close $channel
-set flow_sdc $view_dir/${design}_views.sdc
-set channel [open $flow_sdc w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
-close $channel
-
-set ::clock_tree_built 1
-read_constraints
+read_view_constraints $view_dir
 read_spef $build_dir/final/${design}_$corner.spef
 
 # TIMING VIEW
