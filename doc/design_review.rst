@@ -108,9 +108,11 @@ plan, with the case behind each change. Runs are those of the testbench
      - 32 chains, six per tile and five lclk and three tclk chains at the
        top. The flop estimate of the specification (Scan) still puts tile
        chains near 720 flops and the top's tclk chains near 1,370.
-     - scan chain report in the floorplan and scan check: tile chains of
-       717 flops and the top's lclk chains of 541 pass, the top's tclk
-       chains of 1,368 are open
+     - scan chain report in the floorplan and scan check (run
+       ``scan_balance_1``): the tile chains run on through the top's tclk
+       flops, so every tclk chain holds 786 to 791 flops and every lclk
+       chain 540 to 541, the even share of 32 chains. The plan's 600 stays
+       open.
    * - 11
      - A strip of 150 um holds 240,900 um2 at 62%, but the FIFOs alone
        take about 193,000 um2 and the rest of the top about 167,000 um2.
@@ -120,8 +122,9 @@ plan, with the case behind each change. Runs are those of the testbench
        specification (Sizes) puts the strip's cells near 0.46 mm2, so the
        strip may grow to between 235 and 290 um.
      - first top placement (``top_place_1``): the strip had to grow to
-       320 um, the die is 2649.6 x 2404.1 um, utilization 56.9% and no
-       global-route overflow at full capacity
+       320 um. A strip sized at 62% (264.6 um, run ``top_strip_1``) placed
+       at 66.6% and failed shift-mode setup, so the strip stays at 320 um
+       and the routed top is at 54.9% (``targets_2``)
    * - 12
      - An offset channel has about 230 usable vertical tracks. One wire per
        macro pin needs 406, and the 216 north-edge wires would add about 20
@@ -141,9 +144,8 @@ plan, with the case behind each change. Runs are those of the testbench
      - Hold delay only on the compact nets before their fan-out, and the
        macro clock pins on an early tap. About 340 delay cells, 1.0% of the
        top's cell area.
-     - hold-buffer share (``check-targets``, run ``targets_1``): none in
-       the tile, 1.20% of the top's cell area (388 delay cells on the
-       compact nets and 203 repair buffers), 0.29% block-wide
+     - hold-buffer share (``check-targets``, run ``targets_2``): none in
+       the tile, 1.10% of the top's cell area, 0.26% block-wide
    * - 14
      - The two period macros, rotated and stacked, are 833 um tall, 49 um
        more than the macro row, and the die height did not allow for it.
@@ -161,9 +163,10 @@ plan, with the case behind each change. Runs are those of the testbench
      - Rule in Clock distribution: tree, output register and wire, plus the
        vernier's setup, within 6.666 - 0.2 ns of the tclk port edge.
      - flat check from the tclk port to every edge pin at both corners
-       (``check-targets``, run ``targets_1``): 1.75 ns at fast, but 4.43 ns
-       at slow with 675 of 1,408 pins over 3.77 ns, so the case holds and
-       stays open
+       (``check-targets``): 4.43 ns at slow in run ``targets_1``, so the
+       case held. With output registers that drive only their pins and the
+       tile's budget taken from the rule, the latest pin is at 3.51 ns at
+       slow and 1.46 ns at fast (run ``targets_2``), which passes
    * - b
      - An asynchronous reset clears the FIFO read side while a table write
        is under way, so a macro captures parts of two entries and writes a

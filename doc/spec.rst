@@ -621,15 +621,9 @@ card needs 32 from each of its eight chips. ``CHANNELS`` therefore stays at
 Floorplan
 ---------
 
-The die is about 2650 x 2165 um (5.74 mm2). Its width follows from the macro
-row and its height from the tiles, the strip and the rotated macros.
-
-The first placements changed two heights. The tile needs 632.16 x 1258.74 um
-to hold its measured cells at 68% (run ``tile_place_2``), and the strip
-needs 320 um once the top's repair sees the tile's timing view (run
-``top_place_1``). The die is therefore 2649.6 x 2404.1 um (6.37 mm2) for
-now. The outline is fixed at RTL freeze, and the figures below are those of
-the plan.
+The die is 2663.52 x 2449.44 um (6.52 mm2), fixed at RTL freeze (see
+Outline at RTL freeze below). Its width follows from the macro row and its
+height from the tiles, the strip and the rotated macros.
 
 .. list-table:: Macro row from west to east
    :header-rows: 1
@@ -644,10 +638,12 @@ the plan.
      - 188.8
    * - tiles 2 and 3, four facing pairs
      - 1,190.2
+   * - seven back-to-back joints of at least 2.0 um
+     - 14
    * - end gap
      - 40
-   * - total
-     - 2,649.3
+   * - total, rounded up to the site
+     - 2,663.5
 
 .. list-table:: Die height from south to north
    :header-rows: 1
@@ -657,19 +653,20 @@ the plan.
    * - margin below the tiles
      - 30
    * - tiles
-     - 1,108
+     - 1,304.1
    * - strip
-     - 225
+     - 320
    * - macro row (256x64 macros rotated, 784.48 um)
      - 784.5
-   * - margin above the row
-     - 17.5
+   * - margin above the row, to whole rows
+     - 10.9
    * - total
-     - 2,165
+     - 2,449.4
 
-The four tiles (632 x 1108 um each) stand in a row 30 um above the south
-edge, 20 um apart, which leaves 31 um at each side (4 x 632 + 3 x 20 =
-2,588 um). Each tile's four offset macros stand above it as two facing pairs.
+The four tiles (632.16 x 1304.10 um each) stand in a row 30 um above the
+south edge, 20 um apart, which leaves about 38 um at each side
+(4 x 632.16 + 3 x 20 = 2,588.6 um). Each tile's four offset macros stand
+above it as two facing pairs.
 Tile 0's and tile 3's pairs lie within their tiles' width. The period slot
 shifts tile 1's pairs about 50 to 85 um west of the tile and tile 2's about
 50 to 85 um east, and the strip takes up that offset.
@@ -722,6 +719,28 @@ gaps and the period channel. Offset channels carry none of them.
 Tiles route signals on Metal1 to Metal4 and keep Metal5 and TopMetal1 for
 their grid. The top routes signals on Metal1 to Metal5, and none of its
 signals cross a tile.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit d6e633f, and the outline rests on it. A later
+RTL change needs a reason from a report, a review or a failing test. The
+outline follows the measured cell areas of the routed levels:
+
+- The tile's 545,938 um2 of routed cells, clock tree and repairs included,
+  need 802,850 um2 of core at 68%. The tile keeps the 632.16 um width that
+  four tiles and their channels allow, so 343 rows of 3.78 um
+  (809,663 um2 of core) give 632.16 x 1304.10 um at 67.4% (run
+  ``targets_2``).
+- At 62% the top's 691,724 um2 of routed cells would need a strip of about
+  265 um. A strip of 264.6 um placed at 66.6% and failed shift-mode setup
+  (run ``top_strip_1``), so the strip stays at 320 um and the routed top is
+  at 55% of its rows.
+- The macro row, with its 2.0 um back-to-back joints (run ``top_drc_1``),
+  sets the width.
+
+The die is 2663.52 x 2449.44 um (6.52 mm2), 1.09 to 1. The floorplan checks
+of both levels hold their outlines to these figures.
 
 Track budget of an offset channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,8 +827,24 @@ gives it, we take the 2.7 ns of the output budget for it, which leaves
 3.77 ns from the tclk port to every edge pin. Our estimate is 3.3 ns (2.8 ns
 of tree, 0.4 ns from clock to output and 0.1 ns of wire), a margin of about
 0.45 ns, so the output registers must stay well under the 5.1 ns cap. A
-flat check at both corners, from the tclk port through the tree and the
-output register to every edge pin, is planned and not yet built.
+flat check at both corners (``make check-targets``) measures every edge pin
+from the tclk port through the tree and the output register.
+
+The rule is shared out between the levels as follows:
+
+- The top takes 1.45 ns from the tclk port to a tile's clock pin and
+  0.15 ns from the tile's edge pin to its own port. The wire between them
+  carries only the top's port buffer, and repair leaves it alone.
+- A tile's registers sit 1.15 ns after its clock pin on average, which
+  leaves the tile 1.02 ns from the mean clock arrival to its edge pin. The
+  tile's SDC therefore gives the edge outputs 5.446 ns of output delay, and
+  its sign-off budget is 5.4 ns.
+- Each edge output register drives only its pin. The queue's idle term has
+  a register of its own.
+
+The port budget's hold check (0 ns from the mean clock arrival) is met by
+the tile's tree and register alone. The vernier itself is clocked earlier
+than the mean arrival, so that check is the stricter one.
 
 Macro clock pins
 ~~~~~~~~~~~~~~~~
@@ -837,21 +872,20 @@ stay within 0.3 ns of their mean arrival, as the sign-off clock check asks.
 As built
 ~~~~~~~~
 
-The first routed top (run ``top_route_1``) carries the trunk from the
-southwest port up the west end gap to the strip, along the strip to its
-middle, and through a two-level H-tree to a node above each tile. Each node
-feeds the tile's clock pin, the mouths of its macro channels and the strip
-taps, and delay cells pad every tap to the tiles' internal insertion delay,
-with the macro taps about 0.3 ns early. Flat across both levels, insertion
-delay is 2.68 ns at slow and 1.14 ns at fast, and skew 0.41 ns and 0.18 ns
-(run ``targets_1``). The macros stand 0.28 um apart, and the offset and
-period channels are 59.76 um and 69.86 um wide, so that the nearest Metal2
-track clears each macro's pin edge.
+The routed top carries the trunk from the southwest port up the west end
+gap to the strip, along the strip to its middle, and through a two-level
+H-tree to a node above each tile. Each node feeds the tile's clock pin, the
+mouths of its macro channels and the strip taps, and delay cells pad every
+tap to the tiles' internal insertion delay, with the macro taps about
+0.3 ns early. Flat across both levels, insertion delay is 2.71 ns at slow
+and 1.16 ns at fast, and skew 0.44 ns and 0.18 ns (run ``top_signoff_2``).
+Macros that stand back to back are 2.20 um apart, and the offset and period
+channels are 59.76 to 60.24 um and 69.86 um wide, so that the nearest
+Metal2 track clears each macro's pin edge.
 
-The edge outputs miss their rule at the slow corner: the latest edge pin is
-reached 4.43 ns after the tclk port, against 3.77 ns. About 1.5 ns of that
-is the path to the tile's clock pin and the rest the tile's own tree, output
-register and pin wire.
+The latest edge pin is reached 3.54 ns after the tclk port at the slow
+corner, against 3.77 ns, and 1.48 ns after it at the fast corner (run
+``top_signoff_2``).
 
 Shift mode
 ~~~~~~~~~~
@@ -935,13 +969,14 @@ Scan
 The block has full scan on 32 chains, and no chain mixes clocks:
 
 - chains ``6g`` to ``6g+5`` run through tile ``g`` on tclk (the gated clock,
-  open in test mode),
+  open in test mode) and on through the top's tclk flops above the tile,
 - chains 24 to 28 run through the top's lclk flops, mostly FIFO storage,
 - chains 29 to 31 run through the top's tclk flops.
 
 Scan ports stand in the RTL of both levels, with ``scan_out`` tied low. Flops
 are swapped for scan flops after the floorplan and stitched by location
-after a first global placement, each chain within its own level. A chain
+after a first global placement. The top's stitching finds the tile chains
+by their nets and their lengths in the tile's chain report. A chain
 never ends on a synchronizer's first stage. That flop can capture a value
 from another clock or from an asynchronous reset, and at the end of a chain
 it would drive ``scan_out`` with no time to settle. ``scan_en`` gets a
@@ -951,7 +986,7 @@ buffer tree of its own at each level.
 low and passes each reset synchronizer's reset port straight through, so
 that shifting never resets a chain.
 
-.. list-table:: Chain lengths at CHANNELS = 8 (estimate)
+.. list-table:: Chain lengths at CHANNELS = 8 (routed top, run ``scan_balance_1``)
    :header-rows: 1
 
    * - chains
@@ -959,28 +994,30 @@ that shifting never resets a chain.
      - flops
      - chains
      - flops per chain
-   * - tile ``g``
+   * - tile ``g`` and the top's tclk flops above it
      - tclk
-     - 4,300
-     - 6
-     - about 720
+     - 4 x 4,310 in the tiles, 1,744 at the top
+     - 24
+     - 791
    * - top
      - lclk
-     - 2,700
+     - 2,703
      - 5
-     - about 540
+     - 540 to 541
    * - top
      - tclk
-     - 4,100
+     - 2,359
      - 3
-     - about 1,370
+     - 786 to 787
 
-We aim to keep every chain under about 600 flops, and at this estimate only
-the lclk chains do. The block has about 24,000 flops, 750 a chain on
-average, so no split of 32 chains reaches 600. At 25 MHz the longest chain
-shifts in about 55 us a pattern. If the measured counts confirm this, group
-``g``'s capture and strip registers (512 flops) can lead its six tile chains
-from the top, which brings every chain to about 800 flops.
+Each tile's six chains run on from the tile's ``scan_out`` pins through a
+segment of the top's tclk flops in the strip above that tile before they
+reach the top's ``scan_out`` ports. The segments are sized so that every
+tclk chain holds an even share of the block's 21,343 tclk flops. The
+block has about 24,000 flops, 750 a chain on average, so no split of 32
+chains reaches the plan's figure of about 600 flops. At 25 MHz the longest
+chain shifts in about 32 us a pattern, against 55 us with the top's tclk
+flops on their own three chains.
 
 Budgets
 -------
@@ -1004,9 +1041,9 @@ Budgets
      - 0.47 mm2
      - 0.57 mm2 and 1.59 mm2 of macros
      - 4.0 mm2 with the macros
-   * - outline
-     - 632 x 1108 um (0.70 mm2)
-     - 2650 x 2165 um (5.74 mm2)
+   * - outline at RTL freeze
+     - 632.16 x 1304.10 um (0.82 mm2)
+     - 2663.52 x 2449.44 um (6.52 mm2)
      -
    * - utilization
      - 68%

@@ -26,3 +26,5 @@ targets-2,tg_top,flat timing and own targets (every target passes),0.348,0.000,0
 tile-signoff-3,tg_tile,sign-off (SIGNOFF PASS),0.244,0.000,0.111,0,0,545938,67.4,33939,tile_signoff_3.rst
 scan-balance-1,tg_top,final (tile chains run on through the top's tclk flops; longest chain 791),0.000,0.000,0.060,0,0,692148,54.9,38353,scan_balance_1.rst
 top-strip-1,tg_top,final trial (strip of 264.6 um from the area at 62%; not kept),0.000,0.000,0.049,0,0,689537,61.9,37947,top_strip_1.rst
+top-drc-1,tg_top,sign-off DRC only (table macros 2.0 um apart back to back; NW.b1 5126 to 0),0.000,0.000,0.026,0,0,,,,top_drc_1.rst
+top-route-4,tg_top,final (macro back gaps; test_mode free in the flow),0.000,0.000,0.041,0,0,697348,55.1,38419,top_drc_1.rst
