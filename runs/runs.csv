@@ -28,3 +28,4 @@ scan-balance-1,tg_top,final (tile chains run on through the top's tclk flops; lo
 top-strip-1,tg_top,final trial (strip of 264.6 um from the area at 62%; not kept),0.000,0.000,0.049,0,0,689537,61.9,37947,top_strip_1.rst
 top-drc-1,tg_top,sign-off DRC only (table macros 2.0 um apart back to back; NW.b1 5126 to 0),0.000,0.000,0.026,0,0,,,,top_drc_1.rst
 top-route-4,tg_top,final (macro back gaps; test_mode free in the flow),0.000,0.000,0.041,0,0,697348,55.1,38419,top_drc_1.rst
+top-signoff-2,tg_top,sign-off (SIGNOFF PASS),0.495,0.000,0.049,0,0,697348,55.1,38419,top_signoff_2.rst

@@ -19,44 +19,49 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 ## Targets and results
 
 Each figure names the run record in [runs/](runs/) or the bench run that
-made it. The RTL, model and bench have not changed since commit 748d19f, and
-the sign-off, routing and flat runs were made on them; "not yet" marks a
-target that no run has measured.
+made it. The RTL is frozen at commit d6e633f (see the specification,
+Floorplan, Outline at RTL freeze), and every run below was made on it.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.397 ns, hold +0.109 ns, routed (sign-off, `tile_signoff_2`) | met routed, setup +0.098 ns, hold +0.025 ns (sign-off layout and timing, `top_route_1`); flat across both levels at both corners, worst setup +0.048 ns and hold +0.021 ns (`targets_1`) |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_2`) | SIGNOFF FAIL in the first full run: 28 checks pass, LVS included; DRC has 5,126 NW.b1 markers, the crossings were not listed yet (now listed, and they pass), no recorded figures (`top_signoff_1`) |
-| cells at first synthesis | estimate 25,000 / 24,000, ceiling 50,000 / 48,000 | 28,831 (`tile_channels`) | 19,189 |
+| outline at RTL freeze | roughly square, 68% tiles, 62% top | 632.16 x 1304.10 um, 67.4% routed (`targets_2`) | 2663.52 x 2449.44 um (6.52 mm2), 55.1% routed (`top_drc_1`, `top_strip_1`) |
+| clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.244 ns, hold +0.111 ns (sign-off, `tile_signoff_3`) | met, setup +0.495 ns, hold +0.049 ns (sign-off, `top_signoff_2`); flat across both levels, both corners and both modes, worst setup +0.348 ns and hold +0.041 ns |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_3`) | **SIGNOFF PASS** (`top_signoff_2`) |
+| cells at first synthesis | estimate 25,000 / 24,000, ceiling 50,000 / 48,000 | 28,875 | 19,167 |
 | channels per tile | 8 planned, 4 to 8 accepted | 8 (decision in the specification) | 32 in all |
-| utilization | 68% tiles, 62% top | 67.7% placed, 69.4% routed (open) | 55.0% routed |
-| tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | | 2.68 ns and 0.41 ns slow, 1.14 ns and 0.18 ns fast, over every flop and macro clock pin (flat, `targets_1`) |
-| edge outputs, port to pin | at most 3.77 ns (specification) | | 4.43 ns slow, 675 of 1,408 pins over (open); 1.75 ns fast |
-| hold buffers | under 2% of cell area | 0% (`tile_route_1`) | 1.20% of the top, 0.29% block-wide (`targets_1`) |
-| static IR drop | 1.5% per level | 0.09% (`tile_signoff_2`) | 0.21% (`top_route_1`) |
-| DRC, LVS, antennas | clean | clean (`tile_signoff_2`) | LVS and antennas clean; DRC 5,126 NW.b1 markers (open, `top_signoff_1`) |
+| tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | | 2.71 ns and 0.44 ns slow, 1.16 ns and 0.18 ns fast, over every flop and macro clock pin (flat, `top_signoff_2`) |
+| edge outputs, port to pin | at most 3.77 ns (specification) | | 3.54 ns slow, 1.48 ns fast, all 1,408 pins (flat, `top_signoff_2`) |
+| hold buffers | under 2% of cell area | 0% | 1.09% of the top, 0.26% block-wide (`top_signoff_2`) |
+| static IR drop | 1.5% per level | 0.11% VDD, 0.09% VSS (`tile_signoff_3`) | 0.24% VDD, 0.22% VSS (`top_signoff_2`) |
+| DRC, LVS, antennas | clean | clean (`tile_signoff_3`) | clean, 862 DRC rules (`top_signoff_2`; NW.b1 fixed in `top_drc_1`) |
 | vector interval | at most 2.0 clocks | 2.0 (bench `workload`) | |
 | edges per channel per clock | at least 4 | 4 (bench `workload`) | |
 | FIFO head to offset-zero edge | at most 12 clocks | 10, for every edge (bench `workload`) | |
 | co-prime run | 40,000 clocks edge for edge | passes (bench `coprime`) | |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (top bench) | |
-| coverage | 90% of lines and branches | passes (both levels' sign-off) | |
-| scan chains | 32 chains | 6 per tile of 717 flops | 5 lclk of 541, 3 tclk of 1,368 (open) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (`tile_signoff_3`) | 27 of 30, 18 of 20 (`top_signoff_2`) |
+| coverage | 90% of lines and branches | passes (`tile_signoff_3`) | 99.6% of lines, 99.5% of branches over the whole RTL (`top_signoff_2`) |
+| scan chains | 32 chains, about 600 flops each in the plan | 6 per tile of 718 to 719 flops, each run on through the top | every tclk chain 786 to 791 flops, every lclk chain 540 to 541, the even share (`scan_balance_1`); over the plan's 600 (open) |
 
 ## Status
 
-The tile is signed off (`SIGNOFF PASS`). The top is routed to GDS on the
-designed floorplan, meets timing flat across both levels at both corners
-and in both modes, and its first full sign-off run passed 28 checks, LVS,
-gate-level simulation, mutants and coverage among them. It failed on one
-DRC rule (NW.b1, 5,126 markers near the top of the strip), on crossings
-that were not yet listed (listed since, and a crossings run passes) and on
-its missing figure record. Open items, each with its figure, stand in
-[signoff/pending](signoff/pending): that DRC rule, the edge-output path from
-the tclk port to the edge pins, which misses the specification's 3.77 ns at
-the slow corner, the routed tile's 69.4% utilization against 68%, and the
-top's tclk scan chains, which are longer than the flow's limit. The RTL is
-not frozen and the outline is not fixed. The design is not signed off.
+Both levels are signed off: the sign-off command gives `SIGNOFF PASS` on
+the tile (`tile_signoff_3`) and on the top with the four tiles inside
+(`top_signoff_2`), in both modes at the slow and fast corners, with DRC,
+LVS, antennas, IR drop, gate-level simulation, coverage and mutants. The
+project's own checks pass on the same layout: flat timing across both
+levels, the clock, edge-output, hold-buffer, utilization and channel
+targets, the four-state reset simulation, the scan shift simulation through
+all 32 chains and the equivalence proofs of both levels.
+
+The RTL is frozen at commit d6e633f, and the outline rests on it: tiles of
+632.16 x 1304.10 um and a die of 2663.52 x 2449.44 um (specification,
+Floorplan, Outline at RTL freeze). A later RTL change needs a reason from a
+report, a review or a failing test.
+
+One item stays open in [signoff/pending](signoff/pending): the scan chains
+hold up to 791 flops against the plan's figure of about 600, which 32
+ports cannot reach with about 24,000 flops. The edge-output rule rests on
+2.7 ns for the vernier's setup, which chip integration has still to give.
 
 ## Tools
 
@@ -76,8 +81,9 @@ command's lock, design, bench, coverage and mutant checks on the top, the
 configuration smoke run at `CHANNELS = 4`, the four-state reset simulation,
 the tile from synthesis to GDS with its floorplan check, early sign-off,
 scan shift simulation and equivalence proof, the top from synthesis to GDS
-with its floorplan check, early sign-off and scan shift simulation, and
-flat timing and the targets across both levels. It ends with a line
+with its floorplan check, early sign-off, scan shift simulation (and its
+bad case) and equivalence proof, and flat timing and the targets across
+both levels. It ends with a line
 `ci: N passed, M failed`.
 
 | target | what it builds |
@@ -90,7 +96,7 @@ flat timing and the targets across both levels. It ends with a line
 | `make bench-channels4` | the bench at `CHANNELS = 4` |
 | `make tile-signoff` | a full sign-off run of the tile |
 | `make signoff` | both levels from source to GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, specification and model, with a MANIFEST |
+| `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF, the SDC of each mode resolved on the routed top, specification and model, with a MANIFEST |
 
 `build/` holds every result and is not committed. Open items of the
 sign-off stand in [signoff/pending](signoff/pending), and run records in
