@@ -1151,6 +1151,39 @@ module tg_tb;
     end
     run_burst(4'hF);
     check_all_status();
+    discard_past_wrap();
+  endtask
+
+  // In DISCARD the clock counter keeps running and the phase still holds the
+  // late vector's start, so the two match again 256 clocks after its start
+  // test. Group 0 discards a steady tail across that clock, once on each
+  // clock parity, because the tail reaches the tile's prefetch queue only
+  // every second clock.
+  task automatic discard_past_wrap();
+    load_set(0, 60, 24'h400000, PATTERN_ANY);
+    load_set(0, 61, 24'h040000, PATTERN_ANY);
+    load_set(0, 62, 24'h050000, PATTERN_ANY);
+    wait_quiet(4'hF);
+    for (int parity = 0; parity < 2; parity++) begin
+      longint first_clock;
+      longint match_clock;
+      send(0, vector_word(60, 32'hFFFF_FFFF));
+      wait_armed(4'b0001);
+      sync_burst(4'b0001, first_clock);
+
+      // vector 1 starts at T0 + 64 and the late vector 2 four or five clocks later
+      send(0, vector_word(((first_clock + 1) % 2 == parity) ? 61 : 62, random32()));
+      wait_state(4'b0001, DRAIN);
+      match_clock = model.groups[0].next_start - 1 + 256;
+      if (match_clock % 2 != parity) stimulus_error("late start on the wrong parity");
+      for (int n = 0; n < 200; n++) send(0, vector_word(61, 32'hFFFF_FFFF));
+      wait_until_clock(match_clock + 40);
+      if (model.groups[0].state != DISCARD || send_queue[0].size() == 0)
+        stimulus_error("the discarded tail does not cover the counter's wrap");
+      send(0, nop_word());
+      wait_quiet(4'b0001);
+      check_status('h20, 'h20);
+    end
   endtask
 
   task automatic test_lclk_reset();
