@@ -69,7 +69,7 @@ SIGNOFF_CHECK_SETTINGS := TOP_LAST_DB=$(TOP)/6_final.odb
 define signoff_level
 	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || true
 	@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log); \
-	if [ "$$verdict" = "SIGNOFF PASS" ]; then result=PASS; else result=FAIL; fi; \
+	case "$$verdict" in "SIGNOFF PASS "*) result=PASS;; *) result=FAIL;; esac; \
 	echo "$$result  sign-off $(1): $${verdict:-no verdict} (log $(SIGNOFF_LOGS)/$(1).log)" | tee -a $(SIGNOFF_LOGS)/results
 endef
 
