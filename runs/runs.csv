@@ -29,3 +29,4 @@ top-strip-1,tg_top,final trial (strip of 264.6 um from the area at 62%; not kept
 top-drc-1,tg_top,sign-off DRC only (table macros 2.0 um apart back to back; NW.b1 5126 to 0),0.000,0.000,0.026,0,0,,,,top_drc_1.rst
 top-route-4,tg_top,final (macro back gaps; test_mode free in the flow),0.000,0.000,0.041,0,0,697348,55.1,38419,top_drc_1.rst
 top-signoff-2,tg_top,sign-off (SIGNOFF PASS),0.495,0.000,0.049,0,0,697348,55.1,38419,top_signoff_2.rst
+signoff-all-1,both,make signoff from a clean checkout (both levels SIGNOFF PASS; own checks pass),0.495,0.000,0.049,0,0,697348,55.1,38419,signoff_all_1.rst

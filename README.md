@@ -38,7 +38,7 @@ Floorplan, Outline at RTL freeze), and every run below was made on it.
 | edges per channel per clock | at least 4 | 4 (bench `workload`) | |
 | FIFO head to offset-zero edge | at most 12 clocks | 10, for every edge (bench `workload`) | |
 | co-prime run | 40,000 clocks edge for edge | passes (bench `coprime`) | |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (`tile_signoff_3`) | 27 of 30, 18 of 20 (`top_signoff_2`) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`signoff_all_1`; survivors in `mutants_1`) | 27 of 30, 18 of 20 (`top_signoff_2`, `signoff_all_1`) |
 | coverage | 90% of lines and branches | passes (`tile_signoff_3`) | 99.6% of lines, 99.5% of branches over the whole RTL (`top_signoff_2`) |
 | scan chains | 32 chains, about 600 flops each in the plan | 6 per tile of 718 to 719 flops, each run on through the top | every tclk chain 786 to 791 flops, every lclk chain 540 to 541, the even share (`scan_balance_1`); over the plan's 600 (open) |
 
@@ -51,7 +51,9 @@ LVS, antennas, IR drop, gate-level simulation, coverage and mutants. The
 project's own checks pass on the same layout: flat timing across both
 levels, the clock, edge-output, hold-buffer, utilization and channel
 targets, the four-state reset simulation, the scan shift simulation through
-all 32 chains and the equivalence proofs of both levels.
+all 32 chains and the equivalence proofs of both levels. `make signoff` on
+a clean checkout of commit a9e15ab rebuilt everything and ended with
+"signed off: every level and check passed" (`signoff_all_1`).
 
 The RTL is frozen at commit d6e633f, and the outline rests on it: tiles of
 632.16 x 1304.10 um and a die of 2663.52 x 2449.44 um (specification,
