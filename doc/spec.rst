@@ -742,6 +742,11 @@ outline follows the measured cell areas of the routed levels:
 The die is 2663.52 x 2449.44 um (6.52 mm2), 1.09 to 1. The floorplan checks
 of both levels hold their outlines to these figures.
 
+The specification's outline for the top is its routed cells at 62% of its
+rows, a die of at most 6,400,000 um2 (a sign-off goal). The die above is
+6,524,132 um2, so the top is not signed off at its outline; the miss stands
+in the pending list with its figure.
+
 Track budget of an offset channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

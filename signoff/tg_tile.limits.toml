@@ -19,3 +19,8 @@ name = "tclk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline at RTL freeze: the routed cells at 68% of the tile's rows
+[[goal]]
+figure = "die_area_um2"
+max = 826000

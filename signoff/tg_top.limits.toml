@@ -74,3 +74,8 @@ min = 4
 [[goal]]
 figure = "bench_edge_latency_clocks"
 max = 12
+
+# outline at RTL freeze: the routed cells at 62% of the top's rows and 68% of the tiles'
+[[goal]]
+figure = "die_area_um2"
+max = 6400000

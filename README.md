@@ -60,7 +60,11 @@ The RTL is frozen at commit d6e633f, and the outline rests on it: tiles of
 Floorplan, Outline at RTL freeze). A later RTL change needs a reason from a
 report, a review or a failing test.
 
-One item stays open in [signoff/pending](signoff/pending): the scan chains
+The top is not signed off at its outline: the sign-off goal on the die
+area (at most 6,400,000 um2, the routed top at 62% of its rows) fails at
+6,524,132 um2, and stands open in [signoff/pending](signoff/pending).
+
+One more item stays open there: the scan chains
 hold up to 791 flops against the plan's figure of about 600, which 32
 ports cannot reach with about 24,000 flops. The edge-output rule rests on
 2.7 ns for the vernier's setup, which chip integration has still to give.
