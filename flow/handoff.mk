@@ -35,12 +35,37 @@ $(TOP_VIEWS)/tg_top.%.sdc: $(TOP)/6_final.odb $(TOP_FINAL)/tg_top_slow.spef cons
 # MANIFEST is written by sha256sum, so `sha256sum -c MANIFEST` in the
 # folder checks a received copy.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LEFS := $(TOP_SRAM_LEFS) $(TOP_TILE_LEF)
+
+# Pin order and scan description, written from the routed DEFs. The tile's
+# chains are described first, and the top's description takes them in.
+TOP_PIN_ORDER := $(TOP_VIEWS)/tg_top_pin_order.tsv
+TILE_SCAN     := $(TILE_VIEWS)/tg_tile_scan_chains.txt
+TOP_SCAN      := $(TOP_VIEWS)/tg_top_scan_chains.txt
+
+$(TOP_PIN_ORDER): $(TOP_FINAL)/tg_top.def $(TOP_VIEWS)/tg_top.func.sdc $(HANDOFF_LEFS) $(TECH_LEF) $(CELL_LEF) \
+                  flow/lib/kit.tcl flow/tg_top/pin_order.tcl
+	@mkdir -p $(@D) $(TOP)/logs
+	PIN_ORDER_DEF=$< PIN_ORDER_SDC=$(TOP_VIEWS)/tg_top.func.sdc PIN_ORDER_LEFS="$(HANDOFF_LEFS)" PIN_ORDER_FILE=$@ \
+	$(LAYOUT) flow/tg_top/pin_order.tcl 2>&1 | tee $(TOP)/logs/pin_order.log
+
+$(TILE_SCAN): $(TILE_FINAL)/tg_tile.def $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) flow/lib/kit.tcl flow/tg_top/scan_description.tcl
+	@mkdir -p $(@D) $(TILE)/logs
+	SCAN_DEF=$< SCAN_LEFS= SCAN_BLOCKS= SCAN_FILE=$@ \
+	$(LAYOUT) flow/tg_top/scan_description.tcl 2>&1 | tee $(TILE)/logs/scan_description.log
+
+$(TOP_SCAN): $(TOP_FINAL)/tg_top.def $(TILE_SCAN) $(HANDOFF_LEFS) $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) \
+             flow/lib/kit.tcl flow/tg_top/scan_description.tcl
+	@mkdir -p $(@D) $(TOP)/logs
+	SCAN_DEF=$< SCAN_LEFS="$(HANDOFF_LEFS)" SCAN_BLOCKS=$(TILE_SCAN) SCAN_FILE=$@ \
+	$(LAYOUT) flow/tg_top/scan_description.tcl 2>&1 | tee $(TOP)/logs/scan_description.log
+
 HANDOFF_FILES := $(TOP_FINAL)/tg_top.gds $(TOP_VIEWS)/tg_top.lef \
                  $(TOP_VIEWS)/tg_top_slow.lib $(TOP_VIEWS)/tg_top_typ.lib $(TOP_VIEWS)/tg_top_fast.lib \
                  $(TOP_FINAL)/tg_top.v $(TILE_FINAL)/tg_tile.v \
                  $(TOP_FINAL)/tg_top_slow.spef $(TOP_FINAL)/tg_top_typ.spef $(TOP_FINAL)/tg_top_fast.spef \
-                 $(TOP_HANDOFF_SDCS) \
-                 doc/spec.rst doc/interface.rst model/tg_model.sv
+                 $(TOP_HANDOFF_SDCS) $(TOP_PIN_ORDER) $(TOP_SCAN) \
+                 doc/spec.rst doc/interface.rst doc/integration.rst model/tg_model.sv
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF)
@@ -51,6 +76,63 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST
 	@cat $<
+
+# BAD INPUTS
+# Each script runs again on a copy of its input with one fault and must
+# stop with its own message: a port without a pin shape, a chain cut at a
+# flop's scan input, and a chain that skips a flop.
+HANDOFF_CASES         := $(BUILD)/handoff_cases
+HANDOFF_CASE_CHAIN    := 3
+HANDOFF_CASE_POSITION := 400
+
+# $(call handoff_must_fail,NAME,COMMAND,MESSAGE)
+define handoff_must_fail
+	@if $(2) > $(HANDOFF_CASES)/$(1).log 2>&1; then \
+	    echo "FAIL  case $(1): the script passed"; \
+	    exit 1; \
+	elif grep -qF '$(3)' $(HANDOFF_CASES)/$(1).log; then \
+	    echo "PASS  case $(1): $(3)"; \
+	else \
+	    tail -n 5 $(HANDOFF_CASES)/$(1).log; \
+	    echo "FAIL  case $(1): the script stopped for another reason"; \
+	    exit 1; \
+	fi
+endef
+
+# A flop of the tile's description, as the DEF writes its name.
+case_flop = $$(awk '$$1 == "flop" && $$2 == $(HANDOFF_CASE_CHAIN) && $$3 == $(1) { print $$4 }' $(TILE_SCAN) | sed 's/[][]/\\&/g')
+
+.PHONY: handoff-cases
+handoff-cases: $(TOP_FINAL)/tg_top.def $(TOP_VIEWS)/tg_top.func.sdc $(TILE_FINAL)/tg_tile.def $(TILE_SCAN)
+	@rm -rf $(HANDOFF_CASES)
+	@mkdir -p $(HANDOFF_CASES)
+	@awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
+	      pins && /^ *- edge_fine\[0\] / { print $$0 " ;"; skip = 1; next } \
+	      skip { if (/;$$/) skip = 0; next } 1' $(TOP_FINAL)/tg_top.def > $(HANDOFF_CASES)/no_pin_shape.def
+	@! cmp -s $(TOP_FINAL)/tg_top.def $(HANDOFF_CASES)/no_pin_shape.def || { echo "no fault in no_pin_shape.def"; exit 1; }
+	@cut="( $(call case_flop,$(HANDOFF_CASE_POSITION)) SCD )" awk '{ at = index($$0, ENVIRON["cut"]); \
+	      if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(ENVIRON["cut"])) } 1' \
+	      $(TILE_FINAL)/tg_tile.def > $(HANDOFF_CASES)/cut_chain.def
+	@! cmp -s $(TILE_FINAL)/tg_tile.def $(HANDOFF_CASES)/cut_chain.def || { echo "no fault in cut_chain.def"; exit 1; }
+	@skipped="( $(call case_flop,$(HANDOFF_CASE_POSITION)) SCD )" next="( $(call case_flop,$(HANDOFF_CASE_POSITION) + 1) SCD )" \
+	 awk '{ at = index($$0, ENVIRON["next"]); \
+	        if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(ENVIRON["next"])); \
+	        at = index($$0, ENVIRON["skipped"]); \
+	        if (at) $$0 = substr($$0, 1, at - 1) ENVIRON["next"] substr($$0, at + length(ENVIRON["skipped"])) } 1' \
+	      $(TILE_FINAL)/tg_tile.def > $(HANDOFF_CASES)/skipped_flop.def
+	@! cmp -s $(TILE_FINAL)/tg_tile.def $(HANDOFF_CASES)/skipped_flop.def || { echo "no fault in skipped_flop.def"; exit 1; }
+	$(call handoff_must_fail,no_pin_shape,PIN_ORDER_DEF=$(HANDOFF_CASES)/no_pin_shape.def \
+	    PIN_ORDER_SDC=$(TOP_VIEWS)/tg_top.func.sdc PIN_ORDER_LEFS="$(HANDOFF_LEFS)" \
+	    PIN_ORDER_FILE=$(HANDOFF_CASES)/pin_order.tsv $(LAYOUT) flow/tg_top/pin_order.tcl,port edge_fine[0] has no pin shape)
+	$(call handoff_must_fail,cut_chain,SCAN_DEF=$(HANDOFF_CASES)/cut_chain.def SCAN_LEFS= SCAN_BLOCKS= \
+	    SCAN_FILE=$(HANDOFF_CASES)/cut_chain.txt $(LAYOUT) flow/tg_top/scan_description.tcl,the chain from scan_in[$(HANDOFF_CASE_CHAIN)] breaks)
+	$(call handoff_must_fail,skipped_flop,SCAN_DEF=$(HANDOFF_CASES)/skipped_flop.def SCAN_LEFS= SCAN_BLOCKS= \
+	    SCAN_FILE=$(HANDOFF_CASES)/skipped_flop.txt $(LAYOUT) flow/tg_top/scan_description.tcl,scan flops on no chain: 1 of)
+
+help: handoff-set-help
+.PHONY: handoff-set-help
+handoff-set-help:
+	@echo "make handoff-cases   the pin order and scan description scripts stop on faulty layouts"
 
 # SIGN-OFF
 # Every step runs even after another has failed, so that one run lists all

@@ -83,6 +83,9 @@ step top_equiv         make check-equiv-top
 step flat_timing       own_check targets make check-flat-timing
 step targets           own_check targets make check-targets
 
+# HAND-OFF SCRIPTS ON FAULTY LAYOUTS
+step handoff_cases     make handoff-cases
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

@@ -1,0 +1,475 @@
+Integration of tg_top
+=====================
+
+``tg_top`` is a hard block on IHP SG13G2 with its four tiles and 18 table
+macros inside. The chip places it with its south edge against the 32 vernier
+delay lines, clocks it from the reference receiver that also clocks the
+verniers, and feeds its supply through TopMetal2 straps. Its behaviour is
+given in the specification (doc/spec.rst) and its ports, packets and
+registers in the interface document (doc/interface.rst). These notes give
+what the chip top needs besides.
+
+Each measured figure names the run record in runs/ that made it, and
+figures read from the timing views say so. Positions of pins and straps
+come from the pin order and chain lengths from the scan description, both
+written from the routed top of run ``top_signoff_2``.
+
+Hand-off set
+------------
+
+``make handoff`` writes the set into ``build/handoff`` together with a
+``MANIFEST`` of sha256 sums. A received copy is checked in its folder with
+``sha256sum -c MANIFEST``, which must report every file as OK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corner
+   * - ``tg_top.gds``
+     - layout of the block with the tiles, the table macros and the cells
+       merged in
+     -
+   * - ``tg_top.lef``
+     - abstract: outline, pins and obstructions
+     -
+   * - ``tg_top_slow.lib``
+     - timing model
+     - slow_1p08V_125C
+   * - ``tg_top_typ.lib``
+     - timing model, for power and clock slew
+     - typ_1p20V_25C
+   * - ``tg_top_fast.lib``
+     - timing model
+     - fast_1p32V_m40C
+   * - ``tg_top.v``, ``tg_tile.v``
+     - routed netlists of the top and of the tile, which the top instantiates
+       four times
+     -
+   * - ``tg_top_slow.spef``, ``tg_top_typ.spef``, ``tg_top_fast.spef``
+     - parasitics of the top's own nets
+     - as named
+   * - ``tg_top.func.sdc``, ``tg_top.shift.sdc``
+     - constraints of the functional and the shift mode, with the reference
+       pins of the port budgets written out
+     - slow
+   * - ``tg_top_pin_order.tsv``
+     - every port with its direction, clock, edge, place along the edge,
+       layer, centre and size
+     -
+   * - ``tg_top_scan_chains.txt``
+     - every scan chain with its ports, clock and flops in shift order
+     -
+   * - ``spec.rst``, ``interface.rst``, ``integration.rst``
+     - specification, interface and these notes
+     -
+   * - ``tg_model.sv``
+     - reference model, cycle for cycle at the ports
+     -
+
+The pin order and the scan description are generated from the routed DEFs
+by ``flow/tg_top/pin_order.tcl`` and ``flow/tg_top/scan_description.tcl``,
+and each says so in its first line. A corner's cells are the kit's library
+of that name, and the table macros take the kit's nearest views. The set
+was written by ``make handoff`` from the layout signed off in run
+``top_signoff_2``.
+
+Placement
+---------
+
+The outline is 2663.52 x 2449.44 um with its origin at the southwest corner
+(run ``top_signoff_2``). The block is delivered in R0, with the link pins on
+the north edge and the edge outputs on the south edge.
+
+The vernier delay lines abut the south edge. Each of the 1,408 edge outputs
+is a Metal4 pin at that edge, below the tile that drives it, so a vernier
+input on Metal4 at the same x meets it without a wire. Any wire that the
+chip puts between them counts in the vernier's setup (Clocks).
+
+The abstract blocks Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1 and
+TopMetal2 over the whole outline. The chip routes nothing across the block
+on any layer, and must reach each signal pin from outside the outline on the
+pin's own layer. The north, west and east edges therefore need a routing
+channel in front of their pins.
+
+Pins
+~~~~
+
+Every signal pin is 0.20 um wide along its edge and reaches 0.72 um into the
+block. The supply pins are straps on the block's face (edge ``face`` in the
+pin order). The pin order gives each pin with the clock of its port budget,
+or ``static``, ``async`` or ``supply`` for the test controls, the resets and
+the supplies. The table below sums the pins up by interface.
+
+.. list-table:: Pins by interface (pin order of the layout of ``top_signoff_2``)
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge
+     - layer
+     - span along the edge (um)
+   * - ``link_*`` of group 0
+     - 42
+     - north
+     - Metal2 and Metal4 in turn
+     - x 4.32 to 35.52
+   * - ``link_*`` of groups 1 and 2, ``lclk``, ``lclk_rst_n``,
+       ``sync_start``, ``status_*``
+     - 132
+     - north
+     - Metal2 and Metal4 in turn
+     - x 1360.32 to 1423.68
+   * - ``link_*`` of group 3
+     - 42
+     - north
+     - Metal2 and Metal4 in turn
+     - x 2628.00 to 2659.20
+   * - ``edge_*`` of tiles 0, 1, 2 and 3
+     - 352 each
+     - south
+     - Metal4
+     - x 44.16 to 662.88, 696.48 to 1315.20, 1348.32 to 1967.04 and
+       2000.64 to 2619.36
+   * - ``tclk``, ``tclk_rst_n``
+     - 2
+     - west
+     - Metal3
+     - y 11.34 and 18.48
+   * - ``scan_in`` of chains 0 to 23, ``scan_en``, ``test_mode``
+     - 26
+     - west
+     - Metal3
+     - y 141.54 to 1224.72
+   * - ``scan_in`` of chains 24 to 31
+     - 8
+     - west
+     - Metal3
+     - y 1495.62 to 1501.50
+   * - ``scan_out`` of chains 0 to 31
+     - 32
+     - east
+     - Metal3
+     - at the heights of the matching ``scan_in``
+   * - ``VDD``, ``VSS``
+     - 33 each
+     - face
+     - TopMetal2
+     - y 14.00 to 2440.36
+
+Supply straps
+~~~~~~~~~~~~~
+
+The block's supply pins are its TopMetal2 straps (``flow/tg_top/pdn.tcl``).
+They run east to west from x = 35.52 um to x = 2628.00 um, which is the
+extent of the core, and each is 2.2 um wide. VSS straps stand at y = 21.16 um
+and every 75.6 um above it, and VDD straps at y = 58.96 um and every 75.6 um
+above it, so neighbouring straps of the two nets are 37.8 um apart. One more
+VDD strap stands at y = 14.00 um. The pin order lists all 66.
+
+TopMetal2 is the kit's top layer, so the chip's grid meets the block in the
+same layer. Each strap must be joined by a TopMetal2 strap of the same net
+and width at the same height, from the west edge, the east edge or both.
+Note that the abstract also blocks TopMetal2 in the 35.52 um between each
+end of a strap and the edge of the block, where the layout itself holds no
+TopMetal2. A chip grid that runs in from the edges needs that obstruction
+cut back, which is an open point with the chip top.
+
+Clocks
+------
+
+``tclk`` enters at the southwest corner from the die's reference receiver,
+which also clocks the vernier delay lines directly. The verniers sample the
+edge outputs on the source clock one period after the edge that launched
+them, so the insertion delay of the block's tree counts against the edge
+outputs' period. ``lclk`` comes with the link from the pattern sequencer and
+is asynchronous to ``tclk``. Every register and table macro uses the rising
+edge only.
+
+The constraints give each clock a 50% duty cycle and drive every input,
+the clocks included, from sg13g2_buf_2, and the figures below were measured
+that way. The chip must therefore drive each clock pin with a transition no
+slower than sg13g2_buf_2 gives into the pin's capacitance, keep each phase
+longer than the minimum pulse width, and keep the jitter of each clock
+within the uncertainty that the constraints reserve.
+
+.. list-table:: Clock pins
+   :header-rows: 1
+
+   * - pin
+     - period, function and shift (ns)
+     - uncertainty, setup and hold (ns)
+     - pin capacitance, slow view (fF)
+     - minimum pulse width, slow view (ns)
+   * - ``tclk``
+     - 6.666 and 40.0
+     - 0.2 and 0.05
+     - 20.8
+     - 0.64
+   * - ``lclk``
+     - 13.333 and 40.0
+     - 0.4 and 0.05
+     - 23.2
+     - 0.41
+
+.. list-table:: Clock figures, flat across both levels (run ``top_signoff_2``)
+   :header-rows: 1
+
+   * - figure
+     - slow (ns)
+     - fast (ns)
+     - limit (ns)
+   * - ``tclk`` insertion delay, to every flop and macro clock pin
+     - 2.708
+     - 1.159
+     - 5.1
+   * - ``tclk`` skew over the same pins
+     - 0.439
+     - 0.183
+     - 0.8
+   * - ``tclk`` mean arrival at the top's port registers
+     - 2.584
+     - 1.160
+     -
+   * - ``lclk`` mean arrival at its port registers
+     - 1.030
+     - 0.492
+     -
+
+The port budgets of the link, sync and status pins (6.7 ns in and 6.0 ns out
+on ``lclk``) count from the mean clock arrival at the port registers, not
+from the clock pin. The hand-off SDCs name that reference pin for every
+port, so a chip-level timing run counts the block's insertion delay on its
+own.
+
+Edge outputs
+~~~~~~~~~~~~
+
+Let ``t_pin`` be the delay from a ``tclk`` edge at the ``tclk`` pin to an
+edge pin, ``s`` the time by which the reference edge reaches the ``tclk`` pin
+after it reaches a vernier's clock pin, and ``t_setup`` the vernier's setup.
+An edge meets the vernier when::
+
+    t_pin + s + t_setup <= 6.666 - 0.2 = 6.466 ns
+
+The block was built on ``t_setup = 2.7 ns`` and ``s = 0``, which leaves
+3.77 ns for ``t_pin`` at every edge pin (specification, Edge outputs). The
+edge pins are reached 3.227 to 3.541 ns after the ``tclk`` pin at the slow
+corner and 1.377 to 1.482 ns at the fast corner (run ``top_signoff_2``). The
+rule was first met in run ``targets_2``. At the slow corner that leaves
+0.225 ns for ``s`` together with any vernier setup above 2.7 ns. Chip
+integration has to confirm the vernier's setup and the skew ``s`` against
+these figures.
+
+On the hold side an edge pin must not change before the vernier's hold time
+has passed after the same reference edge::
+
+    t_pin(earliest) + s >= t_hold + 0.05 ns
+
+Sign-off holds every edge pin at or after the mean ``tclk`` arrival at the
+top's port registers given above (0 ns of output delay for hold). With
+``s = 0`` the verniers may thus ask up to about 1.1 ns of hold at the fast
+corner.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each domain takes
+its reset through a two-stage synchronizer, and the block clears the link
+FIFOs in a fixed order of its own, so the pins may fall and rise in either
+order. Both clocks must run while either pin is low, and a pulse must last
+at least 8 ``tclk`` clocks and 4 ``lclk`` clocks (60 ns at the nominal
+rates). The full rules are in the specification (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+     - first access after it ends
+   * - ``tclk_rst_n``
+     - Every group goes to IDLE. Queues, counters, sticky bits and mode
+       registers are cleared, both sides of every link FIFO are cleared and
+       ``link_ready`` is low. The tables keep their contents.
+     - Link words once ``link_ready`` is high, within 8 ``lclk`` clocks of
+       the pin's rise. A status read in progress completes with a snapshot
+       taken after the reset.
+   * - ``lclk_rst_n``
+     - The link FIFOs and the prefetch are cleared. An ARMED or RUN burst
+       ends as an underrun would, with sticky ``link_reset``, and vectors
+       already popped still produce their edges. Counters, sticky bits,
+       mode registers and tables are kept. A status read in progress is
+       abandoned.
+     - Link words and status reads from the first ``lclk`` clock after
+       ``link_ready`` rises. An abandoned read is started again.
+
+The bench runs ``tclk_reset`` and ``lclk_reset`` make an access in the first
+clock after each reset (specification, Verification plan). In test mode the
+synchronizers pass the reset pins straight through, so both pins must stay
+high while the chains shift.
+
+Sequencer
+---------
+
+The pattern sequencer drives the links, ``sync_start`` and the status port
+on ``lclk``. Its rules, given in full in the interface document (Link word,
+Status read, Where requests meet) and in the specification (Group states,
+Burst sync), are these:
+
+- A group arms on its first vector. ``sync_start`` is sent only once every
+  group of the burst reads ``armed`` (bit 3 of its status word), and it is
+  high and then low for at least one ``lclk`` clock each. A group that is not
+  ARMED ignores it.
+- Config packets (table, mode and clear writes) are executed only while
+  their group is IDLE. A config packet behind a burst waits at the FIFO head
+  and ends the burst, so every burst ends with one (NOP will do).
+- A vector that comes too late ends its burst as an underrun, and the group
+  discards every vector up to the next config packet.
+- A status read is a four-phase handshake on ``status_req`` and
+  ``status_ack``, with ``status_addr`` stable while ``status_req`` is high.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the only supply pins. The macros' array and
+periphery supplies are joined to ``VDD`` inside the block. The figures below
+are at the typical corner (1.2 V) with the activity of the bench's
+``workload`` run, period 2.0 on all four groups.
+
+.. list-table:: Power at typical, workload activity
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - run
+   * - block
+     - 252.2
+     - ``top_signoff_2``
+   * - tiles, each counted at its own figure
+     - 4 x 34.25
+     - ``tile_signoff_3``
+   * - 18 table macros (tiles and macros 188.0, less the tiles)
+     - about 51
+     - ``top_signoff_2``
+   * - the top's own cells (clock 16.3, registers 37.8, logic 10.1)
+     - 64.2
+     - ``top_signoff_2``
+
+The block thus draws about 210 mA on average at 1.2 V.
+
+The 3% static drop on each rail is shared as 1.5% inside a tile and 1.5% at
+the top, because a tile's supply pins sit at whatever the top's grid
+delivers. Each level's drop was found with an ideal supply on every one of
+its supply pins, which for the top are the 66 straps above. The drop of the
+chip's grid up to the straps is therefore outside these figures, and every
+strap must be fed.
+
+.. list-table:: Static IR drop at typical
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - tile
+     - 1.5%
+     - 0.11% (1.28 mV)
+     - 0.09% (1.09 mV)
+     - ``tile_signoff_3``
+   * - top
+     - 1.5%
+     - 0.24% (2.93 mV)
+     - 0.22% (2.58 mV)
+     - ``top_signoff_2``
+   * - block
+     - 3%
+     - 0.35%
+     - 0.31%
+     -
+
+Test
+----
+
+The block has full scan on 32 chains, with no lockup latches, because no
+chain mixes clocks. In shift mode both clocks run at 25 MHz (40 ns), and
+``test_mode`` and ``scan_en`` are high. ``test_mode`` holds every tile clock
+gate open, holds each table macro's memory enable low and bypasses the reset
+synchronizers. ``scan_en`` selects the scan input of every flop. The shift
+constraints give the tester 12 ns of each 40 ns period at the scan inputs
+and outputs.
+
+.. list-table:: Chains (scan description of the layout of ``top_signoff_2``,
+   lengths as in run ``scan_balance_1``)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in shift order
+     - length
+   * - ``6g`` to ``6g+5``
+     - ``tclk``
+     - a chain of tile ``g``, then the top's ``tclk`` flops in the strip
+       above that tile
+     - 791
+   * - 24 to 28
+     - ``lclk``
+     - the top's ``lclk`` flops, mostly FIFO storage
+     - 540 to 541
+   * - 29 to 31
+     - ``tclk``
+     - the top's other ``tclk`` flops
+     - 786 to 787
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain
+shifts in about 32 us a pattern.
+
+The scan description (``tg_top_scan_chains.txt``) is read line by line. A
+``design`` line names the block, an ``enable`` line gives the scan enable
+port and its shift value, and a ``constant`` line each port held while
+shifting. A ``chain`` line gives a chain's number, scan input and output,
+clock, active edge, length and whether the chain inverts from input to
+output. A ``flop`` line gives the chain, the position (0 next to the scan
+input), the instance as the netlists name it with ``/`` between the levels,
+its cell and whether it holds the complement of the bit shifted in. The
+script stops, and writes nothing, when a chain breaks or forks, when a flop
+is on no chain or is met twice, when a tile chain is used other than once or
+when a chain mixes clocks.
+
+The table macros are not in the chains. In test mode they are disabled, so
+their read data is unknown to a capture cycle and must be masked by the
+pattern generator.
+
+What the figures rest on
+------------------------
+
+- The timing models and the abstract are written by the router from the
+  routed top. The models stand for the block at its ports and were not
+  compared with a flat timing run of a chip.
+- The top's sign-off times each tile by the tile's own timing view. Our flat
+  timing across both levels covers the tiles' insides at the slow and fast
+  corners in both modes (run ``top_signoff_2``), and not at typical.
+- The slow and fast parasitics are one nominal extraction with its
+  capacitance scaled by 1.12 and 0.88.
+- The table macros are the kit's, read through their Liberty views, whose
+  fast corner is at -55 C while the cells' is at -40 C. DRC and LVS treat
+  them as black boxes.
+- Power takes its activity from a simulation without cell delays, so glitch
+  power is left out, and each tile counts at the figure of its own run.
+- IR drop is static. No dynamic drop or electromigration was checked.
+- The edge-output rule rests on 2.7 ns of vernier setup and on ``s = 0``,
+  which chip integration has still to give (Edge outputs).
+- The earliest arrival at each edge pin was not reported on its own. Only
+  sign-off's port hold check stands for it.
+- A capture cycle (``test_mode`` high, ``scan_en`` low) lies in neither
+  mode's constraints and was not timed.
+- The scan description is traced from the routed DEFs and agrees flop for
+  flop with the chain reports that the flow writes when it stitches the
+  chains. No pattern generator has read it yet.
+
+The outline above is the one at RTL freeze. It misses the specification's
+die area of 6,400,000 um2 and is listed open in ``signoff/pending``, so the
+outline, the pins of the north, west and east edges and the straps are
+expected to move in a later layout. The pin order and the scan description
+are then written anew by ``make handoff``.
