@@ -119,6 +119,7 @@ include tests/checks.mk
 include tests/channels4.mk
 include flow/targets.mk
 include flow/handoff.mk
+include flow/models.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

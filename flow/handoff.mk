@@ -140,7 +140,7 @@ handoff-set-help:
 SIGNOFF_LOGS ?= $(BUILD)/signoff/logs
 SIGNOFF_JOBS := 8
 SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-equiv-tile check-equiv-top \
-                  check-flat-timing check-targets
+                  check-flat-timing check-targets check-models check-models-case
 
 # The scan check of the top reads the routed database here, not the placed
 # one that CI has at that point of its run.

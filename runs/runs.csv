@@ -30,3 +30,4 @@ top-drc-1,tg_top,sign-off DRC only (table macros 2.0 um apart back to back; NW.b
 top-route-4,tg_top,final (macro back gaps; test_mode free in the flow),0.000,0.000,0.041,0,0,697348,55.1,38419,top_drc_1.rst
 top-signoff-2,tg_top,sign-off (SIGNOFF PASS),0.495,0.000,0.049,0,0,697348,55.1,38419,top_signoff_2.rst
 signoff-all-1,both,make signoff from a clean checkout (both levels SIGNOFF PASS; own checks pass),0.495,0.000,0.049,0,0,697348,55.1,38419,signoff_all_1.rst
+models-1,tg_top,timing views against flat timing of the routed levels (all interfaces within 5.9 ps; bad view fails),,,,,,,,,models_1.rst

@@ -83,6 +83,11 @@ step top_equiv         make check-equiv-top
 step flat_timing       own_check targets make check-flat-timing
 step targets           own_check targets make check-targets
 
+# THE TOP'S TIMING VIEWS AGAINST ITS LAYOUT
+step top_views         make top-views
+step models            make check-models
+step models_case       make check-models-case
+
 # HAND-OFF SCRIPTS ON FAULTY LAYOUTS
 step handoff_cases     make handoff-cases
 
