@@ -1019,8 +1019,11 @@ Each tile's six chains run on from the tile's ``scan_out`` pins through a
 segment of the top's tclk flops in the strip above that tile before they
 reach the top's ``scan_out`` ports. The segments are sized so that every
 tclk chain holds an even share of the block's 21,343 tclk flops. The
-block has about 24,000 flops, 750 a chain on average, so no split of 32
-chains reaches the plan's figure of about 600 flops. At 25 MHz the longest
+block has about 24,000 flops, 750 a chain on average; the plan's figure of
+about 600 flops a chain was an error of arithmetic. The target is the even
+share: every chain of a clock holds its clock's flops divided by the
+number of its chains, within five flops, and the top's floorplan check
+holds that. At 25 MHz the longest
 chain shifts in about 32 us a pattern, against 55 us with the top's tclk
 flops on their own three chains.
 

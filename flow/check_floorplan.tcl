@@ -128,17 +128,23 @@ if {[info exists tile_width] && [info exists tile_height]} {
 
 # UTILIZATION
 # Standard cells over the core less the macros, the tiles and their
-# keep-outs.
+# keep-outs. A level whose target is the routed figure (utilization_routed)
+# gets it held by the targets check on the routed layout; here the placed
+# figure, which still holds the repair buffers that the tree step replaces,
+# is only reported.
 set core_dbu [list [dbu $core_x0] [dbu $core_y0] [dbu $core_x1] [dbu $core_y1]]
 set free_area [expr {[core_area] - [union_area $keep_outs $core_dbu] / pow([$block getDbUnitsPerMicron], 2)}]
 set utilization [expr {100 * $cell_area / $free_area}]
 if {[llength $macros] == 0} {
-    verdict utilization [expr {$utilization <= $utilization_max}] \
-        [format "%.1f%% of the core, at most %.1f%%" $utilization $utilization_max]
+    set utilization_text [format "%.1f%% of the core" $utilization]
 } else {
-    verdict utilization [expr {$utilization <= $utilization_max}] \
-        [format "%.1f%% of the core less %d macros and tiles with their keep-outs (%.0f um2 of cells on %.0f um2), at most %.1f%%" \
-            $utilization [llength $macros] $cell_area $free_area $utilization_max]
+    set utilization_text [format "%.1f%% of the core less %d macros and tiles with their keep-outs (%.0f um2 of cells on %.0f um2)" \
+        $utilization [llength $macros] $cell_area $free_area]
+}
+if {[info exists utilization_routed]} {
+    puts "NOTE utilization: placed $utilization_text; the routed target of $utilization_routed% is held on the routed layout"
+} else {
+    verdict utilization [expr {$utilization <= $utilization_max}] "$utilization_text, at most [format %.1f $utilization_max]%"
 }
 
 # KEEP-OUTS
@@ -401,8 +407,10 @@ dict for {name count} $all_flops {
     if {$count > 1} { incr repeated }
 }
 verdict scan_chain_count [expr {[llength $lengths] == $scan_chain_count && 0 ni $lengths}] "lengths $lengths"
-verdict scan_chain_length [expr {[tcl::mathfunc::max {*}$lengths] <= $scan_chain_max}] \
-    "longest [tcl::mathfunc::max {*}$lengths], at most $scan_chain_max"
+if {[info exists scan_chain_max]} {
+    verdict scan_chain_length [expr {[tcl::mathfunc::max {*}$lengths] <= $scan_chain_max}] \
+        "longest [tcl::mathfunc::max {*}$lengths], at most $scan_chain_max"
+}
 verdict scan_coverage [expr {$missing == 0 && $repeated == 0}] "$missing flops in no chain, $repeated in two"
 verdict scan_chain_ends [expr {[llength $ends_on_sync] == 0}] \
     "[llength $ends_on_sync] chains end on a synchronizer's first stage $ends_on_sync"
@@ -486,20 +494,24 @@ if {[info exists scan_chains]} {
     verdict scan_chain_clocks [expr {[llength $strangers] == 0}] \
         "[join $summary {, }] flops, [llength $strangers] flops of another clock [lrange $strangers 0 2]"
 
-    # The chains of a clock can be no shorter than an even share of its
-    # flops, so the longest chain is held to that share.
+    # The specification's target for a level with two clocks: every chain
+    # of a clock holds the even share of that clock's flops, within
+    # scan_chain_spread flops either way.
     set uneven {}
     set shares {}
     dict for {clock clock_lengths} $by_clock {
         set total [tcl::mathop::+ {*}$clock_lengths]
-        set share [expr {($total + [llength $clock_lengths] - 1) / [llength $clock_lengths]}]
+        set share [expr {double($total) / [llength $clock_lengths]}]
+        set shortest [tcl::mathfunc::min {*}$clock_lengths]
         set longest [tcl::mathfunc::max {*}$clock_lengths]
-        lappend shares "$clock longest $longest, share $share of $total"
-        if {$longest > $share} {
+        lappend shares [format "%s %d chains of %d to %d, share %.1f of %d" $clock [llength $clock_lengths] \
+            $shortest $longest $share $total]
+        if {$longest - $share > $scan_chain_spread || $share - $shortest > $scan_chain_spread} {
             lappend uneven $clock
         }
     }
-    verdict scan_chain_balance [expr {[llength $uneven] == 0}] [join $shares {, }]
+    verdict scan_chain_length [expr {[llength $uneven] == 0}] \
+        "[join $shares {, }], each within $scan_chain_spread flops of its share"
 }
 
 # Every scan enable pin hangs on the scan_en port through buffers and

@@ -36,9 +36,9 @@ check-flat-timing:
 # The tile goes first, because the top's block-wide hold figure counts the
 # tile's cells.
 TILE_LEVEL_ENV = LEVEL_DESIGN=tg_tile TARGETS_DIR=$(TARGETS) LEVEL_LEFS= LEVEL_DEF=$(TARGETS_TILE_DIR)/tg_tile.def \
-                 LEVEL_UTILIZATION_MAX=68 LEVEL_HALO="0 0"
+                 LEVEL_UTILIZATION=68 LEVEL_HALO="0 0"
 TOP_LEVEL_ENV  = LEVEL_DESIGN=tg_top TARGETS_DIR=$(TARGETS) LEVEL_LEFS="$(TOP_SRAM_LEFS) $(TOP_TILE_LEF)" \
-                 LEVEL_DEF=$(TARGETS_TOP_DIR)/tg_top.def LEVEL_UTILIZATION_MAX=62 LEVEL_HALO="$(TARGETS_TOP_HALO)" \
+                 LEVEL_DEF=$(TARGETS_TOP_DIR)/tg_top.def LEVEL_UTILIZATION=62 LEVEL_HALO="$(TARGETS_TOP_HALO)" \
                  LEVEL_CHANNEL_MAX=25
 
 check-targets:

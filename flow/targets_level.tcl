@@ -107,10 +107,12 @@ foreach inst $blocks {
 set core [$block getCoreArea]
 set free_area [expr {[core_area] - [union_area $keep_outs [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] / $square}]
 set utilization [expr {100 * $cell_area / $free_area}]
-set utilization_max $::env(LEVEL_UTILIZATION_MAX)
-verdict utilization_$design [expr {$cell_area > 0 && $utilization <= $utilization_max}] \
-    [format "%.1f%% (%.0f um2 of cells on %.0f um2 of core less %d blocks and halos), at most %.0f%%" \
-        $utilization $cell_area $free_area [llength $blocks] $utilization_max]
+# The specification sizes each outline so that the routed cells fill its
+# target share of the core, within a point either way.
+set utilization_target $::env(LEVEL_UTILIZATION)
+verdict utilization_$design [expr {$cell_area > 0 && abs($utilization - $utilization_target) <= 1.0}] \
+    [format "%.1f%% (%.0f um2 of cells on %.0f um2 of core less %d blocks and halos), %.0f%% within a point" \
+        $utilization $cell_area $free_area [llength $blocks] $utilization_target]
 
 # HOLD BUFFERS
 set hold_pct [expr {$cell_area > 0 ? 100 * $hold_area / $cell_area : 100}]

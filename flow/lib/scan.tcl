@@ -131,16 +131,18 @@ proc drive_port {port_name net} {
     }
 }
 
-# Moves synchronizer first stages off the end of a chain, links its flops in
-# order from start_net and drives out_port from the last one.
+# Moves the last flop that is no synchronizer first stage to the end of a
+# chain, links its flops in order from start_net and drives out_port from
+# the last one.
 proc link_scan_chain {members start_net out_port data_pin out_pin avoid_last} {
-    set turns 0
-    while {[regexp -- $avoid_last [[lindex $members end] getName]] && [incr turns] < [llength $members]} {
-        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    set last [expr {[llength $members] - 1}]
+    while {$last >= 0 && [regexp -- $avoid_last [[lindex $members $last] getName]]} {
+        incr last -1
     }
-    if {[regexp -- $avoid_last [[lindex $members end] getName]]} {
+    if {$last < 0} {
         error "the chain to $out_port holds only synchronizer first stages"
     }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
     set previous $start_net
     foreach flop $members {

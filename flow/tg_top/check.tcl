@@ -1,5 +1,5 @@
 # TARGETS
-set utilization_max  62.0         ;# percent of the core less the tiles, the macros and their keep-outs
+set utilization_routed 62        ;# percent of the core less the tiles, the macros and their keep-outs, routed
 set tile_channel_max 25.0         ;# between neighbouring tiles
 set macro_turns      {R90 R270 MXR90 MYR90}
 set nwell_gap_min    1.8          ;# rule NW.b1, PWell between NWells of different nets

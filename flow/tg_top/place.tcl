@@ -5,6 +5,67 @@ open_stage 3_1_global_place
 read_constraints
 read_kit_wires
 
+# TIE CELLS AT THE TABLE MACROS
+# Synthesis leaves one tie cell of each value for the whole top, and most of
+# their loads are the table macros' unused test and delay pins. Repair would
+# give each of those pins a tie cell of its own (3,279 at 7.3 um2). One tie
+# cell instead takes up to tie_group neighbouring pins of one macro edge,
+# within a few microns, and stands in the row beside them; its net is kept
+# out of repair. Loads other than table macro pins stay for repair.
+set block [ord::get_db_block]
+set tie_groups 0
+set tie_pins 0
+foreach tie [$block getInsts] {
+    set tie_master [$tie getMaster]
+    if {![regexp $kit_tie_pattern [$tie_master getName]]} continue
+    set out NULL
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} { set out $iterm }
+    }
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+    set net [$out getNet]
+    set by_macro {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $tie || ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tile_macro} continue
+        lassign [box_centre [$iterm getBBox]] x y
+        dict lappend by_macro [$inst getName] [list $y $x $iterm]
+    }
+    dict for {macro pins} $by_macro {
+        set inst [$block findInst $macro]
+        set box [$inst getBBox]
+        set pins [lsort -real -index 0 $pins]
+        for {set first 0} {$first < [llength $pins]} {incr first $tie_group} {
+            set group [lrange $pins $first [expr {$first + $tie_group - 1}]]
+            set y [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+            set x [lindex $group 0 1]
+            # Beside the macro edge that holds the pins, outside its halo.
+            if {abs($x - [microns [$box xMin]]) < abs($x - [microns [$box xMax]])} {
+                set x [expr {[microns [$box xMin]] - $macro_halo - [microns [$tie_master getWidth]]}]
+            } else {
+                set x [expr {[microns [$box xMax]] + $macro_halo}]
+            }
+            set name tie_[string map {[ _ ] _ . _} $macro]_$tie_groups
+            set cell [odb::dbInst_create $block $tie_master $name]
+            $cell setLocation [dbu $x] [dbu $y]
+            $cell setPlacementStatus PLACED
+            set group_net [odb::dbNet_create $block ${name}_net]
+            foreach pin $group {
+                set iterm [lindex $pin 2]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            [$cell findITerm [[$out getMTerm] getName]] connect $group_net
+            $group_net setDoNotTouch 1
+            incr tie_groups
+            incr tie_pins [llength $group]
+        }
+    }
+}
+global_connect
+puts "tie cells at the table macros: $tie_groups for $tie_pins pins"
+detailed_placement
+
 # PORT BUFFERS AND REPAIR
 # Repair builds the scan enable's buffer tree with the other high-fanout
 # nets, since the flow leaves scan_en free of case analysis.

@@ -12,44 +12,11 @@ if {$route_stage eq "5_1_global_route"} {
     set block [ord::get_db_block]
 
     # ANTENNAS AT THE TILES
-    # The tiles' abstract gives their pins' antenna areas, but the stricter
-    # check of the whole layout counts a tile's driver only where it joins
-    # the net. A diode therefore goes beside every tile input and beside
-    # every gate that a tile drives.
-    set diode_master [$db findMaster sg13g2_antennanp]
-    set diodes 0
-    proc add_diode {net x y} {
-        global block diode_master diodes
-        set diode [odb::dbInst_create $block $diode_master tile_diode_$diodes]
-        $diode setOrient R0
-        $diode setLocation [dbu $x] [dbu $y]
-        $diode setPlacementStatus PLACED
-        set kept [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        [$diode findITerm A] connect $net
-        $net setDoNotTouch $kept
-        incr diodes
-    }
-    foreach tile [$block getInsts] {
-        if {[[$tile getMaster] getName] ne $tile_macro} continue
-        foreach iterm [$tile getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            if {[$iterm isInputSignal]} {
-                add_diode $net {*}[box_centre [$iterm getBBox]]
-                continue
-            }
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [$load getInst] ne $tile} {
-                    add_diode $net {*}[box_centre [[$load getInst] getBBox]]
-                }
-            }
-        }
-    }
-    puts "diodes at the tiles: $diodes"
-    global_connect
-    detailed_placement
-    check_placement -verbose
+    # The tiles' abstract gives each pin's gate, diffusion and partial metal
+    # areas on the pin's layer, and the antenna check joins a tile's driver
+    # to the net only on that layer. Antenna repair after global routing
+    # therefore finds the nets across the tile edge that need a diode, and
+    # puts one beside their gates alone.
 
     # GLOBAL ROUTE
     # Metal2 keeps the most room in hand, because the cells' pins are reached

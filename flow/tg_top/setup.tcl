@@ -38,7 +38,7 @@ proc read_corners {corners} {
 # OUTLINE
 # The die is as wide as the macro row and as tall as the tiles, the strip
 # for the top's own logic and the macro row.
-set strip_height    320.0         ;# between the tiles and the offset macros
+set strip_height    232.0         ;# between the tiles and the offset macros
 set end_gap         40.0          ;# west and east of the macro row
 set offset_channel  60.0          ;# between the macros of a facing pair
 set period_channel  70.0          ;# east of the stacked period macros
@@ -67,12 +67,14 @@ set scan_data_pin   SCD
 set scan_out_pin    Q
 set scan_enable_port scan_en
 set scan_chains {lclk {24 25 26 27 28} tclk {29 30 31}}
-set scan_chain_max  600
+set scan_chain_spread 5           ;# flops from the even share of a chain's clock
 # First stages of synchronizers, which must not end a chain.
 set sync_first_stage {first_stage}
 
 # PLACEMENT
-set place_density   0.62
+set place_density   0.68          ;# the strip holds what the channels leave
+set channel_density 50            ;# percent of a channel's rows at global placement
+set tie_group       8             ;# table macro pins on one tie cell, the kit's fanout limit
 
 # CLOCK TREE AND TIMING REPAIR
 set clock_cluster_size 8          ;# the kit's fanout limit holds on clock nets too
