@@ -17,7 +17,8 @@ KIT      := $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/setRC.tcl
 
 # The constraints source sign-off's helper for port budgets.
 SDC_HELPER := /opt/signoff/sdc.tcl
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+# The ECO's procedures enter only the ECO stages' stamps.
+FLOW_LIB := $(sort $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl)))
 
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hashes of all it reads, the tool

@@ -31,3 +31,4 @@ top-route-4,tg_top,final (macro back gaps; test_mode free in the flow),0.000,0.0
 top-signoff-2,tg_top,sign-off (SIGNOFF PASS),0.495,0.000,0.049,0,0,697348,55.1,38419,top_signoff_2.rst
 signoff-all-1,both,make signoff from a clean checkout (both levels SIGNOFF PASS; own checks pass),0.495,0.000,0.049,0,0,697348,55.1,38419,signoff_all_1.rst
 models-1,tg_top,timing views against flat timing of the routed levels (all interfaces within 5.9 ps; bad view fails),,,,,,,,,models_1.rst
+eco-1,both,ECO stage on the signed-off layouts (no change); mechanics test on damaged copies (sign-off slack FAIL to PASS),,,,,,,,,eco_1.rst

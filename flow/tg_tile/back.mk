@@ -1,6 +1,6 @@
 # TILE BACK END
-# Clock tree, routing, fill and the hand-off views of the tile, from the
-# placed database of tile-place.
+# Clock tree, routing, ECO, fill and the hand-off views of the tile, from
+# the placed database of tile-place.
 FAST_LIB  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TYP_LIB   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_LYT   := $(PLATFORM_DIR)/sg13g2.lyt
@@ -22,7 +22,13 @@ $(TILE)/5_1_global_route.stamp: $(TILE)/4_1_cts.odb $(TILE_BACK) flow/tg_tile/ro
 $(TILE)/5_2_detailed_route.stamp: $(TILE)/5_1_global_route.odb $(TILE_BACK) flow/tg_tile/route.tcl FORCE
 	$(stamp)
 
-$(TILE)/6_final.stamp: $(TILE)/5_2_detailed_route.odb $(TILE_BACK) $(RC_RULES) flow/tg_tile/finish.tcl FORCE
+# The ECO passes the routed database on unchanged when nothing misses, and
+# reads the shift constraints besides the flow's own.
+$(TILE)/5_3_eco.stamp: $(TILE)/5_2_detailed_route.odb $(TILE)/5_2_detailed_route.def $(TILE_BACK) $(RC_RULES) \
+                       constraints/tg_tile.shift.sdc flow/lib/eco.tcl flow/tg_tile/eco.tcl FORCE
+	$(stamp)
+
+$(TILE)/6_final.stamp: $(TILE)/5_3_eco.odb $(TILE_BACK) $(RC_RULES) flow/tg_tile/finish.tcl FORCE
 	$(stamp)
 
 # One stage of the back end: STAGE.odb, STAGE.def and any further results
@@ -36,6 +42,7 @@ endef
 $(eval $(call tile_back_stage,4_1_cts,cts))
 $(eval $(call tile_back_stage,5_1_global_route,route,,ROUTE_STAGE=5_1_global_route))
 $(eval $(call tile_back_stage,5_2_detailed_route,route,,ROUTE_STAGE=5_2_detailed_route NUM_CORES=$(ROUTE_CORES)))
+$(eval $(call tile_back_stage,5_3_eco,eco,$(TILE)/reports/5_3_eco.txt,NUM_CORES=$(ROUTE_CORES)))
 $(eval $(call tile_back_stage,6_final,finish,$(TILE_FINAL)/tg_tile.def $(TILE_FINAL)/tg_tile.v \
     $(TILE_FINAL)/tg_tile_slow.spef $(TILE_FINAL)/tg_tile_typ.spef $(TILE_FINAL)/tg_tile_fast.spef))
 
@@ -69,10 +76,11 @@ $(TILE)/reports/tile_final.png: $(TILE_FINAL)/tg_tile.def flow/lib/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=1.0 TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/lib/image.tcl > $(TILE)/logs/tile_final_image.log 2>&1
 
-.PHONY: tile-cts tile-global-route tile-route tile-final tile-gds tile-views tile-image tile-signoff
+.PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds tile-views tile-image tile-signoff
 tile-cts: $(TILE)/4_1_cts.def
 tile-global-route: $(TILE)/5_1_global_route.def
 tile-route: $(TILE)/5_2_detailed_route.def
+tile-eco: $(TILE)/5_3_eco.def
 tile-final: $(TILE_FINAL)/tg_tile.def $(TILE_FINAL)/tg_tile.gds
 tile-gds: $(TILE_FINAL)/tg_tile.gds
 tile-views: $(TILE_VIEW_FILES)

@@ -1,7 +1,7 @@
 source flow/lib/setup.tcl
 
 read_kit {slow fast}
-open_stage 5_2_detailed_route
+open_stage 5_3_eco
 set ::clock_tree_built 1
 read_constraints
 

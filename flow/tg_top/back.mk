@@ -1,7 +1,7 @@
 # TOP BACK END
-# Clock tree, routing, fill, GDS and picture of the top, from the placed
-# database of top-place. The kit's views and the tile's rules come from
-# flow/tg_tile/back.mk.
+# Clock tree, routing, ECO, fill, GDS and picture of the top, from the
+# placed database of top-place. The kit's views and the tile's rules come
+# from flow/tg_tile/back.mk.
 TOP_FINAL := $(TOP)/final
 TOP_MACRO_FAST_LIBS := $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
@@ -23,7 +23,13 @@ $(TOP)/5_1_global_route.stamp: $(TOP)/4_1_cts.odb $(TOP_BACK) flow/tg_top/route.
 $(TOP)/5_2_detailed_route.stamp: $(TOP)/5_1_global_route.odb $(TOP_BACK) flow/tg_top/route.tcl FORCE
 	$(stamp)
 
-$(TOP)/6_final.stamp: $(TOP)/5_2_detailed_route.odb $(TOP_BACK) $(RC_RULES) flow/tg_top/finish.tcl FORCE
+# The ECO passes the routed database on unchanged when nothing misses, and
+# reads the shift constraints besides the flow's own.
+$(TOP)/5_3_eco.stamp: $(TOP)/5_2_detailed_route.odb $(TOP)/5_2_detailed_route.def $(TOP_BACK) $(RC_RULES) \
+                      $(SDC_HELPER) constraints/tg_top.shift.sdc flow/lib/eco.tcl flow/tg_top/eco.tcl FORCE
+	$(stamp)
+
+$(TOP)/6_final.stamp: $(TOP)/5_3_eco.odb $(TOP_BACK) $(RC_RULES) flow/tg_top/finish.tcl FORCE
 	$(stamp)
 
 # One stage of the back end: STAGE.odb, STAGE.def and any further results
@@ -37,6 +43,7 @@ endef
 $(eval $(call top_back_stage,4_1_cts,cts))
 $(eval $(call top_back_stage,5_1_global_route,route,,ROUTE_STAGE=5_1_global_route))
 $(eval $(call top_back_stage,5_2_detailed_route,route,,ROUTE_STAGE=5_2_detailed_route NUM_CORES=$(TOP_ROUTE_CORES)))
+$(eval $(call top_back_stage,5_3_eco,eco,$(TOP)/reports/5_3_eco.txt,NUM_CORES=$(TOP_ROUTE_CORES)))
 $(eval $(call top_back_stage,6_final,finish,$(TOP_FINAL)/tg_top.def $(TOP_FINAL)/tg_top.v \
     $(TOP_FINAL)/tg_top_slow.spef $(TOP_FINAL)/tg_top_typ.spef $(TOP_FINAL)/tg_top_fast.spef))
 
@@ -71,10 +78,11 @@ $(TOP)/reports/top_final.png: $(TOP_FINAL)/tg_top.def flow/tg_top/image.tcl
 	MACRO_LEFS="$(TOP_SRAM_LEFS) $(TOP_TILE_LEF)" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/tg_top/image.tcl > $(TOP)/logs/top_final_image.log 2>&1
 
-.PHONY: top-cts top-global-route top-route top-final top-gds top-final-image top-signoff
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-final-image top-signoff
 top-cts: $(TOP)/4_1_cts.def
 top-global-route: $(TOP)/5_1_global_route.def
 top-route: $(TOP)/5_2_detailed_route.def
+top-eco: $(TOP)/5_3_eco.def
 top-final: $(TOP_FINAL)/tg_top.def $(TOP_FINAL)/tg_top.gds
 top-gds: $(TOP_FINAL)/tg_top.gds
 top-final-image: $(TOP)/reports/top_final.png
@@ -88,5 +96,6 @@ help: top-back-help
 top-back-help:
 	@echo "make top-cts         clock trunk and trees of the top, timing repair"
 	@echo "make top-route       global and detailed routing of the top"
+	@echo "make top-eco         repair of what the routed top misses, on its extracted timing"
 	@echo "make top-final       fill, final database, DEF and GDS of the top"
 	@echo "make top-final-image picture of the routed top"

@@ -1,7 +1,7 @@
 source flow/lib/setup.tcl
 
 read_corners {slow fast}
-open_stage 5_2_detailed_route
+open_stage 5_3_eco
 read_constraints
 foreach corner {slow fast} {
     dict set tile_delays $corner [tile_insertion_delay $corner]
