@@ -621,7 +621,7 @@ card needs 32 from each of its eight chips. ``CHANNELS`` therefore stays at
 Floorplan
 ---------
 
-The die is 2663.52 x 2449.44 um (6.52 mm2), fixed at RTL freeze (see
+The die is 2663.52 x 2358.72 um (6.28 mm2), fixed at RTL freeze (see
 Outline at RTL freeze below). Its width follows from the macro row and its
 height from the tiles, the strip and the rotated macros.
 
@@ -655,13 +655,13 @@ height from the tiles, the strip and the rotated macros.
    * - tiles
      - 1,304.1
    * - strip
-     - 320
+     - 232
    * - macro row (256x64 macros rotated, 784.48 um)
      - 784.5
    * - margin above the row, to whole rows
-     - 10.9
+     - 8.1
    * - total
-     - 2,449.4
+     - 2,358.7
 
 The four tiles (632.16 x 1304.10 um each) stand in a row 30 um above the
 south edge, 20 um apart, which leaves about 38 um at each side
@@ -678,12 +678,14 @@ because Metal1 to Metal3 are blocked and the rotated Metal4 supply bars cut
 every north-south Metal4 wire. Every wire between the macro row and the strip
 therefore runs in a channel or an end gap. The two period macros are stacked
 in the period slot at the centre. The stack is 833.3 um tall (2 x 416.64 um),
-48.8 um more than the row, so it overhangs the strip and leaves 176 um of
+48.8 um more than the row, so it overhangs the strip and leaves 183 um of
 strip below it.
 
-The capture registers stand in the channels within about 50 um of the
-macro pins, together with the read-address registers and the compact
-write-bus drivers. The offset words run straight south down the channels,
+The capture registers stand in the channels in the row beside their macro
+pins, together with the read-address registers and the compact write-bus
+drivers. At global placement each channel's rows are held to 50%, so that
+the link FIFOs and the rest of the strip's logic stay in the strip and the
+channels keep their tracks for the buses. The offset words run straight south down the channels,
 across the strip, into the tiles' north edges. The link FIFOs, packet
 decoders, prefetch readers, status logic and the offset registers of the
 strip stand in the strip.
@@ -732,20 +734,23 @@ outline follows the measured cell areas of the routed levels:
   four tiles and their channels allow, so 343 rows of 3.78 um
   (809,663 um2 of core) give 632.16 x 1304.10 um at 67.4% (run
   ``targets_2``).
-- At 62% the top's 691,724 um2 of routed cells would need a strip of about
-  265 um. A strip of 264.6 um placed at 66.6% and failed shift-mode setup
-  (run ``top_strip_1``), so the strip stays at 320 um and the routed top is
-  at 55% of its rows.
+- The top's routed cells fill 62% of its core less the tiles, the table
+  macros and their keep-outs, within a point. Its strip is 232 um, and the
+  routed top has 644,907 um2 of cells on 1,030,586 um2, 62.6% (run
+  ``top_strip_2``). Tie cells shared by neighbouring macro pins and antenna
+  diodes only where antenna repair puts them took 32,000 um2 of cells that
+  served no check, and holding the channels to 50% at placement kept the
+  link FIFOs in the strip. A strip of 264.6 um without these had failed
+  shift-mode setup (run ``top_strip_1``).
 - The macro row, with its 2.0 um back-to-back joints (run ``top_drc_1``),
   sets the width.
 
-The die is 2663.52 x 2449.44 um (6.52 mm2), 1.09 to 1. The floorplan checks
-of both levels hold their outlines to these figures.
-
-The specification's outline for the top is its routed cells at 62% of its
-rows, a die of at most 6,400,000 um2 (a sign-off goal). The die above is
-6,524,132 um2, so the top is not signed off at its outline; the miss stands
-in the pending list with its figure.
+The die is 2663.52 x 2358.72 um (6.28 mm2), 1.13 to 1, within the
+sign-off goal of 6,400,000 um2. The floorplan checks of both levels hold
+their outlines to these figures, and the targets check holds the routed
+utilization of each level within a point of its figure; the floorplan
+check reports the placed figure, which still counts the repair buffers
+that the clock tree step replaces.
 
 Track budget of an offset channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

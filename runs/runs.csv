@@ -32,3 +32,10 @@ top-signoff-2,tg_top,sign-off (SIGNOFF PASS),0.495,0.000,0.049,0,0,697348,55.1,3
 signoff-all-1,both,make signoff from a clean checkout (both levels SIGNOFF PASS; own checks pass),0.495,0.000,0.049,0,0,697348,55.1,38419,signoff_all_1.rst
 models-1,tg_top,timing views against flat timing of the routed levels (all interfaces within 5.9 ps; bad view fails),,,,,,,,,models_1.rst
 eco-1,both,ECO stage on the signed-off layouts (no change); mechanics test on damaged copies (sign-off slack FAIL to PASS),,,,,,,,,eco_1.rst
+top-strip-2a,tg_top,global route stopped (strip 243 um; shared ties; no blanket diodes),-0.792,-1.931,0.051,0,,658727,,33044,top_strip_2.rst
+top-strip-2b,tg_top,final (strip 243 um; channels held to 50% at placement),0.000,0.000,0.049,0,0,639001,60.3,30450,top_strip_2.rst
+top-strip-2c,tg_top,final (strip 232 um),0.000,0.000,0.023,0,0,651210,63.2,32111,top_strip_2.rst
+top-strip-2d,tg_top,global route stopped (strip 235.78 um; capture registers at the channel mouths),-0.495,,0.062,0,,631371,,29525,top_strip_2.rst
+top-strip-2e,tg_top,final (strip 235.78 um; capture registers beside their pins),0.000,0.000,0.033,0,0,629791,60.5,29443,top_strip_2.rst
+top-strip-2f,tg_top,final (strip 228.22 um),0.000,0.000,0.009,0,0,642891,63.0,30552,top_strip_2.rst
+top-strip-2g,tg_top,final with ECO (strip 232 um; kept),0.000,0.000,0.044,0,0,644907,62.6,31034,top_strip_2.rst
