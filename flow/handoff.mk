@@ -136,8 +136,10 @@ handoff-set-help:
 
 # SIGN-OFF
 # Every step runs even after another has failed, so that one run lists all
-# that is left to do. Only a failed build stops the run.
+# that is left to do. Only a failed build stops the run. SIGNOFF_FLAGS goes
+# to the sign-off command on each level.
 SIGNOFF_LOGS ?= $(BUILD)/signoff/logs
+SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS := 8
 SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-equiv-tile check-equiv-top \
                   check-flat-timing check-targets check-models check-models-case
@@ -149,7 +151,7 @@ SIGNOFF_CHECK_SETTINGS := TOP_LAST_DB=$(TOP)/6_final.odb
 # $(call signoff_level,NAME)
 # Only SIGNOFF PASS passes: OPEN and PARTIAL exit 0 but are not signed off.
 define signoff_level
-	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || true
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || true
 	@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log); \
 	case "$$verdict" in "SIGNOFF PASS "*) result=PASS;; *) result=FAIL;; esac; \
 	echo "$$result  sign-off $(1): $${verdict:-no verdict} (log $(SIGNOFF_LOGS)/$(1).log)" | tee -a $(SIGNOFF_LOGS)/results
@@ -191,9 +193,18 @@ signoff-summary:
 	    exit 1; \
 	fi
 
+# RELEASE
+# make signoff under the sign-off command's release bars, in which nothing
+# may stand open, and then the hand-off set with its MANIFEST.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff
+
 help: handoff-help
 .PHONY: handoff-help
 handoff-help:
 	@echo "make top-views       abstract and timing views of the routed top, per corner"
 	@echo "make handoff         the hand-off set with its MANIFEST in $(HANDOFF)"
 	@echo "make signoff         both levels from source to GDS, sign-off command and own checks"
+	@echo "make release         make signoff under the release bars, then make handoff"
