@@ -45,7 +45,7 @@ foreach tie [$block getInsts] {
             } else {
                 set x [expr {[microns [$box xMax]] + $macro_halo}]
             }
-            set name tie_[string map {[ _ ] _ . _} $macro]_$tie_groups
+            set name tie_[string map {\\ {} [ _ ] _ . _} $macro]_$tie_groups
             set cell [odb::dbInst_create $block $tie_master $name]
             $cell setLocation [dbu $x] [dbu $y]
             $cell setPlacementStatus PLACED
