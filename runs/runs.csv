@@ -39,3 +39,4 @@ top-strip-2d,tg_top,global route stopped (strip 235.78 um; capture registers at 
 top-strip-2e,tg_top,final (strip 235.78 um; capture registers beside their pins),0.000,0.000,0.033,0,0,629791,60.5,29443,top_strip_2.rst
 top-strip-2f,tg_top,final (strip 228.22 um),0.000,0.000,0.009,0,0,642891,63.0,30552,top_strip_2.rst
 top-strip-2g,tg_top,final with ECO (strip 232 um; kept),0.000,0.000,0.044,0,0,644907,62.6,31034,top_strip_2.rst
+top-signoff-3,tg_top,sign-off at the outline (every check passed; goals failed only on the stale pending row),0.795,0.000,0.048,0,0,644907,62.6,31034,top_signoff_3.rst

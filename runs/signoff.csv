@@ -17,16 +17,16 @@ tg_tile,wire_length_um,1.76436e+06
 tg_top,bench_edge_latency_clocks,10
 tg_top,bench_edges_per_clock_max,4
 tg_top,bench_vector_interval_clocks,2
-tg_top,cell_area_um2,697348
-tg_top,core_area_um2,6.31093e+06
-tg_top,die_area_um2,6.52413e+06
-tg_top,excepted_endpoints,2428
+tg_top,cell_area_um2,644907
+tg_top,core_area_um2,6.07574e+06
+tg_top,die_area_um2,6.2825e+06
+tg_top,excepted_endpoints,2426
 tg_top,exceptions,16
-tg_top,hold_slack_ns,0.049147
+tg_top,hold_slack_ns,0.048082
 tg_top,max_delays_ns,26.666
 tg_top,period_ns,6.666
-tg_top,power_mw,252.229
-tg_top,setup_slack_ns,0.495099
+tg_top,power_mw,249.142
+tg_top,setup_slack_ns,0.795177
 tg_top,synth_cells,19167
-tg_top,timed_endpoints,36478
-tg_top,wire_length_um,3.47656e+06
+tg_top,timed_endpoints,36477
+tg_top,wire_length_um,3.09095e+06

@@ -332,11 +332,8 @@ neighbours' wires moved, in 31 s; setup at slow went from +0.595 to
 +0.669 ns (``reports/5_3_eco.txt``). The tile's stage found nothing to
 change.
 
-Not checked here
-----------------
+Sign-off
+--------
 
-- The full sign-off of this layout is in ``top_signoff_3``.
-- The kit's antenna deck in the stricter form of the closing notes, which
-  counts a driver only where it joins, was run on the GDS of the 320 um top
-  with the blanket diodes (no marker, 26 minutes) and on the GDS of the
-  runs without them; its results are in ``top_signoff_3``.
+The full sign-off of this layout, the project's own checks on it and the
+stricter antenna deck are in ``top_signoff_3``.

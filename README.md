@@ -24,50 +24,54 @@ Floorplan, Outline at RTL freeze), and every run below was made on it.
 
 | target | limit | tile | top |
 |---|---|---|---|
-| outline at RTL freeze | roughly square, 68% tiles, 62% top | 632.16 x 1304.10 um, 67.4% routed (`targets_2`) | 2663.52 x 2449.44 um (6.52 mm2), 55.1% routed (`top_drc_1`, `top_strip_1`) |
-| clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.244 ns, hold +0.111 ns (sign-off, `tile_signoff_3`) | met, setup +0.495 ns, hold +0.049 ns (sign-off, `top_signoff_2`); flat across both levels, both corners and both modes, worst setup +0.348 ns and hold +0.041 ns |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_3`) | **SIGNOFF PASS** (`top_signoff_2`) |
+| outline at RTL freeze | roughly square, 68% tiles, 62% top (within a point), die at most 6.4 mm2 | 632.16 x 1304.10 um, 67.4% routed (`targets_2`) | 2663.52 x 2358.72 um (6.28 mm2), 62.6% routed (`top_strip_2`) |
+| clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.244 ns, hold +0.111 ns (sign-off, `tile_signoff_3`, again in `top_signoff_3`) | met, setup +0.795 ns, hold +0.048 ns (sign-off, `top_signoff_3`); flat across both levels, both corners and both modes, worst setup +0.348 ns and hold +0.044 ns |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_3`, `top_signoff_3`) | every check passed (`top_signoff_3`); the verdict on the layout at its outline is in `release_1_0` |
 | cells at first synthesis | estimate 25,000 / 24,000, ceiling 50,000 / 48,000 | 28,875 | 19,167 |
 | channels per tile | 8 planned, 4 to 8 accepted | 8 (decision in the specification) | 32 in all |
-| tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | | 2.71 ns and 0.44 ns slow, 1.16 ns and 0.18 ns fast, over every flop and macro clock pin (flat, `top_signoff_2`) |
-| edge outputs, port to pin | at most 3.77 ns (specification) | | 3.54 ns slow, 1.48 ns fast, all 1,408 pins (flat, `top_signoff_2`) |
-| hold buffers | under 2% of cell area | 0% | 1.09% of the top, 0.26% block-wide (`top_signoff_2`) |
-| static IR drop | 1.5% per level | 0.11% VDD, 0.09% VSS (`tile_signoff_3`) | 0.24% VDD, 0.22% VSS (`top_signoff_2`) |
-| DRC, LVS, antennas | clean | clean (`tile_signoff_3`) | clean, 862 DRC rules (`top_signoff_2`; NW.b1 fixed in `top_drc_1`) |
+| tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | | 2.77 ns and 0.40 ns slow, 1.18 ns and 0.17 ns fast, over every flop and macro clock pin (flat, `top_signoff_3`) |
+| edge outputs, port to pin | at most 3.77 ns (specification) | | 3.59 ns slow, 1.50 ns fast, all 1,408 pins (flat, `top_signoff_3`) |
+| hold buffers | under 2% of cell area | 0% | 1.26% of the top, 0.29% block-wide (`top_signoff_3`) |
+| static IR drop | 1.5% per level | 0.11% VDD, 0.09% VSS (`tile_signoff_3`) | 0.19% VDD, 0.19% VSS (`top_signoff_3`) |
+| DRC, LVS, antennas | clean | clean (`tile_signoff_3`) | clean, 862 DRC rules (`top_signoff_3`); the stricter antenna deck clean too |
 | vector interval | at most 2.0 clocks | 2.0 (bench `workload`) | |
 | edges per channel per clock | at least 4 | 4 (bench `workload`) | |
 | FIFO head to offset-zero edge | at most 12 clocks | 10, for every edge (bench `workload`) | |
 | co-prime run | 40,000 clocks edge for edge | passes (bench `coprime`) | |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`signoff_all_1`; survivors in `mutants_1`) | 27 of 30, 18 of 20 (`top_signoff_2`, `signoff_all_1`) |
-| coverage | 90% of lines and branches | passes (`tile_signoff_3`) | 99.6% of lines, 99.5% of branches over the whole RTL (`top_signoff_2`) |
-| scan chains | 32 chains, about 600 flops each in the plan | 6 per tile of 718 to 719 flops, each run on through the top | every tclk chain 786 to 791 flops, every lclk chain 540 to 541, the even share (`scan_balance_1`); over the plan's 600 (open) |
+| timing views against the layout | within 20 ps or 1% at every interface | | within 2.4 ps at both corners (`top_signoff_3`; the check in `models_1`) |
+| coverage | 90% of lines and branches | passes (`tile_signoff_3`) | 99.6% of lines, 99.5% of branches over the whole RTL (`top_signoff_3`) |
+| scan chains | 32 chains, each within five flops of its clock's even share (specification) | 6 per tile of 718 to 719 flops, each run on through the top | every tclk chain 786 to 791 flops (share 790.5), every lclk chain 540 to 541 (share 540.6) (`top_strip_2`) |
 
 ## Status
 
-Both levels are signed off: the sign-off command gives `SIGNOFF PASS` on
-the tile (`tile_signoff_3`) and on the top with the four tiles inside
-(`top_signoff_2`), in both modes at the slow and fast corners, with DRC,
-LVS, antennas, IR drop, gate-level simulation, coverage and mutants. The
-project's own checks pass on the same layout: flat timing across both
-levels, the clock, edge-output, hold-buffer, utilization and channel
-targets, the four-state reset simulation, the scan shift simulation through
-all 32 chains and the equivalence proofs of both levels. `make signoff` on
-a clean checkout of commit a9e15ab rebuilt everything and ended with
-"signed off: every level and check passed" (`signoff_all_1`).
+Both levels pass every check of the sign-off command on the layout at the
+specification's outline: the tile gives `SIGNOFF PASS` (`tile_signoff_3`,
+again in `top_signoff_3`), and the top with the four tiles inside passed
+all 29 of its checks and its die-area goal (6,282,487 um2 against at most
+6,400,000), in both modes at the slow and fast corners, with DRC, LVS,
+antennas, IR drop, gate-level simulation, coverage and mutants
+(`top_signoff_3`). That run's verdict still read FAIL, because the pending
+row of the die-area goal was still listed while nothing failed under it;
+the row is gone, and `signoff/pending` is empty. The project's own checks
+pass on the same layout: flat timing across both levels, the clock,
+edge-output, hold-buffer, utilization and channel targets, the timing views
+against the layout, the four-state reset simulation, the scan shift
+simulation through all 32 chains and the equivalence proofs of both levels.
 
 The RTL is frozen at commit d6e633f, and the outline rests on it: tiles of
-632.16 x 1304.10 um and a die of 2663.52 x 2449.44 um (specification,
-Floorplan, Outline at RTL freeze). A later RTL change needs a reason from a
-report, a review or a failing test.
+632.16 x 1304.10 um and a die of 2663.52 x 2358.72 um, with a strip of
+232 um that puts the routed top at 62.6% of its core (specification,
+Floorplan, Outline at RTL freeze; `top_strip_2`). A later RTL change needs
+a reason from a report, a review or a failing test.
 
-The top is not signed off at its outline: the sign-off goal on the die
-area (at most 6,400,000 um2, the routed top at 62% of its rows) fails at
-6,524,132 um2, and stands open in [signoff/pending](signoff/pending).
+Both levels run an ECO stage between detailed routing and the final stage
+(`eco_1`). On the top at its outline it closed a capacitance violation with
+two buffers and four resized cells; on the tile it changed nothing.
 
-One more item stays open there: the scan chains
-hold up to 791 flops against the plan's figure of about 600, which 32
-ports cannot reach with about 24,000 flops. The edge-output rule rests on
-2.7 ns for the vernier's setup, which chip integration has still to give.
+The edge-output rule rests on 2.7 ns for the vernier's setup, which chip
+integration has still to give. The chip-top owner's notes are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
@@ -88,8 +92,10 @@ configuration smoke run at `CHANNELS = 4`, the four-state reset simulation,
 the tile from synthesis to GDS with its floorplan check, early sign-off,
 scan shift simulation and equivalence proof, the top from synthesis to GDS
 with its floorplan check, early sign-off, scan shift simulation (and its
-bad case) and equivalence proof, and flat timing and the targets across
-both levels. It ends with a line
+bad case) and equivalence proof, each level through its ECO stage, flat
+timing and the targets across both levels, the top's timing views against
+its layout (and a bad view), and the hand-off scripts on faulty layouts. It
+ends with a line
 `ci: N passed, M failed`.
 
 | target | what it builds |
@@ -102,7 +108,11 @@ both levels. It ends with a line
 | `make bench-channels4` | the bench at `CHANNELS = 4` |
 | `make tile-signoff` | a full sign-off run of the tile |
 | `make signoff` | both levels from source to GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF, the SDC of each mode resolved on the routed top, specification and model, with a MANIFEST |
+| `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF, the SDC of each mode resolved on the routed top, pin order, scan description, specification, interface, integration notes and model, with a MANIFEST |
+| `make tile-eco`, `make top-eco` | the ECO stage on each level's routed database, with its report in `reports/5_3_eco.txt` |
+| `make check-models`, `make check-models-case` | the top's timing views against flat timing of the routed levels, and the same check on a bad view |
+| `make handoff-cases` | the pin order and scan description scripts on faulty layouts |
+| `make release` | `make signoff` under the sign-off command's release bars, then `make handoff` |
 
 `build/` holds every result and is not committed. Open items of the
 sign-off stand in [signoff/pending](signoff/pending), and run records in
