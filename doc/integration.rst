@@ -5,14 +5,13 @@ Integration of tg_top
 macros inside. The chip places it with its south edge against the 32 vernier
 delay lines, clocks it from the reference receiver that also clocks the
 verniers, and feeds its supply through TopMetal2 straps. Its behaviour is
-given in the specification (doc/spec.rst) and its ports, packets and
-registers in the interface document (doc/interface.rst). These notes give
-what the chip top needs besides.
+given in the specification, and its ports, packets and registers in the
+interface document. These notes give what the chip top needs besides.
 
 Each measured figure names the run record in runs/ that made it, and
 figures read from the timing views say so. Positions of pins and straps
 come from the pin order and chain lengths from the scan description, both
-written from the routed top of run ``top_signoff_2``.
+written from the routed top of run ``top_strip_2``.
 
 Hand-off set
 ------------
@@ -72,15 +71,17 @@ The pin order and the scan description are generated from the routed DEFs
 by ``flow/tg_top/pin_order.tcl`` and ``flow/tg_top/scan_description.tcl``,
 and each says so in its first line. A corner's cells are the kit's library
 of that name, and the table macros take the kit's nearest views. The set
-was written by ``make handoff`` from the layout signed off in run
-``top_signoff_2``.
+is written by ``make handoff`` from the routed top of run ``top_strip_2``,
+whose sign-off is run ``top_signoff_3``.
 
 Placement
 ---------
 
-The outline is 2663.52 x 2449.44 um with its origin at the southwest corner
-(run ``top_signoff_2``). The block is delivered in R0, with the link pins on
-the north edge and the edge outputs on the south edge.
+The outline is 2663.52 x 2358.72 um (6,282,498 um2) with its origin at the
+southwest corner (run ``top_strip_2``). The block is delivered in R0, with
+the link pins on the north edge and the edge outputs on the south edge. The
+top's own cells fill 62.6% of its core less the tiles, the table macros and
+their keep-outs, against the specification's 62%.
 
 The vernier delay lines abut the south edge. Each of the 1,408 edge outputs
 is a Metal4 pin at that edge, below the tile that drives it, so a vernier
@@ -97,12 +98,14 @@ Pins
 ~~~~
 
 Every signal pin is 0.20 um wide along its edge and reaches 0.72 um into the
-block. The supply pins are straps on the block's face (edge ``face`` in the
-pin order). The pin order gives each pin with the clock of its port budget,
-or ``static``, ``async`` or ``supply`` for the test controls, the resets and
-the supplies. The table below sums the pins up by interface.
+block, so its centre lies 0.36 um inside the edge (y = 2358.36 um on the
+north edge, x = 2663.16 um on the east edge). The supply pins are straps on
+the block's face (edge ``face`` in the pin order). The pin order gives each
+pin with the clock of its port budget, or ``static``, ``async`` or
+``supply`` for the test controls, the resets and the supplies. The table
+below sums the pins up by interface.
 
-.. list-table:: Pins by interface (pin order of the layout of ``top_signoff_2``)
+.. list-table:: Pins by interface (pin order of the layout of ``top_strip_2``)
    :header-rows: 1
 
    * - interface
@@ -141,22 +144,23 @@ the supplies. The table below sums the pins up by interface.
      - 26
      - west
      - Metal3
-     - y 141.54 to 1224.72
+     - y 141.54 to 1224.72, with ``scan_en`` at 672.00 and ``test_mode``
+       at 691.74
    * - ``scan_in`` of chains 24 to 31
      - 8
      - west
      - Metal3
-     - y 1495.62 to 1501.50
+     - y 1450.26 to 1456.14
    * - ``scan_out`` of chains 0 to 31
      - 32
      - east
      - Metal3
      - at the heights of the matching ``scan_in``
    * - ``VDD``, ``VSS``
-     - 33 each
+     - 32 and 31
      - face
      - TopMetal2
-     - y 14.00 to 2440.36
+     - y 14.00 to 2326.96
 
 Supply straps
 ~~~~~~~~~~~~~
@@ -164,9 +168,10 @@ Supply straps
 The block's supply pins are its TopMetal2 straps (``flow/tg_top/pdn.tcl``).
 They run east to west from x = 35.52 um to x = 2628.00 um, which is the
 extent of the core, and each is 2.2 um wide. VSS straps stand at y = 21.16 um
-and every 75.6 um above it, and VDD straps at y = 58.96 um and every 75.6 um
-above it, so neighbouring straps of the two nets are 37.8 um apart. One more
-VDD strap stands at y = 14.00 um. The pin order lists all 66.
+and every 75.6 um above it up to 2289.16 um, and VDD straps at y = 58.96 um
+and every 75.6 um above it up to 2326.96 um, so neighbouring straps of the
+two nets are 37.8 um apart. One more VDD strap stands at y = 14.00 um. The
+pin order lists all 63 (32 VDD and 31 VSS).
 
 TopMetal2 is the kit's top layer, so the chip's grid meets the block in the
 same layer. Each strap must be joined by a TopMetal2 strap of the same net
@@ -205,15 +210,15 @@ within the uncertainty that the constraints reserve.
    * - ``tclk``
      - 6.666 and 40.0
      - 0.2 and 0.05
-     - 20.8
+     - 21.3
      - 0.64
    * - ``lclk``
      - 13.333 and 40.0
      - 0.4 and 0.05
-     - 23.2
-     - 0.41
+     - 22.8
+     - 0.42
 
-.. list-table:: Clock figures, flat across both levels (run ``top_signoff_2``)
+.. list-table:: Clock figures, flat across both levels (run ``top_signoff_3``)
    :header-rows: 1
 
    * - figure
@@ -221,20 +226,20 @@ within the uncertainty that the constraints reserve.
      - fast (ns)
      - limit (ns)
    * - ``tclk`` insertion delay, to every flop and macro clock pin
-     - 2.708
-     - 1.159
+     - 2.769
+     - 1.176
      - 5.1
    * - ``tclk`` skew over the same pins
-     - 0.439
-     - 0.183
+     - 0.404
+     - 0.165
      - 0.8
    * - ``tclk`` mean arrival at the top's port registers
-     - 2.584
-     - 1.160
+     - 2.638
+     - 1.177
      -
    * - ``lclk`` mean arrival at its port registers
-     - 1.030
-     - 0.492
+     - 1.040
+     - 0.493
      -
 
 The port budgets of the link, sync and status pins (6.7 ns in and 6.0 ns out
@@ -255,10 +260,10 @@ An edge meets the vernier when::
 
 The block was built on ``t_setup = 2.7 ns`` and ``s = 0``, which leaves
 3.77 ns for ``t_pin`` at every edge pin (specification, Edge outputs). The
-edge pins are reached 3.227 to 3.541 ns after the ``tclk`` pin at the slow
-corner and 1.377 to 1.482 ns at the fast corner (run ``top_signoff_2``). The
+edge pins are reached 3.260 to 3.594 ns after the ``tclk`` pin at the slow
+corner and 1.388 to 1.501 ns at the fast corner (run ``top_signoff_3``). The
 rule was first met in run ``targets_2``. At the slow corner that leaves
-0.225 ns for ``s`` together with any vernier setup above 2.7 ns. Chip
+0.172 ns for ``s`` together with any vernier setup above 2.7 ns. Chip
 integration has to confirm the vernier's setup and the skew ``s`` against
 these figures.
 
@@ -270,7 +275,10 @@ has passed after the same reference edge::
 Sign-off holds every edge pin at or after the mean ``tclk`` arrival at the
 top's port registers given above (0 ns of output delay for hold). With
 ``s = 0`` the verniers may thus ask up to about 1.1 ns of hold at the fast
-corner.
+corner. In the flat timing that the models are checked against, the
+earliest edge pin (``edge_fine[163]``) is reached 1.222 ns after the
+``tclk`` pin at the fast corner, with no slew at the clock pin and the 0.95
+derate.
 
 Resets
 ------
@@ -344,24 +352,24 @@ are at the typical corner (1.2 V) with the activity of the bench's
      - power (mW)
      - run
    * - block
-     - 252.2
-     - ``top_signoff_2``
+     - 249.1
+     - ``top_signoff_3``
    * - tiles, each counted at its own figure
      - 4 x 34.25
      - ``tile_signoff_3``
    * - 18 table macros (tiles and macros 188.0, less the tiles)
      - about 51
-     - ``top_signoff_2``
-   * - the top's own cells (clock 16.3, registers 37.8, logic 10.1)
-     - 64.2
-     - ``top_signoff_2``
+     - ``top_signoff_3``
+   * - the top's own cells (clock 14.5, registers 38.3, logic 8.3)
+     - 61.2
+     - ``top_signoff_3``
 
-The block thus draws about 210 mA on average at 1.2 V.
+The block thus draws about 208 mA on average at 1.2 V.
 
 The 3% static drop on each rail is shared as 1.5% inside a tile and 1.5% at
 the top, because a tile's supply pins sit at whatever the top's grid
 delivers. Each level's drop was found with an ideal supply on every one of
-its supply pins, which for the top are the 66 straps above. The drop of the
+its supply pins, which for the top are the 63 straps above. The drop of the
 chip's grid up to the straps is therefore outside these figures, and every
 strap must be fed.
 
@@ -380,13 +388,13 @@ strap must be fed.
      - ``tile_signoff_3``
    * - top
      - 1.5%
-     - 0.24% (2.93 mV)
-     - 0.22% (2.58 mV)
-     - ``top_signoff_2``
+     - 0.19% (2.29 mV)
+     - 0.19% (2.30 mV)
+     - ``top_signoff_3``
    * - block
      - 3%
-     - 0.35%
-     - 0.31%
+     - 0.30%
+     - 0.28%
      -
 
 Test
@@ -400,7 +408,7 @@ synchronizers. ``scan_en`` selects the scan input of every flop. The shift
 constraints give the tester 12 ns of each 40 ns period at the scan inputs
 and outputs.
 
-.. list-table:: Chains (scan description of the layout of ``top_signoff_2``,
+.. list-table:: Chains (scan description of the layout of ``top_strip_2``,
    lengths as in run ``scan_balance_1``)
    :header-rows: 1
 
@@ -445,11 +453,20 @@ What the figures rest on
 ------------------------
 
 - The timing models and the abstract are written by the router from the
-  routed top. The models stand for the block at its ports and were not
+  routed top. At the slow and fast corners the models were compared with
+  flat timing of the routed block at every link, status and edge pin, and
+  differ from it by at most 2.6 ps (``make check-models`` on the layout of
+  ``top_strip_2``, as described in run ``models_1``). They were not
   compared with a flat timing run of a chip.
-- The top's sign-off times each tile by the tile's own timing view. Our flat
-  timing across both levels covers the tiles' insides at the slow and fast
-  corners in both modes (run ``top_signoff_2``), and not at typical.
+- The models' setup and hold arcs include the 5% derates of our
+  constraints, while their clock-to-output arcs leave them to the reader. A
+  chip-level run with other derates therefore times the block's outputs
+  with its own derates and its inputs with the block's.
+- The top's sign-off times each tile by the tile's own timing view, and
+  finds worst setup +0.795 ns and hold +0.048 ns. Our flat timing across
+  both levels covers the tiles' insides at the slow and fast corners in
+  both modes, with worst setup +0.348 ns and hold +0.044 ns, and not at
+  typical (both run ``top_signoff_3``).
 - The slow and fast parasitics are one nominal extraction with its
   capacitance scaled by 1.12 and 0.88.
 - The table macros are the kit's, read through their Liberty views, whose
@@ -460,16 +477,22 @@ What the figures rest on
 - IR drop is static. No dynamic drop or electromigration was checked.
 - The edge-output rule rests on 2.7 ns of vernier setup and on ``s = 0``,
   which chip integration has still to give (Edge outputs).
-- The earliest arrival at each edge pin was not reported on its own. Only
-  sign-off's port hold check stands for it.
+- The earliest arrival at the edge pins (Edge outputs) comes from the flat
+  side of the models check, which drives the clock pin with no slew. The
+  flat timing with sg13g2_buf_2 at the clock pin reports only the latest
+  arrival of each edge pin.
 - A capture cycle (``test_mode`` high, ``scan_en`` low) lies in neither
   mode's constraints and was not timed.
 - The scan description is traced from the routed DEFs and agrees flop for
   flop with the chain reports that the flow writes when it stitches the
   chains. No pattern generator has read it yet.
 
-The outline above is the one at RTL freeze. It misses the specification's
-die area of 6,400,000 um2 and is listed open in ``signoff/pending``, so the
-outline, the pins of the north, west and east edges and the straps are
-expected to move in a later layout. The pin order and the scan description
-are then written anew by ``make handoff``.
+The outline at RTL freeze was 2663.52 x 2449.44 um (6,524,132 um2) and
+missed the specification's die area of at most 6,400,000 um2. The strip
+above the tiles is now 232 um instead of 320 um, and the block is 90.72 um
+lower, 6,282,498 um2, which meets that goal. Against the pin order of
+the earlier layout, the north-edge pins are 90.72 um lower, the scan pins of
+chains 24 to 31 are 45.36 um lower, and the top three straps are gone. Every
+other pin is where it was. The chains hold the same flops and are as long
+as before, but the top's flops stand in a new order, so patterns must be
+generated from the new scan description.

@@ -60,7 +60,7 @@ The top's run
             tg_top:goals:die_area_um2: remove the row
     SIGNOFF FAIL tg_top (not signed off): 29 passed; failed: goals
 
-The die-area goal itself passed (6,282,487 um2 against at most
+The die-area goal itself passed (6,282,498 um2 against at most
 6,400,000); the item that failed is the pending row that still listed it as
 open. The row is removed with this record, which leaves signoff/pending
 empty. The whole verdict on the same layout with the row removed comes from
@@ -74,7 +74,7 @@ the release run (``release_1_0``).
      - this run (strip 232 um)
    * - die
      - 6,524,132 um2 (goal failed)
-     - 6,282,487 um2 (goal passed)
+     - 6,282,498 um2 (goal passed)
    * - setup slack, worst of modes and corners
      - +0.495 ns
      - +0.795 ns
@@ -142,7 +142,7 @@ handoff-cases`` on the same build:
 
 Utilization 62.6% of the top (62% within a point) and 67.4% of the tile;
 hold cells 1.26% of the top's cell area and 0.29% block-wide; the tiles 20
-um apart. The timing views agree with flat timing within 2.4 ps at every
+um apart. The timing views agree with flat timing within 2.6 ps at every
 interface, and the check fails on the bad view. The pin order and scan
 description scripts stop on each of their three faulty layouts.
 

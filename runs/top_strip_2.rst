@@ -283,7 +283,7 @@ Built by ``make tile-final tile-views top-final top-views`` at commit
      - target
    * - die
      - 2663.52 x 2449.44 um, 6,524,132 um2
-     - 2663.52 x 2358.72 um, 6,282,487 um2
+     - 2663.52 x 2358.72 um, 6,282,498 um2
      - at most 6,400,000 um2
    * - routed top cells over core less blocks
      - 55.1%

@@ -39,7 +39,7 @@ Floorplan, Outline at RTL freeze), and every run below was made on it.
 | FIFO head to offset-zero edge | at most 12 clocks | 10, for every edge (bench `workload`) | |
 | co-prime run | 40,000 clocks edge for edge | passes (bench `coprime`) | |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`signoff_all_1`; survivors in `mutants_1`) | 27 of 30, 18 of 20 (`top_signoff_2`, `signoff_all_1`) |
-| timing views against the layout | within 20 ps or 1% at every interface | | within 2.4 ps at both corners (`top_signoff_3`; the check in `models_1`) |
+| timing views against the layout | within 20 ps or 1% at every interface | | within 2.6 ps at both corners (`top_signoff_3`; the check in `models_1`) |
 | coverage | 90% of lines and branches | passes (`tile_signoff_3`) | 99.6% of lines, 99.5% of branches over the whole RTL (`top_signoff_3`) |
 | scan chains | 32 chains, each within five flops of its clock's even share (specification) | 6 per tile of 718 to 719 flops, each run on through the top | every tclk chain 786 to 791 flops (share 790.5), every lclk chain 540 to 541 (share 540.6) (`top_strip_2`) |
 
@@ -48,7 +48,7 @@ Floorplan, Outline at RTL freeze), and every run below was made on it.
 Both levels pass every check of the sign-off command on the layout at the
 specification's outline: the tile gives `SIGNOFF PASS` (`tile_signoff_3`,
 again in `top_signoff_3`), and the top with the four tiles inside passed
-all 29 of its checks and its die-area goal (6,282,487 um2 against at most
+all 29 of its checks and its die-area goal (6,282,498 um2 against at most
 6,400,000), in both modes at the slow and fast corners, with DRC, LVS,
 antennas, IR drop, gate-level simulation, coverage and mutants
 (`top_signoff_3`). That run's verdict still read FAIL, because the pending
