@@ -117,6 +117,7 @@ help:
 include flow/tg_tile/back.mk
 include flow/tg_top/back.mk
 include tests/checks.mk
+include tests/mutants/mutants.mk
 include tests/channels4.mk
 include flow/targets.mk
 include flow/handoff.mk

@@ -180,7 +180,19 @@ The prefetch never reads past a config packet. A config packet is executed
 only when the group is IDLE, its prefetch queue is empty and no period read
 is in flight, so a configure-then-run sequence always uses the new period. A
 table word below 2.0, which can only come from a word that was never
-written, is used as 2.0 and sets sticky ``period_clamped``.
+written, is used as 2.0 and sets sticky ``period_clamped``. The period is
+bits 23:0 of the macro word and bits 31:24 are ignored, so a word is below
+2.0 when bits 23:17 are zero. The clamp acts on every vector that reads such
+a word and leaves the word as it is.
+
+Each vector that the prefetch takes from the link FIFO is read exactly once
+from its group's period macro, in the group's slot. When the pop is in clock
+``p``, the macro takes the read at rising edge ``p+2``, at address ``{group
+parity, set}``, with ``A_MEN`` and ``A_REN`` high and ``A_WEN`` low. A vector
+that is later discarded, or dropped by a reset after its read, has still
+been read once, and a vector that a reset clears from the FIFO is never
+read. A period write raises ``A_MEN`` and ``A_WEN`` with ``A_REN`` low, so the
+macro's write-through is never used. Nothing else enables a period macro.
 
 At period 2.0 a popped entry is replaced only after ten clocks: the
 ``pf_taken`` pulse and its register at the top, the wait for the group's
@@ -238,6 +250,28 @@ the group is not IDLE, when its prefetch queue is not empty, or when the top
 raises the tile's wake signal (FIFO not empty, period read in flight, burst
 sync or config command pending, status read pending, either reset). In test
 mode the gate is open.
+
+The top registers wake from its reasons, and the tile registers it once more
+on the free-running clock ahead of the gate. A reason that holds in clock
+``t`` therefore opens the gate for rising edge ``t+3``. With the group IDLE
+and its prefetch queue empty, the tile's clock stops three clocks after the
+last reason ends: when clock ``t`` holds the last reason, ``t+3`` is the
+clock's last rising edge. The terms inside the tile act on the next edge, so
+a busy group never loses one.
+
+The clock runs again before any access that a reason leads to:
+
+- A word written into an empty FIFO is a reason from the clock in which the
+  pointer synchronizer shows it. The decoder executes a packet only after
+  wake has been high for three clocks, and the prefetch raises ``pf_valid``
+  for a vector five clocks after the reason at the earliest.
+- A burst sync is pending in clocks ``E1+2`` and ``E1+3``, so an idle tile's
+  clock rises at ``E1+5`` and ``E1+6``. ``burst_start`` is high in clock
+  ``E1+4`` and is registered at ``E1+5``.
+- A status read is pending for eight clocks, from the clock after the
+  request is seen in tclk through the clock of the snapshot. The tile's clock
+  rises from the third clock after the read becomes pending, which leaves
+  the select and status word registers time to load.
 
 Partition
 ---------
@@ -1184,6 +1218,15 @@ Its runs are:
    * - ``sync_rules``
      - ``sync_start`` while groups are IDLE or not yet armed, a sync that only
        some groups see armed, a sync during a burst
+
+A second build of the same bench binds probes to the tiles' clock gates and
+to the period macros, which lie inside the design, and counts for coverage
+and mutants only. It runs ``clock_gate`` (each tile's gated clock against
+the wake rule of the clock gating section, and every period macro access
+against the period prefetch section), ``period_clamped`` (words below 2.0
+preloaded into both period macros, as a never-written word can hold, with
+the clamp and the sticky bit against the model), and ``idle_wake``,
+``underrun``, ``lclk_reset`` and ``tclk_reset`` with the probes on.
 
 A config smoke run at ``CHANNELS = 4`` loads offsets and periods through the
 40-bit config packets and runs four of the bench's runs against the model.

@@ -142,7 +142,8 @@ SIGNOFF_LOGS ?= $(BUILD)/signoff/logs
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS := 8
 SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-equiv-tile check-equiv-top \
-                  check-flat-timing check-targets check-models check-models-case
+                  check-flat-timing check-targets check-models check-models-case \
+                  check-mutant-proofs
 
 # The scan check of the top reads the routed database here, not the placed
 # one that CI has at that point of its run.

@@ -62,6 +62,7 @@ step tile_function     signoff run signoff/tg_tile.toml --only lock,design --out
 step channels4         make bench-channels4
 step reset_x           make check-reset-x
 step check_cases       make check-cases
+step mutant_proofs     make check-mutant-proofs
 
 # TILE, FROM SYNTHESIS TO GDS AND VIEWS
 step tile_final        make tile-final tile-views tile-image

@@ -28,6 +28,17 @@ gds = "build/tg_tile/final/tg_tile.gds"
 lib = { slow = "build/tg_tile/views/tg_tile_slow.lib", typical = "build/tg_tile/views/tg_tile_typ.lib", fast = "build/tg_tile/views/tg_tile_fast.lib" }
 report = "build/signoff/tg_tile/report.json"
 
+# PROBE BENCH
+# The design's bench once more, with probes bound to the tiles' clock gates
+# and to the period macros. It reaches inside the design, so it counts for
+# coverage and mutants only.
+[[extra_bench]]
+top = "tg_tb"
+files = ["tb/tg_probes.sv", "model/tg_model.sv", "tb/tg_tb.sv"]
+defines = ["TG_BENCH_PROBES"]
+timescale = "1ns/1ps"
+plusargs = ["+test=clock_gate", "+test=period_clamped", "+test=idle_wake", "+test=underrun", "+test=lclk_reset", "+test=tclk_reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -81,6 +81,7 @@ module tg_tb;
   bit     edge_check;
   bit     port_check;
   bit [31:0] random_state;
+  bit [31:0] bubble_state;    // link bubbles, drawn apart from the tests
   int     status_reads;
   bit     trace;
 
@@ -185,15 +186,25 @@ module tg_tb;
   endfunction
 
   // RANDOM NUMBERS
+  function automatic bit [31:0] step_random(ref bit [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
   function automatic bit [31:0] random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
+    return step_random(random_state);
   endfunction
 
   function automatic int random_below(int limit);
     return int'(random32() % 32'(limit));
+  endfunction
+
+  // Simulators evaluate the arguments of a call in different orders, so each
+  // draw has a statement of its own. The control word comes first here.
+  function automatic bit [39:0] random_vector(int first_set, int sets, int step, bit [31:0] control);
+    return vector_word(first_set + step * random_below(sets), control);
   endfunction
 
   function automatic bit [31:0] mix(bit [31:0] value);
@@ -347,6 +358,9 @@ module tg_tb;
       if (link_valid[g] === 1'b1 && link_ready[g] === 1'b1) begin
         if (ready_low) fail($sformatf("link %0d took a word while in reset", g));
         model.accept(g, link_data[40 * g +: 40], cycle);
+`ifdef TG_BENCH_PROBES
+        probe_accept(g, link_data[40 * g +: 40]);
+`endif
         accept_lclk[g].push_back(lclk_cycle);
         void'(send_queue[g].pop_front());
         offering[g] = 0;
@@ -359,7 +373,9 @@ module tg_tb;
       if (link_hold) begin
         offering[g] = 0;
       end else if (!offering[g] && send_queue[g].size() > 0) begin
-        if (bubble_percent == 0 || model.groups[g].stream.size() < 16 || random_below(100) >= bubble_percent)
+        // The bubbles take a stream of their own, because a test may draw in
+        // the same time step and the order of the two would be free.
+        if (bubble_percent == 0 || model.groups[g].stream.size() < 16 || step_random(bubble_state) % 100 >= 32'(bubble_percent))
           offering[g] = 1;
       end
       link_valid[g] = offering[g];
@@ -845,6 +861,320 @@ module tg_tb;
     for (int g = 0; g < 4; g++) ready_wait[g] = 24;
   endtask
 
+`ifdef TG_BENCH_PROBES
+  // PROBES OF THE TILE CLOCKS AND PERIOD MACROS
+  // Built only by the probe bench, whose tb/tg_probes.sv binds the probes to
+  // the tiles' clock gates and to the period macros.
+  localparam int GATE_DELAY = 3;           // a wake reason in clock t opens the gate for edge t+3
+  localparam int RESET_CLEAR = 64;         // clocks after a reset pin before the gates are judged again
+  localparam int CUT_REACH = 4;            // clocks after a reset pin in which a read issued before it may land
+
+  typedef struct {
+    longint first;
+    longint last;
+  } span_t;
+
+  typedef struct {
+    bit     write;
+    int     set;
+    longint accepted;
+  } access_due_t;
+
+  span_t       wake_spans[$];              // burst sync and status reads wake every group
+  longint      quiet_since[4] = '{-1, -1, -1, -1};
+  longint      word_reason[4] = '{-1, -1, -1, -1};
+  longint      judge_until[4] = '{-1, -1, -1, -1};
+  longint      accepted_clock[4] = '{-1, -1, -1, -1};
+  longint      written_clock[4] = '{-1, -1, -1, -1};
+  longint      reset_clock = 0;
+  bit          request_seen = 0;
+  bit          sync_seen = 0;
+  longint      gate_edges[4][$];
+  int          judged_clocks[4] = '{0, 0, 0, 0};
+  access_due_t accesses_due[4][$];
+  int          period_reads[4] = '{0, 0, 0, 0};
+  int          period_writes[4] = '{0, 0, 0, 0};
+
+  // wake reasons seen at the ports
+  always @(posedge lclk) begin
+    if (status_req === 1'b1 && !request_seen) wake_spans.push_back('{first: cycle + 3, last: cycle + 10});
+    if (sync_start === 1'b1 && !sync_seen) wake_spans.push_back('{first: cycle + 3, last: cycle + 4});
+    request_seen = status_req === 1'b1;
+    sync_seen = sync_start === 1'b1;
+  end
+
+  // A group is judged while it is idle by every account the bench has, with
+  // no reset near. Its gate must then follow the reasons exactly.
+  function automatic bit group_idle(int g);
+    return model.groups[g].state == IDLE && model.groups[g].stream.size() == 0 && send_queue[g].size() == 0 &&
+           !offering[g] && model.group_quiet(g, cycle) && cycle > reset_clock + RESET_CLEAR && !test_mode;
+  endfunction
+
+  function automatic bit gate_judged_now(int g);
+    return (quiet_since[g] >= 0 && cycle >= quiet_since[g] + GATE_DELAY) || cycle <= judge_until[g];
+  endfunction
+
+  // A conditional of two strings that differ in length gives a padded
+  // vector in Verilator, so messages pick their words here.
+  function automatic string choose(bit condition, string when_true, string when_false);
+    if (condition) return when_true;
+    return when_false;
+  endfunction
+
+  function automatic bit wake_reason(int g, longint clock);
+    if (word_reason[g] >= 0 && clock >= word_reason[g]) return 1;
+    foreach (wake_spans[i]) begin
+      if (clock >= wake_spans[i].first && clock <= wake_spans[i].last) return 1;
+    end
+    return 0;
+  endfunction
+
+  // A word accepted at this lclk edge shows in tclk from the clock after the
+  // next tclk edge.
+  function automatic void probe_accept(int g, bit [39:0] word);
+    accepted_clock[g] = cycle + 1;
+    if (quiet_since[g] >= 0 && cycle + 1 >= quiet_since[g] + GATE_DELAY) begin
+      word_reason[g] = cycle + 2;
+      judge_until[g] = cycle + 2 + GATE_DELAY;
+    end
+    if (test_mode) return;
+    if (!word[39]) begin
+      accesses_due[g].push_back('{write: 0, set: int'(word[38:32]), accepted: cycle});
+    end else if (word[38:36] == 3'd2 && word[23:17] != 7'd0) begin
+      accesses_due[g].push_back('{write: 1, set: int'(word[32:26]), accepted: cycle});
+    end
+  endfunction
+
+  always @(negedge tclk) begin
+    if (tclk_rst_n !== 1'b1 || lclk_rst_n !== 1'b1) reset_clock = cycle;
+    for (int g = 0; g < 4; g++) begin
+      bit rose;
+      bit expected;
+      rose = tg_probe::gate_rose[g];
+      tg_probe::gate_rose[g] = 0;
+      if (rose) begin
+        gate_edges[g].push_back(cycle);
+        if (gate_edges[g].size() > 256) void'(gate_edges[g].pop_front());
+      end
+      if (!group_idle(g)) begin
+        quiet_since[g] = -1;
+      end else if (quiet_since[g] < 0) begin
+        quiet_since[g] = cycle;
+        if (cycle > judge_until[g]) word_reason[g] = -1;
+      end
+      if (gate_judged_now(g)) begin
+        judged_clocks[g]++;
+        expected = wake_reason(g, cycle - GATE_DELAY);
+        if (rose != expected)
+          fail($sformatf("tile %0d clock %s at edge %0d, its wake reasons say %s", g, choose(rose, "rose", "stood"),
+                         cycle, choose(expected, "run", "stop")));
+      end
+    end
+    while (wake_spans.size() > 0 && wake_spans[0].last < cycle - 16) void'(wake_spans.pop_front());
+    check_period_accesses();
+  end
+
+  // Each access must be the next one that the group's link words call for.
+  // Words that a reset cleared from a FIFO are never read and are skipped.
+  function automatic void check_period_accesses();
+    if (cycle > reset_clock + CUT_REACH) begin
+      for (int g = 0; g < 4; g++) begin
+        while (accesses_due[g].size() > 0 && accesses_due[g][0].accepted <= reset_clock) void'(accesses_due[g].pop_front());
+      end
+    end
+    while (tg_probe::accesses.size() > 0) begin
+      tg_probe::access_t access;
+      int group;
+      int set;
+      access = tg_probe::accesses.pop_front();
+      group = 2 * access.macro_index + int'(access.address[7]);
+      set = int'(access.address[6:0]);
+      if (access.macro_index < 0 || access.read == access.write) begin
+        fail($sformatf("period macro %0d enabled at address 0x%02h with read %b and write %b",
+                       access.macro_index, access.address, access.read, access.write));
+        continue;
+      end
+      if (access.write) begin
+        period_writes[group]++;
+        written_clock[group] = cycle;
+      end else begin
+        period_reads[group]++;
+      end
+      while (accesses_due[group].size() > 0 && accesses_due[group][0].accepted <= reset_clock &&
+             (accesses_due[group][0].write != access.write || accesses_due[group][0].set != set))
+        void'(accesses_due[group].pop_front());
+      if (accesses_due[group].size() == 0 || accesses_due[group][0].write != access.write || accesses_due[group][0].set != set) begin
+        string due;
+        due = "no access";
+        if (accesses_due[group].size() > 0)
+          due = $sformatf("%s of set %0d", choose(accesses_due[group][0].write, "a write", "a read"), accesses_due[group][0].set);
+        fail($sformatf("period macro %0d: %s of group %0d set %0d, expected %s", access.macro_index,
+                       choose(access.write, "write", "read"), group, set, due));
+      end else begin
+        void'(accesses_due[group].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void probe_final();
+    for (int g = 0; g < 4; g++) begin
+      if (accesses_due[g].size() != 0)
+        fail($sformatf("group %0d: %0d period macro accesses never came, the first a %s of set %0d", g, accesses_due[g].size(),
+                       choose(accesses_due[g][0].write, "write", "read"), accesses_due[g][0].set));
+    end
+    $display("probes: period reads %0d %0d %0d %0d, writes %0d %0d %0d %0d, tile clocks judged in %0d %0d %0d %0d clocks",
+             period_reads[0], period_reads[1], period_reads[2], period_reads[3],
+             period_writes[0], period_writes[1], period_writes[2], period_writes[3],
+             judged_clocks[0], judged_clocks[1], judged_clocks[2], judged_clocks[3]);
+  endfunction
+
+  task automatic wait_gates_judged(bit [3:0] mask);
+    int waited;
+    bit ready;
+    waited = 0;
+    ready = 0;
+    while (!ready) begin
+      @(negedge tclk);
+      #0.1;
+      ready = 1;
+      for (int g = 0; g < 4; g++) begin
+        if (mask[g] && !(quiet_since[g] >= 0 && cycle >= quiet_since[g] + GATE_DELAY + 8)) ready = 0;
+      end
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("groups %b never settle for the gate check", mask));
+        finish_run();
+      end
+    end
+  endtask
+
+  // One period write wakes an idle group. Its clock must rise from three
+  // clocks after the word shows in tclk to one clock after the macro write.
+  task automatic period_write_wake(int g, int set);
+    longint first;
+    longint last;
+    int     seen;
+    int     waited;
+    written_clock[g] = -1;
+    send(g, period_word(set, 24'h028000 + 24'(g)));
+    wait_sent(4'b0001 << g);
+    waited = 0;
+    while (written_clock[g] < 0 && waited < 200) begin
+      @(negedge tclk);
+      waited++;
+    end
+    if (written_clock[g] < 0) begin
+      fail($sformatf("group %0d: the period write never reached the macro", g));
+      return;
+    end
+    wait_clocks(20);
+    first = accepted_clock[g] + 1 + GATE_DELAY;
+    last = written_clock[g] + 1;
+    seen = 0;
+    for (int i = 0; i < gate_edges[g].size(); i++) begin
+      longint edge_clock;
+      edge_clock = gate_edges[g][i];
+      if (edge_clock >= accepted_clock[g] && edge_clock <= last + 16) begin
+        if (edge_clock < first || edge_clock > last)
+          fail($sformatf("tile %0d clock rose at edge %0d for a period write, outside edges %0d to %0d", g, edge_clock, first, last));
+        seen++;
+      end
+    end
+    if (seen != int'(last - first + 1))
+      fail($sformatf("tile %0d clock rose %0d times for a period write, expected every edge from %0d to %0d", g, seen, first, last));
+  endtask
+
+  function automatic void preload_period(int g, int set, bit [31:0] word);
+    tg_probe::preloads.push_back('{macro_index: g / 2, address: {1'(g % 2), 7'(set)}, word: word});
+    model.groups[g].period[set] = word[23:0];
+    model.groups[g].period_known[set] = 1;
+  endfunction
+
+  task automatic test_clock_gate();
+    longint first_clock;
+    for (int g = 0; g < 4; g++) begin
+      load_set(g, 80, 24'h030000, PATTERN_ANY);
+      load_set(g, 82, 24'h024000, PATTERN_ANY);
+    end
+    wait_quiet(4'hF);
+    wait_gates_judged(4'hF);
+
+    // burst sync and status reads with every group idle
+    sync_burst(4'b0000, first_clock);
+    wait_clocks(40);
+    check_status('h24, 'h24);
+    check_status('h20, 'h23);
+    wait_clocks(40);
+
+    // a period write wakes one idle group at a time
+    for (int g = 0; g < 4; g++) begin
+      wait_gates_judged(4'b0001 << g);
+      period_write_wake(g, 81);
+    end
+
+    // a vector wakes each idle group in turn and arms it
+    for (int g = 0; g < 4; g++) begin
+      wait_gates_judged(4'b0001 << g);
+      send(g, vector_word(80, 32'hFFFF_FFFF));
+      wait_armed(4'b0001 << g);
+    end
+    for (int g = 0; g < 4; g++) begin
+      for (int n = 0; n < 6; n++) send(g, random_vector(80, 2, 2, random32()));
+      send(g, nop_word());
+    end
+    wait_quiet(4'hF);
+    sync_burst(4'hF, first_clock);
+    wait_quiet(4'hF);
+    wait_gates_judged(4'hF);
+    check_all_status();
+    for (int g = 0; g < 4; g++) begin
+      if (judged_clocks[g] < 1000) stimulus_error($sformatf("tile %0d clock judged in only %0d clocks", g, judged_clocks[g]));
+    end
+  endtask
+
+  // Never-written words, below 2.0 and above, with their unused byte set
+  task automatic test_period_clamped();
+    bit [31:0] low_words[4];
+    bit [31:0] other_words[4];
+    low_words = '{32'h0001_8000, 32'hA500_0000, 32'h5A01_FFFF, 32'h0000_0001};
+    other_words = '{32'h0000_0000, 32'hFF01_0000, 32'h3C03_4000, 32'hC304_0001};
+    for (int g = 0; g < 4; g++) begin
+      preload_period(g, 70, low_words[g]);
+      preload_period(g, 71, other_words[g]);
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
+        for (int e = 0; e < TYPES; e++) begin
+          send(g, offset_word(c, 70, e, table_offset(PATTERN_ANY, g, c, 70, e)));
+          send(g, offset_word(c, 71, e, table_offset(PATTERN_HIGH, g, c, 71, e)));
+        end
+      end
+      load_set(g, 72, 24'h020000, PATTERN_ANY);
+    end
+    wait_quiet(4'hF);
+    clamped_burst();
+    check_all_status();
+
+    // cleared, then set again
+    for (int g = 0; g < 4; g++) send(g, clear_word(0, 1));
+    wait_quiet(4'hF);
+    check_status('h20, 'h23);
+    clamped_burst();
+    check_all_status();
+  endtask
+
+  // The sticky bit rises when the word is read, up to five vectors ahead of
+  // the vector's start. The model sets it at the start, give or take eight
+  // clocks, so six vectors at 2.0 lead the first clamped one.
+  task automatic clamped_burst();
+    for (int g = 0; g < 4; g++) begin
+      for (int n = 0; n < 6; n++) send(g, vector_word(72, random32()));
+      send(g, vector_word(70, 32'hFFFF_FFFF));
+      for (int n = 0; n < 40; n++) send(g, random_vector(70, 3, 1, random32()));
+      send(g, nop_word());
+    end
+    run_burst(4'hF);
+  endtask
+`endif
+
   // TESTS
   task automatic test_workload();
     int     vectors;
@@ -864,7 +1194,7 @@ module tg_tb;
       base[g] = accept_lclk[g].size();
       for (int n = 0; n < vectors; n++) begin
         if (n % 50 == 25) send(g, vector_word(1, 32'hFFFF_FFFF));
-        else send(g, vector_word(random_below(4), random32() | 32'h1));
+        else send(g, random_vector(0, 4, 1, random32() | 32'h1));
       end
       send(g, nop_word());
       first_edge_clock[g].delete();
@@ -926,7 +1256,7 @@ module tg_tb;
     wait_quiet(4'hF);
     for (int g = 0; g < 4; g++) begin
       vectors[g] = int'(((span - 1) << 16) / longint'(periods[g])) + 1;
-      for (int n = 0; n < vectors[g]; n++) send(g, vector_word(random_below(8), random32()));
+      for (int n = 0; n < vectors[g]; n++) send(g, random_vector(0, 8, 1, random32()));
       send(g, nop_word());
     end
     wait_armed(4'hF);
@@ -1027,7 +1357,7 @@ module tg_tb;
       send(g, offset_word(g, 6, 2, 16'h0123));
       send(g, period_word(6, 24'h03_8000 - 24'(g)));
       send(g, mode_word(0, 8'h5A));
-      for (int n = 0; n < 12; n++) send(g, vector_word(5 + random_below(2), random32()));
+      for (int n = 0; n < 12; n++) send(g, random_vector(5, 2, 1, random32()));
       send(g, mode_word(0, 8'hFF));
       send(g, nop_word());
 
@@ -1104,7 +1434,7 @@ module tg_tb;
     // a new burst after the discard
     for (int n = 0; n < 10; n++) send(0, vector_word(5, random32()));
     send(0, nop_word());
-    for (int n = 0; n < 6; n++) send(2, vector_word(7 - 2 * random_below(2), random32()));
+    for (int n = 0; n < 6; n++) send(2, random_vector(7, 2, -2, random32()));
     send(2, nop_word());
     run_burst(4'b0101);
     check_all_status();
@@ -1146,7 +1476,7 @@ module tg_tb;
     check_status('h20, 'h23);
     for (int g = 0; g < 4; g++) begin
       if (status_busy[g] !== 1'b0) fail($sformatf("status_busy[%0d] stays high after the discard", g));
-      for (int n = 0; n < 10; n++) send(g, vector_word(12 + random_below(2), random32()));
+      for (int n = 0; n < 10; n++) send(g, random_vector(12, 2, 1, random32()));
       send(g, nop_word());
     end
     run_burst(4'hF);
@@ -1255,7 +1585,7 @@ module tg_tb;
 
     // traffic on groups 0 and 1, a write storm on group 2
     for (int g = 0; g < 2; g++) begin
-      for (int n = 0; n < 300; n++) send(g, vector_word(10 + random_below(2), (random_below(2) == 0) ? 32'hFFFF_FFFF : random32()));
+      for (int n = 0; n < 300; n++) send(g, random_vector(10, 2, 1, (random_below(2) == 0) ? 32'hFFFF_FFFF : random32()));
       send(g, nop_word());
     end
     wait_armed(4'b0011);
@@ -1363,7 +1693,7 @@ module tg_tb;
     for (int g = 0; g < 4; g++) begin
       send(g, mode_word(0, 8'hFF));
       send(g, mode_word(1, 8'h0F));
-      for (int n = 0; n < 30; n++) send(g, vector_word(30 + random_below(2), random32()));
+      for (int n = 0; n < 30; n++) send(g, random_vector(30, 2, 1, random32()));
       send(g, nop_word());
     end
     run_burst(4'hF);
@@ -1552,7 +1882,10 @@ module tg_tb;
       mask = 4'(random_below(15) + 1);
       for (int g = 0; g < 4; g++) begin
         if (mask[g]) begin
-          int count;
+          int        count;
+          bit        sticky_bits;
+          bit [31:0] address;
+          bit [31:0] data;
 
           // new tables and modes
           for (int s = 0; s < 8; s++) begin
@@ -1577,11 +1910,21 @@ module tg_tb;
 
           // a burst and its end
           count = 1 + random_below(60);
-          for (int n = 0; n < count; n++) send(g, vector_word(random_below(8), random32()));
+          for (int n = 0; n < count; n++) send(g, random_vector(0, 8, 1, random32()));
           case (random_below(5))
-            0: send(g, clear_word(random_below(2), random_below(2)));
-            1: send(g, config_word(5 + random_below(3), 12'(random32()), 24'(random32())));
-            2: send(g, period_word(random_below(8), 24'(random32()) & 24'h01FFFF));
+            0: begin
+              sticky_bits = random_below(2);
+              send(g, clear_word(random_below(2), sticky_bits));
+            end
+            1: begin
+              data = random32();
+              address = random32();
+              send(g, config_word(5 + random_below(3), 12'(address), 24'(data)));
+            end
+            2: begin
+              data = random32();
+              send(g, period_word(random_below(8), 24'(data) & 24'h01FFFF));
+            end
             default: send(g, nop_word());
           endcase
         end
@@ -1643,6 +1986,7 @@ module tg_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = mix(seed + 32'h9E37_79B9) | 32'h1;
+    bubble_state = mix(seed + 32'h7F4A_7C15) | 32'h1;
     model = new(CHANNELS);
 
     tclk_rst_n = 1;
@@ -1688,10 +2032,17 @@ module tg_tb;
       "idle_wake": test_idle_wake();
       "sync_rules": test_sync_rules();
       "random": test_random();
+`ifdef TG_BENCH_PROBES
+      "clock_gate": test_clock_gate();
+      "period_clamped": test_period_clamped();
+`endif
       default: stimulus_error($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet(4'hF);
     wait_clocks(40);
+`ifdef TG_BENCH_PROBES
+    probe_final();
+`endif
     finish_run();
   end
 

@@ -38,7 +38,7 @@ Floorplan, Outline at RTL freeze), and every run below was made on it.
 | edges per channel per clock | at least 4 | 4 (bench `workload`) | |
 | FIFO head to offset-zero edge | at most 12 clocks | 10, for every edge (bench `workload`) | |
 | co-prime run | 40,000 clocks edge for edge | passes (bench `coprime`) | |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`signoff_all_1`; survivors in `mutants_1`) | 27 of 30, 18 of 20 (`top_signoff_2`, `signoff_all_1`) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (`signoff_all_1`; survivors in `mutants_1`) | 29 of 30, 19 of 20 with the probe bench, the two survivors proved equal to the RTL; 27 of 30 and 18 of 20 by the design's own bench alone, which binds at a release (`mutants_2`) |
 | timing views against the layout | within 20 ps or 1% at every interface | | within 2.6 ps at both corners (`top_signoff_3`; the check in `models_1`) |
 | coverage | 90% of lines and branches | passes (`tile_signoff_3`) | 99.6% of lines, 99.5% of branches over the whole RTL (`top_signoff_3`) |
 | scan chains | 32 chains, each within five flops of its clock's even share (specification) | 6 per tile of 718 to 719 flops, each run on through the top | every tclk chain 786 to 791 flops (share 790.5), every lclk chain 540 to 541 (share 540.6) (`top_strip_2`) |
@@ -105,6 +105,7 @@ ends with a line
 | `make check-flat-timing`, `make check-targets` | flat timing of both levels, and the targets that sign-off does not measure |
 | `make tile-check`, `make top-check` | floorplan and scan targets of the placed levels |
 | `make check-reset-x`, `check-scan-tile`, `check-scan-top`, `check-equiv-tile` | the project's own checks |
+| `make check-mutant-proofs` | the two mutants that no bench can see, proved equal to the RTL in functional mode, and the same proofs with their input rule dropped, which must fail |
 | `make bench-channels4` | the bench at `CHANNELS = 4` |
 | `make tile-signoff` | a full sign-off run of the tile |
 | `make signoff` | both levels from source to GDS, the sign-off command on each, and the project's own checks |
