@@ -20,13 +20,15 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 
 Each figure names the run record in [runs/](runs/) or the bench run that
 made it. The RTL is frozen at commit d6e633f (see the specification,
-Floorplan, Outline at RTL freeze), and every run below was made on it.
+Floorplan, Outline at RTL freeze), and every run below was made on it. The
+layout figures of both levels rest on commit c72d59e, release 1.0
+(`release_1_0`).
 
 | target | limit | tile | top |
 |---|---|---|---|
 | outline at RTL freeze | roughly square, 68% tiles, 62% top (within a point), die at most 6.4 mm2 | 632.16 x 1304.10 um, 67.4% routed (`targets_2`) | 2663.52 x 2358.72 um (6.28 mm2), 62.6% routed (`top_strip_2`) |
 | clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.244 ns, hold +0.111 ns (sign-off, `tile_signoff_3`, again in `top_signoff_3`) | met, setup +0.795 ns, hold +0.048 ns (sign-off, `top_signoff_3`); flat across both levels, both corners and both modes, worst setup +0.348 ns and hold +0.044 ns |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_3`, `top_signoff_3`) | every check passed (`top_signoff_3`); the verdict on the layout at its outline is in `release_1_0` |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_3`, `release_1_0`) | **SIGNOFF PASS** under the release bars (`release_1_0`) |
 | cells at first synthesis | estimate 25,000 / 24,000, ceiling 50,000 / 48,000 | 28,875 | 19,167 |
 | channels per tile | 8 planned, 4 to 8 accepted | 8 (decision in the specification) | 32 in all |
 | tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | | 2.77 ns and 0.40 ns slow, 1.18 ns and 0.17 ns fast, over every flop and macro clock pin (flat, `top_signoff_3`) |
@@ -43,6 +45,33 @@ Floorplan, Outline at RTL freeze), and every run below was made on it.
 | coverage | 90% of lines and branches | passes (`tile_signoff_3`) | 99.6% of lines, 99.5% of branches over the whole RTL (`top_signoff_3`) |
 | scan chains | 32 chains, each within five flops of its clock's even share (specification) | 6 per tile of 718 to 719 flops, each run on through the top | every tclk chain 786 to 791 flops (share 790.5), every lclk chain 540 to 541 (share 540.6) (`top_strip_2`) |
 
+## Release 1.0
+
+Release 1.0 is commit c72d59e. `make release` on a fresh clone of it, with
+an empty build folder, rebuilt both levels from the RTL through their ECO
+stages, gave `SIGNOFF PASS` on the tile and on the top under the sign-off
+command's release bars, in which nothing may stand open, passed every own
+check, and wrote the hand-off set with its MANIFEST (`release_1_0`, which
+lists the checksums). Nothing stands open in
+[signoff/pending](signoff/pending). The figures above are those of that
+run.
+
+- Closed: the top at the specification's outline (62.6% of its core, die
+  6.28 mm2 within the 6.4 mm2 goal), the ECO stage of both levels, the scan
+  chains at their clocks' even share, the timing views checked against the
+  layout, and the integration notes, pin order and scan description in the
+  hand-off set.
+- Open: the edge-output rule rests on 2.7 ns for the vernier's setup, which
+  chip integration has to confirm. One proof of a surviving mutant holds
+  for the group control alone; over the whole tile it is undecided
+  (`mutants_2`).
+- The hand-off set comes from `make handoff` (or `make release`) in
+  `build/handoff`; `sha256sum -c MANIFEST` checks a received copy. The
+  integration notes are [doc/integration.rst](doc/integration.rst).
+- Commits after c72d59e add the probe bench and the mutant proofs
+  (`mutants_2`); they change neither the RTL nor the layout. The
+  repository keeps no tags.
+
 ## Status
 
 Both levels pass every check of the sign-off command on the layout at the
@@ -53,7 +82,8 @@ all 29 of its checks and its die-area goal (6,282,498 um2 against at most
 antennas, IR drop, gate-level simulation, coverage and mutants
 (`top_signoff_3`). That run's verdict still read FAIL, because the pending
 row of the die-area goal was still listed while nothing failed under it;
-the row is gone, and `signoff/pending` is empty. The project's own checks
+the row is gone, `signoff/pending` is empty, and the release run gives
+`SIGNOFF PASS` on both levels (`release_1_0`). The project's own checks
 pass on the same layout: flat timing across both levels, the clock,
 edge-output, hold-buffer, utilization and channel targets, the timing views
 against the layout, the four-state reset simulation, the scan shift
