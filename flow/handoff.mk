@@ -194,6 +194,78 @@ signoff-summary:
 	    exit 1; \
 	fi
 
+# SUPPLY STRAP ACCESS
+# A chip wire on TopMetal2 must reach every supply strap of the abstract
+# from the west and from the east edge. The bad case gives the abstract back
+# the blanket TopMetal2 obstruction that release 1.0 had, and must fail.
+STRAP_CHECK := python3 flow/check_strap_access.py
+STRAP_CASES := $(BUILD)/strap_cases
+
+.PHONY: check-strap-access check-strap-access-case
+check-strap-access: $(TOP_VIEWS)/tg_top.lef
+	$(STRAP_CHECK) $< tg_top TopMetal2
+
+check-strap-access-case: $(TOP_VIEWS)/tg_top.lef
+	@mkdir -p $(STRAP_CASES)
+	awk '$$1 == "SIZE" { size = $$2 " " $$4 } \
+	     /^  OBS/ { print; print "    LAYER TopMetal2 ;"; print "     RECT  0 0 " size " ;"; next } 1' $< \
+	    > $(STRAP_CASES)/blanket_obstruction.lef
+	@! cmp -s $< $(STRAP_CASES)/blanket_obstruction.lef || { echo "no fault in blanket_obstruction.lef"; exit 1; }
+	@if $(STRAP_CHECK) $(STRAP_CASES)/blanket_obstruction.lef tg_top TopMetal2 > $(STRAP_CASES)/blanket_obstruction.log 2>&1; then \
+	    echo "FAIL  case blanket_obstruction: the check passed"; exit 1; \
+	elif grep -q 'edge entries are blocked on TopMetal2' $(STRAP_CASES)/blanket_obstruction.log; then \
+	    echo "PASS  case blanket_obstruction: $$(tail -n 1 $(STRAP_CASES)/blanket_obstruction.log)"; \
+	else \
+	    cat $(STRAP_CASES)/blanket_obstruction.log; echo "FAIL  case blanket_obstruction: the check stopped for another reason"; exit 1; \
+	fi
+
+# RELEASE 1.0 LAYOUT
+# Release 1.0's routed top, rebuilt from its commit in a folder of its own.
+# The flow repeats exactly at a fixed thread count, and the rebuilt
+# netlists, abstract and slow parasitics must match the checksums in release
+# 1.0's MANIFEST (its GDS differs in the date in its header). It is the
+# start of the frozen check (signoff/tg_top_frozen.toml), and its abstract
+# the bad case of the strap check.
+RELEASE_1_0_COMMIT := c72d59e576ff1a9d1d02e77b8471941a9a6f337e
+RELEASE_1_0        := $(BUILD)/release_1_0
+RELEASE_1_0_TOP    := $(RELEASE_1_0)/build/tg_top
+RELEASE_1_0_SUMS   := e2ac73116208abae9ea41f5af7766d4967daba399295ef729f9bc629ad1155a9 tg_top/final/tg_top.v \
+                      11f9f3a3ae0e0a0bf0646450f3a1ee618eb322a43845b109f7698816fb20ab3d tg_tile/final/tg_tile.v \
+                      527d040801ab8aeeff17f74a62ed96ab5b8aa54e153a78837eb908295927c93d tg_top/views/tg_top.lef \
+                      25e41c120bba8a9fd44d2e5f1eaa1d265116af6dd1daf64852a0ae23e18e5cfd tg_top/final/tg_top_slow.spef
+
+$(RELEASE_1_0)/rebuilt.txt:
+	rm -rf $(RELEASE_1_0)
+	mkdir -p $(RELEASE_1_0)
+	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0)
+	cd $(RELEASE_1_0) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make top-final top-views > rebuild.log 2>&1 \
+	    || { tail -n 20 $(RELEASE_1_0)/rebuild.log; exit 1; }
+	printf '%s  %s\n' $(RELEASE_1_0_SUMS) | (cd $(RELEASE_1_0)/build && sha256sum -c -)
+	echo "release 1.0 ($(RELEASE_1_0_COMMIT)) rebuilt, netlists, abstract and parasitics as released" > $@
+
+.PHONY: release-1-0-layout check-frozen check-strap-access-1-0
+release-1-0-layout: $(RELEASE_1_0)/rebuilt.txt
+
+# The frozen check alone, in its own configuration. Its verdict is PARTIAL,
+# so the check's own line decides.
+FROZEN_OUT := $(BUILD)/signoff/tg_top_frozen
+check-frozen: $(RELEASE_1_0)/rebuilt.txt top-final
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/tg_top_frozen.toml --only lock,frozen --out $(FROZEN_OUT) -v > $(BUILD)/signoff/tg_top_frozen.log 2>&1 || true
+	@cat $(BUILD)/signoff/tg_top_frozen.log
+	@grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff/tg_top_frozen.log || { echo "FAIL  frozen: no PARTIAL verdict"; exit 1; }
+	@grep -Eq '^ *PASS +frozen\b' $(BUILD)/signoff/tg_top_frozen.log || { echo "FAIL  frozen: the check did not pass"; exit 1; }
+	@echo "PASS  frozen: only TopMetal2 changed since release 1.0"
+
+# Release 1.0's abstract must fail the strap check.
+check-strap-access-1-0: $(RELEASE_1_0)/rebuilt.txt
+	@mkdir -p $(STRAP_CASES)
+	@if $(STRAP_CHECK) $(RELEASE_1_0_TOP)/views/tg_top.lef tg_top TopMetal2 > $(STRAP_CASES)/release_1_0.log 2>&1; then \
+	    echo "FAIL  release 1.0's abstract passed the strap check"; exit 1; \
+	else \
+	    echo "PASS  release 1.0's abstract fails the strap check: $$(tail -n 1 $(STRAP_CASES)/release_1_0.log)"; \
+	fi
+
 # RELEASE
 # make signoff under the sign-off command's release bars, in which nothing
 # may stand open, and then the hand-off set with its MANIFEST.

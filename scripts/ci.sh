@@ -88,6 +88,8 @@ step targets           own_check targets make check-targets
 step top_views         make top-views
 step models            make check-models
 step models_case       make check-models-case
+step strap_access      make check-strap-access
+step strap_access_case make check-strap-access-case
 
 # HAND-OFF SCRIPTS ON FAULTY LAYOUTS
 step handoff_cases     make handoff-cases
