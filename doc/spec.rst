@@ -936,7 +936,8 @@ Shift mode
 
 In shift mode both clocks run at 25 MHz (40 ns) and ``test_mode`` holds the
 tile clock gates open. No chain mixes clocks, so no lockup latches are
-needed. No register uses the falling edge (Memories).
+needed. No register uses the falling edge (Memories). In capture mode one
+of the two clocks gives a single pulse at the same period (Scan, Capture).
 
 Power grid
 ----------
@@ -1029,6 +1030,43 @@ buffer tree of its own at each level.
 ``test_mode`` holds every clock gate open, holds each macro's memory enable
 low and passes each reset synchronizer's reset port straight through, so
 that shifting never resets a chain.
+
+Capture
+~~~~~~~
+
+The chains serve stuck-at patterns, and a pattern is applied in four steps:
+
+#. With ``test_mode`` and ``scan_en`` high, both clocks shift the pattern in
+   at 25 MHz.
+#. ``scan_en`` falls, and both clocks stay low for at least one period
+   (40 ns).
+#. One capture pulse is given on one clock, tclk or lclk, at the shift
+   period. The other clock stays low.
+#. ``scan_en`` rises, and the next shift moves the result out while the
+   following pattern goes in.
+
+``test_mode`` stays high throughout, and both reset ports stay high, so the
+reset bypass is static. The requirements fix 25 MHz for shift and nothing
+for capture. We capture at the same period because stuck-at faults need no
+capture at speed, the tester then keeps one timing set, and every path of
+capture mode already meets 150 MHz in functional mode except those that
+``test_mode`` changes.
+
+A pattern pulses one clock only, because tclk and lclk are asynchronous
+and their trees are not balanced against each other. With both pulsed in
+one cycle, what a synchronizer's first stage captures from the other domain
+would depend on which edge came first. With one clock, a path between the
+domains is launched by its source's last shift edge, at least 40 ns before
+the capture edge, and its value is settled. A crossing is therefore tested
+by a pattern of its destination clock. Hold between the two clocks has no
+meaning in capture, and the functional bound of one tclk period is kept on
+the crossings.
+
+The macros are disabled by ``test_mode``, so the capture registers at their
+outputs load what the macros hold, which the pattern generator must treat as
+unknown. The capture mode's constraints (``tg_tile.capture.sdc``,
+``tg_top.capture.sdc``) follow these rules, and both levels are signed off in
+capture mode as well as in the functional and shift modes.
 
 .. list-table:: Chain lengths at CHANNELS = 8 (routed top, run ``scan_balance_1``)
    :header-rows: 1
@@ -1137,6 +1175,11 @@ so the density of the strip at placement is the figure to watch (Sizes).
      - 0.05
    * - ``tclk``, ``lclk``
      - shift
+     - 40.0
+     - 0.2, 0.4
+     - 0.05
+   * - ``tclk`` or ``lclk``, one pulse
+     - capture
      - 40.0
      - 0.2, 0.4
      - 0.05

@@ -23,7 +23,7 @@ $(TOP_VIEW_FILES) &: $(TOP)/views.stamp
 top-views: $(TOP_VIEW_FILES)
 
 # Resolved constraints of each mode for the hand-off.
-TOP_HANDOFF_SDCS := $(TOP_VIEWS)/tg_top.func.sdc $(TOP_VIEWS)/tg_top.shift.sdc
+TOP_HANDOFF_SDCS := $(TOP_VIEWS)/tg_top.func.sdc $(TOP_VIEWS)/tg_top.shift.sdc $(TOP_VIEWS)/tg_top.capture.sdc
 $(TOP_VIEWS)/tg_top.%.sdc: $(TOP)/6_final.odb $(TOP_FINAL)/tg_top_slow.spef constraints/tg_top.%.sdc \
                            $(SDC_HELPER) flow/tg_top/handoff_sdc.tcl
 	@mkdir -p $(TOP)/logs

@@ -6,7 +6,7 @@ TARGETS_TOP_DIR  ?= $(TOP)/final
 TARGETS_TILE_DIR ?= $(TILE)/final
 TARGETS_SDC_DIR  ?= constraints
 TARGETS_CORNERS  := slow fast
-TARGETS_MODES    := func shift
+TARGETS_MODES    := func shift capture
 
 # Each block of the top keeps the floorplan's halo of 4.8 um beside it and
 # one row above and below.

@@ -20,6 +20,18 @@ sdc = ["constraints/tg_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/tg_tile.shift.sdc"]
 
+# The scan capture cycle, which the specification's test section defines.
+# The locked limits name func and shift only, so its clock stands here.
+[[mode]]
+name = "capture"
+sdc = ["constraints/tg_tile.capture.sdc"]
+
+[[timing.clock]]
+name = "tclk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -130,10 +142,10 @@ output_ns = [0.0, 4.466]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.1, 16.0]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 16.0]

@@ -15,6 +15,24 @@ sdc = ["constraints/tg_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tg_top.shift.sdc"]
 
+# The scan capture cycle, which the specification's test section defines.
+# The locked limits name func and shift only, so its clocks stand here.
+[[mode]]
+name = "capture"
+sdc = ["constraints/tg_top.capture.sdc"]
+
+[[timing.clock]]
+name = "tclk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "lclk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.4]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -51,9 +69,25 @@ from = ["tclk_rst_n", "lclk_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each taken into every domain through its own two-stage synchronizer"
 
-# SCAN PORTS AND SHIFT-MODE BUDGETS
-# Scan ports are timed against the clock of their chain. Shift mode keeps the
-# functional budgets on the other ports at its slower clocks.
+# In capture mode test_mode bypasses every reset synchronizer, so the reset
+# ports and the read side's reset state reach their registers directly. The
+# tester holds both ports inactive, and gives one clock's pulse at a time
+# (specification, Scan, Capture).
+[[crossing]]
+scheme = "other"
+from = ["tclk_rst_n", "lclk_rst_n"]
+modes = ["capture"]
+reason = "in capture mode the reset synchronizers pass the reset ports straight to their registers, and the tester holds both ports inactive through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["tclk_any_reset_q_n"]
+modes = ["capture"]
+reason = "in capture mode the synchronizer into lclk is bypassed, so the read side's reset state clears the write side's registers directly; it changes only at a tclk capture pulse, when lclk is held low, and has settled long before the next shift"
+
+# SCAN PORTS AND TEST-MODE BUDGETS
+# Scan ports are timed against the clock of their chain. Shift and capture
+# keep the functional budgets on the other ports at their slower clocks.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -66,34 +100,34 @@ output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = "link_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 6.7]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "sync_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 6.7]
 
 [[timing.port]]
 name = "status_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 6.7]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "edge_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 2.7]
 
 # CLOCK-DOMAIN CROSSINGS

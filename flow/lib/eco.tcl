@@ -1,8 +1,8 @@
 # MODES AND SCENES
 # Repair works on the flow's own constraints, the functional SDC with the
-# test pins free (read_constraints), which hold the paths of both modes. The
+# test pins free (read_constraints), which hold the paths of every mode. The
 # sign-off modes stand beside it in scenes of their own, for the figures.
-set eco_modes {func shift}
+set eco_modes {func shift capture}
 
 proc eco_scene {mode corner} {
     expr {$mode eq "flow" ? $corner : "${mode}_$corner"}

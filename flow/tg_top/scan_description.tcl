@@ -8,6 +8,8 @@ set gated_clock_pin GCLK          ;# output of a clock gate, traced back through
 set scan_in_bus     scan_in
 set scan_out_bus    scan_out
 set test_constants  {test_mode 1} ;# held while the chains shift, besides the enable
+set test_period_ns  40.0          ;# shift and capture cycle
+set reset_pattern   {*rst_n}      ;# reset ports, held inactive through shift and capture
 
 set script [info script]
 set output $::env(SCAN_FILE)
@@ -37,6 +39,13 @@ foreach {port value} $test_constants {
     }
 }
 
+set reset_ports [lsort [lmap bterm [$block getBTerms] {
+    expr {[string match $reset_pattern [$bterm getName]] ? [$bterm getName] : [continue]}
+}]]
+if {[llength $reset_ports] == 0} {
+    error "$design has no reset port ($reset_pattern)"
+}
+
 # BLOCK DESCRIPTIONS
 # A hardened block's chains come from its own description, written by this
 # script from the block's routed DEF. Each chain is keyed by the block's
@@ -59,7 +68,12 @@ foreach file $block_files {
             enable {
                 dict set block_enables $master [lrange $fields 1 2]
             }
-            constant {}
+            constant - capture - hold {}
+            period_ns {
+                if {[lindex $fields 1] != $test_period_ns} {
+                    error "$file: period_ns [lindex $fields 1], where $test_period_ns was due"
+                }
+            }
             chain {
                 lassign $fields - number in_pin out_pin clock edge length inverted
                 dict set numbers $number $in_pin
@@ -374,6 +388,15 @@ puts $channel "design $design"
 puts $channel "enable $enable_port [expr {!$enable_parity}]"
 foreach {port value} $test_constants {
     puts $channel "constant $port $value"
+}
+puts $channel "# Each pattern shifts in with the enable at its shift value and every chain's clock running. The"
+puts $channel "# enable then takes its other value, every clock stays low for one period, and one capture pulse"
+puts $channel "# is given on one clock only while the others stay low. The next shift moves the result out."
+puts $channel "# The reset ports are held inactive throughout."
+puts $channel "period_ns $test_period_ns"
+puts $channel "capture one_clock [lsort -unique [lmap chain [dict values $chains] { dict get $chain clock }]]"
+foreach port $reset_ports {
+    puts $channel "hold $port 1"
 }
 puts $channel "# chain NUMBER SCAN_IN SCAN_OUT CLOCK EDGE LENGTH INVERTED"
 dict for {in_port chain} $chains {
