@@ -11,7 +11,9 @@ interface document. These notes give what the chip top needs besides.
 Each measured figure names the run record in runs/ that made it, and
 figures read from the timing views say so. Positions of pins and straps
 come from the pin order and chain lengths from the scan description, both
-written from the routed top of run ``top_strip_2``.
+written from the routed top of release 1.0.1 (run ``release_1_0_1``). That
+layout differs from the one of run ``top_strip_2`` only in its TopMetal2
+supply straps (run ``top_straps_1``).
 
 Hand-off set
 ------------
@@ -49,9 +51,15 @@ Hand-off set
    * - ``tg_top_slow.spef``, ``tg_top_typ.spef``, ``tg_top_fast.spef``
      - parasitics of the top's own nets
      - as named
-   * - ``tg_top.func.sdc``, ``tg_top.shift.sdc``
-     - constraints of the functional and the shift mode, with the reference
-       pins of the port budgets written out
+   * - ``tg_tile_slow.spef``, ``tg_tile_typ.spef``, ``tg_tile_fast.spef``
+     - parasitics of the tile's nets, for each of the four instances
+     - as named
+   * - ``tg_tile_slow.lib``, ``tg_tile_typ.lib``, ``tg_tile_fast.lib``
+     - timing models of the tile, as the top's sign-off reads them
+     - as named
+   * - ``tg_top.func.sdc``, ``tg_top.shift.sdc``, ``tg_top.capture.sdc``
+     - constraints of the functional, the shift and the capture mode, with
+       the reference pins of the port budgets written out
      - slow
    * - ``tg_top_pin_order.tsv``
      - every port with its direction, clock, edge, place along the edge,
@@ -71,8 +79,17 @@ The pin order and the scan description are generated from the routed DEFs
 by ``flow/tg_top/pin_order.tcl`` and ``flow/tg_top/scan_description.tcl``,
 and each says so in its first line. A corner's cells are the kit's library
 of that name, and the table macros take the kit's nearest views. The set
-is written by ``make handoff`` from the routed top of run ``top_strip_2``,
-whose sign-off is run ``top_signoff_3``.
+is written by ``make handoff`` from the routed top of release 1.0.1, whose
+sign-off is run ``release_1_0_1``.
+
+The block's Liberty views are the supported way to time it in the chip.
+A flat chip-level run is possible too. It reads ``tg_top.v`` and
+``tg_tile.v``, the table macros by the kit's Liberty views, the top's SPEF
+for the top's own nets and the tile's SPEF once for each of the four tile
+instances by its path (in OpenSTA, ``read_spef -path u_tile0
+tg_tile_slow.spef`` and the same for ``u_tile1`` to ``u_tile3``), then the
+mode's SDC. Our own flat timing reads the layout this way
+(``flow/flat_timing.tcl``).
 
 Placement
 ---------
@@ -88,11 +105,12 @@ is a Metal4 pin at that edge, below the tile that drives it, so a vernier
 input on Metal4 at the same x meets it without a wire. Any wire that the
 chip puts between them counts in the vernier's setup (Clocks).
 
-The abstract blocks Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1 and
-TopMetal2 over the whole outline. The chip routes nothing across the block
-on any layer, and must reach each signal pin from outside the outline on the
-pin's own layer. The north, west and east edges therefore need a routing
-channel in front of their pins.
+The abstract blocks Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1
+over the whole outline. On TopMetal2 the block holds only its supply
+straps, which are its supply pins, and the abstract has no obstruction
+there. The chip routes no signal across the block, and must reach each
+signal pin from outside the outline on the pin's own layer. The north, west
+and east edges therefore need a routing channel in front of their pins.
 
 Pins
 ~~~~
@@ -166,8 +184,8 @@ Supply straps
 ~~~~~~~~~~~~~
 
 The block's supply pins are its TopMetal2 straps (``flow/tg_top/pdn.tcl``).
-They run east to west from x = 35.52 um to x = 2628.00 um, which is the
-extent of the core, and each is 2.2 um wide. VSS straps stand at y = 21.16 um
+They run east to west across the whole block, from x = 0 to
+x = 2663.52 um, and each is 2.2 um wide. VSS straps stand at y = 21.16 um
 and every 75.6 um above it up to 2289.16 um, and VDD straps at y = 58.96 um
 and every 75.6 um above it up to 2326.96 um, so neighbouring straps of the
 two nets are 37.8 um apart. One more VDD strap stands at y = 14.00 um. The
@@ -175,11 +193,14 @@ pin order lists all 63 (32 VDD and 31 VSS).
 
 TopMetal2 is the kit's top layer, so the chip's grid meets the block in the
 same layer. Each strap must be joined by a TopMetal2 strap of the same net
-and width at the same height, from the west edge, the east edge or both.
-Note that the abstract also blocks TopMetal2 in the 35.52 um between each
-end of a strap and the edge of the block, where the layout itself holds no
-TopMetal2. A chip grid that runs in from the edges needs that obstruction
-cut back, which is an open point with the chip top.
+and width at the same height, at the west edge, the east edge or both. The
+straps reach both edges, and the abstract has no TopMetal2 obstruction, so
+a chip strap meets each pin at the edge. ``make check-strap-access`` checks
+this on the delivered abstract: a TopMetal2 wire of the strap's width,
+brought in from either edge at each strap's height, must overlap its pin
+without crossing an obstruction or another pin. Release 1.0's abstract,
+whose straps ended 35.52 um inside the edges under an obstruction over the
+whole outline, fails it (run ``top_straps_1``).
 
 Clocks
 ------
@@ -408,6 +429,17 @@ synchronizers. ``scan_en`` selects the scan input of every flop. The shift
 constraints give the tester 12 ns of each 40 ns period at the scan inputs
 and outputs.
 
+The chains serve stuck-at patterns. After a pattern has shifted in,
+``scan_en`` falls and both clocks stay low for at least one period. Then one
+capture pulse is given on one clock only, tclk or lclk, at the same 40 ns
+period, while the other clock stays low. ``scan_en`` rises again for the
+next shift. ``test_mode`` stays high and both reset ports stay high
+throughout. One clock a pattern keeps the capture of every crossing
+between the two asynchronous domains settled (specification, Scan,
+Capture). The capture mode's constraints (``tg_top.capture.sdc``) time
+this cycle, and both levels are signed off in it, as in the functional and
+the shift mode (run ``release_1_0_1``).
+
 .. list-table:: Chains (scan description of the layout of ``top_strip_2``,
    lengths as in run ``scan_balance_1``)
    :header-rows: 1
@@ -436,7 +468,9 @@ shifts in about 32 us a pattern.
 The scan description (``tg_top_scan_chains.txt``) is read line by line. A
 ``design`` line names the block, an ``enable`` line gives the scan enable
 port and its shift value, and a ``constant`` line each port held while
-shifting. A ``chain`` line gives a chain's number, scan input and output,
+shifting. A ``period_ns`` line gives the shift and capture period, a
+``capture one_clock`` line the clocks of which one pulses in a capture
+cycle, and a ``hold`` line each reset port with the value it keeps. A ``chain`` line gives a chain's number, scan input and output,
 clock, active edge, length and whether the chain inverts from input to
 output. A ``flop`` line gives the chain, the position (0 next to the scan
 input), the instance as the netlists name it with ``/`` between the levels,

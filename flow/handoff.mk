@@ -64,6 +64,8 @@ HANDOFF_FILES := $(TOP_FINAL)/tg_top.gds $(TOP_VIEWS)/tg_top.lef \
                  $(TOP_VIEWS)/tg_top_slow.lib $(TOP_VIEWS)/tg_top_typ.lib $(TOP_VIEWS)/tg_top_fast.lib \
                  $(TOP_FINAL)/tg_top.v $(TILE_FINAL)/tg_tile.v \
                  $(TOP_FINAL)/tg_top_slow.spef $(TOP_FINAL)/tg_top_typ.spef $(TOP_FINAL)/tg_top_fast.spef \
+                 $(TILE_FINAL)/tg_tile_slow.spef $(TILE_FINAL)/tg_tile_typ.spef $(TILE_FINAL)/tg_tile_fast.spef \
+                 $(TILE_VIEWS)/tg_tile_slow.lib $(TILE_VIEWS)/tg_tile_typ.lib $(TILE_VIEWS)/tg_tile_fast.lib \
                  $(TOP_HANDOFF_SDCS) $(TOP_PIN_ORDER) $(TOP_SCAN) \
                  doc/spec.rst doc/interface.rst doc/integration.rst model/tg_model.sv
 
