@@ -145,7 +145,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS := 8
 SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-equiv-tile check-equiv-top \
                   check-flat-timing check-targets check-models check-models-case \
-                  check-mutant-proofs
+                  check-strap-access check-strap-access-case check-mutant-proofs
 
 # The scan check of the top reads the routed database here, not the placed
 # one that CI has at that point of its run.
@@ -270,10 +270,13 @@ check-strap-access-1-0: $(RELEASE_1_0)/rebuilt.txt
 
 # RELEASE
 # make signoff under the sign-off command's release bars, in which nothing
-# may stand open, and then the hand-off set with its MANIFEST.
+# may stand open, the frozen check against release 1.0 with release 1.0's
+# abstract failing the strap check, and then the hand-off set with its
+# MANIFEST.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory check-frozen check-strap-access-1-0
 	$(MAKE) --no-print-directory handoff
 
 help: handoff-help
@@ -282,4 +285,5 @@ handoff-help:
 	@echo "make top-views       abstract and timing views of the routed top, per corner"
 	@echo "make handoff         the hand-off set with its MANIFEST in $(HANDOFF)"
 	@echo "make signoff         both levels from source to GDS, sign-off command and own checks"
-	@echo "make release         make signoff under the release bars, then make handoff"
+	@echo "make release         make signoff under the release bars, the frozen check, then make handoff"
+	@echo "make check-frozen    only TopMetal2 changed since release 1.0 (rebuilt by make release-1-0-layout)"
