@@ -242,6 +242,16 @@ the lclk side has seen it, which takes at most 8 lclk clocks.
 mode every reset synchronizer passes its reset port straight through, so
 shifting never resets a chain.
 
+A tile sees an lclk reset as ``link_rst``, high for at least 7 tclk clocks:
+a pulse of 8 tclk periods whose ends both meet tclk edges leaves 7 clean
+samples after the synchronizer. The one exception is the tail of an lclk
+reset that outlasts a tclk reset. Such a tail rises at the first tclk edge
+after the tile's ``rst_n`` and may last a single clock. It does no harm,
+because the prefetch is still in reset and the tile has no vector to pop.
+The group control takes ``link_rst`` through a register on the tile's clock,
+so its own link reset lasts at least two of its clocks, or one clock with
+the prefetch queue empty (run ``mutants_3``).
+
 Clock gating
 ------------
 

@@ -42,3 +42,4 @@ top-strip-2g,tg_top,final with ECO (strip 232 um; kept),0.000,0.000,0.044,0,0,64
 top-signoff-3,tg_top,sign-off at the outline (every check passed; goals failed only on the stale pending row),0.795,0.000,0.048,0,0,644907,62.6,31034,top_signoff_3.rst
 mutants-2,tg_top,probe bench (tile clocks and period macro accesses) and proofs of the two invisible survivors (29 of 30 and 19 of 20; own bench 27 of 30 and 18 of 20),,,,,,,,,mutants_2.rst
 release-1-0,both,make release from a clean checkout of c72d59e (SIGNOFF PASS at both levels under the release bars; own checks pass),0.795,0.000,0.048,0,0,644907,62.6,31034,release_1_0.rst
+mutants-3,tg_top,link reset rule of the pop_due survivor checked in the probe bench and proved from the reset pins (restated for the one-clock tail of a link reset that outlasts a tclk reset; pop_due proof redone under it),,,,,,,,,mutants_3.rst

@@ -63,6 +63,8 @@ step channels4         make bench-channels4
 step reset_x           make check-reset-x
 step check_cases       make check-cases
 step mutant_proofs     make check-mutant-proofs
+step link_reset_rule   make check-link-reset-rule
+step link_reset_case   make check-link-reset-rule-case
 
 # TILE, FROM SYNTHESIS TO GDS AND VIEWS
 step tile_final        make tile-final tile-views tile-image

@@ -48,11 +48,12 @@ report = "build/signoff/tg_tile/report.json"
 
 # PROBE BENCH
 # The design's bench once more, with probes bound to the tiles' clock gates
-# and to the period macros. It reaches inside the design, so it counts for
+# and to the period macros, and the link reset rule asserted at every tile's
+# port and group control. It reaches inside the design, so it counts for
 # coverage and mutants only.
 [[extra_bench]]
 top = "tg_tb"
-files = ["tb/tg_probes.sv", "model/tg_model.sv", "tb/tg_tb.sv"]
+files = ["tb/tg_probes.sv", "tb/tg_link_reset_rule.sv", "model/tg_model.sv", "tb/tg_tb.sv"]
 defines = ["TG_BENCH_PROBES"]
 timescale = "1ns/1ps"
 plusargs = ["+test=clock_gate", "+test=period_clamped", "+test=idle_wake", "+test=underrun", "+test=lclk_reset", "+test=tclk_reset"]
