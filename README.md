@@ -21,14 +21,18 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 Each figure names the run record in [runs/](runs/) or the bench run that
 made it. The RTL is frozen at commit d6e633f (see the specification,
 Floorplan, Outline at RTL freeze), and every run below was made on it. The
-layout figures of both levels rest on commit c72d59e, release 1.0
-(`release_1_0`).
+layout figures of both levels rest on release 1.0.1 (`release_1_0_1`),
+whose layout differs from release 1.0's only in the top's TopMetal2 supply
+straps (`top_straps_1`), so the figures of earlier runs on the same layout
+still stand.
 
 | target | limit | tile | top |
 |---|---|---|---|
 | outline at RTL freeze | roughly square, 68% tiles, 62% top (within a point), die at most 6.4 mm2 | 632.16 x 1304.10 um, 67.4% routed (`targets_2`) | 2663.52 x 2358.72 um (6.28 mm2), 62.6% routed (`top_strip_2`) |
-| clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.244 ns, hold +0.111 ns (sign-off, `tile_signoff_3`, again in `top_signoff_3`) | met, setup +0.795 ns, hold +0.048 ns (sign-off, `top_signoff_3`); flat across both levels, both corners and both modes, worst setup +0.348 ns and hold +0.044 ns |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (`tile_signoff_3`, `release_1_0`) | **SIGNOFF PASS** under the release bars (`release_1_0`) |
+| clock, slow corner | 150 MHz (6.666 ns) | met, setup +0.244 ns, hold +0.111 ns (sign-off, `release_1_0_1`) | met, setup +0.795 ns, hold +0.048 ns (sign-off, `release_1_0_1`); flat across both levels, both corners and all three modes, worst setup +0.348 ns and hold +0.044 ns (`release_1_0_1`) |
+| scan capture cycle | one pulse on one clock at 40 ns, timed at the slow and fast corners (specification, Scan, Capture) | setup +22.863 ns, hold +0.111 ns (sign-off, `release_1_0_1`) | setup +2.659 ns, hold +0.061 ns (sign-off); flat setup +2.656 ns, hold +0.065 ns (both `release_1_0_1`) |
+| supply pins at the edges | a TopMetal2 chip strap meets every supply strap from the west and east edges on the delivered abstract | | all 63 straps from both edges; nothing changed but TopMetal2 since release 1.0 (frozen check) (`top_straps_1`, `release_1_0_1`) |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** under the release bars (`release_1_0_1`) | **SIGNOFF PASS** under the release bars (`release_1_0_1`) |
 | cells at first synthesis | estimate 25,000 / 24,000, ceiling 50,000 / 48,000 | 28,875 | 19,167 |
 | channels per tile | 8 planned, 4 to 8 accepted | 8 (decision in the specification) | 32 in all |
 | tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | | 2.77 ns and 0.40 ns slow, 1.18 ns and 0.17 ns fast, over every flop and macro clock pin (flat, `top_signoff_3`) |
@@ -119,12 +123,15 @@ installed (`$PDK_ROOT`, `$FLOW_HOME`).
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the top, the
 configuration smoke run at `CHANNELS = 4`, the four-state reset simulation,
-the tile from synthesis to GDS with its floorplan check, early sign-off,
+the mutant and link reset proofs, the link reset rule in the probe bench
+(and its bad case), the tile from synthesis to GDS with its floorplan check, early sign-off,
 scan shift simulation and equivalence proof, the top from synthesis to GDS
 with its floorplan check, early sign-off, scan shift simulation (and its
 bad case) and equivalence proof, each level through its ECO stage, flat
-timing and the targets across both levels, the top's timing views against
-its layout (and a bad view), and the hand-off scripts on faulty layouts. It
+timing in all three modes and the targets across both levels, the top's
+timing views against its layout (and a bad view), the supply straps' access
+on the top's abstract (and a bad abstract), and the hand-off scripts on
+faulty layouts. It
 ends with a line
 `ci: N passed, M failed`.
 
@@ -135,7 +142,10 @@ ends with a line
 | `make check-flat-timing`, `make check-targets` | flat timing of both levels, and the targets that sign-off does not measure |
 | `make tile-check`, `make top-check` | floorplan and scan targets of the placed levels |
 | `make check-reset-x`, `check-scan-tile`, `check-scan-top`, `check-equiv-tile` | the project's own checks |
-| `make check-mutant-proofs` | the two mutants that no bench can see, proved equal to the RTL in functional mode, and the same proofs with their input rule dropped, which must fail |
+| `make check-mutant-proofs` | the two mutants that no bench can see, proved equal to the RTL in functional mode, the link reset rule that one of them needs, proved from the reset pins, and each proof with its input rule dropped, which must fail |
+| `make check-link-reset-rule`, `make check-link-reset-rule-case` | the link reset rule's assertions in the probe bench on runs with link resets, and on a forced one-clock link reset, which must fail |
+| `make check-strap-access`, `make check-strap-access-case` | every supply strap of the top's abstract reached on TopMetal2 from both edges, and the same check on an abstract with a blanket TopMetal2 obstruction, which must fail |
+| `make check-frozen` | the sign-off command's frozen check of the top against release 1.0's routed top, which `make release-1-0-layout` rebuilds from its commit |
 | `make bench-channels4` | the bench at `CHANNELS = 4` |
 | `make tile-signoff` | a full sign-off run of the tile |
 | `make signoff` | both levels from source to GDS, the sign-off command on each, and the project's own checks |
@@ -143,7 +153,7 @@ ends with a line
 | `make tile-eco`, `make top-eco` | the ECO stage on each level's routed database, with its report in `reports/5_3_eco.txt` |
 | `make check-models`, `make check-models-case` | the top's timing views against flat timing of the routed levels, and the same check on a bad view |
 | `make handoff-cases` | the pin order and scan description scripts on faulty layouts |
-| `make release` | `make signoff` under the sign-off command's release bars, then `make handoff` |
+| `make release` | `make signoff` under the sign-off command's release bars, the frozen check, release 1.0's abstract failing the strap check, then `make handoff` |
 
 `build/` holds every result and is not committed. Open items of the
 sign-off stand in [signoff/pending](signoff/pending), and run records in
