@@ -499,8 +499,10 @@ What the figures rest on
 - The top's sign-off times each tile by the tile's own timing view, and
   finds worst setup +0.795 ns and hold +0.048 ns. Our flat timing across
   both levels covers the tiles' insides at the slow and fast corners in
-  both modes, with worst setup +0.348 ns and hold +0.044 ns, and not at
-  typical (both run ``top_signoff_3``).
+  all three modes, with worst setup +0.348 ns and hold +0.044 ns, and not
+  at typical (both run ``release_1_0_1``). In capture mode the worst flat
+  figures are setup +2.656 ns and hold +0.065 ns, both on paths that shift
+  mode has too (a crossing's bound and a scan input).
 - The slow and fast parasitics are one nominal extraction with its
   capacitance scaled by 1.12 and 0.88.
 - The table macros are the kit's, read through their Liberty views, whose

@@ -79,19 +79,19 @@ run.
 ## Status
 
 Both levels pass every check of the sign-off command on the layout at the
-specification's outline: the tile gives `SIGNOFF PASS` (`tile_signoff_3`,
-again in `top_signoff_3`), and the top with the four tiles inside passed
-all 29 of its checks and its die-area goal (6,282,498 um2 against at most
-6,400,000), in both modes at the slow and fast corners, with DRC, LVS,
-antennas, IR drop, gate-level simulation, coverage and mutants
-(`top_signoff_3`). That run's verdict still read FAIL, because the pending
-row of the die-area goal was still listed while nothing failed under it;
-the row is gone, `signoff/pending` is empty, and the release run gives
-`SIGNOFF PASS` on both levels (`release_1_0`). The project's own checks
-pass on the same layout: flat timing across both levels, the clock,
-edge-output, hold-buffer, utilization and channel targets, the timing views
-against the layout, the four-state reset simulation, the scan shift
-simulation through all 32 chains and the equivalence proofs of both levels.
+specification's outline, in the functional, shift and capture modes at the
+slow and fast corners, with DRC, LVS, antennas, IR drop, gate-level
+simulation, coverage and mutants: the tile gives `SIGNOFF PASS` with 29
+checks and the top with the four tiles inside `SIGNOFF PASS` with 31,
+including its die-area goal (6,282,498 um2 against at most 6,400,000),
+both under the release bars (`release_1_0_1`). Nothing stands open in
+[signoff/pending](signoff/pending). The project's own checks pass on the
+same layout: flat timing across both levels, the clock, edge-output,
+hold-buffer, utilization and channel targets, the timing views against the
+layout, the supply straps' access on the abstract, the four-state reset
+simulation, the scan shift simulation through all 32 chains, the
+equivalence proofs of both levels, the mutant and link reset proofs and the
+link reset rule in the probe bench.
 
 The RTL is frozen at commit d6e633f, and the outline rests on it: tiles of
 632.16 x 1304.10 um and a die of 2663.52 x 2358.72 um, with a strip of
