@@ -43,3 +43,5 @@ top-signoff-3,tg_top,sign-off at the outline (every check passed; goals failed o
 mutants-2,tg_top,probe bench (tile clocks and period macro accesses) and proofs of the two invisible survivors (29 of 30 and 19 of 20; own bench 27 of 30 and 18 of 20),,,,,,,,,mutants_2.rst
 release-1-0,both,make release from a clean checkout of c72d59e (SIGNOFF PASS at both levels under the release bars; own checks pass),0.795,0.000,0.048,0,0,644907,62.6,31034,release_1_0.rst
 mutants-3,tg_top,link reset rule of the pop_due survivor checked in the probe bench and proved from the reset pins (restated for the one-clock tail of a link reset that outlasts a tclk reset; pop_due proof redone under it),,,,,,,,,mutants_3.rst
+top-straps-1,tg_top,final with the TopMetal2 supply straps out to the edges (frozen check against release 1.0: only TopMetal2 changed; strap access on the abstract 63 of 63),0.795,0.000,0.048,0,0,644907,62.6,31034,top_straps_1.rst
+release-1-0-1,both,make release from a clean checkout of 3261453 (SIGNOFF PASS at both levels under the release bars with the capture mode; frozen check passes; own checks pass),0.795,0.000,0.048,0,0,644907,62.6,31034,release_1_0_1.rst

@@ -21,7 +21,7 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 Each figure names the run record in [runs/](runs/) or the bench run that
 made it. The RTL is frozen at commit d6e633f (see the specification,
 Floorplan, Outline at RTL freeze), and every run below was made on it. The
-layout figures of both levels rest on release 1.0.1 (`release_1_0_1`),
+layout figures of both levels rest on release 1.0.1, commit 3261453 (`release_1_0_1`),
 whose layout differs from release 1.0's only in the top's TopMetal2 supply
 straps (`top_straps_1`), so the figures of earlier runs on the same layout
 still stand.
@@ -38,8 +38,8 @@ still stand.
 | tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | | 2.77 ns and 0.40 ns slow, 1.18 ns and 0.17 ns fast, over every flop and macro clock pin (flat, `top_signoff_3`) |
 | edge outputs, port to pin | at most 3.77 ns (specification) | | 3.59 ns slow, 1.50 ns fast, all 1,408 pins (flat, `top_signoff_3`) |
 | hold buffers | under 2% of cell area | 0% | 1.26% of the top, 0.29% block-wide (`top_signoff_3`) |
-| static IR drop | 1.5% per level | 0.11% VDD, 0.09% VSS (`tile_signoff_3`) | 0.19% VDD, 0.19% VSS (`top_signoff_3`) |
-| DRC, LVS, antennas | clean | clean (`tile_signoff_3`) | clean, 862 DRC rules (`top_signoff_3`); the stricter antenna deck clean too |
+| static IR drop | 1.5% per level | 0.11% VDD, 0.09% VSS (`tile_signoff_3`) | 0.19% VDD, 0.19% VSS (`release_1_0_1`) |
+| DRC, LVS, antennas | clean | clean (`tile_signoff_3`) | clean (`release_1_0_1`), with all 862 DRC rules in a run of its own on the same layout; the stricter antenna deck clean on release 1.0's wiring (`top_signoff_3`), which is unchanged |
 | vector interval | at most 2.0 clocks | 2.0 (bench `workload`) | |
 | edges per channel per clock | at least 4 | 4 (bench `workload`) | |
 | FIFO head to offset-zero edge | at most 12 clocks | 10, for every edge (bench `workload`) | |
@@ -49,32 +49,36 @@ still stand.
 | coverage | 90% of lines and branches | passes (`tile_signoff_3`) | 99.6% of lines, 99.5% of branches over the whole RTL (`top_signoff_3`) |
 | scan chains | 32 chains, each within five flops of its clock's even share (specification) | 6 per tile of 718 to 719 flops, each run on through the top | every tclk chain 786 to 791 flops (share 790.5), every lclk chain 540 to 541 (share 540.6) (`top_strip_2`) |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit c72d59e. `make release` on a fresh clone of it, with
+Release 1.0.1 is commit 3261453. `make release` on a fresh clone of it, with
 an empty build folder, rebuilt both levels from the RTL through their ECO
 stages, gave `SIGNOFF PASS` on the tile and on the top under the sign-off
 command's release bars, in which nothing may stand open, passed every own
-check, and wrote the hand-off set with its MANIFEST (`release_1_0`, which
-lists the checksums). Nothing stands open in
-[signoff/pending](signoff/pending). The figures above are those of that
-run.
+check, rebuilt release 1.0's top from its commit and passed the frozen
+check against it, and wrote the hand-off set with its MANIFEST
+(`release_1_0_1`, which lists the checksums and what changed file by file).
+It took 44 minutes.
 
-- Closed: the top at the specification's outline (62.6% of its core, die
-  6.28 mm2 within the 6.4 mm2 goal), the ECO stage of both levels, the scan
-  chains at their clocks' even share, the timing views checked against the
-  layout, and the integration notes, pin order and scan description in the
-  hand-off set.
+- The top's TopMetal2 supply straps run out to its west and east edges,
+  and the abstract no longer blocks TopMetal2, so a chip strap meets every
+  supply pin at the edge (`make check-strap-access`). The frozen check
+  shows that nothing else changed since release 1.0 (`top_straps_1`).
+- The scan capture cycle is specified (one pulse on one clock at 40 ns) and
+  timed at both levels as a third mode, in sign-off, flat timing, the ECO
+  stage and the hand-off SDCs.
+- The hand-off set holds the tile's SPEF and Liberty at each corner, and
+  the integration notes say how a flat chip-level run reads them.
+- The input rule of the pop survivor's proof is checked in the probe bench
+  and proved from the reset pins; as read before it missed a one-clock
+  tail, which the specification now states (`mutants_3`).
 - Open: the edge-output rule rests on 2.7 ns for the vernier's setup, which
-  chip integration has to confirm. One proof of a surviving mutant holds
-  for the group control alone; over the whole tile it is undecided
-  (`mutants_2`).
+  chip integration has to confirm. The pop survivor's proof over the whole
+  tile is still undecided.
 - The hand-off set comes from `make handoff` (or `make release`) in
   `build/handoff`; `sha256sum -c MANIFEST` checks a received copy. The
-  integration notes are [doc/integration.rst](doc/integration.rst).
-- Commits after c72d59e add the probe bench and the mutant proofs
-  (`mutants_2`); they change neither the RTL nor the layout. The
-  repository keeps no tags.
+  integration notes are [doc/integration.rst](doc/integration.rst). Release
+  1.0 was commit c72d59e (`release_1_0`). The repository keeps no tags.
 
 ## Status
 
