@@ -45,3 +45,4 @@ release-1-0,both,make release from a clean checkout of c72d59e (SIGNOFF PASS at 
 mutants-3,tg_top,link reset rule of the pop_due survivor checked in the probe bench and proved from the reset pins (restated for the one-clock tail of a link reset that outlasts a tclk reset; pop_due proof redone under it),,,,,,,,,mutants_3.rst
 top-straps-1,tg_top,final with the TopMetal2 supply straps out to the edges (frozen check against release 1.0: only TopMetal2 changed; strap access on the abstract 63 of 63),0.795,0.000,0.048,0,0,644907,62.6,31034,top_straps_1.rst
 release-1-0-1,both,make release from a clean checkout of 3261453 (SIGNOFF PASS at both levels under the release bars with the capture mode; frozen check passes; own checks pass),0.795,0.000,0.048,0,0,644907,62.6,31034,release_1_0_1.rst
+tile-area-1,tg_tile,area account of the routed tile of release 1.0.1 (event queue 62.4% of cell area with logic split by fan-out; flops 50.2%),,,,,,545938,,33939,tile_area_1.rst

@@ -76,7 +76,17 @@ $(TILE)/reports/tile_final.png: $(TILE_FINAL)/tg_tile.def flow/lib/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=1.0 TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/lib/image.tcl > $(TILE)/logs/tile_final_image.log 2>&1
 
-.PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds tile-views tile-image tile-signoff
+# AREA ACCOUNT
+# The cells of the routed tile by unit and by class, against the floorplan.
+# The rule reads both stages as they stand and never builds them.
+TILE_AREA := $(TILE)/reports/6_final_area_account.txt
+
+$(TILE_AREA): FORCE
+	@mkdir -p $(@D)
+	python3 flow/area_account.py $(CELL_LEF) $(TILE)/1_floorplan.def $(TILE)/6_final.def > $@
+	cat $@
+
+.PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds tile-views tile-image tile-area tile-signoff
 tile-cts: $(TILE)/4_1_cts.def
 tile-global-route: $(TILE)/5_1_global_route.def
 tile-route: $(TILE)/5_2_detailed_route.def
@@ -85,6 +95,7 @@ tile-final: $(TILE_FINAL)/tg_tile.def $(TILE_FINAL)/tg_tile.gds
 tile-gds: $(TILE_FINAL)/tg_tile.gds
 tile-views: $(TILE_VIEW_FILES)
 tile-image: $(TILE)/reports/tile_final.png
+tile-area: $(TILE_AREA)
 
 # The full sign-off of the tile takes tens of minutes.
 tile-signoff: $(TILE_FINAL)/tg_tile.def $(TILE_FINAL)/tg_tile.gds $(TILE)/synth/tg_tile.v

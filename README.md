@@ -155,6 +155,7 @@ ends with a line
 | `make signoff` | both levels from source to GDS, the sign-off command on each, and the project's own checks |
 | `make handoff` | the hand-off set in `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF, the SDC of each mode resolved on the routed top, pin order, scan description, specification, interface, integration notes and model, with a MANIFEST |
 | `make tile-eco`, `make top-eco` | the ECO stage on each level's routed database, with its report in `reports/5_3_eco.txt` |
+| `make tile-area` | the routed tile's cells by unit, by class and by master, in `build/tg_tile/reports/6_final_area_account.txt` |
 | `make check-models`, `make check-models-case` | the top's timing views against flat timing of the routed levels, and the same check on a bad view |
 | `make handoff-cases` | the pin order and scan description scripts on faulty layouts |
 | `make release` | `make signoff` under the sign-off command's release bars, the frozen check, release 1.0's abstract failing the strap check, then `make handoff` |
