@@ -10,7 +10,10 @@ or check that covers it.
 
 Rows 1 to 14 come from the first review of the plan and rows a to e from a
 second one. The rows marked C list where the specification departs from the
-plan, with the case behind each change. Runs are those of the testbench
+plan, with the case behind each change. Rows R1 to R5 come from a review of
+release 1.1's area reductions of the tile (specification, Area), and rows
+T1 and T2 from a review of the top's change that drops the strip
+registers. Runs are those of the testbench
 (Verification plan in the specification).
 
 .. list-table::
@@ -199,6 +202,69 @@ plan, with the case behind each change. Runs are those of the testbench
        hold delay. Any added later stand at the scan-in end of their chains.
      - the RTL has no falling-edge register; scan shift simulation through
        every chain passes
+   * - R1
+     - A tile with no core margin at 301 rows: detailed routing leaves 11
+       shorts between north-edge Metal4 pins and VDD, where the top rail's
+       via stacks meet the TopMetal1 straps, and the rails and Metal5 straps
+       that reach the west and east edges become supply pins. A row of
+       margin on every side instead needs about 304 rows for 68%, about
+       725,000 um2, over the goal.
+     - serious
+     - A row of margin at the north and south edges and one site at the
+       west and east edges: 632.16 x 1137.78 um, 68.4% routed, no routing
+       violation.
+     - tile floorplan check (``supply_pins``), detailed route, targets check
+       (``utilization_tg_tile``); run ``tile_area_2``
+   * - R2
+     - The top's scan segments rounded every tile chain up to the even
+       share. With 3,550 tile flops the top's own three tclk chains came to
+       634 and 635 flops against a share of 641.1, more than five short.
+     - moderate
+     - The chains take the share rounded down or up, and the top's own
+       chains take the rounded-up lengths first.
+     - top floorplan and scan check (``scan_chain_length``)
+   * - R3
+     - The even queues' allocation, from the clock counter through the
+       decrement to this clock's number, the release compare, the rank tree
+       and the grant, became the tile's worst path (-0.81 ns by synthesis's
+       estimate).
+     - minor
+     - None in the RTL. The routed tile meets it, and the specification
+       names the path. A registered clock number took 0.11 ns off at
+       synthesis, but adds a register whose reset no run can see.
+     - tile sign-off timing
+   * - R4
+     - A copy of the tile without the even channels' event delay passes
+       every bench run, because the bench does not judge status reads near
+       an insertion. The claim that the tile's ports behave as before clock
+       for clock had no test.
+     - minor
+     - A lockstep run of the tile against release 1.0.1's tile, with that
+       copy as its failing case.
+     - ``make check-tile-lockstep``, ``make check-tile-lockstep-case``
+   * - R5
+     - Inside an even queue an entry is valid from ``Q(I)`` and an edge
+       waits up to 19 clocks, so an assertion written from the Event queue
+       section would fail there.
+     - minor
+     - The specification says where the queue departs from that section
+       (Area, Why the early write is exact).
+     - none needed
+   * - T1
+     - Without the strip registers a strip of 202 um leaves the top at
+       60.6% of its core less blocks, outside 62% within a point; a strip
+       of 192 um fails setup at global route by 0.688 ns on a detour from
+       group 0's FIFO to the period macro.
+     - moderate
+     - A strip of 196 um: 61.4% routed, setup met.
+     - targets check (``utilization_tg_top``); run ``top_area_1``
+   * - T2
+     - The specification, the constraints' comments and the integration
+       notes still named the strip registers, the 232 um strip and the old
+       outline.
+     - minor
+     - Rewritten from the routed run.
+     - reading
    * - C1
      - The plan's pipeline table gave a latency of 8. The macro read, the
        capture at the macro pins, the strip register and the tile's

@@ -99,7 +99,9 @@ clocks after its insertion, so five bits compare exactly. ``Q(t)`` is the
 set of entries at the start of clock ``t``.
 
 - Insertion. All edges of vector ``n``, on every channel and of both channel
-  parities, are inserted in the same clock ``I(n) = T0 + S(n) + 8``.
+  parities, are inserted in the same clock ``I(n) = T0 + S(n) + 8``. The
+  even channels' queues write their entries in ``I - 1`` with the same
+  outcome (see Area).
 - Release. An edge reaches the pins in clock ``P``. Its entry releases it in
   clock ``R = P - 1``, so the release clock is at least ``I(n) + 1``. In each
   clock at most one entry of each edge type matches, so a channel releases up
@@ -418,28 +420,30 @@ Clock numbers count from the pop clock ``S`` of one vector.
      - pop, phase and next start, ``rd_valid`` and ``rd_set`` registered
    * - S+1
      - top
-     - even offset address ``{0, set}`` registered beside the macros
+     - read request registered in the group's slice
    * - S+2
      - top
-     - even read clocked into the macros, odd address registered
+     - even offset address ``{0, set}`` registered beside the macros
    * - S+3
      - top
-     - even words captured at the macro pins, odd read clocked
+     - even read clocked into the macros, odd address registered
    * - S+4
      - top
-     - even words registered in the strip, odd words captured
+     - even words captured at the macro pins, odd read clocked
    * - S+5
      - tile
-     - even words registered at the tile's north edge, odd words in the strip
+     - even words registered at the tile's north edge, straight from the
+       capture registers, odd words captured
    * - S+6
      - tile
      - even adders, odd words registered at the north edge
    * - S+7
      - tile
-     - odd adders, even sums wait one register
+     - odd adders, even channels' queues written (see Area, Why the early
+       write is exact)
    * - S+8
      - tile
-     - insertion: collision, allocation, counters
+     - insertion: collision and allocation of the odd channels, counters
    * - S+9 and later
      - tile
      - release match, output registers
@@ -661,6 +665,146 @@ at 6 (run ``tile_channels``). Seven channels come nearest the estimate of
 card needs 32 from each of its eight chips. ``CHANNELS`` therefore stays at
 8. The tile is 13% over its estimate and well within its locked ceiling of
 50,000 cells.
+
+Area
+----
+
+Release 1.0 closed with a tile of 632.16 x 1304.10 um (0.824 mm2), 18%
+above the planned 0.70 mm2, and a die of 6.28 mm2 against the planned
+5.5 mm2. The excess is in the tiles, since the tile row sets the die's
+height below the strip and the macro row. Release 1.1 brings the tile to at
+most 720,000 um2 and the die to at most 5,850,000 um2 with the same function,
+ports and targets.
+
+Accounting of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed tile of release 1.0.1 holds 545,938 um2 of cells (run
+``tile_area_1``, made by ``make tile-area``). Flops take 273,967 um2 (4,310
+scan flops) and logic, repair and the clock tree the rest. The event queues
+take 62% of the area. The flops that the reductions below look at are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - count
+     - um2
+   * - queue entries (valid, due, type, release clock, fine code)
+     - 1,824
+     - 115,835
+   * - queue free ranks, four one-hot words of 12 bits a channel
+     - 384
+     - 24,386
+   * - adder sum and even wait registers
+     - 544
+     - 34,568
+
+Timing-driven placement adds 4,094 setup buffers (29,698 um2), mostly on
+the new edges' release clocks and fine codes, which fan out to every entry
+of two queues.
+
+Reductions
+~~~~~~~~~~
+
+Each change keeps the behaviour at the tile's ports clock for clock. The
+savings are those measured on the tile at synthesis (run ``tile_area_2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause
+     - saving
+     - effect on timing
+   * - release match by compare: an entry releases when its release clock
+       equals the number of this clock, so the due bit of each entry and the
+       immediate flag of each new edge go
+     - a register that held a compare that is cheaper to redo
+     - 128 flops, 11,200 um2 at synthesis
+     - a 5-bit compare on the release path, which has over 2 ns to spare
+   * - free ranks built in the insertion clock from the entries' valid bits,
+       in parallel with the collision compare
+     - a register that held what the insertion clock can rebuild
+     - 384 flops
+     - the rank tree (about 10 gates) runs beside the compare, which is the
+       longer branch before allocation
+   * - even channels write their queues one clock early, from the adder's
+       sum register, and allocate against the entries that stay after that
+       clock's releases
+     - the wait register only delayed the even sums to the odd channels'
+       clock
+     - 256 flops, less 24 that delay the even channels' counter events
+     - none on the adders; the early queues add the release compare to the
+       rank tree, and their allocation (from the clock counter through the
+       compare, the rank tree and the grant) is the tile's worst path
+   * - one site of margin at the tile's west and east edges instead of
+       3.84 um
+     - the margin only kept the rails and Metal5 straps off the edge, which
+       one site does as well
+     - 7,600 um2 of core at the same die
+     - none
+
+The three RTL changes together took synthesis from 440,082 to 398,789 um2
+and the registers from 4,310 to 3,566, and holding only the odd channels'
+enables for the adders' second clock took 16 more. Placed and routed at
+299 rows with the old margin, the tile came to 69.7% of its core, over the
+68% within a point. Without any margin the rails' via stacks shorted the
+north edge's Metal4 pins and the rails became supply pins, so a row stays
+at the north and south edges (run ``tile_area_2``).
+
+The margin at the north and south edges is still needed. A tile with a row
+of margin on every side needs about 304 rows for 68%, about 725,000 um2, so
+the area goal rests on the narrower west and east margins.
+
+Why the early write is exact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An even channel's queue writes vector ``n``'s edges in clock ``I - 1``. Its
+free entries are those of ``Q(I - 1)`` with the entries that release in
+``I - 1`` added, which is the free set of ``Q(I)``, because no other
+insertion reaches the channel between the two clocks (vectors start at
+least two clocks apart). The collision compare reads ``Q(I - 1)``, which
+holds the entries of ``Q(I)`` and those that release in ``I - 1``. A new
+edge's release clock lies from ``I + 1`` to ``I + 18``, and the entries that
+release in ``I - 1`` hold ``I - 1``, which no new edge can match modulo 32.
+The new entries release no earlier than ``I + 1``, so writing them a clock
+early releases nothing early. The collision and overflow events of an even
+channel wait one register, so that every channel counts in the same clock
+as before.
+
+Inside an even channel's queue the Lifetime rule therefore reads one clock
+earlier: a new entry is valid from ``Q(I)``, an entry released in ``I - 1``
+is taken again in ``I - 1``, and an edge waits up to 19 clocks, which five
+bits still compare exactly. Only the ports follow the Event queue section
+to the letter, and an assertion inside a queue must allow for this.
+
+The top
+~~~~~~~
+
+The offset words passed three registers between a macro and the adders:
+the capture register at the macro pins, a register in the strip and the
+tile's north-edge register. In release 1.0.1's flat timing the wire from
+the capture register to the strip had at least 3.4 ns of setup slack and
+the wire from the strip to the tile at least 2.7 ns, so the strip register
+split a wire that fits in one clock. Release 1.1 drops it and registers the
+tile's read request once more in the group's slice, so the words still
+reach the tile's north edge in clock S+5 (Pipeline). This removes 1,024
+flops and adds 32.
+
+The top needs this. With the smaller tiles alone, the top's routed cells
+came to 63.8% of its core less blocks at a strip of 232 um, and a taller
+strip would have taken the die over 5,850,000 um2 (run ``top_area_1``).
+Without the strip registers the strip shrinks until the top is back at
+62%.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+Eight channels of 12 entries, four edges per channel per clock, one vector
+every two clocks, the 10-clock latency from pop to the pins, the ports, the
+status map, full scan, the clock gate per tile and the reset behaviour all
+stay. The bench and the model are those of release 1.0.1.
 
 Floorplan
 ---------

@@ -1,15 +1,15 @@
 // Event queue of one channel with its edge output registers.
 module tg_event_queue #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 12,
+  parameter bit EARLY   = 1'b0          // writes one clock ahead of the insertion clock
 ) (
   input  logic        clock,
   input  logic        rst_n,
-  input  logic        insert,           // vector insertion clock
+  input  logic        insert,           // insertion clock, or the clock before it if EARLY
   input  logic [3:0]  new_valid,
   input  logic [19:0] new_release,      // release clock of type e in bits 5e+4:5e
   input  logic [39:0] new_fine,
-  input  logic [3:0]  new_immediate,    // release clock is the next clock
-  input  logic [4:0]  release_next,     // number of the next clock, modulo 32
+  input  logic [4:0]  release_now,      // number of this clock, modulo 32
   output logic [3:0]  edge_valid,
   output logic [39:0] edge_fine,
   output logic [2:0]  collision_events,
@@ -21,13 +21,16 @@ module tg_event_queue #(
   // An entry keeps the release clock modulo 32. A queued edge releases within
   // 18 clocks of the clock counter, so the five bits compare exactly.
   logic [ENTRIES-1:0] entry_valid;
-  logic [ENTRIES-1:0] entry_due;
   logic [1:0]         entry_type    [ENTRIES];
   logic [4:0]         entry_release [ENTRIES];
   logic [9:0]         entry_fine    [ENTRIES];
   logic [ENTRIES-1:0] releasing;
 
-  assign releasing = entry_valid & entry_due;
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      releasing[i] = entry_valid[i] && entry_release[i] == release_now;
+    end
+  end
 
   // COLLISION
   // Each entry compares its release clock with the new edge of its own type
@@ -53,14 +56,13 @@ module tg_event_queue #(
   end
 
   // FREE ENTRY RANKS
-  // free_rank[k] marks the free entry with k free entries below it. Insertions
-  // are at least two clocks apart, so the ranks for the next clock are built
-  // from the entries that stay after this clock's releases and are registered.
-  logic [ENTRIES-1:0] free_next;
-  logic [ENTRIES-1:0] rank_next [4];
-  logic [ENTRIES-1:0] free_rank [4];
+  // rank[k] marks the free entry with k free entries below it. An early queue
+  // allocates in the clock before the insertion clock, so an entry that
+  // releases in this clock counts as free, as it will be in the next one.
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] rank [4];
 
-  assign free_next = ~entry_valid | releasing;
+  assign free = EARLY ? ~entry_valid | releasing : ~entry_valid;
 
   // Count the free entries up to each entry as "at least 1 to 4" flags, in a
   // prefix tree to keep the count shallow.
@@ -75,7 +77,7 @@ module tg_event_queue #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      free_upto[i] = {3'b0, free_next[i]};
+      free_upto[i] = {3'b0, free[i]};
     end
     for (int span = 1; span < ENTRIES; span = 2 * span) begin
       for (int i = 0; i < ENTRIES; i++) begin
@@ -88,19 +90,7 @@ module tg_event_queue #(
       logic [4:0] below;
       below = i == 0 ? 5'b00001 : {free_upto[i-1], 1'b1};
       for (int k = 0; k < 4; k++) begin
-        rank_next[k][i] = free_next[i] && below[k] && !below[k+1];
-      end
-    end
-  end
-
-  always_ff @(posedge clock or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        free_rank[k] <= ENTRIES'(1) << k;
-      end
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        free_rank[k] <= rank_next[k];
+        rank[k][i] = free[i] && below[k] && !below[k+1];
       end
     end
   end
@@ -110,12 +100,12 @@ module tg_event_queue #(
   logic [3:0]         overflow;
 
   always_comb begin
-    logic [1:0] rank;
-    rank = 2'd0;
+    logic [1:0] taken_ranks;
+    taken_ranks = 2'd0;
     for (int e = 0; e < 4; e++) begin
-      grant[e] = request[e] ? free_rank[rank] : '0;
-      overflow[e] = request[e] && !(|free_rank[rank]);
-      rank = rank + 2'(request[e]);
+      grant[e] = request[e] ? rank[taken_ranks] : '0;
+      overflow[e] = request[e] && !(|rank[taken_ranks]);
+      taken_ranks = taken_ranks + 2'(request[e]);
     end
   end
 
@@ -148,18 +138,15 @@ module tg_event_queue #(
     logic [1:0] taken_type;
     logic [4:0] taken_release;
     logic [9:0] written_fine;
-    logic       taken_immediate;
 
     always_comb begin
       taken_release = '0;
       written_fine = '0;
-      taken_immediate = 1'b0;
       for (int e = 0; e < 4; e++) begin
         granted[e] = grant[e][i];
         written[e] = grant[e][i] || (arriving[e] && hit[e][i]);
         if (granted[e]) begin
           taken_release = taken_release | new_release[5*e +: 5];
-          taken_immediate = taken_immediate | new_immediate[e];
         end
         if (written[e]) begin
           written_fine = written_fine | new_fine[10*e +: 10];
@@ -174,15 +161,6 @@ module tg_event_queue #(
         entry_valid[i] <= 1'b0;
       end else begin
         entry_valid[i] <= (entry_valid[i] && !releasing[i]) || taken;
-      end
-    end
-
-    // Precompute the match with the next clock, so release needs no compare.
-    always_ff @(posedge clock) begin
-      if (taken) begin
-        entry_due[i] <= taken_immediate;
-      end else begin
-        entry_due[i] <= entry_release[i] == release_next;
       end
     end
 

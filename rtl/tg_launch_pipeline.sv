@@ -15,6 +15,7 @@ module tg_launch_pipeline #(
   output logic [4:0]                      adder_base,
   output logic [16:0]                     adder_fraction,
   output logic [4*((CHANNELS+1)/2)-1:0]   adder_enable,
+  output logic                            insert_early,
   output logic                            insert,
   output logic                            pipeline_idle
 );
@@ -23,6 +24,7 @@ module tg_launch_pipeline #(
 
   // STAGE VALID BITS
   // stage_valid[k] is high k clocks after a pop, and stage 8 is the insertion.
+  // The even channels' queues write in stage 7.
   logic [8:1] stage_valid;
 
   always_ff @(posedge clock or negedge rst_n) begin
@@ -34,6 +36,7 @@ module tg_launch_pipeline #(
   end
 
   assign rd_valid = stage_valid[1];
+  assign insert_early = stage_valid[7];
   assign insert = stage_valid[8];
   assign pipeline_idle = !(|stage_valid);
 
@@ -61,7 +64,7 @@ module tg_launch_pipeline #(
   logic [4:0]            late_base;
   logic [16:0]           late_fraction;
   logic [4*CHANNELS-1:0] late_enable;
-  logic [4*CHANNELS-1:0] adder_channel_enable;
+  logic [4*PAIRS-1:0]    odd_enable;
 
   // Release clock base S+9, modulo 32 as the queues keep it, and the
   // rounding half of 2^-11 clock.
@@ -87,16 +90,29 @@ module tg_launch_pipeline #(
     if (stage_valid[5]) begin
       adder_base <= late_base;
       adder_fraction <= late_fraction;
-      adder_channel_enable <= late_enable;
+    end
+  end
+
+  // The even adders run in stage 6 and still read the late enables, so
+  // only the odd channels' enables are held for stage 7.
+  for (genvar m = 0; m < PAIRS; m++) begin : g_odd
+    if (2 * m + 1 < CHANNELS) begin : g_held
+      always_ff @(posedge clock) begin
+        if (stage_valid[5]) begin
+          odd_enable[4*m +: 4] <= late_enable[4*(2*m+1) +: 4];
+        end
+      end
+    end else begin : g_none
+      assign odd_enable[4*m +: 4] = 4'b0;
     end
   end
 
   // ADDER LANE ENABLES
   for (genvar m = 0; m < PAIRS; m++) begin : g_pair
     if (2 * m + 1 < CHANNELS) begin : g_both
-      assign adder_enable[4*m +: 4] = stage_valid[7] ? adder_channel_enable[4*(2*m+1) +: 4] : adder_channel_enable[4*(2*m) +: 4];
+      assign adder_enable[4*m +: 4] = stage_valid[7] ? odd_enable[4*m +: 4] : late_enable[4*(2*m) +: 4];
     end else begin : g_even
-      assign adder_enable[4*m +: 4] = stage_valid[7] ? 4'b0 : adder_channel_enable[4*(2*m) +: 4];
+      assign adder_enable[4*m +: 4] = stage_valid[7] ? 4'b0 : late_enable[4*(2*m) +: 4];
     end
   end
 

@@ -190,6 +190,7 @@ module tg_tile #(
   logic [4:0]         adder_base;
   logic [16:0]        adder_fraction;
   logic [4*PAIRS-1:0] adder_enable;
+  logic               insert_early;
   logic               insert;
 
   tg_launch_pipeline #(
@@ -208,53 +209,58 @@ module tg_tile #(
     .adder_base     (adder_base),
     .adder_fraction (adder_fraction),
     .adder_enable   (adder_enable),
+    .insert_early   (insert_early),
     .insert         (insert),
     .pipeline_idle  (pipeline_idle)
   );
 
   // EDGE ADDERS
-  // Indexed by channel: an even channel takes its adder's wait register and
-  // an odd channel the sum register.
-  logic [3:0]  sum_valid     [2*PAIRS];
-  logic [19:0] sum_release   [2*PAIRS];
-  logic [39:0] sum_fine      [2*PAIRS];
-  logic [3:0]  sum_immediate [2*PAIRS];
+  // Each adder's sum register holds the even channel's edges in stage 7 and
+  // the odd channel's in stage 8.
+  logic [3:0]  sum_valid   [PAIRS];
+  logic [19:0] sum_release [PAIRS];
+  logic [39:0] sum_fine    [PAIRS];
 
   for (genvar m = 0; m < PAIRS; m++) begin : g_adder
     tg_edge_adder u_adder (
-      .clock          (clock),
-      .offset_word    (offset_q[64*m +: 64]),
-      .base           (adder_base),
-      .fraction       (adder_fraction),
-      .lane_enable    (adder_enable[4*m +: 4]),
-      .sum_valid      (sum_valid[2*m+1]),
-      .sum_release    (sum_release[2*m+1]),
-      .sum_fine       (sum_fine[2*m+1]),
-      .sum_immediate  (sum_immediate[2*m+1]),
-      .wait_valid     (sum_valid[2*m]),
-      .wait_release   (sum_release[2*m]),
-      .wait_fine      (sum_fine[2*m]),
-      .wait_immediate (sum_immediate[2*m])
+      .clock       (clock),
+      .offset_word (offset_q[64*m +: 64]),
+      .base        (adder_base),
+      .fraction    (adder_fraction),
+      .lane_enable (adder_enable[4*m +: 4]),
+      .sum_valid   (sum_valid[m]),
+      .sum_release (sum_release[m]),
+      .sum_fine    (sum_fine[m])
     );
   end
 
   // CHANNELS
+  // Queued edges live only while the clock counter runs, so the number of
+  // this clock is the counter's next value less one.
   logic [CHANNELS-1:0]    occupied;
   logic [32*CHANNELS-1:0] channel_words;
+  logic [4:0]             release_now;
+
+  assign release_now = release_next - 5'd1;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    localparam bit EVEN = c % 2 == 0;
+
     logic [2:0] collision_events;
     logic [2:0] overflow_events;
+    logic [2:0] collision_count_in;
+    logic [2:0] overflow_count_in;
 
-    tg_event_queue u_queue (
+    tg_event_queue #(
+      .EARLY (EVEN)
+    ) u_queue (
       .clock            (clock),
       .rst_n            (rst_n),
-      .insert           (insert),
-      .new_valid        (sum_valid[c]),
-      .new_release      (sum_release[c]),
-      .new_fine         (sum_fine[c]),
-      .new_immediate    (sum_immediate[c]),
-      .release_next     (release_next),
+      .insert           (EVEN ? insert_early : insert),
+      .new_valid        (sum_valid[c/2]),
+      .new_release      (sum_release[c/2]),
+      .new_fine         (sum_fine[c/2]),
+      .release_now      (release_now),
       .edge_valid       (edge_valid[4*c +: 4]),
       .edge_fine        (edge_fine[40*c +: 40]),
       .collision_events (collision_events),
@@ -262,12 +268,35 @@ module tg_tile #(
       .occupied         (occupied[c])
     );
 
+    // An even channel's events wait one clock, so that every channel counts
+    // in the same clock.
+    if (EVEN) begin : g_delay
+      logic [2:0] collision_delayed;
+      logic [2:0] overflow_delayed;
+
+      always_ff @(posedge clock or negedge rst_n) begin
+        if (!rst_n) begin
+          collision_delayed <= '0;
+          overflow_delayed <= '0;
+        end else begin
+          collision_delayed <= collision_events;
+          overflow_delayed <= overflow_events;
+        end
+      end
+
+      assign collision_count_in = collision_delayed;
+      assign overflow_count_in = overflow_delayed;
+    end else begin : g_direct
+      assign collision_count_in = collision_events;
+      assign overflow_count_in = overflow_events;
+    end
+
     tg_channel_counters u_counters (
       .clock            (clock),
       .rst_n            (rst_n),
       .clear            (clear_counters),
-      .collision_events (collision_events),
-      .overflow_events  (overflow_events),
+      .collision_events (collision_count_in),
+      .overflow_events  (overflow_count_in),
       .collision_count  (channel_words[32*c+16 +: 16]),
       .overflow_count   (channel_words[32*c +: 16])
     );

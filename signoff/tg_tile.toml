@@ -149,3 +149,9 @@ input_ns = [0.1, 16.0]
 name = "scan_out*"
 modes = ["shift", "capture"]
 output_ns = [0.0, 16.0]
+
+# Release 1.1: the tile at the specification's planned 0.7 mm2 (see the
+# specification, Area). The locked outline goal above it stays as well.
+[[goal]]
+figure = "die_area_um2"
+max = 720000

@@ -55,13 +55,14 @@ proc find_site {name} {
 }
 
 # A die at the origin that comes nearest to width x height microns, with a
-# core of whole rows and sites and a margin of at least margin on each side.
-proc floorplan_from_die {width height margin site_name} {
+# core of whole rows and sites and margins of at least margin_x on the west
+# and east sides and margin_y on the south and north sides.
+proc floorplan_from_die {width height margin_x margin_y site_name} {
     set site [find_site $site_name]
     set site_width [microns [$site getWidth]]
     set row_height [microns [$site getHeight]]
-    set margin_x [expr {ceil($margin / $site_width) * $site_width}]
-    set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+    set margin_x [expr {ceil($margin_x / $site_width) * $site_width}]
+    set margin_y [expr {ceil($margin_y / $row_height) * $row_height}]
     set sites [expr {round(($width - 2 * $margin_x) / $site_width)}]
     set rows [expr {round(($height - 2 * $margin_y) / $row_height)}]
     set die_x [expr {$sites * $site_width + 2 * $margin_x}]

@@ -5,7 +5,7 @@ open_netlist $netlist
 read_constraints
 
 # OUTLINE AND ROWS
-floorplan_from_die $tile_width $tile_height $core_margin $kit_site
+floorplan_from_die $tile_width $tile_height $core_margin_x $core_margin_y $kit_site
 make_kit_tracks
 set_routing_layers -signal $signal_layers
 

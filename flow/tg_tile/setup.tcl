@@ -5,11 +5,17 @@ set flow_free_ports {test_mode scan_en}
 
 # OUTLINE
 # Four tiles and their 20 um channels fit the die's width, so the tile's
-# width stays at 632 um. The height gives 343 rows, which hold the routed
-# cell area of the tile, clock tree and repairs included, at 67.3%.
+# width stays at 632 um. The height gives 299 rows, which hold the routed
+# cell area of the tile, clock tree and repairs included, at 68%, within
+# a die of at most 720,000 um2.
 set tile_width      632.16
-set tile_height     1304.10
-set core_margin     3.78
+set tile_height     1137.78
+# The rows stop one site short of the west and east edges, so that the
+# rails and Metal5 straps do not reach the edge and become supply pins. A
+# row of margin stays at the north and south edges, whose Metal4 pins would
+# otherwise meet the via stacks of the last rails.
+set core_margin_x   0.48
+set core_margin_y   3.78
 set utilization_max 68.0          ;# percent of the core, routed
 
 # LAYERS
