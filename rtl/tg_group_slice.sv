@@ -155,13 +155,30 @@ module tg_group_slice #(
   assign period_set = period_write ? write_set : read_set;
 
   // OFFSET TABLES
+  // The tile's read request waits one register here, so that the words come
+  // to the tile's north edge from the capture registers in clock S+5.
+  logic       read_valid;
+  logic [6:0] read_set_q;
+
+  always_ff @(posedge tclk or negedge tclk_reset_n) begin
+    if (!tclk_reset_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge tclk) begin
+    read_set_q <= rd_set;
+  end
+
   for (genvar m = 0; m < PAIRS; m++) begin : g_bank
     tg_offset_bank u_bank (
       .tclk         (tclk),
       .reset_n      (tclk_reset_n),
       .test_mode    (test_mode),
-      .read_valid   (rd_valid),
-      .read_set     (rd_set),
+      .read_valid   (read_valid),
+      .read_set     (read_set_q),
       .write_valid  (offset_write[m]),
       .write_parity (offset_parity),
       .write_set    (write_set),

@@ -1,10 +1,10 @@
-// One offset macro with its input, capture and strip registers.
+// One offset macro with its input and capture registers.
 module tg_offset_bank (
   input  logic        tclk,
   input  logic        reset_n,        // tclk reset
   input  logic        test_mode,
 
-  // read request from the tile, high in clock S+1
+  // read request, high in clock S+2
   input  logic        read_valid,
   input  logic [6:0]  read_set,
 
@@ -70,14 +70,16 @@ module tg_offset_bank (
     .read_data    (read_data)
   );
 
-  // CAPTURE AND STRIP
+  // CAPTURE
   // The capture register sits at the macro pins and does nothing else, since
-  // the macro's clock-to-output takes most of the clock.
+  // the macro's clock-to-output takes most of the clock. It drives the tile's
+  // north edge directly, a wire of about 1 mm that has the next clock.
   logic [63:0] capture;
 
   always_ff @(posedge tclk) begin
     capture <= read_data;
-    offset_word <= capture;
   end
+
+  assign offset_word = capture;
 
 endmodule

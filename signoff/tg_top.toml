@@ -174,3 +174,9 @@ scheme = "qualified"
 from = ["g_group[*].u_slice.u_fifo.storage"]
 to = ["g_group[*].u_slice.u_fifo.head_word"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# Release 1.1: the die with the smaller tiles (see the specification, Area).
+# The locked outline goal stays as well.
+[[goal]]
+figure = "die_area_um2"
+max = 5850000

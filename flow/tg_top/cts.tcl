@@ -207,8 +207,14 @@ foreach iterm $sinks {
     }
 }
 
-# A strip tap stands at the centre of its registers.
+# A strip tap stands at the centre of its registers. A half of a tile's
+# width that holds no tclk register of the strip gets no tap.
 foreach net $strip_taps {
+    if {[llength [$net getITerms]] == 0} {
+        puts "no strip registers for [$net getName]"
+        odb::dbNet_destroy $net
+        continue
+    }
     regexp {clock_tap_strip_(\d)_(\d)_net} [$net getName] -> index half
     set places [lmap iterm [$net getITerms] { box_centre [[$iterm getInst] getBBox] }]
     set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]

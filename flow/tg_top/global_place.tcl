@@ -143,7 +143,10 @@ foreach in_port [bus_bits scan_in] {
 }
 
 # Every chain of a clock is held to the even share of the clock's flops,
-# those in the tiles included. A tile chain's segment makes up the rest.
+# those in the tiles included, as the share rounded down or up. A tile
+# chain's segment makes up the rest. The top's own chains, which share what
+# is left evenly, take the rounded-up lengths first, so that they never
+# fall a flop short of the share when the tile chains take them all.
 set segment_sizes {}
 dict for {clock chains} $scan_chains {
     set total [llength [dict get $clock_flops $clock]]
@@ -154,12 +157,14 @@ dict for {clock chains} $scan_chains {
         incr total $length
         incr count
     }
-    set share [expr {($total + $count - 1) / $count}]
-    dict for {chain entry} $tile_chains {
-        lassign $entry tile index tile_clock length
-        if {$tile_clock eq $clock} {
-            dict set segment_sizes $chain [expr {max(1, $share - $length)}]
-        }
+    set share [expr {$total / $count}]
+    set longer [expr {max(0, $total % $count - [llength $chains])}]
+    foreach chain [lsort -integer [dict keys $tile_chains]] {
+        lassign [dict get $tile_chains $chain] tile index tile_clock length
+        if {$tile_clock ne $clock} continue
+        set target [expr {$share + ($longer > 0 ? 1 : 0)}]
+        incr longer -1
+        dict set segment_sizes $chain [expr {max(1, $target - $length)}]
     }
 }
 
