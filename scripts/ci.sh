@@ -28,9 +28,7 @@ step() {
 # A sign-off run exits non-zero on FAIL or ERROR; OPEN and PARTIAL exit 0.
 
 # An own check passes, or is open when every item that it fails stands in
-# the pending list as PREFIX/ITEM. The list is signoff/pending, or
-# tb/pending while the bench is locked, since the sign-off command reads
-# one list only. A failure that names no item is a failure.
+# signoff/pending as PREFIX/ITEM. A failure that names no item is a failure.
 own_check() {
     local prefix=$1
     shift
@@ -48,10 +46,10 @@ own_check() {
     fi
     local item open=1
     for item in $items; do
-        if grep -qsE "^$prefix/$item[[:space:]]" signoff/pending tb/pending; then
-            echo "open: $prefix/$item is listed in the pending list"
+        if grep -qE "^$prefix/$item[[:space:]]" signoff/pending 2>/dev/null; then
+            echo "open: $prefix/$item is listed in signoff/pending"
         else
-            echo "not listed in the pending list: $prefix/$item"
+            echo "not listed in signoff/pending: $prefix/$item"
             open=0
         fi
     done
