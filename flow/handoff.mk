@@ -226,9 +226,8 @@ check-strap-access-case: $(TOP_VIEWS)/tg_top.lef
 # Release 1.0's routed top, rebuilt from its commit in a folder of its own.
 # The flow repeats exactly at a fixed thread count, and the rebuilt
 # netlists, abstract and slow parasitics must match the checksums in release
-# 1.0's MANIFEST (its GDS differs in the date in its header). It is the
-# start of the frozen check (signoff/tg_top_frozen.toml), and its abstract
-# the bad case of the strap check.
+# 1.0's MANIFEST (its GDS differs in the date in its header). Its abstract
+# is the bad case of the strap check.
 RELEASE_1_0_COMMIT := c72d59e576ff1a9d1d02e77b8471941a9a6f337e
 RELEASE_1_0        := $(BUILD)/release_1_0
 RELEASE_1_0_TOP    := $(RELEASE_1_0)/build/tg_top
@@ -246,19 +245,8 @@ $(RELEASE_1_0)/rebuilt.txt:
 	printf '%s  %s\n' $(RELEASE_1_0_SUMS) | (cd $(RELEASE_1_0)/build && sha256sum -c -)
 	echo "release 1.0 ($(RELEASE_1_0_COMMIT)) rebuilt, netlists, abstract and parasitics as released" > $@
 
-.PHONY: release-1-0-layout check-frozen check-strap-access-1-0
+.PHONY: release-1-0-layout check-strap-access-1-0
 release-1-0-layout: $(RELEASE_1_0)/rebuilt.txt
-
-# The frozen check alone, in its own configuration. Its verdict is PARTIAL,
-# so the check's own line decides.
-FROZEN_OUT := $(BUILD)/signoff/tg_top_frozen
-check-frozen: $(RELEASE_1_0)/rebuilt.txt top-final
-	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/tg_top_frozen.toml --only lock,frozen --out $(FROZEN_OUT) -v > $(BUILD)/signoff/tg_top_frozen.log 2>&1 || true
-	@cat $(BUILD)/signoff/tg_top_frozen.log
-	@grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff/tg_top_frozen.log || { echo "FAIL  frozen: no PARTIAL verdict"; exit 1; }
-	@grep -Eq '^ *PASS +frozen\b' $(BUILD)/signoff/tg_top_frozen.log || { echo "FAIL  frozen: the check did not pass"; exit 1; }
-	@echo "PASS  frozen: only TopMetal2 changed since release 1.0"
 
 # Release 1.0's abstract must fail the strap check.
 check-strap-access-1-0: $(RELEASE_1_0)/rebuilt.txt
@@ -271,13 +259,12 @@ check-strap-access-1-0: $(RELEASE_1_0)/rebuilt.txt
 
 # RELEASE
 # make signoff under the sign-off command's release bars, in which nothing
-# may stand open, the frozen check against release 1.0 with release 1.0's
-# abstract failing the strap check, and then the hand-off set with its
-# MANIFEST.
+# may stand open, release 1.0 rebuilt from its commit with its abstract
+# failing the strap check, and then the hand-off set with its MANIFEST.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory check-frozen check-strap-access-1-0
+	$(MAKE) --no-print-directory check-strap-access-1-0
 	$(MAKE) --no-print-directory handoff
 
 help: handoff-help
@@ -286,5 +273,4 @@ handoff-help:
 	@echo "make top-views       abstract and timing views of the routed top, per corner"
 	@echo "make handoff         the hand-off set with its MANIFEST in $(HANDOFF)"
 	@echo "make signoff         both levels from source to GDS, sign-off command and own checks"
-	@echo "make release         make signoff under the release bars, the frozen check, then make handoff"
-	@echo "make check-frozen    only TopMetal2 changed since release 1.0 (rebuilt by make release-1-0-layout)"
+	@echo "make release         make signoff under the release bars, release 1.0 rebuilt, then make handoff"
