@@ -119,6 +119,7 @@ include flow/tg_top/back.mk
 include tests/checks.mk
 include tests/mutants/mutants.mk
 include tests/channels4.mk
+include tests/lockstep.mk
 include flow/targets.mk
 include flow/handoff.mk
 include flow/models.mk

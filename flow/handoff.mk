@@ -146,7 +146,7 @@ SIGNOFF_JOBS := 8
 SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-equiv-tile check-equiv-top \
                   check-flat-timing check-targets check-models check-models-case \
                   check-strap-access check-strap-access-case check-mutant-proofs \
-                  check-link-reset-rule check-link-reset-rule-case
+                  check-link-reset-rule check-link-reset-rule-case check-tile-lockstep check-tile-lockstep-case
 
 # The scan check of the top reads the routed database here, not the placed
 # one that CI has at that point of its run.

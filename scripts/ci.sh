@@ -62,6 +62,8 @@ step tile_function     signoff run signoff/tg_tile.toml --only lock,design --out
 step channels4         make bench-channels4
 step reset_x           make check-reset-x
 step check_cases       make check-cases
+step tile_lockstep     make check-tile-lockstep
+step tile_lockstep_case make check-tile-lockstep-case
 step mutant_proofs     make check-mutant-proofs
 step link_reset_rule   make check-link-reset-rule
 step link_reset_case   make check-link-reset-rule-case
