@@ -222,3 +222,29 @@ proc read_view_constraints {view_dir} {
     set ::clock_tree_built 1
     read_constraints
 }
+
+# PORT BUFFERS
+# Every port that switches keeps a buffer of its own, as its only load.
+# Ports that buffer_ports passed over get one here, and the buffers are
+# dont_touch, so that no repair connects logic to a port directly. Returns
+# the number of buffers.
+proc keep_port_buffers {static_ports} {
+    set block [ord::get_db_block]
+    set port_buffers {}
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || $port in $static_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+        set others [lmap iterm [$net getITerms] { $iterm getInst }]
+        if {[llength $others] != 1 || ![regexp $::kit_buffer_pattern [[[lindex $others 0] getMaster] getName]]} {
+            set name [string map {[ _ ] _} $port]
+            insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -buffer_name port_$name -net_name port_net_$name
+            set others [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+        }
+        lappend port_buffers [[lindex $others 0] getName]
+    }
+    set_dont_touch [get_cells $port_buffers]
+    return [llength $port_buffers]
+}
+

@@ -10,6 +10,9 @@ read_kit_wires
 # nets, since the flow leaves scan_en free of case analysis.
 estimate_parasitics -placement
 buffer_ports
+
+# Every port that switches keeps a buffer of its own.
+puts "port buffers: [keep_port_buffers {tclk test_mode}]"
 repair_design
 
 # LEGAL PLACEMENT

@@ -72,25 +72,9 @@ detailed_placement
 estimate_parasitics -placement
 buffer_ports
 
-# Every port that switches keeps a buffer of its own. Ports that the step
-# above passed over get one here, and repairs may not take them away.
+# Every port that switches keeps a buffer of its own.
+puts "port buffers: [keep_port_buffers {tclk lclk test_mode}]"
 set block [ord::get_db_block]
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND} || $port in {tclk lclk test_mode}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
-    set others [lmap iterm [$net getITerms] { $iterm getInst }]
-    if {[llength $others] != 1 || ![regexp $kit_buffer_pattern [[[lindex $others 0] getMaster] getName]]} {
-        set name [string map {[ _ ] _} $port]
-        insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -buffer_name port_$name -net_name port_net_$name
-        set others [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
-    }
-    lappend port_buffers [[lindex $others 0] getName]
-}
-set_dont_touch [get_cells $port_buffers]
-puts "port buffers: [llength $port_buffers]"
 
 # Each edge output runs straight from its tile pin to its port buffer. Any
 # cell on that wire adds to the edge's delay at the slow corner, where the
