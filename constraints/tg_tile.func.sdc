@@ -44,9 +44,9 @@ set fanout_in [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max [expr {$period - 4.0}] $fanout_in
 set_input_delay {*}$outside -min $min_in $fanout_in
 
-# Offset words are launched from registers in the strip and cross the rest
-# of it in one clock (S+5 for even words), so they arrive late and the tile
-# keeps 1.9 ns.
+# Offset words are launched from the capture registers at the macro pins
+# and cross the channel and the strip in one clock (S+5 for even words), so
+# they arrive late and the tile keeps 1.9 ns.
 set offset_in [get_ports offset_data*]
 set_input_delay {*}$outside -max [expr {$period - 1.9}] $offset_in
 set_input_delay {*}$outside -min $min_in $offset_in
@@ -56,8 +56,8 @@ set control_out [get_ports {pf_taken status_word* state* busy sticky*}]
 set_output_delay {*}$outside -max [expr {$period - $tile_share}] $control_out
 set_output_delay {*}$outside -min 0.0 $control_out
 
-# The offset read is registered beside the macros, up to 0.9 mm north of
-# the tile, in the next clock: the tile keeps 1.7 ns.
+# The offset read is registered in the group's slice in the strip, in the
+# next clock: the tile keeps 1.7 ns.
 set read_out [get_ports {rd_valid rd_set*}]
 set_output_delay {*}$outside -max [expr {$period - 1.7}] $read_out
 set_output_delay {*}$outside -min 0.0 $read_out
