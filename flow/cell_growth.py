@@ -14,7 +14,7 @@ import re
 import sys
 
 CLASSES = [
-    ("port buffers", r"(input|output|port_)\d*"),
+    ("port buffers", r"(input|output)\d+|port_.*"),
     ("repair: slew", r"load_slew\d+"),
     ("repair: setup", r"(rebuffer|remap|split)\d+"),
     ("repair: wire length", r"(max_length|wire)\d+"),

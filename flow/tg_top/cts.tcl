@@ -363,6 +363,15 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 
+# AREA RECOVERY
+# Placement buffers every long wire by its estimate. The setup repair above
+# keeps its own resizing and buffer removal only if its worst slack ends no
+# lower than it began, which a small change elsewhere decides: one run
+# removed 4,044 buffers there and the next none (RSZ-9930), 68,000 um2
+# apart. Recovery on half of the paths with slack makes the step the same
+# in every run.
+repair_timing -recover_power 50
+
 # HOLD AT THE TABLE MACROS
 puts "delay cells on the macros' write nets: [delay_macro_inputs $sram_hold_margin]"
 detailed_placement
