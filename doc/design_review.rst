@@ -256,7 +256,8 @@ registers. Runs are those of the testbench
        of 192 um fails setup at global route by 0.688 ns on a detour from
        group 0's FIFO to the period macro.
      - moderate
-     - A strip of 196 um: 61.4% routed, setup met.
+     - A strip of 192 um with area recovery after the clock tree, which
+       also removed the detour: 61.2% routed, setup met.
      - targets check (``utilization_tg_top``); run ``top_area_1``
    * - T2
      - The specification, the constraints' comments and the integration

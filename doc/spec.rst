@@ -809,8 +809,8 @@ stay. The bench and the model are those of release 1.0.1.
 Floorplan
 ---------
 
-The die is 2663.52 x 2358.72 um (6.28 mm2), fixed at RTL freeze (see
-Outline at RTL freeze below). Its width follows from the macro row and its
+The die is 2663.52 x 2154.60 um (5.74 mm2), fixed at release 1.1's RTL
+freeze (see Outline at RTL freeze below). Its width follows from the macro row and its
 height from the tiles, the strip and the rotated macros.
 
 .. list-table:: Macro row from west to east
@@ -841,17 +841,17 @@ height from the tiles, the strip and the rotated macros.
    * - margin below the tiles
      - 30
    * - tiles
-     - 1,304.1
+     - 1,137.8
    * - strip
-     - 232
+     - 192
    * - macro row (256x64 macros rotated, 784.48 um)
      - 784.5
    * - margin above the row, to whole rows
-     - 8.1
+     - 10.3
    * - total
-     - 2,358.7
+     - 2,154.6
 
-The four tiles (632.16 x 1304.10 um each) stand in a row 30 um above the
+The four tiles (632.16 x 1137.78 um each) stand in a row 30 um above the
 south edge, 20 um apart, which leaves about 38 um at each side
 (4 x 632.16 + 3 x 20 = 2,588.6 um). Each tile's four offset macros stand
 above it as two facing pairs.
@@ -866,17 +866,18 @@ because Metal1 to Metal3 are blocked and the rotated Metal4 supply bars cut
 every north-south Metal4 wire. Every wire between the macro row and the strip
 therefore runs in a channel or an end gap. The two period macros are stacked
 in the period slot at the centre. The stack is 833.3 um tall (2 x 416.64 um),
-48.8 um more than the row, so it overhangs the strip and leaves 183 um of
+48.8 um more than the row, so it overhangs the strip and leaves 143 um of
 strip below it.
 
 The capture registers stand in the channels in the row beside their macro
 pins, together with the read-address registers and the compact write-bus
 drivers. At global placement each channel's rows are held to 50%, so that
 the link FIFOs and the rest of the strip's logic stay in the strip and the
-channels keep their tracks for the buses. The offset words run straight south down the channels,
-across the strip, into the tiles' north edges. The link FIFOs, packet
-decoders, prefetch readers, status logic and the offset registers of the
-strip stand in the strip.
+channels keep their tracks for the buses. The offset words run from the
+capture registers straight south down the channels, across the strip, into
+the tiles' north edges, in one clock. The link FIFOs, packet decoders,
+prefetch readers, read-request registers and status logic stand in the
+strip.
 
 Inside a tile each channel's adders, queue and output registers form a
 vertical slice above its own output pins. The tile's inputs enter at its
@@ -913,29 +914,28 @@ signals cross a tile.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit d6e633f, and the outline rests on it. A later
-RTL change needs a reason from a report, a review or a failing test. The
-outline follows the measured cell areas of the routed levels:
+Release 1.1's RTL is frozen at commit 4b5f0b5, and the outline rests on
+it. A later RTL change needs a reason from a report, a review or a failing
+test. Release 1.0's RTL was frozen at commit d6e633f with a tile of
+632.16 x 1304.10 um and a die of 2663.52 x 2358.72 um. The outline follows
+the measured cell areas of the routed levels:
 
-- The tile's 545,938 um2 of routed cells, clock tree and repairs included,
-  need 802,850 um2 of core at 68%. The tile keeps the 632.16 um width that
-  four tiles and their channels allow, so 343 rows of 3.78 um
-  (809,663 um2 of core) give 632.16 x 1304.10 um at 67.4% (run
-  ``targets_2``).
+- The tile's 485,087 um2 of routed cells, clock tree and repairs included,
+  fill 68.0% of 713,395 um2 of core. The tile keeps the 632.16 um width
+  that four tiles and their channels allow, and 299 rows with a row of
+  margin at the north and south edges and one site at the west and east
+  edges give 632.16 x 1137.78 um, 719,259 um2 against the goal of at most
+  720,000 (run ``tile_area_2``).
 - The top's routed cells fill 62% of its core less the tiles, the table
-  macros and their keep-outs, within a point. Its strip is 232 um, and the
-  routed top has 644,907 um2 of cells on 1,030,586 um2, 62.6% (run
-  ``top_strip_2``). Tie cells shared by neighbouring macro pins and antenna
-  diodes only where antenna repair puts them took 32,000 um2 of cells that
-  served no check, and holding the channels to 50% at placement kept the
-  link FIFOs in the strip. A strip of 264.6 um without these had failed
-  shift-mode setup (run ``top_strip_1``).
+  macros and their keep-outs, within a point. Its strip is 192 um, and the
+  routed top has 567,523 um2 of cells on 927,401 um2, 61.2% (run
+  ``top_area_1``). A strip of 184 um missed setup at global route.
 - The macro row, with its 2.0 um back-to-back joints (run ``top_drc_1``),
   sets the width.
 
-The die is 2663.52 x 2358.72 um (6.28 mm2), 1.13 to 1, within the
-sign-off goal of 6,400,000 um2. The floorplan checks of both levels hold
-their outlines to these figures, and the targets check holds the routed
+The die is 2663.52 x 2154.60 um (5,738,820 um2), 1.24 to 1, within the
+goal of 5,850,000 um2. The floorplan checks of both levels hold their
+outlines to these figures, and the targets check holds the routed
 utilization of each level within a point of its figure; the floorplan
 check reports the placed figure, which still counts the repair buffers
 that the clock tree step replaces.
@@ -1222,7 +1222,7 @@ unknown. The capture mode's constraints (``tg_tile.capture.sdc``,
 ``tg_top.capture.sdc``) follow these rules, and both levels are signed off in
 capture mode as well as in the functional and shift modes.
 
-.. list-table:: Chain lengths at CHANNELS = 8 (routed top, run ``scan_balance_1``)
+.. list-table:: Chain lengths at CHANNELS = 8 (placed top, run ``top_area_1``)
    :header-rows: 1
 
    * - chains
@@ -1232,9 +1232,9 @@ capture mode as well as in the functional and shift modes.
      - flops per chain
    * - tile ``g`` and the top's tclk flops above it
      - tclk
-     - 4 x 4,310 in the tiles, 1,744 at the top
+     - 4 x 3,550 in the tiles, 1,185 at the top
      - 24
-     - 791
+     - 641 to 642
    * - top
      - lclk
      - 2,703
@@ -1242,21 +1242,20 @@ capture mode as well as in the functional and shift modes.
      - 540 to 541
    * - top
      - tclk
-     - 2,359
+     - 1,926
      - 3
-     - 786 to 787
+     - 642
 
 Each tile's six chains run on from the tile's ``scan_out`` pins through a
 segment of the top's tclk flops in the strip above that tile before they
 reach the top's ``scan_out`` ports. The segments are sized so that every
-tclk chain holds an even share of the block's 21,343 tclk flops. The
-block has about 24,000 flops, 750 a chain on average; the plan's figure of
-about 600 flops a chain was an error of arithmetic. The target is the even
+tclk chain holds an even share of the block's 17,311 tclk flops, the
+share rounded down or up, and the top's own chains take the rounded-up
+lengths first. The block has about 20,000 flops, 625 a chain on average. The target is the even
 share: every chain of a clock holds its clock's flops divided by the
 number of its chains, within five flops, and the top's floorplan check
 holds that. At 25 MHz the longest
-chain shifts in about 32 us a pattern, against 55 us with the top's tclk
-flops on their own three chains.
+chain shifts in about 26 us a pattern.
 
 Budgets
 -------
@@ -1281,8 +1280,8 @@ Budgets
      - 0.57 mm2 and 1.59 mm2 of macros
      - 4.0 mm2 with the macros
    * - outline at RTL freeze
-     - 632.16 x 1304.10 um (0.82 mm2)
-     - 2663.52 x 2449.44 um (6.52 mm2)
+     - 632.16 x 1137.78 um (0.72 mm2)
+     - 2663.52 x 2154.60 um (5.74 mm2)
      -
    * - utilization
      - 68%

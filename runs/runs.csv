@@ -46,3 +46,17 @@ mutants-3,tg_top,link reset rule of the pop_due survivor checked in the probe be
 top-straps-1,tg_top,final with the TopMetal2 supply straps out to the edges (frozen check against release 1.0: only TopMetal2 changed; strap access on the abstract 63 of 63),0.795,0.000,0.048,0,0,644907,62.6,31034,top_straps_1.rst
 release-1-0-1,both,make release from a clean checkout of 3261453 (SIGNOFF PASS at both levels under the release bars with the capture mode; frozen check passes; own checks pass),0.795,0.000,0.048,0,0,644907,62.6,31034,release_1_0_1.rst
 tile-area-1,tg_tile,area account of the routed tile of release 1.0.1 (event queue 62.4% of cell area with logic split by fan-out; flops 50.2%),,,,,,545938,,33939,tile_area_1.rst
+tile-area-2b,tg_tile,global route stopped (release by compare; free ranks as entry numbers; 343 rows; 53 overflows on one edge),0.000,0.000,,0,,512446,63.3,,tile_area_2.rst
+tile-area-2d,tg_tile,final (even channels written early; ranks in the insertion clock; 299 rows with the old margin; over 69%),0.000,0.000,,0,0,491987,69.7,32704,tile_area_2.rst
+tile-area-2e,tg_tile,detailed route stopped (no margin; 11 shorts of north-edge Metal4 pins with VDD),,,,0,11,496919,69.1,,tile_area_2.rst
+tile-area-2g,tg_tile,final (no west and east margin; floorplan check failed on supply pins at the edge),0.000,0.000,0.108,0,0,486080,68.0,,tile_area_2.rst
+tile-area-2h,tg_tile,final (one site of margin west and east; sign-off failed port_buffers on rst_n),0.000,0.000,0.088,0,0,487689,68.4,32156,tile_area_2.rst
+tile-area-2,tg_tile,final (every switching port keeps its own buffer; 632.16 x 1137.78 um; kept),0.000,0.000,0.102,0,0,485087,68.0,31676,tile_area_2.rst
+top-area-1a,tg_top,final (smaller tiles alone; strip 232 um; 63.8% of the core less blocks),0.000,0.000,0.051,0,0,654371,63.8,,top_area_1.rst
+top-area-1b,tg_top,final (strip registers removed; strip 202 um; 60.6%; scan balance failed),0.000,0.000,0.054,0,0,573496,60.6,,top_area_1.rst
+top-area-1c,tg_top,global route stopped (strip 192 um; setup -0.688 ns on a detour to the period macro),-0.688,-0.688,0.053,0,,575103,,,top_area_1.rst
+top-area-1d,tg_top,final (strip 196 um; 61.4%; the next run's repair after the tree was taken back),0.000,0.000,0.024,0,0,575288,61.4,,top_area_1.rst
+top-area-1e,tg_top,final (strip 196 um; repair after the tree taken back; 643622 um2),0.000,0.000,0.043,0,0,643622,,31104,top_area_1.rst
+top-area-1f,tg_top,final (strip 196 um; area recovery after the tree; 61.0%),0.000,0.000,0.043,0,0,571516,61.0,,top_area_1.rst
+top-area-1g,tg_top,final (strip 188 um; area recovery),0.000,0.000,0.043,0,0,561277,61.2,,top_area_1.rst
+top-area-1h,tg_top,global route stopped (strip 184 um; setup -0.626 ns on a reset recovery path),-0.626,,0.047,0,,566080,,,top_area_1.rst

@@ -85,7 +85,7 @@ figures are the flow's stage summaries. The kept run is
      - 486,080
      - 68.0%
      - +0.154 ns
-   * - kept
+   * - h
      - f, one site of margin at the west and east edges, a row at the
        north and south edges
      - 397,271
@@ -94,6 +94,14 @@ figures are the flow's stage summaries. The kept run is
      - 487,689
      - 68.4%
      - +0.228 ns, hold +0.088 ns
+   * - kept
+     - h, every switching port keeps its own buffer
+     - 397,271
+     - 3,550
+     - 299
+     - 485,087
+     - 68.0%
+     - +0.156 ns, hold +0.102 ns
 
 What we learned from each:
 
@@ -116,9 +124,15 @@ What we learned from each:
   failed ``supply_pins: supply pins on TopMetal1 Metal5 Metal1``, because
   the rails and the Metal5 straps reached the west and east edges. One site
   of margin there keeps them off the edge.
+- Trial h failed one item of sign-off, ``port_buffers: 1 ports meet logic
+  with no buffer or pad between: rst_n``. Timing-driven placement had put
+  a buffer on ``rst_n`` before ``buffer_ports`` ran, and repair after the
+  clock tree joined the clock gate's enable NAND to the port. The tile now
+  keeps one buffer on every switching port as its only load, dont_touch,
+  as the top already did, and the kept run has 752 port buffers.
 
 The kept tile is 632.16 x 1137.78 um (719,259 um2 against the goal of at
-most 720,000) with 487,689 um2 of routed cells on 713,395 um2 of core. Its
+most 720,000) with 485,087 um2 of routed cells on 713,395 um2 of core. Its
 six scan chains hold 591 or 592 flops.
 
 By unit and by class
@@ -139,53 +153,54 @@ By unit and by class
      - 2,568
      - 2,088
      - 340,451
-     - 298,307
+     - 298,911
    * - channel counters (with the even channels' event delay)
      - 304
      - 328
      - 57,024
-     - 64,841
+     - 64,825
    * - edge adders
      - 544
      - 256
      - 53,127
-     - 31,436
+     - 31,428
    * - launch pipeline
      - 215
      - 199
      - 19,086
-     - 17,617
+     - 17,652
    * - prefetch queue
      - 255
      - 255
      - 24,456
-     - 24,475
+     - 24,457
    * - tile input registers
      - 340
      - 340
      - 22,575
-     - 22,480
+     - 22,519
    * - group control, mode, status, clock gate
      - 84
      - 84
      - 11,312
-     - 11,121
+     - 11,197
    * - clock tree, port buffers, ports, unloaded cells
      - 0
      - 0
      - 17,907
-     - 17,412
+     - 14,098
    * - routed
      - 4,310
      - 3,550
      - 545,938
-     - 487,689
+     - 485,087
 
 The counters' row grew because the rank tree that now runs in the
 insertion clock feeds both the queue and the counters' event registers, and
 the split books half of it to the counters. Setup repair grew from 29,698
-to 36,538 um2 (4,757 cells); we did not trace which nets took the
-added buffers.
+to 34,483 um2 (4,530 cells); we did not trace which nets took the added
+buffers. The clock tree shrank from 12,098 to 8,566 um2 with 740 fewer
+flops.
 
 Not run here: sign-off of the kept tile (the release run does it) and any
 trial at the fast corner.
