@@ -22,6 +22,11 @@ set mutants {
         "      pop_due <= start_soon && !prefetch_empty && !link_reset;\n"
         "      pop_due <= start_soon && !prefetch_empty;\n"
     }
+    late_base_enable {
+        tg_launch_pipeline.sv
+        "    if (stage_valid[4]) begin\n      late_base <= middle_base;\n"
+        "    if (!stage_valid[4]) begin\n      late_base <= middle_base;\n    end\n    if (stage_valid[4]) begin\n"
+    }
 }
 
 if {![dict exists $mutants $name]} {

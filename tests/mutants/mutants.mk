@@ -1,9 +1,10 @@
 # PROOFS OF THE SURVIVING MUTANTS
-# Two mutants of the sign-off's check at the top change nothing at the ports,
-# the tile clocks or the period macros. Each is proved equal to the RTL on a
-# miter of the RTL and a copy of it with the mutant applied, by a sequential
-# check in Yosys's ABC under the inputs that functional mode allows. The
-# equivalence checker gives no answer on these pairs (mutant-equiv-attempt).
+# Two mutants of the sign-off's check at the top, and one more of its check
+# at the tile, change nothing at the ports, the tile clocks or the period
+# macros. Each is proved equal to the RTL on a miter of the RTL and a copy of
+# it with the mutant applied, by a sequential check in Yosys's ABC under the
+# inputs that functional mode allows. The equivalence checker gives no answer
+# on the two of the top (mutant-equiv-attempt).
 # Each proof runs once more with its input rule dropped, and must then find
 # the difference.
 MUTANT_PROOFS  := $(BUILD)/mutant_proofs
@@ -39,6 +40,16 @@ pop_due_link_reset_TOP    := tg_group_control
 pop_due_link_reset_FILES  := rtl/tg_group_control.sv
 pop_due_link_reset_ENV    := group_env
 pop_due_link_reset_FREED  := SHORT_LINK_RESET
+
+# late_base_enable: late_base loads middle_base in every clock but stage 4.
+# The launch pipeline alone, whose pops are at least two clocks apart, so
+# middle_base holds the vector from stage 3 through stage 4 and late_base
+# still holds it when adder_base samples it in stage 5.
+late_base_enable_MUTANT := late_base_enable
+late_base_enable_TOP    := tg_launch_pipeline
+late_base_enable_FILES  := rtl/tg_launch_pipeline.sv
+late_base_enable_ENV    := launch_env
+late_base_enable_FREED  := CLOSE_POPS
 
 # pop_due_link_reset_tile: the same mutant over the whole tile, with the rule
 # at the tile's link_rst port. ABC gives no answer on it within 30 minutes,
@@ -103,11 +114,13 @@ endef
 
 .PHONY: check-mutant-proofs mutant-proof-tile
 check-mutant-proofs: $(MUTANT_PROOFS)/burst_sync_reset/miter.il $(MUTANT_PROOFS)/pop_due_link_reset/miter.il \
-                     $(MUTANT_PROOFS)/link_reset_rule/design.il
+                     $(MUTANT_PROOFS)/late_base_enable/miter.il $(MUTANT_PROOFS)/link_reset_rule/design.il
 	$(call sequence_proof,burst_sync_reset,legal,,Networks are equivalent)
 	$(call sequence_proof,burst_sync_reset,freed,$(burst_sync_reset_FREED),Networks are not equivalent)
 	$(call sequence_proof,pop_due_link_reset,legal,,Networks are equivalent)
 	$(call sequence_proof,pop_due_link_reset,freed,$(pop_due_link_reset_FREED),Networks are not equivalent)
+	$(call sequence_proof,late_base_enable,legal,,Networks are equivalent)
+	$(call sequence_proof,late_base_enable,freed,$(late_base_enable_FREED),Networks are not equivalent)
 	$(call sequence_proof,link_reset_rule,legal,,Networks are equivalent)
 	$(call sequence_proof,link_reset_rule,freed,$(link_reset_rule_FREED),Networks are not equivalent)
 
@@ -212,8 +225,9 @@ check-link-reset-rule-case: $(LINK_RULE)/files.f
 help: mutants-help
 .PHONY: mutants-help
 mutants-help:
-	@echo "make check-mutant-proofs         the two surviving mutants of the top proved equal to the RTL, and the"
-	@echo "                                 link reset rule that one of them needs, proved from the reset pins"
+	@echo "make check-mutant-proofs         the two surviving mutants of the top and the launch pipeline's of the tile"
+	@echo "                                 proved equal to the RTL, and the link reset rule that one of them needs,"
+	@echo "                                 proved from the reset pins"
 	@echo "make check-link-reset-rule       the link reset rule's assertions in the probe bench runs with link resets"
 	@echo "make check-link-reset-rule-case  the same assertions on a one-clock link reset, which must fail"
 	@echo "make mutant-proof-tile           the group control's mutant over the whole tile (undecided so far)"
