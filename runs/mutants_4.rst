@@ -16,10 +16,10 @@ checks with ``--only lock,design,bench,coverage,mutants``) gave:
      - 30 of 30
      - 18 of 20
      - 103 and 104
-   * - top, by the design's own bench
-     - 27 of 30
-     - 18 of 20
-     - 22 and 103, and one more in each count
+   * - top
+     - 29 of 30 with the probe bench, 27 of 30 by the design's own bench
+     - 19 of 20 with the probe bench, 18 of 20 by the design's own bench
+     - 22 and 103
 
 Tile survivor 104 is ``tg_group_control.sv:46``, ``!link_reset`` stuck at 1
 in ``pop``, the same mutant as tile 104 of ``mutants_1``. It pops once more
