@@ -9,11 +9,12 @@ given in the specification, and its ports, packets and registers in the
 interface document. These notes give what the chip top needs besides.
 
 Each measured figure names the run record in runs/ that made it, and
-figures read from the timing views say so. Positions of pins and straps
-come from the pin order and chain lengths from the scan description, both
-written from the routed top of release 1.0.1 (run ``release_1_0_1``). That
-layout differs from the one of run ``top_strip_2`` only in its TopMetal2
-supply straps (run ``top_straps_1``).
+figures read from the timing views say so. The figures are those of
+release 1.1's layout, which run ``release_1_1`` rebuilds exactly. The
+outline cites the runs that fixed it (``top_area_1`` for the block,
+``tile_area_2`` for the tile). Positions of pins and straps come from the
+pin order and chain lengths from the scan description, both written from
+the routed top of release 1.1.
 
 Hand-off set
 ------------
@@ -79,8 +80,8 @@ The pin order and the scan description are generated from the routed DEFs
 by ``flow/tg_top/pin_order.tcl`` and ``flow/tg_top/scan_description.tcl``,
 and each says so in its first line. A corner's cells are the kit's library
 of that name, and the table macros take the kit's nearest views. The set
-is written by ``make handoff`` from the routed top of release 1.0.1, whose
-sign-off is run ``release_1_0_1``.
+is written by ``make handoff`` from the routed top of release 1.1, whose
+sign-off is run ``release_1_1``.
 
 The block's Liberty views are the supported way to time it in the chip.
 A flat chip-level run is possible too. It reads ``tg_top.v`` and
@@ -94,11 +95,11 @@ mode's SDC. Our own flat timing reads the layout this way
 Placement
 ---------
 
-The outline is 2663.52 x 2358.72 um (6,282,498 um2) with its origin at the
-southwest corner (run ``top_strip_2``). The block is delivered in R0, with
+The outline is 2663.52 x 2154.60 um (5,738,820 um2) with its origin at the
+southwest corner (run ``top_area_1``). The block is delivered in R0, with
 the link pins on the north edge and the edge outputs on the south edge. The
-top's own cells fill 62.6% of its core less the tiles, the table macros and
-their keep-outs, against the specification's 62%.
+top's own cells fill 61.2% of its core less the tiles, the table macros and
+their keep-outs, against the specification's 62% (run ``release_1_1``).
 
 The vernier delay lines abut the south edge. Each of the 1,408 edge outputs
 is a Metal4 pin at that edge, below the tile that drives it, so a vernier
@@ -116,14 +117,14 @@ Pins
 ~~~~
 
 Every signal pin is 0.20 um wide along its edge and reaches 0.72 um into the
-block, so its centre lies 0.36 um inside the edge (y = 2358.36 um on the
+block, so its centre lies 0.36 um inside the edge (y = 2154.24 um on the
 north edge, x = 2663.16 um on the east edge). The supply pins are straps on
 the block's face (edge ``face`` in the pin order). The pin order gives each
 pin with the clock of its port budget, or ``static``, ``async`` or
 ``supply`` for the test controls, the resets and the supplies. The table
 below sums the pins up by interface.
 
-.. list-table:: Pins by interface (pin order of the layout of ``top_strip_2``)
+.. list-table:: Pins by interface (pin order of run ``release_1_1``)
    :header-rows: 1
 
    * - interface
@@ -151,34 +152,33 @@ below sums the pins up by interface.
      - 352 each
      - south
      - Metal4
-     - x 44.16 to 662.88, 696.48 to 1315.20, 1348.32 to 1967.04 and
-       2000.64 to 2619.36
+     - x 40.80 to 666.24, 693.12 to 1318.56, 1344.96 to 1970.40 and
+       1997.28 to 2622.72
    * - ``tclk``, ``tclk_rst_n``
      - 2
      - west
      - Metal3
      - y 11.34 and 18.48
-   * - ``scan_in`` of chains 0 to 23, ``scan_en``, ``test_mode``
-     - 26
+   * - ``scan_in`` of chains 0 to 23, ``scan_en``
+     - 25
      - west
      - Metal3
-     - y 141.54 to 1224.72, with ``scan_en`` at 672.00 and ``test_mode``
-       at 691.74
-   * - ``scan_in`` of chains 24 to 31
-     - 8
+     - y 127.68 to 1072.26, with ``scan_en`` at 588.84
+   * - ``scan_in`` of chains 24 to 31, ``test_mode``
+     - 9
      - west
      - Metal3
-     - y 1450.26 to 1456.14
+     - y 1265.04 to 1271.76, with ``test_mode`` at 1271.76
    * - ``scan_out`` of chains 0 to 31
      - 32
      - east
      - Metal3
      - at the heights of the matching ``scan_in``
    * - ``VDD``, ``VSS``
-     - 32 and 31
+     - 29 and 29
      - face
      - TopMetal2
-     - y 14.00 to 2326.96
+     - y 14.00 to 2137.96
 
 Supply straps
 ~~~~~~~~~~~~~
@@ -186,10 +186,11 @@ Supply straps
 The block's supply pins are its TopMetal2 straps (``flow/tg_top/pdn.tcl``).
 They run east to west across the whole block, from x = 0 to
 x = 2663.52 um, and each is 2.2 um wide. VSS straps stand at y = 21.16 um
-and every 75.6 um above it up to 2289.16 um, and VDD straps at y = 58.96 um
-and every 75.6 um above it up to 2326.96 um, so neighbouring straps of the
+and every 75.6 um above it up to 2137.96 um, and VDD straps at y = 58.96 um
+and every 75.6 um above it up to 2100.16 um, so neighbouring straps of the
 two nets are 37.8 um apart. One more VDD strap stands at y = 14.00 um. The
-pin order lists all 63 (32 VDD and 31 VSS).
+pin order lists all 58 (29 VDD and 29 VSS), one row for each of their
+shapes.
 
 TopMetal2 is the kit's top layer, so the chip's grid meets the block in the
 same layer. Each strap must be joined by a TopMetal2 strap of the same net
@@ -198,9 +199,10 @@ straps reach both edges, and the abstract has no TopMetal2 obstruction, so
 a chip strap meets each pin at the edge. ``make check-strap-access`` checks
 this on the delivered abstract: a TopMetal2 wire of the strap's width,
 brought in from either edge at each strap's height, must overlap its pin
-without crossing an obstruction or another pin. Release 1.0's abstract,
-whose straps ended 35.52 um inside the edges under an obstruction over the
-whole outline, fails it (run ``top_straps_1``).
+without crossing an obstruction or another pin. All 58 straps pass it from
+both edges (run ``release_1_1``). Release 1.0's abstract, whose straps
+ended 35.52 um inside the edges under an obstruction over the whole
+outline, fails it (run ``top_straps_1``).
 
 Clocks
 ------
@@ -231,15 +233,15 @@ within the uncertainty that the constraints reserve.
    * - ``tclk``
      - 6.666 and 40.0
      - 0.2 and 0.05
-     - 21.3
-     - 0.64
+     - 21.1
+     - 0.63
    * - ``lclk``
      - 13.333 and 40.0
      - 0.4 and 0.05
-     - 22.8
-     - 0.42
+     - 23.0
+     - 0.43
 
-.. list-table:: Clock figures, flat across both levels (run ``top_signoff_3``)
+.. list-table:: Clock figures, flat across both levels (run ``release_1_1``)
    :header-rows: 1
 
    * - figure
@@ -247,27 +249,29 @@ within the uncertainty that the constraints reserve.
      - fast (ns)
      - limit (ns)
    * - ``tclk`` insertion delay, to every flop and macro clock pin
-     - 2.769
-     - 1.176
+     - 2.718
+     - 1.146
      - 5.1
    * - ``tclk`` skew over the same pins
-     - 0.404
-     - 0.165
+     - 0.393
+     - 0.162
      - 0.8
-   * - ``tclk`` mean arrival at the top's port registers
-     - 2.638
-     - 1.177
+   * - ``tclk`` mean arrival at its registers, where the port budgets start
+     - 2.521
+     - 1.068
      -
-   * - ``lclk`` mean arrival at its port registers
-     - 1.040
-     - 0.493
+   * - ``lclk`` mean arrival at its registers, where the port budgets start
+     - 0.941
+     - 0.400
      -
 
-The port budgets of the link, sync and status pins (6.7 ns in and 6.0 ns out
-on ``lclk``) count from the mean clock arrival at the port registers, not
-from the clock pin. The hand-off SDCs name that reference pin for every
-port, so a chip-level timing run counts the block's insertion delay on its
-own.
+The insertion delay is the latest arrival with the 5% late derate of the
+constraints. The skew and the mean arrivals are taken midway between the
+early and the late arrival. The port budgets of the link, sync and status
+pins (6.7 ns in and 6.0 ns out on ``lclk``) count from the mean clock
+arrival at the registers, not from the clock pin. The hand-off SDCs name
+that reference pin for every port, so a chip-level timing run counts the
+block's insertion delay on its own.
 
 Edge outputs
 ~~~~~~~~~~~~
@@ -281,25 +285,25 @@ An edge meets the vernier when::
 
 The block was built on ``t_setup = 2.7 ns`` and ``s = 0``, which leaves
 3.77 ns for ``t_pin`` at every edge pin (specification, Edge outputs). The
-edge pins are reached 3.260 to 3.594 ns after the ``tclk`` pin at the slow
-corner and 1.388 to 1.501 ns at the fast corner (run ``top_signoff_3``). The
-rule was first met in run ``targets_2``. At the slow corner that leaves
-0.172 ns for ``s`` together with any vernier setup above 2.7 ns. Chip
-integration has to confirm the vernier's setup and the skew ``s`` against
-these figures.
+edge pins are reached 3.242 to 3.601 ns after the ``tclk`` pin at the slow
+corner and 1.367 to 1.483 ns at the fast corner (run ``release_1_1``). At
+the slow corner that leaves 0.169 ns for ``s`` together with any vernier
+setup above 2.7 ns. Chip integration has to confirm the vernier's setup and
+the skew ``s`` against these figures.
 
 On the hold side an edge pin must not change before the vernier's hold time
 has passed after the same reference edge::
 
     t_pin(earliest) + s >= t_hold + 0.05 ns
 
-Sign-off holds every edge pin at or after the mean ``tclk`` arrival at the
-top's port registers given above (0 ns of output delay for hold). With
-``s = 0`` the verniers may thus ask up to about 1.1 ns of hold at the fast
-corner. In the flat timing that the models are checked against, the
-earliest edge pin (``edge_fine[163]``) is reached 1.222 ns after the
-``tclk`` pin at the fast corner, with no slew at the clock pin and the 0.95
-derate.
+The port budget's hold check keeps every edge pin at or after the mean
+``tclk`` arrival given above (0 ns of output delay for hold), 1.068 ns
+after the ``tclk`` pin at the fast corner. With ``s = 0`` the verniers may
+thus ask up to about 1.0 ns of hold at the fast corner. In the flat timing
+that the models are checked against, the earliest edge pin
+(``edge_fine[67]``) is reached 1.202 ns after the ``tclk`` pin at the fast
+corner, with no slew at the clock pin and the 0.95 derate (run
+``release_1_1``).
 
 Resets
 ------
@@ -372,25 +376,25 @@ are at the typical corner (1.2 V) with the activity of the bench's
    * - part
      - power (mW)
      - run
-   * - block
-     - 249.1
-     - ``top_signoff_3``
+   * - block, the top's run and four tiles
+     - 215.7
+     - ``release_1_1``
    * - tiles, each counted at its own figure
-     - 4 x 34.25
-     - ``tile_signoff_3``
-   * - 18 table macros (tiles and macros 188.0, less the tiles)
-     - about 51
-     - ``top_signoff_3``
-   * - the top's own cells (clock 14.5, registers 38.3, logic 8.3)
-     - 61.2
-     - ``top_signoff_3``
+     - 4 x 28.46
+     - ``release_1_1``
+   * - 18 table macros
+     - 51.0
+     - ``release_1_1``
+   * - the top's own cells (clock 12.4, registers 30.9, logic 7.6)
+     - 50.9
+     - ``release_1_1``
 
-The block thus draws about 208 mA on average at 1.2 V.
+The block thus draws about 180 mA on average at 1.2 V.
 
 The 3% static drop on each rail is shared as 1.5% inside a tile and 1.5% at
 the top, because a tile's supply pins sit at whatever the top's grid
 delivers. Each level's drop was found with an ideal supply on every one of
-its supply pins, which for the top are the 63 straps above. The drop of the
+its supply pins, which for the top are the 58 straps above. The drop of the
 chip's grid up to the straps is therefore outside these figures, and every
 strap must be fed.
 
@@ -404,18 +408,18 @@ strap must be fed.
      - run
    * - tile
      - 1.5%
-     - 0.11% (1.28 mV)
-     - 0.09% (1.09 mV)
-     - ``tile_signoff_3``
+     - 0.12% (1.49 mV)
+     - 0.08% (1.01 mV)
+     - ``release_1_1``
    * - top
      - 1.5%
-     - 0.19% (2.29 mV)
-     - 0.19% (2.30 mV)
-     - ``top_signoff_3``
+     - 0.21% (2.55 mV)
+     - 0.17% (2.07 mV)
+     - ``release_1_1``
    * - block
      - 3%
-     - 0.30%
-     - 0.28%
+     - 0.34% (4.04 mV)
+     - 0.26% (3.08 mV)
      -
 
 Test
@@ -437,11 +441,10 @@ next shift. ``test_mode`` stays high and both reset ports stay high
 throughout. One clock a pattern keeps the capture of every crossing
 between the two asynchronous domains settled (specification, Scan,
 Capture). The capture mode's constraints (``tg_top.capture.sdc``) time
-this cycle, and both levels are signed off in it, as in the functional and
-the shift mode (run ``release_1_0_1``).
+this cycle, and the sign-off of both levels checks it as it checks the
+functional and the shift mode.
 
-.. list-table:: Chains (scan description of the layout of ``top_strip_2``,
-   lengths as in run ``scan_balance_1``)
+.. list-table:: Chains (scan description of release 1.1, run ``release_1_1``)
    :header-rows: 1
 
    * - chains
@@ -452,7 +455,7 @@ the shift mode (run ``release_1_0_1``).
      - ``tclk``
      - a chain of tile ``g``, then the top's ``tclk`` flops in the strip
        above that tile
-     - 791
+     - 641 to 642
    * - 24 to 28
      - ``lclk``
      - the top's ``lclk`` flops, mostly FIFO storage
@@ -460,17 +463,18 @@ the shift mode (run ``release_1_0_1``).
    * - 29 to 31
      - ``tclk``
      - the top's other ``tclk`` flops
-     - 786 to 787
+     - 642
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain
-shifts in about 32 us a pattern.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold
+20,014 flops. The longest chain shifts in about 26 us a pattern.
 
 The scan description (``tg_top_scan_chains.txt``) is read line by line. A
 ``design`` line names the block, an ``enable`` line gives the scan enable
 port and its shift value, and a ``constant`` line each port held while
 shifting. A ``period_ns`` line gives the shift and capture period, a
 ``capture one_clock`` line the clocks of which one pulses in a capture
-cycle, and a ``hold`` line each reset port with the value it keeps. A ``chain`` line gives a chain's number, scan input and output,
+cycle, and a ``hold`` line each reset port with the value it keeps. A
+``chain`` line gives a chain's number, scan input and output,
 clock, active edge, length and whether the chain inverts from input to
 output. A ``flop`` line gives the chain, the position (0 next to the scan
 input), the instance as the netlists name it with ``/`` between the levels,
@@ -489,20 +493,20 @@ What the figures rest on
 - The timing models and the abstract are written by the router from the
   routed top. At the slow and fast corners the models were compared with
   flat timing of the routed block at every link, status and edge pin, and
-  differ from it by at most 2.6 ps (``make check-models`` on the layout of
-  ``top_strip_2``, as described in run ``models_1``). They were not
-  compared with a flat timing run of a chip.
+  differ from it by at most 2.7 ps (``make check-models``, run
+  ``release_1_1``; the check is described in run ``models_1``). They were
+  not compared with a flat timing run of a chip.
 - The models' setup and hold arcs include the 5% derates of our
   constraints, while their clock-to-output arcs leave them to the reader. A
   chip-level run with other derates therefore times the block's outputs
   with its own derates and its inputs with the block's.
 - The top's sign-off times each tile by the tile's own timing view, and
-  finds worst setup +0.795 ns and hold +0.048 ns. Our flat timing across
-  both levels covers the tiles' insides at the slow and fast corners in
-  all three modes, with worst setup +0.348 ns and hold +0.044 ns, and not
-  at typical (both run ``release_1_0_1``). In capture mode the worst flat
-  figures are setup +2.656 ns and hold +0.065 ns, both on paths that shift
-  mode has too (a crossing's bound and a scan input).
+  finds worst setup +0.561 ns and hold +0.052 ns. Our flat timing
+  across both levels covers the tiles' insides at the slow and fast
+  corners in all three modes, with worst setup +0.264 ns and hold
+  +0.043 ns, and not at typical (both run ``release_1_1``). In capture
+  mode the worst flat figures are setup +1.896 ns and hold +0.053 ns, both
+  on paths that shift mode has too (a crossing's bound and a scan input).
 - The slow and fast parasitics are one nominal extraction with its
   capacitance scaled by 1.12 and 0.88.
 - The table macros are the kit's, read through their Liberty views, whose
@@ -517,18 +521,20 @@ What the figures rest on
   side of the models check, which drives the clock pin with no slew. The
   flat timing with sg13g2_buf_2 at the clock pin reports only the latest
   arrival of each edge pin.
-- A capture cycle (``test_mode`` high, ``scan_en`` low) lies in neither
-  mode's constraints and was not timed.
 - The scan description is traced from the routed DEFs and agrees flop for
   flop with the chain reports that the flow writes when it stitches the
   chains. No pattern generator has read it yet.
 
-The outline at RTL freeze was 2663.52 x 2449.44 um (6,524,132 um2) and
-missed the specification's die area of at most 6,400,000 um2. The strip
-above the tiles is now 232 um instead of 320 um, and the block is 90.72 um
-lower, 6,282,498 um2, which meets that goal. Against the pin order of
-the earlier layout, the north-edge pins are 90.72 um lower, the scan pins of
-chains 24 to 31 are 45.36 um lower, and the top three straps are gone. Every
-other pin is where it was. The chains hold the same flops and are as long
-as before, but the top's flops stand in a new order, so patterns must be
-generated from the new scan description.
+Against release 1.0.1 the function, the ports, the port budgets and the set
+of hand-off files are unchanged. The tiles are 166.32 um shorter, the strip
+above them is 40 um shorter, and with the margin rounded to whole rows the
+die is 204.12 um shorter (runs ``tile_area_2`` and ``top_area_1``). In the
+pin order the north-edge pins are 204.12 um lower, the scan inputs and
+outputs and ``scan_en`` are 13.86 to 185.22 um lower, and ``test_mode`` now
+stands above ``scan_in[31]``. Each edge pin has moved by up to 3.36 um along
+the south edge, away from the middle of its tile. The ``tclk`` and
+``tclk_rst_n`` pins are where they were, the straps that remain are at the
+same heights, and the five top straps are gone. The tiles hold 3,550 flops
+instead of 4,310 and the top has no registers between the capture registers
+and the tiles, so every chain is new and patterns must be generated from the
+new scan description.

@@ -488,7 +488,8 @@ Sizes
 -----
 
 Every figure in this section is an estimate, made from the pipeline and the
-queue sizes above before the first synthesis. We count each flop as the
+queue sizes above before the first synthesis. Release 1.1 dropped the even
+wait registers and the strip registers that the tables count (Area). We count each flop as the
 kit's scan flop (sg13g2_sdfrbpq_1, 63.5 um2), because every flop is swapped
 for one after the floorplan. Other cells are counted by bit slice at about
 10.5 um2 each, which lies between a NAND2 (7.3 um2) and a MUX2 (18.1 um2). The
@@ -1075,15 +1076,15 @@ gap to the strip, along the strip to its middle, and through a two-level
 H-tree to a node above each tile. Each node feeds the tile's clock pin, the
 mouths of its macro channels and the strip taps, and delay cells pad every
 tap to the tiles' internal insertion delay, with the macro taps about
-0.3 ns early. Flat across both levels, insertion delay is 2.71 ns at slow
-and 1.16 ns at fast, and skew 0.44 ns and 0.18 ns (run ``top_signoff_2``).
+0.3 ns early. Flat across both levels, insertion delay is 2.72 ns at slow
+and 1.15 ns at fast, and skew 0.39 ns and 0.16 ns (run ``release_1_1``).
 Macros that stand back to back are 2.20 um apart, and the offset and period
 channels are 59.76 to 60.24 um and 69.86 um wide, so that the nearest
 Metal2 track clears each macro's pin edge.
 
-The latest edge pin is reached 3.54 ns after the tclk port at the slow
+The latest edge pin is reached 3.60 ns after the tclk port at the slow
 corner, against 3.77 ns, and 1.48 ns after it at the fast corner (run
-``top_signoff_2``).
+``release_1_1``).
 
 Shift mode
 ~~~~~~~~~~

@@ -60,3 +60,4 @@ top-area-1e,tg_top,final (strip 196 um; repair after the tree taken back; 643622
 top-area-1f,tg_top,final (strip 196 um; area recovery after the tree; 61.0%),0.000,0.000,0.043,0,0,571516,61.0,,top_area_1.rst
 top-area-1g,tg_top,final (strip 188 um; area recovery),0.000,0.000,0.043,0,0,561277,61.2,,top_area_1.rst
 top-area-1h,tg_top,global route stopped (strip 184 um; setup -0.626 ns on a reset recovery path),-0.626,,0.047,0,,566080,,,top_area_1.rst
+top-area-1,tg_top,final (strip 192 um; area recovery after the tree; die 2663.52 x 2154.60 um; kept),0.000,0.000,0.043,0,0,567523,61.2,,top_area_1.rst
