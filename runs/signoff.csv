@@ -25,7 +25,7 @@ tg_top,exceptions,24
 tg_top,hold_slack_ns,0.052496
 tg_top,max_delays_ns,26.666
 tg_top,period_ns,6.666
-tg_top,power_mw,101.893
+tg_top,power_mw,215.74
 tg_top,setup_slack_ns,0.561048
 tg_top,synth_cells,18342
 tg_top,timed_endpoints,47619
