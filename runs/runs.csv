@@ -61,3 +61,4 @@ top-area-1f,tg_top,final (strip 196 um; area recovery after the tree; 61.0%),0.0
 top-area-1g,tg_top,final (strip 188 um; area recovery),0.000,0.000,0.043,0,0,561277,61.2,,top_area_1.rst
 top-area-1h,tg_top,global route stopped (strip 184 um; setup -0.626 ns on a reset recovery path),-0.626,,0.047,0,,566080,,,top_area_1.rst
 top-area-1,tg_top,final (strip 192 um; area recovery after the tree; die 2663.52 x 2154.60 um; kept),0.000,0.000,0.043,0,0,567523,61.2,,top_area_1.rst
+release-1-1,both,make release from a clean checkout of 49aa7da (SIGNOFF PASS at both levels under the release bars with the area goals; own checks pass; release 1.0 rebuilt),0.561,0.000,0.052,0,0,567523,61.2,,release_1_1.rst

@@ -56,10 +56,10 @@ layout figures rest on run `release_1_1`; release 1.0.1's rest on
 |---|---|---|
 | 1.0 | c72d59e | the block at the specification's first outline, signed off (`release_1_0`) |
 | 1.0.1 | 3261453 | supply straps out to the top's edges, the scan capture mode, the tile's views in the hand-off set (`release_1_0_1`) |
-| 1.1 | named in `release_1_1` | the tile at 0.72 mm2 and the die at 5.74 mm2, with the same function and targets (`release_1_1`) |
+| 1.1 | 49aa7da | the tile at 0.72 mm2 and the die at 5.74 mm2, with the same function and targets (`release_1_1`) |
 
 Each release is rebuilt from its own commit: check it out in a fresh
-clone and run `make release`, which builds both levels from the RTL with an
+clone and run `make release` (44 minutes for release 1.1 on this machine), which builds both levels from the RTL with an
 empty build folder, runs the sign-off command under its release bars and
 every own check, and writes the hand-off set with its MANIFEST in
 `build/handoff`; `sha256sum -c MANIFEST` checks a received copy. Release
