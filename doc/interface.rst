@@ -103,7 +103,7 @@ Ports
      - 1
      - static
      - scan test: clock gates open, macros disabled (table writes are lost),
-       reset synchronizers bypassed
+       reset synchronizers bypassed, memory test held off
    * - ``scan_en``
      - in
      - 1
@@ -201,7 +201,15 @@ Config packet
      - ignored
      - bit 0 clears the group's channel counters, bit 1 its sticky bits
      - clears
-   * - 5 to 7
+   * - 5
+     - MEMTEST
+     - ignored
+     - 3:0 group mask
+     - asks for a memory test of the groups in the mask (specification,
+       Memory test); the group then holds its FIFO until the session ends.
+       A mask without the group's own bit sets sticky ``bad_opcode`` and
+       does nothing else
+   * - 6 and 7
      -
      -
      -
@@ -230,6 +238,16 @@ Status registers
    * - ``0x24``
      - identification
      - ``0x5447_01NN`` with ``NN`` = ``CHANNELS``
+   * - ``0x25``
+     - memory test state
+     - see below
+   * - ``0x26``
+     - memory test fail bits
+     - one bit a macro, see below; set when the macro's last test found a
+       mismatch
+   * - ``0x27``
+     - memory test tested bits
+     - one bit a macro; set when a session that tests the macro has ended
    * - others
      - none
      - read zero
@@ -263,6 +281,31 @@ Group status word:
      - edge type enable (mode register 1), reset value ``0xF``
    * - others
      - zero
+
+Memory test state word (``0x25``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - running: a session is in progress
+   * - 7:4
+     - held: group ``g`` (bit ``4+g``) has asked for a test whose session
+       has not ended
+   * - 11:8
+     - done: the session that group ``g`` (bit ``8+g``) last asked for has
+       ended; cleared when its next request reaches the test controller
+   * - others
+     - zero
+
+Macro bits of ``0x26`` and ``0x27``: bit ``4g+m`` is offset macro ``m`` of
+group ``g`` (channels ``2m`` and ``2m+1``), and bits 16 and 17 are period
+macros 0 (groups 0 and 1) and 1 (groups 2 and 3). Bits of macros that are
+not built (``m`` at or above ``(CHANNELS+1)/2``) and bits 31:18 read zero.
+A tclk reset clears all three registers. A macro passed its last test when
+its tested bit is set and its fail bit is clear.
 
 Status read
 ~~~~~~~~~~~
@@ -324,3 +367,23 @@ Where requests meet
        config packet is then discarded.
    * - Counter clear and a counted event in the same clock
      - Cannot happen: CLEAR executes only in IDLE, when no queue inserts.
+   * - A MEMTEST packet behind a running burst, or with vectors behind it
+     - It ends the burst like any config packet and runs in IDLE. The words
+       behind it wait in the FIFO until the session ends, and then use
+       whatever the tables hold.
+   * - MEMTEST packets whose masks differ
+     - A session starts only for a mask that every group in it has sent.
+       Groups whose mask is never completed wait until an lclk reset.
+   * - Two masks complete in the same clock
+     - The mask that holds the lowest group starts first and the other
+       waits for the end of that session.
+   * - A period macro whose partner group did not ask
+     - It is not tested, and its partner's traffic goes on undisturbed.
+   * - A status read during a session
+     - Served with the state of the clock in which the snapshot is taken.
+   * - A tclk reset during a session
+     - The session stops, the memory test registers are cleared, and the
+       tested macros' contents are unknown.
+   * - An lclk reset during a session
+     - The session runs to its end. A request that waits for its partners
+       is cancelled.

@@ -454,8 +454,9 @@ Clock numbers count from the pop clock ``S`` of one vector.
 Memories
 --------
 
-All SRAMs sit behind one wrapper per macro type. BIST pins are tied off,
-``A_DLY`` is tied high, and in test mode the memory enable is held low.
+All SRAMs sit behind one wrapper per macro type. ``A_DLY`` is tied high,
+and in test mode the memory enable is held low. The BIST pins serve the
+memory test (Memory test).
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +484,260 @@ and mask pins beside the macro, so any hold delay goes on the compact nets.
 No falling-edge registers are used; if they are ever added at the macro
 inputs, they must stand at the scan-in end of their chains, ahead of every
 rising-edge flop.
+
+Memory test
+-----------
+
+The 18 table macros have a built-in memory test that the sequencer starts
+with a config packet and reads back through the status registers. It runs
+at tclk, one access per clock in every tested macro, in the functional mode,
+through each macro's BIST port. It needs no new port, and the port list, pin
+order and abstract stay those of release 1.1. The tile takes no part in it.
+
+Starting a test
+~~~~~~~~~~~~~~~
+
+A MEMTEST packet (opcode 5) carries a group mask ``M`` in its data bits 3:0.
+Every group of ``M`` must receive its own MEMTEST packet with the same mask.
+A group executes the packet like any other config packet, only in IDLE with
+its prefetch queue empty, so a packet behind a burst ends the burst and runs
+after DRAIN. From then on the group holds its FIFO: neither the decoder nor
+the prefetch takes a word until the session that it asked for has ended, so
+vectors behind the packet wait. A packet whose mask does not hold its own
+group sets sticky ``bad_opcode`` and does nothing else.
+
+A session for mask ``M`` starts once every group of ``M`` holds a request
+with mask ``M`` and no other session runs. When two masks are complete in
+the same clock, the one that holds the lowest group starts first. The other
+waits until the session ends. A session tests:
+
+- the offset macros of every group of ``M``,
+- period macro ``k`` only when both groups ``2k`` and ``2k+1`` are in ``M``.
+
+So a test disturbs no group that did not ask for it, and a macro that two
+groups share is tested only when both have asked. A group whose partners
+never send their packets waits, with its FIFO held, until an lclk reset
+cancels its request.
+
+Algorithm
+~~~~~~~~~
+
+Every tested macro sees the same sequence. ``N`` is 256 words. A data
+background is a word pattern ``D``. Background 0 is all zeros, and in
+background ``b`` (1 to 6) bit ``i`` of the word is bit ``b-1`` of ``i``, so
+background 1 is ``0xAAAA...`` and background 6 is ``0xFFFFFFFF00000000``.
+The period macros see the low 32 bits, so their background 6 equals
+background 0. "w0" writes ``D``, "w1" writes its complement, "r0" and "r1"
+read and expect ``D`` or its complement, and every write uses the full bit
+mask. ⇑ counts addresses up from 0 and ⇓ down from 255. With each of the
+seven backgrounds in turn the test runs March C-::
+
+    ⇑(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇑(r0)
+
+which is 10N accesses. The two operations of an element go to the same
+address in two clocks, read first. The mask part then writes zeros and runs
+eight elements of two operations each, a write under a bit mask followed by
+a read of the same word. "Even" masks the odd bits out and writes the even
+ones, and "odd" the reverse.
+
+.. list-table:: Mask elements
+   :header-rows: 1
+
+   * - element
+     - write
+     - mask writes
+     - read expects
+   * - M0
+     - zeros
+     - all bits
+     - (no read)
+   * - M1
+     - ones
+     - even bits
+     - even bits one
+   * - M2
+     - ones
+     - odd bits
+     - ones
+   * - M3
+     - zeros
+     - even bits
+     - odd bits one
+   * - M4
+     - zeros
+     - odd bits
+     - zeros
+   * - M5
+     - ones
+     - odd bits
+     - odd bits one
+   * - M6
+     - ones
+     - even bits
+     - ones
+   * - M7
+     - zeros
+     - odd bits
+     - even bits one
+   * - M8
+     - zeros
+     - even bits
+     - zeros
+
+Every bit is so written to one and to zero under the mask, and keeps a
+zero and a one while masked. A session makes 7 x 10N + 17N = 22,272
+accesses in each tested macro. Each element starts after one clock with no
+access, in which the next element's data and mask reach the pins.
+
+.. list-table:: Fault classes and the elements that find them
+   :header-rows: 1
+
+   * - fault
+     - found by
+   * - stuck-at 0 or 1 in a cell
+     - r1 of ⇑(r1,w0) or r0 of ⇑(r0,w1), background 0
+   * - transition fault (a cell that fails to rise or to fall)
+     - ⇑(r1,w0) after the w1 of ⇑(r0,w1), and ⇓(r0,w1) after the w0 of
+       ⇑(r1,w0)
+   * - address decoder fault (an address that reaches no word, several
+       words, or a word that another address also reaches)
+     - the four middle elements, in both address orders
+   * - coupling between words (inversion, idempotent and state coupling)
+     - the four middle elements: every pair of words sees each transition
+       of the lower word before and after the higher one is read
+   * - coupling between bits of one word
+     - March C- under the backgrounds: bits ``i`` and ``j`` differ in some
+       bit ``k`` of their indices, so background ``k+1`` writes them
+       opposite values and moves them in opposite directions
+   * - write mask (a masked bit that is written, an unmasked bit that is not)
+     - M1 to M8
+   * - a read that returns the wrong word or bits
+     - every read
+
+The test does not look for data retention faults, since it has no pause,
+and does not test the macro's functional data and mask pins (``A_DIN``,
+``A_BM``), which the BIST port bypasses. Their drivers are scan-tested up
+to the pins.
+
+Datapath
+~~~~~~~~
+
+One controller in the strip sequences the sessions and broadcasts each
+clock's operation to the macro row. Its output register feeds a stage
+register in each group's slice, near its macros, and one beside the period
+stack, and those feed the registers at the macro pins. Each field keeps its
+place in the pipeline, so the order of operations at the pins is that of
+the controller.
+
+- The read, write and address of a BIST access reach both of a macro's pin
+  sets (``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR`` and their ``A_BIST_``
+  twins) from the macro's own input registers, the same registers that
+  serve table reads and writes. Only ``A_BIST_DIN``, ``A_BIST_BM`` and
+  ``A_BIST_EN`` differ from the functional port.
+- Each pair of offset macros that face one channel, and the period stack,
+  have one set of pattern registers (background, invert and mask for the
+  writes, background and invert for the reads) and decode the 64-bit data
+  and expected words beside the macros. ``A_BIST_CLK`` is tclk, the same net
+  as ``A_CLK``, since the macro's Liberty times ``A_DOUT`` from ``A_CLK``
+  only.
+- The read data is captured at the pins by the capture register that also
+  serves table reads (all 32 bits for a period macro), and compared with the
+  expected word in the next clock, beside the macro. A mismatch sets the
+  macro's fail flag. No read data crosses the strip, only 18 fail flags.
+
+``A_BIST_EN`` comes from a register per pair and is high from two clocks
+before a session's first access to two clocks after its last, so that it
+never changes within a clock of an access. The data and mask registers
+change only in a clock with no access, so ``A_BIST_DIN`` and ``A_BIST_BM``
+never change at an edge at which the macro writes. The constraints take
+the hold check on those pins back by one clock for that reason, and a
+testbench assertion at every macro checks the rule in every run of the
+probe bench.
+
+Clocks of a session
+~~~~~~~~~~~~~~~~~~~
+
+Let ``x`` be the clock in which the last MEMTEST packet of the mask is
+popped. The request is registered in the slice and then in the controller,
+and the session starts in clock ``s = x + 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - at the macro pins and the status registers
+   * - ``s+1``
+     - register ``0x25`` shows the session running, and the tested bits of
+       its macros are clear
+   * - ``s+3``
+     - ``A_BIST_EN`` rises and the tested macros' fail bits are cleared
+   * - ``s+5``
+     - first access of the first element
+   * - ``s+22,326``
+     - last access (the read of M8 at address 255)
+   * - ``s+22,327``
+     - ``A_BIST_EN`` falls
+   * - ``s+22,329``
+     - every fail flag final, the groups' done bits and the tested flags
+       set, requests cleared
+   * - ``s+22,330``
+     - the groups release their FIFOs; a word at the head may be taken in
+       this clock
+
+A session therefore holds its groups for 22,332 clocks after the last
+packet (149 us at 150 MHz). A group's first table access after a session
+comes at least two clocks after ``A_BIST_EN`` has fallen.
+
+Tables after a test
+~~~~~~~~~~~~~~~~~~~
+
+A session that passes leaves every word of every tested macro zero: every
+offset of its groups is 0 and every period of a tested period macro is 0,
+which reads as below 2.0, so a vector that used it would run at period 2.0
+with sticky ``period_clamped``. After a failing session the contents are
+unknown. The sequencer must write every offset and period that the next
+burst uses before that burst. Vectors that waited behind the MEMTEST
+packet run with whatever the tables hold, so a sequencer sends the table
+writes ahead of them. An offset macro that a session did not test, and a
+period macro whose partner group did not ask, keep their contents.
+
+Results
+~~~~~~~
+
+Status register ``0x25`` shows the session state and which groups are
+held or done, ``0x26`` the macros whose last test failed and ``0x27`` the
+macros whose last test has ended (interface, Status registers). A macro
+passed its last test when its tested bit is set and its fail bit clear. A
+macro's fail and tested bits are cleared when a session that tests it
+starts. ``status_alert`` does not include the fail bits.
+
+Resets, scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``tclk_rst_n`` during a session
+     - The session stops at once, with every request, done, fail and tested
+       bit cleared. ``A_BIST_EN`` falls one clock after the enables, so no
+       access is cut short. The tested macros' contents are unknown.
+   * - ``lclk_rst_n`` during a session
+     - The session runs to its end with its results. Its groups' FIFOs are
+       cleared as for any lclk reset.
+   * - ``lclk_rst_n`` while a request waits for its partners
+     - The request is cancelled and the group's hold ends, with no done bit.
+   * - status read during a session
+     - Served as at any other time, with the bits of that clock.
+   * - ``test_mode`` high
+     - No session starts, every macro's ``A_MEN`` and ``A_BIST_EN`` are low,
+       and every flop of the test logic is on a scan chain.
+
+The test logic and the macros run on the top's tclk, which has no clock
+gate, so a tile's clock gate plays no part. A group held by a request keeps
+its tile IDLE, and the tile's clock runs only while the top wakes it (for
+example while words wait in its FIFO).
 
 Sizes
 -----
