@@ -1,9 +1,13 @@
 {
   "top": "tg_top",
   "files": [
+    "rtl/tg_memtest_pkg.sv",
     "rtl/tg_burst_sync.sv",
     "rtl/tg_group_slice.sv",
     "rtl/tg_link_fifo.sv",
+    "rtl/tg_memtest_pattern.sv",
+    "rtl/tg_memtest_port.sv",
+    "rtl/tg_memtest_control.sv",
     "rtl/tg_offset_bank.sv",
     "rtl/tg_packet_decoder.sv",
     "rtl/tg_period_bank.sv",

@@ -1,5 +1,7 @@
 // The top's part of one channel group: link FIFO, prefetch, decoder and offset tables.
-module tg_group_slice #(
+module tg_group_slice
+  import tg_memtest_pkg::*;
+#(
   parameter int CHANNELS = 8,
   parameter int GROUP = 0
 ) (
@@ -45,7 +47,15 @@ module tg_group_slice #(
 
   input  logic                           burst_pending,
   input  logic                           status_pending,
-  output logic [2:0]                     sticky
+  output logic [2:0]                     sticky,
+
+  // memory test
+  output logic                           memtest_request,
+  output logic [3:0]                     memtest_mask,
+  input  memtest_op_t                    memtest_op,
+  input  logic                           memtest_active,
+  input  logic                           memtest_release,
+  output logic [((CHANNELS+1)/2)-1:0]    memtest_fail
 );
 
   localparam int PAIRS = (CHANNELS + 1) / 2;
@@ -86,6 +96,30 @@ module tg_group_slice #(
     .not_empty    (fifo_not_empty)
   );
 
+  // MEMORY TEST HOLD
+  // From the clock after a MEMTEST packet is taken until its session ends,
+  // neither the decoder nor the prefetch sees the FIFO head.
+  logic decoder_request;
+  logic [3:0] decoder_mask;
+  logic test_hold;
+  logic head_free;
+
+  always_ff @(posedge tclk or negedge tclk_reset_n) begin
+    if (!tclk_reset_n) begin
+      test_hold <= 1'b0;
+      memtest_request <= 1'b0;
+    end else begin
+      test_hold <= (test_hold || decoder_request) && !memtest_release;
+      memtest_request <= decoder_request;
+    end
+  end
+
+  always_ff @(posedge tclk) begin
+    memtest_mask <= decoder_mask;
+  end
+
+  assign head_free = head_valid && !test_hold;
+
   // PERIOD PREFETCH
   logic [6:0] read_set;
   logic       clamped;
@@ -96,7 +130,7 @@ module tg_group_slice #(
   ) u_prefetch (
     .tclk        (tclk),
     .reset_n     (tclk_any_reset_n),
-    .head_valid  (head_valid),
+    .head_valid  (head_free),
     .head_word   (head_word),
     .pop         (prefetch_pop),
     .own_slot    (own_slot),
@@ -124,11 +158,12 @@ module tg_group_slice #(
   logic [3:0]       offset_lanes;
 
   tg_packet_decoder #(
-    .CHANNELS(CHANNELS)
+    .CHANNELS (CHANNELS),
+    .GROUP    (GROUP)
   ) u_decoder (
     .tclk          (tclk),
     .reset_n       (tclk_reset_n),
-    .head_valid    (head_valid),
+    .head_valid    (head_free),
     .head_word     (head_word),
     .pop           (decoder_pop),
     .tile_idle     (tile_idle),
@@ -145,6 +180,8 @@ module tg_group_slice #(
     .cfg_valid     (cfg_valid),
     .cfg_op        (cfg_op),
     .cfg_data      (cfg_data),
+    .memtest_request (decoder_request),
+    .memtest_mask  (decoder_mask),
     .clamped       (clamped),
     .sticky        (sticky)
   );
@@ -172,6 +209,40 @@ module tg_group_slice #(
     read_set_q <= rd_set;
   end
 
+  // MEMORY TEST STAGE
+  // One register in the broadcast from the controller, near this group's
+  // macros. It stays clear unless the group is in the running session.
+  memtest_op_t stage;
+
+  always_ff @(posedge tclk or negedge tclk_reset_n) begin
+    if (!tclk_reset_n) begin
+      stage <= '0;
+    end else begin
+      stage <= memtest_active ? memtest_op : '0;
+    end
+  end
+
+  // Each two macros that face one channel share their pattern registers.
+  localparam int PORTS = (PAIRS + 1) / 2;
+
+  logic [63:0] bist_data [PORTS];
+  logic [63:0] bist_mask [PORTS];
+  logic        compare [PORTS];
+  logic [63:0] expected [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    tg_memtest_port #(
+      .WIDTH(64)
+    ) u_port (
+      .tclk      (tclk),
+      .op        (stage),
+      .bist_data (bist_data[p]),
+      .bist_mask (bist_mask[p]),
+      .compare   (compare[p]),
+      .expected  (expected[p])
+    );
+  end
+
   for (genvar m = 0; m < PAIRS; m++) begin : g_bank
     tg_offset_bank u_bank (
       .tclk         (tclk),
@@ -184,7 +255,13 @@ module tg_group_slice #(
       .write_set    (write_set),
       .write_value  (offset_value),
       .write_lanes  (offset_lanes),
-      .offset_word  (offset_data[64*m +: 64])
+      .offset_word  (offset_data[64*m +: 64]),
+      .op           (stage),
+      .bist_data    (bist_data[m/2]),
+      .bist_mask    (bist_mask[m/2]),
+      .compare      (compare[m/2]),
+      .expected     (expected[m/2]),
+      .fail         (memtest_fail[m])
     );
   end
 

@@ -1,5 +1,7 @@
-// One offset macro with its input and capture registers.
-module tg_offset_bank (
+// One offset macro with its input and capture registers and its memory test compare.
+module tg_offset_bank
+  import tg_memtest_pkg::*;
+(
   input  logic        tclk,
   input  logic        reset_n,        // tclk reset
   input  logic        test_mode,
@@ -16,7 +18,15 @@ module tg_offset_bank (
   input  logic [3:0]  write_lanes,
 
   // even words in clock S+5, odd words in S+6
-  output logic [63:0] offset_word
+  output logic [63:0] offset_word,
+
+  // memory test
+  input  memtest_op_t op,             // stage register, cleared unless the group is tested
+  input  logic [63:0] bist_data,
+  input  logic [63:0] bist_mask,
+  input  logic        compare,
+  input  logic [63:0] expected,
+  output logic        fail
 );
 
   // INPUT REGISTERS
@@ -35,9 +45,9 @@ module tg_offset_bank (
       write_enable <= 1'b0;
       odd_due <= 1'b0;
     end else begin
-      enable <= read_valid || odd_due || write_valid;
-      read_enable <= read_valid || odd_due;
-      write_enable <= write_valid;
+      enable <= read_valid || odd_due || write_valid || op.read || op.write;
+      read_enable <= read_valid || odd_due || op.read;
+      write_enable <= write_valid || op.write;
       odd_due <= read_valid;
     end
   end
@@ -48,11 +58,22 @@ module tg_offset_bank (
       address <= {1'b0, read_set};
     end else if (odd_due) begin
       address <= {1'b1, address[6:0]};
+    end else if (op.read || op.write) begin
+      address <= op.address;
     end else begin
       address <= {write_parity, write_set};
     end
     value <= write_value;
     lanes <= write_lanes;
+  end
+
+  // A_BIST_EN has no reset of its own. It follows the stage register, so a
+  // tclk reset takes it low a clock after the enables, never inside an
+  // access.
+  logic bist_enable;
+
+  always_ff @(posedge tclk) begin
+    bist_enable <= op.select;
   end
 
   // MACRO
@@ -67,7 +88,10 @@ module tg_offset_bank (
     .address      (address),
     .write_data   (value),
     .write_lanes  (lanes),
-    .read_data    (read_data)
+    .read_data    (read_data),
+    .bist_enable  (bist_enable),
+    .bist_data    (bist_data),
+    .bist_mask    (bist_mask)
   );
 
   // CAPTURE
@@ -81,5 +105,17 @@ module tg_offset_bank (
   end
 
   assign offset_word = capture;
+
+  // MEMORY TEST COMPARE
+  // Only the fail flag leaves the macro's side of the strip.
+  always_ff @(posedge tclk or negedge reset_n) begin
+    if (!reset_n) begin
+      fail <= 1'b0;
+    end else if (op.clear) begin
+      fail <= 1'b0;
+    end else if (compare && capture != expected) begin
+      fail <= 1'b1;
+    end
+  end
 
 endmodule

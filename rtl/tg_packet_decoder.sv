@@ -1,6 +1,7 @@
 // Config packet decoder of one group, with the top's sticky bits.
 module tg_packet_decoder #(
-  parameter int CHANNELS = 8
+  parameter int CHANNELS = 8,
+  parameter int GROUP = 0
 ) (
   input  logic                         tclk,
   input  logic                         reset_n,          // tclk reset
@@ -30,6 +31,10 @@ module tg_packet_decoder #(
   output logic [1:0]                   cfg_op,
   output logic [7:0]                   cfg_data,
 
+  // memory test request
+  output logic                         memtest_request,
+  output logic [3:0]                   memtest_mask,
+
   input  logic                         clamped,
   output logic [2:0]                   sticky            // bad_opcode, period_rejected, period_clamped
 );
@@ -39,6 +44,7 @@ module tg_packet_decoder #(
   localparam logic [2:0] PERIOD = 3'd2;
   localparam logic [2:0] MODE = 3'd3;
   localparam logic [2:0] CLEAR = 3'd4;
+  localparam logic [2:0] MEMTEST = 3'd5;
 
   // PACKET FIELDS
   logic [2:0] opcode;
@@ -53,6 +59,7 @@ module tg_packet_decoder #(
   assign offset_parity = channel[0];
   assign period_value = head_word[23:0];
   assign period_legal = period_value[23:17] != 7'd0;
+  assign memtest_mask = head_word[3:0];
 
   // EXECUTE
   // A packet runs only in IDLE with nothing prefetched, so no period read can
@@ -64,6 +71,7 @@ module tg_packet_decoder #(
   assign execute = ready && (opcode != PERIOD || !period_legal || own_slot);
   assign pop = execute;
   assign period_write = execute && opcode == PERIOD && period_legal;
+  assign memtest_request = execute && opcode == MEMTEST && memtest_mask[GROUP];
 
   for (genvar m = 0; m < PAIRS; m++) begin : g_offset
     assign offset_write[m] = execute && opcode == OFFSET && 32'(channel) < CHANNELS && 32'(channel[2:1]) == m;
@@ -95,7 +103,7 @@ module tg_packet_decoder #(
     end else begin
       sticky[0] <= clamped || (sticky[0] && !clear_sticky);
       sticky[1] <= (execute && opcode == PERIOD && !period_legal) || (sticky[1] && !clear_sticky);
-      sticky[2] <= (execute && opcode > CLEAR) || (sticky[2] && !clear_sticky);
+      sticky[2] <= (execute && opcode > CLEAR && !memtest_request) || (sticky[2] && !clear_sticky);
     end
   end
 

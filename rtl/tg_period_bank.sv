@@ -1,5 +1,7 @@
 // One period macro shared by an even and an odd group on alternate clocks.
-module tg_period_bank (
+module tg_period_bank
+  import tg_memtest_pkg::*;
+(
   input  logic        tclk,
   input  logic        reset_n,          // tclk reset
   input  logic        test_mode,
@@ -10,7 +12,15 @@ module tg_period_bank (
   input  logic [6:0]  request_set [2],
   input  logic [23:0] request_period [2],
 
-  output logic [23:0] period_word       // read data three clocks after the request
+  output logic [23:0] period_word,      // read data three clocks after the request
+
+  // memory test
+  input  memtest_op_t op,               // stage register, cleared unless this macro is tested
+  input  logic [31:0] bist_data,
+  input  logic [31:0] bist_mask,
+  input  logic        compare,
+  input  logic [31:0] expected,
+  output logic        fail
 );
 
   // INPUT REGISTERS
@@ -26,15 +36,24 @@ module tg_period_bank (
       read_enable <= 1'b0;
       write_enable <= 1'b0;
     end else begin
-      enable <= request_valid[slot];
-      read_enable <= request_valid[slot] && !request_write[slot];
-      write_enable <= request_valid[slot] && request_write[slot];
+      enable <= request_valid[slot] || op.read || op.write;
+      read_enable <= (request_valid[slot] && !request_write[slot]) || op.read;
+      write_enable <= (request_valid[slot] && request_write[slot]) || op.write;
     end
   end
 
   always_ff @(posedge tclk) begin
-    address <= {slot, request_set[slot]};
+    address <= op.read || op.write ? op.address : {slot, request_set[slot]};
     period <= request_period[slot];
+  end
+
+  // A_BIST_EN has no reset of its own. It follows the stage register, so a
+  // tclk reset takes it low a clock after the enables, never inside an
+  // access.
+  logic bist_enable;
+
+  always_ff @(posedge tclk) begin
+    bist_enable <= op.select;
   end
 
   // MACRO
@@ -48,12 +67,30 @@ module tg_period_bank (
     .read_enable  (read_enable),
     .address      (address),
     .write_data   ({8'd0, period}),
-    .read_data    (read_data)
+    .read_data    (read_data),
+    .bist_enable  (bist_enable),
+    .bist_data    (bist_data),
+    .bist_mask    (bist_mask)
   );
 
   // CAPTURE
+  // Bits 31:24 are captured for the memory test alone.
+  logic [7:0] unused_bits;
+
   always_ff @(posedge tclk) begin
     period_word <= read_data[23:0];
+    unused_bits <= read_data[31:24];
+  end
+
+  // MEMORY TEST COMPARE
+  always_ff @(posedge tclk or negedge reset_n) begin
+    if (!reset_n) begin
+      fail <= 1'b0;
+    end else if (op.clear) begin
+      fail <= 1'b0;
+    end else if (compare && {unused_bits, period_word} != expected) begin
+      fail <= 1'b1;
+    end
   end
 
 endmodule

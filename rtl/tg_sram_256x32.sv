@@ -7,14 +7,26 @@ module tg_sram_256x32 (
   input  logic        read_enable,
   input  logic [7:0]  address,
   input  logic [31:0] write_data,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+
+  // memory test
+  input  logic        bist_enable,
+  input  logic [31:0] bist_data,
+  input  logic [31:0] bist_mask
 );
 
   // MACRO
+  // The BIST port shares the access, address and enables with the functional
+  // port, so A_BIST_EN switches only the data and the mask. Its clock is the
+  // same net, because the Liberty times A_DOUT from A_CLK alone.
+  logic memory_enable;
+
+  assign memory_enable = enable & ~test_mode;
+
   // A period write always replaces the whole word, so the bit mask is tied high.
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clock),
-    .A_MEN       (enable & ~test_mode),
+    .A_MEN       (memory_enable),
     .A_WEN       (write_enable),
     .A_REN       (read_enable),
     .A_ADDR      (address),
@@ -22,14 +34,14 @@ module tg_sram_256x32 (
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
     .A_BM        ({32{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (32'd0),
-    .A_BIST_BM   (32'd0)
+    .A_BIST_CLK  (clock),
+    .A_BIST_EN   (bist_enable & ~test_mode),
+    .A_BIST_MEN  (memory_enable),
+    .A_BIST_WEN  (write_enable),
+    .A_BIST_REN  (read_enable),
+    .A_BIST_ADDR (address),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   (bist_mask)
   );
 
 endmodule

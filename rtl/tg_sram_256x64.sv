@@ -8,7 +8,12 @@ module tg_sram_256x64 (
   input  logic [7:0]  address,
   input  logic [15:0] write_data,    // one Q4.12 offset, copied to every lane
   input  logic [3:0]  write_lanes,   // one bit per 16-bit lane
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+
+  // memory test
+  input  logic        bist_enable,
+  input  logic [63:0] bist_data,
+  input  logic [63:0] bist_mask
 );
 
   logic [63:0] lane_mask;
@@ -17,9 +22,16 @@ module tg_sram_256x64 (
   assign lane_mask = {{16{write_lanes[3]}}, {16{write_lanes[2]}}, {16{write_lanes[1]}}, {16{write_lanes[0]}}};
 
   // MACRO
+  // The BIST port shares the access, address and enables with the functional
+  // port, so A_BIST_EN switches only the data and the mask. Its clock is the
+  // same net, because the Liberty times A_DOUT from A_CLK alone.
+  logic memory_enable;
+
+  assign memory_enable = enable & ~test_mode;
+
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clock),
-    .A_MEN       (enable & ~test_mode),
+    .A_MEN       (memory_enable),
     .A_WEN       (write_enable),
     .A_REN       (read_enable),
     .A_ADDR      (address),
@@ -27,14 +39,14 @@ module tg_sram_256x64 (
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
     .A_BM        (lane_mask),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clock),
+    .A_BIST_EN   (bist_enable & ~test_mode),
+    .A_BIST_MEN  (memory_enable),
+    .A_BIST_WEN  (write_enable),
+    .A_BIST_REN  (read_enable),
+    .A_BIST_ADDR (address),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   (bist_mask)
   );
 
 endmodule

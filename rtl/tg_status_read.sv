@@ -23,7 +23,11 @@ module tg_status_read #(
   input  logic [TILES-1:0] tile_busy,
   input  logic [1:0]       tile_sticky [TILES],
   input  logic [2:0]       top_sticky [TILES],
-  output logic             pending
+  output logic             pending,
+  // memory test
+  input  logic [11:0]      memtest_state,
+  input  logic [17:0]      memtest_fail,
+  input  logic [17:0]      memtest_tested
 );
 
   localparam logic [31:0] IDENTIFICATION = {24'h544701, 8'(CHANNELS)};
@@ -126,6 +130,12 @@ module tg_status_read #(
       snapshot[27:16] = status_word[status_group][27:16];
     end else if (address[4:0] == 5'h04) begin
       snapshot = IDENTIFICATION;
+    end else if (address[4:0] == 5'h05) begin
+      snapshot[11:0] = memtest_state;
+    end else if (address[4:0] == 5'h06) begin
+      snapshot[17:0] = memtest_fail;
+    end else if (address[4:0] == 5'h07) begin
+      snapshot[17:0] = memtest_tested;
     end
   end
 

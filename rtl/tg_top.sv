@@ -1,5 +1,7 @@
 // Top level of the dombra-TG edge timing generator.
-module tg_top #(
+module tg_top
+  import tg_memtest_pkg::*;
+#(
   parameter int CHANNELS = 8
 ) (
   input  logic                      tclk,
@@ -146,6 +148,12 @@ module tg_top #(
   logic                  wake [GROUPS];
   logic                  link_rst [GROUPS];
   logic                  status_pending;
+  logic                  memtest_request [GROUPS];
+  logic [3:0]            memtest_mask [GROUPS];
+  logic [PAIRS-1:0]      memtest_fail [GROUPS];
+  memtest_op_t           memtest_op;
+  logic [GROUPS-1:0]     memtest_active;
+  logic [GROUPS-1:0]     memtest_release;
 
   // GROUPS
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -187,9 +195,81 @@ module tg_top #(
       .link_rst          (link_rst[g]),
       .burst_pending     (burst_pending),
       .status_pending    (status_pending),
-      .sticky            (top_sticky[g])
+      .sticky            (top_sticky[g]),
+      .memtest_request   (memtest_request[g]),
+      .memtest_mask      (memtest_mask[g]),
+      .memtest_op        (memtest_op),
+      .memtest_active    (memtest_active[g]),
+      .memtest_release   (memtest_release[g]),
+      .memtest_fail      (memtest_fail[g])
     );
   end
+
+  // MEMORY TEST CONTROLLER
+  logic [GROUPS-1:0]   memtest_request_bits;
+  logic                memtest_running;
+  logic [GROUPS-1:0]   memtest_held;
+  logic [GROUPS-1:0]   memtest_done;
+  logic [GROUPS-1:0]   tested_offsets;
+  logic [GROUPS/2-1:0] tested_periods;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_request
+    assign memtest_request_bits[g] = memtest_request[g];
+  end
+
+  tg_memtest_control #(
+    .GROUPS(GROUPS)
+  ) u_memtest (
+    .tclk           (tclk),
+    .reset_n        (tclk_reset_n),
+    .link_reset_n   (tclk_link_reset_n),
+    .test_mode      (test_mode),
+    .request        (memtest_request_bits),
+    .request_mask   (memtest_mask),
+    .op             (memtest_op),
+    .active         (memtest_active),
+    .release_hold   (memtest_release),
+    .running        (memtest_running),
+    .held           (memtest_held),
+    .done           (memtest_done),
+    .tested_offsets (tested_offsets),
+    .tested_periods (tested_periods)
+  );
+
+  // PERIOD STAGE
+  // The period stack's register in the broadcast. Each macro takes the
+  // operation and compares only when both of its groups are in the session,
+  // since the other may serve a running burst.
+  memtest_op_t       period_stage;
+  logic [1:0]        period_active;
+  logic [1:0]        period_fail;
+  logic [31:0]       period_bist_data;
+  logic [31:0]       period_bist_mask;
+  logic              period_compare;
+  logic [31:0]       period_expected;
+
+  always_ff @(posedge tclk or negedge tclk_reset_n) begin
+    if (!tclk_reset_n) begin
+      period_stage <= '0;
+      period_active <= '0;
+    end else begin
+      period_stage <= memtest_op;
+      for (int k = 0; k < GROUPS / 2; k++) begin
+        period_active[k] <= memtest_active[2*k] && memtest_active[2*k+1];
+      end
+    end
+  end
+
+  tg_memtest_port #(
+    .WIDTH(32)
+  ) u_period_port (
+    .tclk      (tclk),
+    .op        (period_stage),
+    .bist_data (period_bist_data),
+    .bist_mask (period_bist_mask),
+    .compare   (period_compare),
+    .expected  (period_expected)
+  );
 
   // PERIOD MACROS
   // Macro k serves group 2k in even slots and group 2k+1 in odd slots.
@@ -205,7 +285,13 @@ module tg_top #(
       .request_write  ({period_write[2*k+1], period_write[2*k]}),
       .request_set    ('{period_set[2*k], period_set[2*k+1]}),
       .request_period ('{period_value[2*k], period_value[2*k+1]}),
-      .period_word    (word)
+      .period_word    (word),
+      .op             (period_active[k] ? period_stage : memtest_op_t'('0)),
+      .bist_data      (period_bist_data),
+      .bist_mask      (period_bist_mask),
+      .compare        (period_compare && period_active[k]),
+      .expected       (period_expected),
+      .fail           (period_fail[k])
     );
 
     assign period_word[2*k] = word;
@@ -213,6 +299,27 @@ module tg_top #(
   end
 
   // STATUS
+  // Macro bit 4g+m is offset macro m of group g, bits 16 and 17 the period
+  // macros.
+  logic [11:0] memtest_state;
+  logic [17:0] memtest_fail_bits;
+  logic [17:0] memtest_tested_bits;
+
+  assign memtest_state = {memtest_done, memtest_held, 3'd0, memtest_running};
+
+  always_comb begin
+    memtest_fail_bits = '0;
+    memtest_tested_bits = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int m = 0; m < PAIRS; m++) begin
+        memtest_fail_bits[4*g+m] = memtest_fail[g][m];
+        memtest_tested_bits[4*g+m] = tested_offsets[g];
+      end
+    end
+    memtest_fail_bits[17:16] = period_fail;
+    memtest_tested_bits[17:16] = tested_periods;
+  end
+
   tg_status_read #(
     .CHANNELS (CHANNELS),
     .TILES    (GROUPS)
@@ -234,7 +341,10 @@ module tg_top #(
     .tile_busy        (tile_busy),
     .tile_sticky      (tile_sticky),
     .top_sticky       (top_sticky),
-    .pending          (status_pending)
+    .pending          (status_pending),
+    .memtest_state    (memtest_state),
+    .memtest_fail     (memtest_fail_bits),
+    .memtest_tested   (memtest_tested_bits)
   );
 
   // TILES
