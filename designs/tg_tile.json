@@ -34,6 +34,7 @@
       "rtl/tg_link_fifo.sv",
       "rtl/tg_memtest_pattern.sv",
       "rtl/tg_memtest_port.sv",
+      "rtl/tg_memtest_check.sv",
       "rtl/tg_memtest_control.sv",
       "rtl/tg_offset_bank.sv",
       "rtl/tg_packet_decoder.sv",

@@ -586,8 +586,8 @@ ones, and "odd" the reverse.
 
 Every bit is so written to one and to zero under the mask, and keeps a
 zero and a one while masked. A session makes 7 x 10N + 17N = 22,272
-accesses in each tested macro. Each element starts after one clock with no
-access, in which the next element's data and mask reach the pins.
+accesses in each tested macro. Each element starts after two clocks with no
+access, and its data and mask reach the pins with its first access.
 
 .. list-table:: Fault classes and the elements that find them
    :header-rows: 1
@@ -635,21 +635,26 @@ the controller.
   serve table reads and writes. Only ``A_BIST_DIN``, ``A_BIST_BM`` and
   ``A_BIST_EN`` differ from the functional port.
 - Each pair of offset macros that face one channel, and the period stack,
-  have one set of pattern registers (background, invert and mask for the
-  writes, background and invert for the reads) and decode the 64-bit data
-  and expected words beside the macros. ``A_BIST_CLK`` is tclk, the same net
-  as ``A_CLK``, since the macro's Liberty times ``A_DOUT`` from ``A_CLK``
-  only.
+  have one set of pattern registers (background, invert and mask) and
+  decode the 64-bit data word and bit mask beside the macros. ``A_BIST_CLK``
+  is tclk, the same net as ``A_CLK``, since the macro's Liberty times
+  ``A_DOUT`` from ``A_CLK`` only.
 - The read data is captured at the pins by the capture register that also
-  serves table reads (all 32 bits for a period macro), and compared with the
-  expected word in the next clock, beside the macro. A mismatch sets the
+  serves table reads (all 32 bits for a period macro), and checked in the
+  next clock, beside the macro. Every word that an element reads is its
+  data pattern or the complement on all even and on all odd bits, so the
+  check is the read word XOR the data pattern, which must be all zeros or
+  all ones on the even bits and likewise on the odd bits. The element's
+  data pattern is still at the pattern registers then, because the next
+  element's comes only after two clocks without access. A mismatch sets the
   macro's fail flag. No read data crosses the strip, only 18 fail flags.
 
-``A_BIST_EN`` comes from a register per pair and is high from two clocks
-before a session's first access to two clocks after its last, so that it
-never changes within a clock of an access. The data and mask registers
-change only in a clock with no access, so ``A_BIST_DIN`` and ``A_BIST_BM``
-never change at an edge at which the macro writes. The constraints take
+``A_BIST_EN`` comes from a register beside each macro and is high from
+three clocks before a session's first access to the clock after its last,
+so that it never changes at or one clock before an access. The data and
+mask registers change only at the edge that ends the second clock without
+access, so ``A_BIST_DIN`` and ``A_BIST_BM`` never change at an edge at which
+the macro writes. The constraints take
 the hold check on those pins back by one clock for that reason, and a
 testbench assertion at every macro checks the rule in every run of the
 probe bench.
@@ -671,21 +676,23 @@ and the session starts in clock ``s = x + 2``.
        its macros are clear
    * - ``s+3``
      - ``A_BIST_EN`` rises and the tested macros' fail bits are cleared
-   * - ``s+5``
+   * - ``s+6``
      - first access of the first element
-   * - ``s+22,326``
+   * - ``s+22,377``
      - last access (the read of M8 at address 255)
-   * - ``s+22,327``
+   * - ``s+22,378``
      - ``A_BIST_EN`` falls
-   * - ``s+22,329``
+   * - ``s+22,380``
      - every fail flag final, the groups' done bits and the tested flags
        set, requests cleared
-   * - ``s+22,330``
+   * - ``s+22,381``
      - the groups release their FIFOs; a word at the head may be taken in
        this clock
 
-A session therefore holds its groups for 22,332 clocks after the last
-packet (149 us at 150 MHz). A group's first table access after a session
+A session therefore holds its groups for 22,383 clocks after the last
+packet (149.2 us at 150 MHz). An access at the pins is the clock whose
+closing edge the macro samples it at, and between two elements the
+pins see two clocks without access. A group's first table access after a session
 comes at least two clocks after ``A_BIST_EN`` has fallen.
 
 Tables after a test

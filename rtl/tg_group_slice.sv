@@ -228,7 +228,8 @@ module tg_group_slice
   logic [63:0] bist_data [PORTS];
   logic [63:0] bist_mask [PORTS];
   logic        compare [PORTS];
-  logic [63:0] expected [PORTS];
+  logic        expect_even [PORTS];
+  logic        expect_odd [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     tg_memtest_port #(
@@ -238,8 +239,9 @@ module tg_group_slice
       .op        (stage),
       .bist_data (bist_data[p]),
       .bist_mask (bist_mask[p]),
-      .compare   (compare[p]),
-      .expected  (expected[p])
+      .compare     (compare[p]),
+      .expect_even (expect_even[p]),
+      .expect_odd  (expect_odd[p])
     );
   end
 
@@ -260,7 +262,8 @@ module tg_group_slice
       .bist_data    (bist_data[m/2]),
       .bist_mask    (bist_mask[m/2]),
       .compare      (compare[m/2]),
-      .expected     (expected[m/2]),
+      .expect_even  (expect_even[m/2]),
+      .expect_odd   (expect_odd[m/2]),
       .fail         (memtest_fail[m])
     );
   end

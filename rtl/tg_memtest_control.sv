@@ -157,9 +157,10 @@ module tg_memtest_control
   end
 
   // SEQUENCER
-  // Each element starts with one clock without access, in which its data and
-  // mask go out. The two operations of an element use the same address in
-  // two clocks.
+  // Each element starts after two clocks without access, and its data and
+  // mask go out with its first access. The compare of an element's last
+  // read then still sees that element's data pattern. The two operations of
+  // an element use the same address in two clocks.
   typedef enum logic [1:0] {
     GAP,
     ACCESS,
@@ -169,6 +170,7 @@ module tg_memtest_control
   step_t      step;
   logic [7:0] address;
   logic       second;
+  logic       gap_second;
   logic [2:0] flush_count;
   logic       two_ops;
   logic       last_op;
@@ -194,6 +196,7 @@ module tg_memtest_control
       element <= '0;
       address <= '0;
       second <= 1'b0;
+      gap_second <= 1'b0;
       flush_count <= '0;
     end else if (start) begin
       running <= 1'b1;
@@ -201,11 +204,15 @@ module tg_memtest_control
       step <= GAP;
       background <= '0;
       element <= '0;
+      gap_second <= 1'b0;
       flush_count <= '0;
     end else if (running) begin
       case (step)
         GAP: begin
-          step <= ACCESS;
+          gap_second <= !gap_second;
+          if (gap_second) begin
+            step <= ACCESS;
+          end
           address <= down ? 8'd255 : 8'd0;
           second <= 1'b0;
         end
@@ -263,27 +270,42 @@ module tg_memtest_control
   end
 
   // OPERATION REGISTER
-  // The compare of a read goes out two clocks after the read, when its word
-  // is in the capture register at the macro pins.
-  logic [4:0]  compare_delay [2];
+  // The data and mask fields change only with an element's access and are
+  // held through its gaps and the flush. The compare of a read goes out two
+  // clocks after the read, when its word is in the capture register at the
+  // macro pins. A good word XOR the data pattern is then all expect_even on
+  // the even bits and all expect_odd on the odd bits.
+  logic        expect_even;
+  logic        expect_odd;
+  logic [2:0]  compare_delay [2];
   memtest_op_t op_next;
+
+  assign expect_even = expect_invert ^ data_invert;
+  assign expect_odd = expect_even ^ (expect_background != data_background);
 
   always_comb begin
     op_next = '0;
     if (start) begin
       op_next.select = 1'b1;
       op_next.clear = 1'b1;
-    end else if (running && step != FLUSH) begin
-      op_next.select = 1'b1;
+    end else if (running) begin
+      op_next.select = step != FLUSH;
       op_next.read = step == ACCESS && access_read;
       op_next.write = step == ACCESS && access_write;
       op_next.address = address;
-      op_next.data_background = data_background;
-      op_next.data_invert = data_invert;
-      op_next.mask_enable = mask_enable;
-      op_next.mask_odd = mask_odd;
+      if (step == ACCESS) begin
+        op_next.data_background = data_background;
+        op_next.data_invert = data_invert;
+        op_next.mask_enable = mask_enable;
+        op_next.mask_odd = mask_odd;
+      end else begin
+        op_next.data_background = op.data_background;
+        op_next.data_invert = op.data_invert;
+        op_next.mask_enable = op.mask_enable;
+        op_next.mask_odd = op.mask_odd;
+      end
     end
-    {op_next.compare, op_next.expect_background, op_next.expect_invert} = compare_delay[1];
+    {op_next.compare, op_next.expect_even, op_next.expect_odd} = compare_delay[1];
   end
 
   always_ff @(posedge tclk or negedge reset_n) begin
@@ -293,7 +315,7 @@ module tg_memtest_control
       compare_delay[1] <= '0;
     end else begin
       op <= op_next;
-      compare_delay[0] <= {op_next.read, expect_background, expect_invert};
+      compare_delay[0] <= {op_next.read, expect_even, expect_odd};
       compare_delay[1] <= compare_delay[0];
     end
   end

@@ -12,8 +12,8 @@ package tg_memtest_pkg;
     logic       mask_enable;        // write under the odd or even bit mask
     logic       mask_odd;
     logic       compare;            // the read of two clocks earlier is compared
-    logic [2:0] expect_background;
-    logic       expect_invert;
+    logic       expect_even;        // read word XOR data pattern, even bits
+    logic       expect_odd;         // and odd bits
   } memtest_op_t;
 
 endpackage

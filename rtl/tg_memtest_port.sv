@@ -1,4 +1,4 @@
-// Memory test data, mask and expected words for the macros of one channel.
+// Memory test data, mask and compare fields for the macros of one channel.
 module tg_memtest_port
   import tg_memtest_pkg::*;
 #(
@@ -10,14 +10,16 @@ module tg_memtest_port
   output logic [WIDTH-1:0] bist_data,
   output logic [WIDTH-1:0] bist_mask,
   output logic             compare,
-  output logic [WIDTH-1:0] expected
+  output logic             expect_even,
+  output logic             expect_odd
 );
 
   // WRITE PATTERN
-  // The controller changes these fields only in a clock without access, so
-  // the BIST data and mask pins never change at an edge at which the macro
-  // writes. The constraints rely on that for their hold check, and no reset
-  // is needed because the stage register is cleared by one.
+  // The controller changes these fields only with an element's first
+  // access, after two clocks without access, so the BIST data and mask pins
+  // never change at an edge at which the macro writes. The constraints rely
+  // on that for their hold check, and no reset is needed because the stage
+  // register is cleared by one.
   logic [2:0] data_background;
   logic       data_invert;
   logic       mask_enable;
@@ -43,24 +45,16 @@ module tg_memtest_port
     assign bist_mask[i] = !mask_enable || (mask_odd == (i % 2 == 1));
   end
 
-  // EXPECTED WORD
-  // These fields come two clocks after their read, in step with the
-  // capture register at the macro pins.
-  logic [2:0] expect_background;
-  logic       expect_invert;
-
+  // COMPARE FIELDS
+  // These come two clocks after their read, in step with the capture
+  // register at the macro pins. The data pattern is still that of the
+  // read's element then, since an element ends with two clocks without
+  // access, and the read word XOR the pattern is the same on all even and on
+  // all odd bits of a good word.
   always_ff @(posedge tclk) begin
     compare <= op.compare;
-    expect_background <= op.expect_background;
-    expect_invert <= op.expect_invert;
+    expect_even <= op.expect_even;
+    expect_odd <= op.expect_odd;
   end
-
-  tg_memtest_pattern #(
-    .WIDTH(WIDTH)
-  ) u_expected (
-    .background (expect_background),
-    .invert     (expect_invert),
-    .pattern    (expected)
-  );
 
 endmodule

@@ -25,7 +25,8 @@ module tg_offset_bank
   input  logic [63:0] bist_data,
   input  logic [63:0] bist_mask,
   input  logic        compare,
-  input  logic [63:0] expected,
+  input  logic        expect_even,
+  input  logic        expect_odd,
   output logic        fail
 );
 
@@ -108,12 +109,26 @@ module tg_offset_bank
 
   // MEMORY TEST COMPARE
   // Only the fail flag leaves the macro's side of the strip.
+  logic [63:0] difference;
+  logic        good;
+
+  assign difference = capture ^ bist_data;
+
+  tg_memtest_check #(
+    .WIDTH(64)
+  ) u_check (
+    .difference  (difference),
+    .expect_even (expect_even),
+    .expect_odd  (expect_odd),
+    .good        (good)
+  );
+
   always_ff @(posedge tclk or negedge reset_n) begin
     if (!reset_n) begin
       fail <= 1'b0;
     end else if (op.clear) begin
       fail <= 1'b0;
-    end else if (compare && capture != expected) begin
+    end else if (compare && !good) begin
       fail <= 1'b1;
     end
   end

@@ -19,7 +19,8 @@ module tg_period_bank
   input  logic [31:0] bist_data,
   input  logic [31:0] bist_mask,
   input  logic        compare,
-  input  logic [31:0] expected,
+  input  logic        expect_even,
+  input  logic        expect_odd,
   output logic        fail
 );
 
@@ -83,12 +84,26 @@ module tg_period_bank
   end
 
   // MEMORY TEST COMPARE
+  logic [31:0] difference;
+  logic        good;
+
+  assign difference = {unused_bits, period_word} ^ bist_data;
+
+  tg_memtest_check #(
+    .WIDTH(32)
+  ) u_check (
+    .difference  (difference),
+    .expect_even (expect_even),
+    .expect_odd  (expect_odd),
+    .good        (good)
+  );
+
   always_ff @(posedge tclk or negedge reset_n) begin
     if (!reset_n) begin
       fail <= 1'b0;
     end else if (op.clear) begin
       fail <= 1'b0;
-    end else if (compare && {unused_bits, period_word} != expected) begin
+    end else if (compare && !good) begin
       fail <= 1'b1;
     end
   end

@@ -246,7 +246,8 @@ module tg_top
   logic [31:0]       period_bist_data;
   logic [31:0]       period_bist_mask;
   logic              period_compare;
-  logic [31:0]       period_expected;
+  logic              period_expect_even;
+  logic              period_expect_odd;
 
   always_ff @(posedge tclk or negedge tclk_reset_n) begin
     if (!tclk_reset_n) begin
@@ -267,8 +268,9 @@ module tg_top
     .op        (period_stage),
     .bist_data (period_bist_data),
     .bist_mask (period_bist_mask),
-    .compare   (period_compare),
-    .expected  (period_expected)
+    .compare     (period_compare),
+    .expect_even (period_expect_even),
+    .expect_odd  (period_expect_odd)
   );
 
   // PERIOD MACROS
@@ -290,7 +292,8 @@ module tg_top
       .bist_data      (period_bist_data),
       .bist_mask      (period_bist_mask),
       .compare        (period_compare && period_active[k]),
-      .expected       (period_expected),
+      .expect_even    (period_expect_even),
+      .expect_odd     (period_expect_odd),
       .fail           (period_fail[k])
     );
 
