@@ -77,3 +77,11 @@ set_max_delay 6.666 -ignore_clock_latency -from [get_clocks tclk] -to [get_clock
 set_max_delay 6.666 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks tclk]
 set_false_path -hold -from [get_clocks tclk] -to [get_clocks lclk]
 set_false_path -hold -from [get_clocks lclk] -to [get_clocks tclk]
+
+# MEMORY TEST DATA AND MASK
+# The memory test changes a macro's BIST data and mask pins only in a clock
+# in which the macro does not write, so no write ever samples a new value at
+# the edge that launches it (specification, Memory test). The hold check at
+# those pins therefore moves back by one clock, and a testbench assertion at
+# every macro checks the rule in each run of the probe bench.
+set_multicycle_path -hold 1 -to [get_pins {*/A_BIST_DIN[*] */A_BIST_BM[*]}]
