@@ -297,6 +297,8 @@ Memory test state word (``0x25``):
    * - 11:8
      - done: the session that group ``g`` (bit ``8+g``) last asked for has
        ended; cleared when its next request reaches the test controller
+   * - ``16+4g+3 : 16+4g``
+     - sessions of group ``g`` that have ended, modulo 16
    * - others
      - zero
 

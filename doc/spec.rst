@@ -182,7 +182,7 @@ The prefetch never reads past a config packet. A config packet is executed
 only when the group is IDLE, its prefetch queue is empty and no period read
 is in flight, so a configure-then-run sequence always uses the new period. A
 table word below 2.0, which can only come from a word that was never
-written, is used as 2.0 and sets sticky ``period_clamped``. The period is
+written or that a memory test left, is used as 2.0 and sets sticky ``period_clamped``. The period is
 bits 23:0 of the macro word and bits 31:24 are ignored, so a word is below
 2.0 when bits 23:17 are zero. The clamp acts on every vector that reads such
 a word and leaves the word as it is.
@@ -194,7 +194,8 @@ parity, set}``, with ``A_MEN`` and ``A_REN`` high and ``A_WEN`` low. A vector
 that is later discarded, or dropped by a reset after its read, has still
 been read once, and a vector that a reset clears from the FIFO is never
 read. A period write raises ``A_MEN`` and ``A_WEN`` with ``A_REN`` low, so the
-macro's write-through is never used. Nothing else enables a period macro.
+macro's write-through is never used. Apart from the memory test, nothing
+else enables a period macro.
 
 At period 2.0 a popped entry is replaced only after ten clocks: the
 ``pf_taken`` pulse and its register at the top, the wait for the group's
@@ -232,7 +233,8 @@ the lclk side has seen it, which takes at most 8 lclk clocks.
        counters, sticky bits and mode registers are cleared. Both sides of
        every link FIFO are cleared and ``link_ready`` is low until both sides
        have left reset. The tables keep their contents, and a table write is
-       done completely or not at all.
+       done completely or not at all. Macros under a memory test are the
+       exception (Memory test).
    * - ``lclk_rst_n`` alone
      - Both sides of every link FIFO and the prefetch are cleared. An ARMED or
        RUN burst ends as an underrun would, with sticky ``link_reset`` and no
@@ -616,8 +618,10 @@ access, and its data and mask reach the pins with its first access.
 
 The test does not look for data retention faults, since it has no pause,
 and does not test the macro's functional data and mask pins (``A_DIN``,
-``A_BM``), which the BIST port bypasses. Their drivers are scan-tested up
-to the pins.
+``A_BM``) or the functional side of its input multiplexer, which the BIST
+port bypasses. Scan tests their drivers but cannot observe the pins. Two
+bits of the same parity are only ever written together, so a coupling
+between them is found only where it overrides that write.
 
 Datapath
 ~~~~~~~~
@@ -649,9 +653,15 @@ the controller.
   element's comes only after two clocks without access. A mismatch sets the
   macro's fail flag. No read data crosses the strip, only 18 fail flags.
 
-``A_BIST_EN`` comes from a register beside each macro and is high from
-three clocks before a session's first access to the clock after its last,
-so that it never changes at or one clock before an access. The data and
+``A_BIST_EN`` comes from a register beside each macro, so a period macro
+that is not tested keeps its functional port while the other is tested. It
+rises three clocks before a session's first access and falls two clocks
+after its last, so it never changes at or one clock before an access. The
+macro's Liberty gives ``A_BIST_EN`` no timing arc and a load of 3.9 fF, so
+its timing rests on these margins and not on a timing check. The Liberty
+also gives the read through the BIST port no arc of its own: we take its
+clock-to-output to be that of ``A_CLK``, which the shared clock net makes
+the figure the timing checks use. The data and
 mask registers change only at the edge that ends the second clock without
 access, so ``A_BIST_DIN`` and ``A_BIST_BM`` never change at an edge at which
 the macro writes. The constraints take
@@ -680,14 +690,15 @@ and the session starts in clock ``s = x + 2``.
      - first access of the first element
    * - ``s+22,377``
      - last access (the read of M8 at address 255)
-   * - ``s+22,378``
+   * - ``s+22,379``
      - ``A_BIST_EN`` falls
    * - ``s+22,380``
-     - every fail flag final, the groups' done bits and the tested flags
-       set, requests cleared
+     - every fail flag final, the groups' done bits and tested flags set,
+       their session counts one up, requests cleared
    * - ``s+22,381``
-     - the groups release their FIFOs; a word at the head may be taken in
-       this clock
+     - the groups release their FIFOs: a vector at the head may be taken in
+       this clock, a config packet once the group's wake has been high for
+       three clocks (Clock gating)
 
 A session therefore holds its groups for 22,383 clocks after the last
 packet (149.2 us at 150 MHz). An access at the pins is the clock whose
@@ -711,12 +722,21 @@ period macro whose partner group did not ask, keep their contents.
 Results
 ~~~~~~~
 
-Status register ``0x25`` shows the session state and which groups are
-held or done, ``0x26`` the macros whose last test failed and ``0x27`` the
-macros whose last test has ended (interface, Status registers). A macro
-passed its last test when its tested bit is set and its fail bit clear. A
-macro's fail and tested bits are cleared when a session that tests it
-starts. ``status_alert`` does not include the fail bits.
+Status register ``0x25`` shows the session state, which groups are held
+or done and how many sessions each group has finished, ``0x26`` the macros
+whose last test failed and ``0x27`` the macros whose last test has ended
+(interface, Status registers). A macro passed its last test when its
+tested bit is set and its fail bit clear. A macro's tested bit is cleared
+in clock ``s+1`` and its fail bit in ``s+3`` of a session that tests it.
+``status_alert`` does not include the fail bits.
+
+A sequencer reads a group's session count before it sends the MEMTEST
+packets and polls ``0x25`` until the count has changed. The done bit alone
+cannot tell a new session from the last one while the packet is still on
+its way through the FIFO. Every group of a mask must get the same mask, and
+a MEMTEST packet must not wait behind vectors whose burst sync needs
+another group of the same mask to arm, since that group would wait for the
+session and the session for the packet.
 
 Resets, scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -732,9 +752,13 @@ Resets, scan and clock gating
        access is cut short. The tested macros' contents are unknown.
    * - ``lclk_rst_n`` during a session
      - The session runs to its end with its results. Its groups' FIFOs are
-       cleared as for any lclk reset.
+       cleared as for any lclk reset, and the groups stay held until the
+       session ends, since only a tclk reset or the session's end clears
+       the hold.
    * - ``lclk_rst_n`` while a request waits for its partners
      - The request is cancelled and the group's hold ends, with no done bit.
+       A request that reaches the controller while the reset is seen in
+       tclk is cancelled in the next clock, and no session starts then.
    * - status read during a session
      - Served as at any other time, with the bits of that clock.
    * - ``test_mode`` high
@@ -743,8 +767,10 @@ Resets, scan and clock gating
 
 The test logic and the macros run on the top's tclk, which has no clock
 gate, so a tile's clock gate plays no part. A group held by a request keeps
-its tile IDLE, and the tile's clock runs only while the top wakes it (for
-example while words wait in its FIFO).
+its tile IDLE, and words that wait behind the MEMTEST packet do not wake
+the tile, so its clock stops as for any idle group. While a tile's clock
+runs for another reason, its north-edge registers load the test's read
+words, which it ignores.
 
 Sizes
 -----

@@ -274,7 +274,9 @@ module tg_group_slice
   logic       wake_reason;
   logic [1:0] wake_age;
 
-  assign wake_reason = fifo_not_empty || !prefetch_idle || burst_pending || status_pending || !tclk_link_reset_n || link_rst;
+  // Words that wait behind a MEMTEST packet do not wake the tile, which has
+  // nothing to do until the session ends.
+  assign wake_reason = (fifo_not_empty && !test_hold) || !prefetch_idle || burst_pending || status_pending || !tclk_link_reset_n || link_rst;
   assign wake_ready = wake && (&wake_age);
 
   always_ff @(posedge tclk or negedge tclk_reset_n) begin

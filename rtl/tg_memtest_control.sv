@@ -22,6 +22,7 @@ module tg_memtest_control
   output logic                  running,
   output logic [GROUPS-1:0]     held,
   output logic [GROUPS-1:0]     done,
+  output logic [3:0]            sessions [GROUPS], // sessions ended, modulo 16
   output logic [GROUPS-1:0]     tested_offsets,
   output logic [GROUPS/2-1:0]   tested_periods
 );
@@ -59,7 +60,8 @@ module tg_memtest_control
     end
   end
 
-  assign start = !running && !test_mode && complete != '0;
+  // No session starts during an lclk reset, which cancels the requests.
+  assign start = !running && !test_mode && link_reset_n && complete != '0;
 
   always_ff @(posedge tclk) begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -76,6 +78,9 @@ module tg_memtest_control
       held <= '0;
       done <= '0;
       release_hold <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        sessions[g] <= '0;
+      end
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         release_hold[g] <= 1'b0;
@@ -85,6 +90,7 @@ module tg_memtest_control
         end else if (finish && active[g]) begin
           held[g] <= 1'b0;
           done[g] <= 1'b1;
+          sessions[g] <= sessions[g] + 4'd1;
           release_hold[g] <= 1'b1;
         end else if (held[g] && !active[g] && !link_reset_n) begin
           held[g] <= 1'b0;
@@ -289,7 +295,8 @@ module tg_memtest_control
       op_next.select = 1'b1;
       op_next.clear = 1'b1;
     end else if (running) begin
-      op_next.select = step != FLUSH;
+      // The port stays selected for one clock after the last access.
+      op_next.select = step != FLUSH || flush_count == '0;
       op_next.read = step == ACCESS && access_read;
       op_next.write = step == ACCESS && access_write;
       op_next.address = address;

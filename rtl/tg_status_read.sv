@@ -25,7 +25,7 @@ module tg_status_read #(
   input  logic [2:0]       top_sticky [TILES],
   output logic             pending,
   // memory test
-  input  logic [11:0]      memtest_state,
+  input  logic [31:0]      memtest_state,
   input  logic [17:0]      memtest_fail,
   input  logic [17:0]      memtest_tested
 );
@@ -131,7 +131,7 @@ module tg_status_read #(
     end else if (address[4:0] == 5'h04) begin
       snapshot = IDENTIFICATION;
     end else if (address[4:0] == 5'h05) begin
-      snapshot[11:0] = memtest_state;
+      snapshot = memtest_state;
     end else if (address[4:0] == 5'h06) begin
       snapshot[17:0] = memtest_fail;
     end else if (address[4:0] == 5'h07) begin

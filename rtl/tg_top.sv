@@ -210,6 +210,7 @@ module tg_top
   logic                memtest_running;
   logic [GROUPS-1:0]   memtest_held;
   logic [GROUPS-1:0]   memtest_done;
+  logic [3:0]          memtest_sessions [GROUPS];
   logic [GROUPS-1:0]   tested_offsets;
   logic [GROUPS/2-1:0] tested_periods;
 
@@ -232,6 +233,7 @@ module tg_top
     .running        (memtest_running),
     .held           (memtest_held),
     .done           (memtest_done),
+    .sessions       (memtest_sessions),
     .tested_offsets (tested_offsets),
     .tested_periods (tested_periods)
   );
@@ -304,11 +306,12 @@ module tg_top
   // STATUS
   // Macro bit 4g+m is offset macro m of group g, bits 16 and 17 the period
   // macros.
-  logic [11:0] memtest_state;
+  logic [31:0] memtest_state;
   logic [17:0] memtest_fail_bits;
   logic [17:0] memtest_tested_bits;
 
-  assign memtest_state = {memtest_done, memtest_held, 3'd0, memtest_running};
+  assign memtest_state = {memtest_sessions[3], memtest_sessions[2], memtest_sessions[1], memtest_sessions[0],
+                          4'd0, memtest_done, memtest_held, 3'd0, memtest_running};
 
   always_comb begin
     memtest_fail_bits = '0;
