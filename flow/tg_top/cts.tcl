@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     } elseif {[$master isBlock]} {
         set box [$inst getBBox]
         lappend columns [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]]]
-        lappend macro_clock_pins [$inst findITerm A_CLK]
+        lappend macro_clock_pins [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]
     }
 }
 set tiles [lsort -real -index 0 $tiles]
@@ -140,7 +140,8 @@ proc nearest_node {x} {
 # TAPS
 # A tile takes a tap of its own at its clock pin. A channel has a buffer at
 # its mouth that feeds two taps: one for the registers in the channel and
-# one at the height of its two macro clock pins, which is the earlier. The
+# one at the height of its macros' clock pins, which is the earlier. Each
+# macro has two clock pins on one net, A_CLK and A_BIST_CLK. The
 # strip's registers take one tap for each half of a tile's width.
 foreach index {0 1 2 3} {
     clock_stage clock_tap_tile_$index $tap_master [lindex $node_x $index] [expr {$trunk_y + 3.78}] [lindex $node_nets $index]
