@@ -225,23 +225,25 @@ module tg_group_slice
   // Each two macros that face one channel share their pattern registers.
   localparam int PORTS = (PAIRS + 1) / 2;
 
-  logic [63:0] bist_data [PORTS];
-  logic [63:0] bist_mask [PORTS];
+  logic [2:0]  data_background [PORTS];
+  logic        data_invert [PORTS];
+  logic        mask_enable [PORTS];
+  logic        mask_odd [PORTS];
   logic        compare [PORTS];
   logic        expect_even [PORTS];
   logic        expect_odd [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    tg_memtest_port #(
-      .WIDTH(64)
-    ) u_port (
-      .tclk      (tclk),
-      .op        (stage),
-      .bist_data (bist_data[p]),
-      .bist_mask (bist_mask[p]),
-      .compare     (compare[p]),
-      .expect_even (expect_even[p]),
-      .expect_odd  (expect_odd[p])
+    tg_memtest_port u_port (
+      .tclk            (tclk),
+      .op              (stage),
+      .data_background (data_background[p]),
+      .data_invert     (data_invert[p]),
+      .mask_enable     (mask_enable[p]),
+      .mask_odd        (mask_odd[p]),
+      .compare         (compare[p]),
+      .expect_even     (expect_even[p]),
+      .expect_odd      (expect_odd[p])
     );
   end
 
@@ -259,8 +261,10 @@ module tg_group_slice
       .write_lanes  (offset_lanes),
       .offset_word  (offset_data[64*m +: 64]),
       .op           (stage),
-      .bist_data    (bist_data[m/2]),
-      .bist_mask    (bist_mask[m/2]),
+      .data_background (data_background[m/2]),
+      .data_invert  (data_invert[m/2]),
+      .mask_enable  (mask_enable[m/2]),
+      .mask_odd     (mask_odd[m/2]),
       .compare      (compare[m/2]),
       .expect_even  (expect_even[m/2]),
       .expect_odd   (expect_odd[m/2]),

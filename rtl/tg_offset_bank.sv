@@ -22,8 +22,10 @@ module tg_offset_bank
 
   // memory test
   input  memtest_op_t op,             // stage register, cleared unless the group is tested
-  input  logic [63:0] bist_data,
-  input  logic [63:0] bist_mask,
+  input  logic [2:0]  data_background,
+  input  logic        data_invert,
+  input  logic        mask_enable,
+  input  logic        mask_odd,
   input  logic        compare,
   input  logic        expect_even,
   input  logic        expect_odd,
@@ -75,6 +77,23 @@ module tg_offset_bank
 
   always_ff @(posedge tclk) begin
     bist_enable <= op.select;
+  end
+
+  // MEMORY TEST DATA AND MASK
+  // The bit mask is all ones, or the odd or the even bits alone.
+  logic [63:0] bist_data;
+  logic [63:0] bist_mask;
+
+  tg_memtest_pattern #(
+    .WIDTH(64)
+  ) u_pattern (
+    .background (data_background),
+    .invert     (data_invert),
+    .pattern    (bist_data)
+  );
+
+  for (genvar i = 0; i < 64; i++) begin : g_mask
+    assign bist_mask[i] = !mask_enable || (mask_odd == (i % 2 == 1));
   end
 
   // MACRO

@@ -245,8 +245,10 @@ module tg_top
   memtest_op_t       period_stage;
   logic [1:0]        period_active;
   logic [1:0]        period_fail;
-  logic [31:0]       period_bist_data;
-  logic [31:0]       period_bist_mask;
+  logic [2:0]        period_data_background;
+  logic              period_data_invert;
+  logic              period_mask_enable;
+  logic              period_mask_odd;
   logic              period_compare;
   logic              period_expect_even;
   logic              period_expect_odd;
@@ -263,16 +265,16 @@ module tg_top
     end
   end
 
-  tg_memtest_port #(
-    .WIDTH(32)
-  ) u_period_port (
-    .tclk      (tclk),
-    .op        (period_stage),
-    .bist_data (period_bist_data),
-    .bist_mask (period_bist_mask),
-    .compare     (period_compare),
-    .expect_even (period_expect_even),
-    .expect_odd  (period_expect_odd)
+  tg_memtest_port u_period_port (
+    .tclk            (tclk),
+    .op              (period_stage),
+    .data_background (period_data_background),
+    .data_invert     (period_data_invert),
+    .mask_enable     (period_mask_enable),
+    .mask_odd        (period_mask_odd),
+    .compare         (period_compare),
+    .expect_even     (period_expect_even),
+    .expect_odd      (period_expect_odd)
   );
 
   // PERIOD MACROS
@@ -291,8 +293,10 @@ module tg_top
       .request_period ('{period_value[2*k], period_value[2*k+1]}),
       .period_word    (word),
       .op             (period_active[k] ? period_stage : memtest_op_t'('0)),
-      .bist_data      (period_bist_data),
-      .bist_mask      (period_bist_mask),
+      .data_background (period_data_background),
+      .data_invert    (period_data_invert),
+      .mask_enable    (period_mask_enable),
+      .mask_odd       (period_mask_odd),
       .compare        (period_compare && period_active[k]),
       .expect_even    (period_expect_even),
       .expect_odd     (period_expect_odd),
