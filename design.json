@@ -73,11 +73,11 @@
       "+test=underrun",
       "+test=lclk_reset",
       "+test=tclk_reset",
-      "+test=rounding",
-      "+test=status",
+      "+test=rounding,status",
       "+test=idle_wake",
       "+test=sync_rules",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=memtest"
     ]
   },
   "spec": "doc/spec.rst",

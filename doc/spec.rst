@@ -1691,27 +1691,111 @@ Its runs are:
      - ``tclk_rst_n`` alone in mid-traffic and during config writes, with
        the tables kept, counters, modes and sticky bits cleared, and accesses
        in the first clock after the reset
-   * - ``rounding``
-     - start fractions 0xFFE0 to 0xFFFF with offset zero and the largest
-       offset, coarse counts up to 17
-   * - ``status``
-     - every address class, counters and CLEAR, sticky bits, armed and busy,
-       mode registers and the identification word
+   * - ``rounding,status``
+     - two tests in one run, with both resets between them. ``rounding``:
+       start fractions 0xFFE0 to 0xFFFF with offset zero and the largest
+       offset, coarse counts up to 17. ``status``: every address class,
+       counters and CLEAR, sticky bits, armed and busy, mode registers and
+       the identification word
    * - ``idle_wake``
      - long idle gaps with the tile clocks gated, wake by link words, sync and
        status reads
    * - ``sync_rules``
      - ``sync_start`` while groups are IDLE or not yet armed, a sync that only
        some groups see armed, a sync during a burst
+   * - ``random``
+     - rounds of random tables, modes, bursts and burst ends, with bubbles
+       on the links; an opcode 5 packet always leaves its own group out of
+       the mask, so it sets ``bad_opcode``
+   * - ``memtest``
+     - every group asks for mask 0xF behind a running burst, with its FIFO
+       full behind the packet: status reads of 0x20 to 0x27 during the
+       session, the hold measured at ``link_ready`` (the word that the last
+       MEMTEST pop makes room for and the first word after the release are
+       accepted 22,383 clocks apart, -3 to +9 for the lclk phase and the
+       config packet's wake), then table writes and a burst right after
+       the release, and bursts on the zeroed tables with clamped periods.
+       Then groups 0 and 2 ask for mask 0x5 while groups 1 and 3 run a
+       burst through the whole session, edge for edge, and afterwards run
+       on their kept periods. Masks without the group's own bit set
+       ``bad_opcode``
 
-A second build of the same bench binds probes to the tiles' clock gates and
-to the period macros, which lie inside the design, and counts for coverage
-and mutants only. It runs ``clock_gate`` (each tile's gated clock against
-the wake rule of the clock gating section, and every period macro access
-against the period prefetch section), ``period_clamped`` (words below 2.0
-preloaded into both period macros, as a never-written word can hold, with
-the clamp and the sticky bit against the model), and ``idle_wake``,
-``underrun``, ``lclk_reset`` and ``tclk_reset`` with the probes on.
+A second build of the same bench binds probes to the tiles' clock gates, to
+the period macros and to the pins of every macro, which lie inside the
+design, and counts for coverage and mutants only. It runs ``clock_gate``
+(each tile's gated clock against the wake rule of the clock gating section,
+and every period macro access against the period prefetch section),
+``period_clamped`` (words below 2.0 preloaded into both period macros, as a
+never-written word can hold, with the clamp and the sticky bit against the
+model), and ``idle_wake``, ``underrun``, ``lclk_reset``, ``tclk_reset`` and
+``memtest`` with the probes on.
+
+In every run of this build the probes check the memory test at the pins:
+
+- Each session at each macro is compared access for access with the
+  algorithm (address, read or write, data and mask, and the two clocks
+  without access between elements), 22,272 accesses.
+- ``A_BIST_EN`` rises at ``s+3`` and falls at ``s+22,379``, and the first
+  and last accesses are in clocks ``s+6`` and ``s+22,377``, with ``s`` two
+  clocks after the FIFO's pop of the last MEMTEST packet. A session that
+  waited for another starts after that one's ``A_BIST_EN`` has fallen.
+- ``A_BIST_EN`` never changes at a rising edge at which, or one clock
+  before which, the macro is enabled, and ``A_BIST_DIN`` and ``A_BIST_BM``
+  never change at an edge at which the macro writes through its BIST port.
+- A tile in RUN never takes two entries from its prefetch queue
+  (``pf_taken``) in successive clocks.
+
+``make check-bist-pin-rule-case`` turns over one macro's ``A_BIST_DIN``
+right after an edge at which it writes, and ``make check-pop-rule-case``
+forces a second ``pf_taken`` in the clock after a pop. Each must fail with
+its rule's message.
+
+A third build, the memory test bench, is the same bench with faults planted
+in the kit's functional model of the macros. Each fault run plants one class
+in one offset macro and in one period macro of other groups, every group
+asks for mask 0xF, and exactly those two macros' fail bits must be set with
+every tested bit set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does and checks
+   * - ``memtest_fault`` with ``+fault=stuck_at``
+     - a cell stuck at 1 (offset macro 1 of group 2) and at 0 (period
+       macro 0)
+   * - ``+fault=transition``
+     - a cell that does not rise (offset macro 3 of group 0) and one that
+       does not fall (period macro 1)
+   * - ``+fault=address``
+     - a write to one address also writes another, above it (offset macro 0
+       of group 1) and below it (period macro 1)
+   * - ``+fault=word_coupling``
+     - a rising bit of one word sets the same bit of another word (offset
+       macro 2 of group 3, period macro 0)
+   * - ``+fault=bit_coupling``
+     - a rising bit forces another bit of its word to 1 (offset macro 3 of
+       group 2) and to 0 (period macro 0)
+   * - ``+fault=write_mask``
+     - a masked bit that is written (offset macro 2 of group 1) and an
+       unmasked bit that is not (period macro 1)
+   * - ``memtest_rules``
+     - MEMTEST packets in scan test mode leave every macro disabled and
+       the groups held until both resets; then mask 0x3, and mask 0xC
+       sent while it runs, which waits for its end; the first word behind
+       each packet is taken from ``s+22,381``, and groups 2 and 3 run on
+       zeroed tables
+   * - ``memtest_tclk_reset``
+     - the tiles of held groups stay stopped with words waiting; a tclk
+       reset in mid-session stops every macro's session without cutting an
+       access and clears 0x25 to 0x27; a MEMTEST packet, table writes and a
+       status read in the first clocks after the reset, a full session for
+       group 0, then a burst on rewritten tables
+   * - ``memtest_lclk_reset``
+     - an lclk reset cancels a request that waits for its partner, and the
+       group's next word arms it; an lclk reset in mid-session clears the
+       FIFOs, the session ends with its results, and words accepted after
+       the reset wait for the release
 
 A config smoke run at ``CHANNELS = 4`` loads offsets and periods through the
 40-bit config packets and runs four of the bench's runs against the model.

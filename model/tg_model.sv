@@ -28,6 +28,25 @@ package tg_model;
   localparam int LINK_RESET_REACH = 40;
   localparam int TCLK_RESET_ACT = 4;
 
+  // MEMORY TEST
+  // Clocks from s, the first clock of a session, which is two clocks after x,
+  // the clock in which the last MEMTEST packet of its mask is popped. An
+  // access in clock t is taken at rising edge t+1. The model takes x as the
+  // clock in which it executes that packet, which is the earliest the design
+  // can, so every change it logs spans MEMTEST_SPAN clocks more.
+  localparam int MACROS = 18;
+  localparam int MEMTEST_OPCODE = 5;
+  localparam int SESSION_START = 2;
+  localparam int BIST_ENABLE_RISE = 3;
+  localparam int FIRST_ACCESS = 6;
+  localparam int LAST_ACCESS = 22377;
+  localparam int BIST_ENABLE_FALL = 22379;
+  localparam int SESSION_RELEASE = SESSION_START + 22381;   // from x
+  localparam int SESSION_ACCESSES = 22272;
+  localparam int ELEMENT_GAP = 2;
+  localparam int MEMTEST_SPAN = 48;
+  localparam int WORDS = 256;
+
   typedef enum int {
     IDLE = 0,
     ARMED = 1,
@@ -123,8 +142,92 @@ package tg_model;
     return config_word(4, 12'h000, {22'h0, sticky_bits, counters});
   endfunction
 
+  function automatic bit [39:0] memtest_word(bit [3:0] mask);
+    return config_word(MEMTEST_OPCODE, 12'h000, {20'h00000, mask});
+  endfunction
+
   function automatic bit [39:0] nop_word();
     return config_word(0, 12'h000, 24'h000000);
+  endfunction
+
+  // MEMORY TEST SEQUENCE
+  // One entry per clock from the first access of a session to its last, the
+  // clocks between elements included. Period macros take the low 32 bits.
+  typedef struct {
+    bit        access;
+    bit        write;
+    bit [7:0]  address;
+    bit [63:0] data;
+    bit [63:0] mask;
+    bit [63:0] expect_word;
+  } memtest_step_t;
+
+  typedef struct {
+    int        operations;       // 1 or 2 for each address
+    bit        down;
+    bit        write_first;
+    bit        first_write;      // kind of the first operation when it is alone
+    bit [63:0] read_word;
+    bit [63:0] write_word;
+    bit [63:0] write_mask;
+  } memtest_element_t;
+
+  function automatic bit [63:0] background(int b);
+    bit [63:0] word;
+    word = 0;
+    if (b > 0) begin
+      for (int i = 0; i < 64; i++) word[i] = i[b - 1];
+    end
+    return word;
+  endfunction
+
+  function automatic void memtest_elements(ref memtest_element_t elements[$]);
+    bit [63:0] even;
+    bit [63:0] odd;
+    bit [63:0] ones;
+    even = 64'h5555_5555_5555_5555;
+    odd = ~even;
+    ones = '1;
+    elements.delete();
+    for (int b = 0; b < 7; b++) begin
+      bit [63:0] d;
+      d = background(b);
+      elements.push_back('{1, 0, 0, 1, 0, d, ones});
+      elements.push_back('{2, 0, 0, 0, d, ~d, ones});
+      elements.push_back('{2, 0, 0, 0, ~d, d, ones});
+      elements.push_back('{2, 1, 0, 0, d, ~d, ones});
+      elements.push_back('{2, 1, 0, 0, ~d, d, ones});
+      elements.push_back('{1, 0, 0, 0, d, 0, 0});
+    end
+    elements.push_back('{1, 0, 0, 1, 0, 0, ones});
+    elements.push_back('{2, 0, 1, 0, even, ones, even});
+    elements.push_back('{2, 0, 1, 0, ones, ones, odd});
+    elements.push_back('{2, 0, 1, 0, odd, 0, even});
+    elements.push_back('{2, 0, 1, 0, 0, 0, odd});
+    elements.push_back('{2, 0, 1, 0, odd, ones, odd});
+    elements.push_back('{2, 0, 1, 0, ones, ones, even});
+    elements.push_back('{2, 0, 1, 0, even, 0, odd});
+    elements.push_back('{2, 0, 1, 0, 0, 0, even});
+  endfunction
+
+  function automatic void memtest_sequence(ref memtest_step_t steps[$]);
+    memtest_element_t elements[$];
+    memtest_elements(elements);
+    steps.delete();
+    foreach (elements[k]) begin
+      if (k > 0) repeat (ELEMENT_GAP) steps.push_back('{0, 0, 0, 0, 0, 0});
+      for (int n = 0; n < WORDS; n++) begin
+        bit [7:0] address;
+        address = elements[k].down ? 8'(WORDS - 1 - n) : 8'(n);
+        for (int op = 0; op < elements[k].operations; op++) begin
+          bit write;
+          if (elements[k].operations == 1) write = elements[k].first_write;
+          else write = (op == 0) == elements[k].write_first;
+          if (write) steps.push_back('{1, 1, address, elements[k].write_word, elements[k].write_mask, 0});
+          else steps.push_back('{1, 0, address, 0, 0, elements[k].read_word});
+        end
+      end
+    end
   endfunction
 
   // Value with uncertain change times
@@ -199,6 +302,13 @@ package tg_model;
     bit        bad_opcode;
     bit        test_mode;           // macros disabled, table writes lost
 
+    // MEMORY TEST REQUEST
+    int        request_mask;        // -1 with no request
+    bit        held;                // FIFO held until the session ends
+    bit        memtest_done;
+    int        memtest_sessions;    // sessions ended, modulo 16
+    longint    request_clock;
+
     // LINK STREAM AND BURST
     link_entry_t stream[$];
     state_t    state;
@@ -243,6 +353,10 @@ package tg_model;
       last_out = -1000000;
       underrun_index = -1;
       vectors_popped = 0;
+      request_mask = -1;
+      held = 0;
+      memtest_done = 0;
+      memtest_sessions = 0;
       clear_registers();
       state = IDLE;
     endfunction
@@ -347,6 +461,15 @@ package tg_model;
         3'd3: begin
           if (item.word[24]) type_enable = data[3:0];
           else channel_enable = data[7:0];
+        end
+        3'(MEMTEST_OPCODE): begin
+          if (!data[index]) begin
+            bad_opcode = 1;
+          end else begin
+            request_mask = int'(data[3:0]);
+            request_clock = tick;
+            held = 1;
+          end
         end
         3'd4: begin
           if (data[0]) begin
@@ -515,6 +638,28 @@ package tg_model;
       end
     endfunction
 
+    // Offsets of every built channel after a memory test
+    function void set_offsets(bit known, bit [15:0] value);
+      for (int c = 0; c < channels; c++) begin
+        for (int s = 0; s < SETS; s++) begin
+          for (int e = 0; e < TYPES; e++) begin
+            offset[c][s][e] = value;
+            offset_known[c][s][e] = known;
+            offset_uncertain[c][s][e] = 0;
+          end
+        end
+      end
+      offset_writes.delete();
+    endfunction
+
+    function void set_periods(bit known, bit [23:0] value);
+      for (int s = 0; s < SETS; s++) begin
+        period[s] = value;
+        period_known[s] = known;
+      end
+      period_writes.delete();
+    endfunction
+
     function void clear_burst();
       for (int c = 0; c < MAX_CHANNELS; c++) queue[c].delete();
       pending.delete();
@@ -547,10 +692,25 @@ package tg_model;
     // SYNCHRONIZED OUTPUTS
     tg_track alert;
 
+    // MEMORY TEST
+    int      session_mask;          // 0 with no session
+    longint  session_x;
+    longint  sessions_started;
+    bit [MACROS-1:0] memtest_fail;
+    bit [MACROS-1:0] memtest_tested;
+    bit [MACROS-1:0] faulty_macros;     // macros with a fault planted by the bench
+    tg_track memtest_events;
+
     function new(int channel_count);
       channels = channel_count;
       foreach (groups[g]) groups[g] = new(g, channel_count);
       alert = new(0);
+      memtest_events = new(0);
+      session_mask = 0;
+      sessions_started = 0;
+      memtest_fail = 0;
+      memtest_tested = 0;
+      faulty_macros = 0;
       lenient_lo = 1;
       lenient_hi = 0;
       clear_at = -1;
@@ -577,6 +737,98 @@ package tg_model;
       any = 0;
       foreach (groups[g]) any |= |groups[g].sticky();
       if (int'(any) != alert.value) alert.change(lo, hi, int'(any));
+    endfunction
+
+    // MEMORY TEST
+    function bit [MACROS-1:0] session_macros(int mask);
+      bit [MACROS-1:0] macros;
+      macros = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (mask[g]) begin
+          for (int m = 0; m < (channels + 1) / 2; m++) macros[4 * g + m] = 1;
+        end
+      end
+      for (int k = 0; k < GROUPS / 2; k++) begin
+        if (mask[2 * k] && mask[2 * k + 1]) macros[16 + k] = 1;
+      end
+      return macros;
+    endfunction
+
+    function bit [31:0] memtest_state();
+      bit [31:0] word;
+      word = 0;
+      word[0] = session_mask != 0;
+      foreach (groups[g]) begin
+        word[4 + g] = groups[g].held;
+        word[8 + g] = groups[g].memtest_done;
+        word[16 + 4 * g +: 4] = 4'(groups[g].memtest_sessions);
+      end
+      return word;
+    endfunction
+
+    // A session's tables read zero, or are unknown after a failure or a cut
+    function void session_tables(int mask, bit known);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (mask[g]) groups[g].set_offsets(known, 16'h0000);
+      end
+      for (int k = 0; k < GROUPS / 2; k++) begin
+        if (mask[2 * k] && mask[2 * k + 1]) begin
+          groups[2 * k].set_periods(known, 24'h000000);
+          groups[2 * k + 1].set_periods(known, 24'h000000);
+        end
+      end
+    endfunction
+
+    function void start_session(int mask, longint t);
+      bit [MACROS-1:0] macros;
+      macros = session_macros(mask);
+      session_mask = mask;
+      session_x = t;
+      sessions_started++;
+      memtest_fail &= ~macros;
+      memtest_tested &= ~macros;
+      session_tables(mask, 1);
+      memtest_events.mark(t, t + SESSION_START + BIST_ENABLE_RISE + MEMTEST_SPAN);
+    endfunction
+
+    function void end_session(longint t);
+      bit [MACROS-1:0] macros;
+      macros = session_macros(session_mask);
+      memtest_tested |= macros;
+      memtest_fail |= macros & faulty_macros;
+      if ((macros & faulty_macros) != 0) session_tables(session_mask, 0);
+      foreach (groups[g]) begin
+        if (session_mask[g]) begin
+          groups[g].held = 0;
+          groups[g].memtest_done = 1;
+          groups[g].memtest_sessions = (groups[g].memtest_sessions + 1) % 16;
+          groups[g].request_mask = -1;
+          groups[g].word_events.mark(t - 4, t + MEMTEST_SPAN + CONFIG_SPAN);
+        end
+      end
+      memtest_events.mark(t - 4, t + MEMTEST_SPAN);
+      session_mask = 0;
+    endfunction
+
+    // A session for a mask starts when every group of the mask asks with it.
+    // Masks complete together start lowest group first.
+    function void schedule_sessions(longint t);
+      if (session_mask != 0 || groups[0].test_mode) return;
+      foreach (groups[g]) begin
+        int mask;
+        bit complete;
+        mask = groups[g].request_mask;
+        if (mask > 0) begin
+          complete = 1;
+          for (int h = 0; h < GROUPS; h++) begin
+            if (mask[h] && groups[h].request_mask != mask) complete = 0;
+          end
+          if (complete) begin
+            start_session(mask, t);
+            return;
+          end
+        end
+      end
     endfunction
 
     // LINK SIDE
@@ -630,6 +882,7 @@ package tg_model;
     endfunction
 
     function void tclk_reset_release(longint clock);
+      memtest_events.mark(tclk_reset_clock, clock + RESET_SPAN);
       foreach (groups[g]) begin
         groups[g].word_events.mark(tclk_reset_clock, clock + RESET_SPAN);
         for (int c = 0; c < MAX_CHANNELS; c++) groups[g].counter_events[c].mark(tclk_reset_clock, clock + RESET_SPAN);
@@ -653,6 +906,17 @@ package tg_model;
         expect_alt_fine[p % RING] = 0;
       end
       alert.change(tclk_reset_clock, tick + RESET_SPAN, 0);
+      if (session_mask != 0) session_tables(session_mask, 0);
+      session_mask = 0;
+      memtest_fail = 0;
+      memtest_tested = 0;
+      foreach (groups[g]) begin
+        groups[g].request_mask = -1;
+        groups[g].held = 0;
+        groups[g].memtest_done = 0;
+        groups[g].memtest_sessions = 0;
+      end
+      memtest_events.mark(tclk_reset_clock, tick + RESET_SPAN);
       clear_at = -1;
     endfunction
 
@@ -693,6 +957,11 @@ package tg_model;
         endcase
         group.stream.delete();
         group.word_events.mark(clock, clock + LINK_RESET_REACH);
+        if (group.request_mask > 0 && !session_mask[g]) begin
+          group.request_mask = -1;
+          group.held = 0;
+          memtest_events.mark(clock, clock + LINK_RESET_REACH);
+        end
       end
       update_alert(clock, clock + LINK_RESET_REACH);
       collect_errors();
@@ -715,6 +984,7 @@ package tg_model;
       expect_alt_fine[slot] = 0;
 
       if (clear_at == t) apply_tclk_reset(t);
+      if (session_mask != 0 && t == session_x + SESSION_RELEASE) end_session(t);
 
       foreach (groups[g]) begin
         tg_group group;
@@ -723,11 +993,15 @@ package tg_model;
         // group control
         case (group.state)
           IDLE: begin
-            while (group.stream.size() > 0 && group.stream[0].word[39]) begin
+            while (!group.held && group.stream.size() > 0 && group.stream[0].word[39]) begin
               group.execute(group.stream.pop_front(), t);
               update_alert(t - 1, t + CONFIG_SPAN);
+              if (group.held) begin
+                group.memtest_done = 0;
+                memtest_events.mark(t - 1, t + SESSION_START + MEMTEST_SPAN);
+              end
             end
-            if (group.stream.size() > 0) begin
+            if (!group.held && group.stream.size() > 0) begin
               group.state = ARMED;
               group.armed_at = t;
               group.word_events.mark(t - 1, t + ARM_SPAN + CONFIG_SPAN);
@@ -790,12 +1064,14 @@ package tg_model;
         end
       end
 
+      schedule_sessions(t);
       if (t % 64 == 0) prune(t - 512);
       collect_errors();
     endfunction
 
     function void prune(longint oldest);
       alert.prune(oldest);
+      memtest_events.prune(oldest);
       foreach (groups[g]) begin
         groups[g].word_events.prune(oldest);
         groups[g].busy.prune(oldest);
@@ -808,6 +1084,9 @@ package tg_model;
       if (address < 'h20) return groups[address[4:3]].counter_word(address % 8);
       if (address < 'h24) return groups[address % 4].status_word();
       if (address == 'h24) return 32'h5447_0100 | 32'(channels);
+      if (address == 'h25) return memtest_state();
+      if (address == 'h26) return 32'(memtest_fail);
+      if (address == 'h27) return 32'(memtest_tested);
       return 0;
     endfunction
 
@@ -824,6 +1103,7 @@ package tg_model;
     function tg_track status_track(int address);
       if (address < 'h20) return groups[address[4:3]].counter_events[address % 8];
       if (address < 'h24) return groups[address % 4].word_events;
+      if (address >= 'h25 && address <= 'h27) return memtest_events;
       return null;
     endfunction
 

@@ -47,6 +47,7 @@ endmodule
 
 module tg_period_probe (
   input logic       A_CLK,
+  input logic       A_BIST_EN,
   input logic       A_MEN,
   input logic       A_WEN,
   input logic       A_REN,
@@ -57,8 +58,9 @@ module tg_period_probe (
 
   initial macro_index = tg_probe::index_after($sformatf("%m"), "g_period[");
 
+  // Memory test accesses are judged by the macro probes.
   always @(posedge A_CLK) begin
-    if (A_MEN === 1'b1) tg_probe::accesses.push_back('{macro_index, A_ADDR, A_REN === 1'b1, A_WEN === 1'b1});
+    if (A_MEN === 1'b1 && A_BIST_EN !== 1'b1) tg_probe::accesses.push_back('{macro_index, A_ADDR, A_REN === 1'b1, A_WEN === 1'b1});
   end
 
   // Preloads land on the falling edge, away from the macro's own sampling.
@@ -80,9 +82,10 @@ endmodule
 bind sg13g2_slgcp_1 tg_gate_probe u_gate_probe (.GCLK(GCLK));
 
 bind RM_IHPSG13_1P_256x32_c2_bm_bist tg_period_probe u_period_probe (
-  .A_CLK  (A_CLK),
-  .A_MEN  (A_MEN),
-  .A_WEN  (A_WEN),
-  .A_REN  (A_REN),
-  .A_ADDR (A_ADDR)
+  .A_CLK     (A_CLK),
+  .A_BIST_EN (A_BIST_EN),
+  .A_MEN     (A_MEN),
+  .A_WEN     (A_WEN),
+  .A_REN     (A_REN),
+  .A_ADDR    (A_ADDR)
 );

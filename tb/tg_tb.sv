@@ -8,6 +8,8 @@ module tg_tb;
 `endif
   localparam int EDGES = 16 * CHANNELS;
   localparam int REPORT_LIMIT = 30;
+  localparam int SETTLE_SPAN = MEMTEST_SPAN + CONFIG_SPAN + 16;   // after a MEMTEST packet or a session's start or end
+  localparam int RELEASE_SLACK = 6;        // a config packet waits for the group's wake after a session
 
   // OFFSET PATTERNS
   localparam int PATTERN_ANY = 0;
@@ -91,6 +93,7 @@ module tg_tb;
   bit        link_hold;
   int        bubble_percent;
   longint    accept_lclk[4][$];
+  longint    accept_clock[4][$];
 
   // resets
   bit        ready_low;
@@ -362,6 +365,7 @@ module tg_tb;
         probe_accept(g, link_data[40 * g +: 40]);
 `endif
         accept_lclk[g].push_back(lclk_cycle);
+        accept_clock[g].push_back(cycle);
         void'(send_queue[g].pop_front());
         offering[g] = 0;
       end
@@ -532,6 +536,12 @@ module tg_tb;
     track = model.status_track(address);
     if (track != null && track.at(first_clock, last_clock) < 0) begin
       if (strict) stimulus_error($sformatf("status read of 0x%02h in clocks %0d to %0d is not settled", address, first_clock, last_clock));
+      if (trace) begin
+        foreach (track.changes[i]) begin
+          if (track.changes[i].hi >= first_clock && track.changes[i].lo <= last_clock)
+            $display("trace:   change in clocks %0d to %0d", track.changes[i].lo, track.changes[i].hi);
+        end
+      end
     end else if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("status 0x%02h read in clocks %0d to %0d: 0x%08h, expected 0x%08h", address, first_clock, last_clock, data, expected & mask));
     end
@@ -895,6 +905,19 @@ module tg_tb;
   int          period_reads[4] = '{0, 0, 0, 0};
   int          period_writes[4] = '{0, 0, 0, 0};
 
+`ifdef TG_BENCH_MEMORY
+  // memory test sessions
+  longint      memtest_pop[4] = '{-1, -1, -1, -1};
+  bit [3:0]    memtest_pop_mask[4];
+  longint      release_pop[4] = '{-1, -1, -1, -1};
+  longint      session_ends[$];
+  longint      latest_rise = -1;
+  longint      cut_from = -1;             // a tclk reset may cut sessions that end after this clock
+  bit [MACROS-1:0] macros_seen = 0;
+  int          sessions_checked = 0;
+  int          sessions_cut = 0;
+`endif
+
   // wake reasons seen at the ports
   always @(posedge lclk) begin
     if (status_req === 1'b1 && !request_seen) wake_spans.push_back('{first: cycle + 3, last: cycle + 10});
@@ -1173,6 +1196,387 @@ module tg_tb;
     end
     run_burst(4'hF);
   endtask
+
+`ifdef TG_BENCH_MEMORY
+  // MEMORY TEST AT THE MACRO PINS
+  // The FIFO's pop gives x, the clock in which the last MEMTEST packet of a
+  // mask leaves the FIFO. The macro probes report each macro's session in
+  // rising edges, at which the macro takes its accesses.
+
+  function automatic void fifo_pop(int g, bit [39:0] word);
+    if (word[39] && word[38:36] == 3'(MEMTEST_OPCODE) && word[g]) begin
+      memtest_pop[g] = cycle;
+      memtest_pop_mask[g] = word[3:0];
+      release_pop[g] = -1;
+      if (trace) $display("trace: clock %0d group %0d pops MEMTEST %b", cycle, g, word[3:0]);
+    end else if (memtest_pop[g] >= 0 && release_pop[g] < 0) begin
+      release_pop[g] = cycle;
+    end
+  endfunction
+
+  for (genvar g = 0; g < 4; g++) begin : g_fifo_probe
+    always @(negedge tclk) begin
+      if (dut.g_group[g].u_slice.u_fifo.pop === 1'b1) fifo_pop(g, dut.g_group[g].u_slice.u_fifo.head_word);
+    end
+  end
+
+  function automatic void check_macro_session(tg_memory_probe::session_t session);
+    int     g;
+    longint x;
+    bit     cut;
+    g = (session.macro_index >= 16) ? 2 * (session.macro_index - 16) : session.macro_index / 4;
+    macros_seen[session.macro_index] = 1;
+    sessions_checked++;
+    if (trace)
+      $display("trace: macro %0d session: A_BIST_EN from edge %0d to %0d, %0d accesses from %0d to %0d, %0d wrong, last MEMTEST pops %0d %0d %0d %0d",
+               session.macro_index, session.enable_rise, session.enable_fall, session.accesses, session.first_access,
+               session.last_access, session.wrong_accesses, memtest_pop[0], memtest_pop[1], memtest_pop[2], memtest_pop[3]);
+    cut = cut_from >= 0 && session.enable_fall >= cut_from;
+    if (session.wrong_accesses != 0)
+      fail($sformatf("macro %0d: %0d accesses of its session differ from the sequence", session.macro_index, session.wrong_accesses));
+    if (session.enable_rise > latest_rise) latest_rise = session.enable_rise;
+    if (session.last_access >= 0 && session.enable_fall != session.last_access + (cut ? 1 : BIST_ENABLE_FALL - LAST_ACCESS - 1))
+      fail($sformatf("macro %0d: A_BIST_EN fell at edge %0d, last access at %0d%s", session.macro_index, session.enable_fall,
+                     session.last_access, choose(cut, " in a session cut by a reset", "")));
+    if (session.first_access >= 0 && session.first_access != session.enable_rise + FIRST_ACCESS + 1 - BIST_ENABLE_RISE)
+      fail($sformatf("macro %0d: A_BIST_EN rose at edge %0d, first access at %0d", session.macro_index, session.enable_rise, session.first_access));
+    if (cut) begin
+      sessions_cut++;
+      return;
+    end
+    if (session.missing_at_end != 0)
+      fail($sformatf("macro %0d: the last %0d accesses of its session never came", session.macro_index, session.missing_at_end));
+    if (session.accesses != SESSION_ACCESSES || session.last_access - session.first_access != LAST_ACCESS - FIRST_ACCESS)
+      fail($sformatf("macro %0d: %0d accesses from edge %0d to %0d, %0d expected over %0d clocks", session.macro_index,
+                     session.accesses, session.first_access, session.last_access, SESSION_ACCESSES, LAST_ACCESS - FIRST_ACCESS + 1));
+
+    // clocks from x, unless the session waited for another
+    x = -1;
+    if (memtest_pop[g] >= 0) begin
+      for (int h = 0; h < 4; h++) begin
+        if (memtest_pop_mask[g][h] && memtest_pop[h] > x) x = memtest_pop[h];
+      end
+    end
+    if (x < 0 || x > session.enable_rise) begin
+      fail($sformatf("macro %0d: session from edge %0d with no MEMTEST pop ahead of it", session.macro_index, session.enable_rise));
+    end else if (x + SESSION_START > previous_end(session.enable_rise)) begin
+      longint s;
+      s = x + SESSION_START;
+      if (session.enable_rise != s + BIST_ENABLE_RISE || session.first_access != s + FIRST_ACCESS + 1 ||
+          session.last_access != s + LAST_ACCESS + 1 || session.enable_fall != s + BIST_ENABLE_FALL)
+        fail($sformatf("macro %0d: x %0d, A_BIST_EN changed at edges %0d and %0d, accesses taken at edges %0d to %0d; s+%0d, s+%0d, s+%0d and s+%0d expected",
+                       session.macro_index, x, session.enable_rise, session.enable_fall, session.first_access, session.last_access,
+                       BIST_ENABLE_RISE, BIST_ENABLE_FALL, FIRST_ACCESS + 1, LAST_ACCESS + 1));
+    end else if (session.enable_rise <= previous_end(session.enable_rise) + 1) begin
+      fail($sformatf("macro %0d: session from edge %0d follows the one that ended at %0d", session.macro_index, session.enable_rise,
+                     previous_end(session.enable_rise)));
+    end
+  endfunction
+
+  function automatic longint previous_end(longint rise);
+    longint latest;
+    latest = -1;
+    foreach (session_ends[i]) begin
+      if (session_ends[i] < rise && session_ends[i] > latest) latest = session_ends[i];
+    end
+    return latest;
+  endfunction
+
+  int assertions_seen = 0;
+
+  always @(negedge tclk) begin
+    while (tg_memory_probe::problems.size() > 0) fail(tg_memory_probe::problems.pop_front());
+    if (tg_memory_probe::assertion_failures > assertions_seen) begin
+      failures += tg_memory_probe::assertion_failures - assertions_seen;
+      assertions_seen = tg_memory_probe::assertion_failures;
+    end
+    while (tg_memory_probe::sessions.size() > 0) begin
+      tg_memory_probe::session_t session;
+      session = tg_memory_probe::sessions.pop_front();
+      check_macro_session(session);
+      session_ends.push_back(session.enable_fall);
+    end
+  end
+
+  // The macros that the last sessions tested, each exactly once. The model
+  // may end a session before the design does.
+  task automatic check_macros_seen(int mask, int sessions);
+    bit [MACROS-1:0] wanted;
+    wanted = model.session_macros(mask);
+    for (int waited = 0; waited < 2 * MEMTEST_SPAN && sessions_checked < sessions; waited++) @(negedge tclk);
+    if (macros_seen != wanted || sessions_checked != sessions)
+      fail($sformatf("sessions at macros %05h (%0d), expected %05h (%0d)", macros_seen, sessions_checked, wanted, sessions));
+    macros_seen = 0;
+    sessions_checked = 0;
+  endtask
+
+  // The first word after a session is taken in the release clock or soon
+  // after, and never before it. A session that waited for another starts
+  // later than x+2, so the release is counted from its A_BIST_EN.
+  task automatic check_release(bit [3:0] mask);
+    longint release_clock;
+    bit     waiting;
+    waiting = 1;
+    for (int waited = 0; waited < 2 * MEMTEST_SPAN && waiting; waited++) begin
+      @(negedge tclk);
+      waiting = 0;
+      for (int g = 0; g < 4; g++) begin
+        if (mask[g] && release_pop[g] < 0) waiting = 1;
+      end
+    end
+    release_clock = latest_rise - BIST_ENABLE_RISE + SESSION_RELEASE - SESSION_START;
+    for (int g = 0; g < 4; g++) begin
+      if (mask[g]) begin
+        $display("memtest: group %0d took its first word after the session in clock s+%0d", g,
+                 release_pop[g] - release_clock + SESSION_RELEASE - SESSION_START);
+        if (release_pop[g] < release_clock || release_pop[g] > release_clock + RELEASE_SLACK)
+          fail($sformatf("group %0d took its first word after the session in clock s+%0d, s+%0d expected", g,
+                         release_pop[g] - release_clock + SESSION_RELEASE - SESSION_START, SESSION_RELEASE - SESSION_START));
+      end
+    end
+  endtask
+
+  // Words that wait behind a MEMTEST packet do not wake the tile, so with no
+  // status read or sync the tiles of held groups stay stopped.
+  task automatic tiles_stopped(bit [3:0] mask);
+    longint from;
+    wait_clocks(SETTLE_SPAN);
+    from = cycle;
+    wait_clocks(2000);
+    for (int g = 0; g < 4; g++) begin
+      if (mask[g] && model.groups[g].stream.size() == 0) stimulus_error($sformatf("no words wait behind group %0d's MEMTEST packet", g));
+      if (mask[g] && gate_edges[g].size() > 0 && gate_edges[g][$] > from)
+        fail($sformatf("tile %0d clock rose at edge %0d while its group was held with words waiting", g, gate_edges[g][$]));
+    end
+  endtask
+
+  // FAULTS
+  // Each class stands in one offset macro and in one period macro of other groups.
+  function automatic void plant_faults(string name);
+    tg_memory_probe::fault_t offset_fault;
+    tg_memory_probe::fault_t period_fault;
+    offset_fault = '{macro_index: -1, kind: tg_memory_probe::STUCK, address: 0, other: 0, bit_index: 0, other_bit: 0, value: 0};
+    period_fault = offset_fault;
+    case (name)
+      "stuck_at": begin
+        offset_fault = '{9, tg_memory_probe::STUCK, 'h5B, 0, 37, 0, 1};
+        period_fault = '{16, tg_memory_probe::STUCK, 'hC4, 0, 9, 0, 0};
+      end
+      "transition": begin
+        offset_fault = '{3, tg_memory_probe::NO_RISE, 'h10, 0, 63, 0, 0};
+        period_fault = '{17, tg_memory_probe::NO_FALL, 'hFF, 0, 0, 0, 0};
+      end
+      "address": begin
+        offset_fault = '{4, tg_memory_probe::ALSO_WRITES, 'h21, 'h9C, 0, 0, 0};
+        period_fault = '{17, tg_memory_probe::ALSO_WRITES, 'hE0, 'h07, 0, 0, 0};
+      end
+      "word_coupling": begin
+        offset_fault = '{14, tg_memory_probe::WORD_COUPLING, 'h40, 'h3F, 17, 0, 0};
+        period_fault = '{16, tg_memory_probe::WORD_COUPLING, 'h02, 'hFD, 30, 0, 0};
+      end
+      "bit_coupling": begin
+        offset_fault = '{11, tg_memory_probe::BIT_COUPLING, 'h77, 0, 5, 46, 1};
+        period_fault = '{16, tg_memory_probe::BIT_COUPLING, 'h80, 0, 22, 3, 0};
+      end
+      "write_mask": begin
+        offset_fault = '{6, tg_memory_probe::MASKED_WRITTEN, 'h5A, 0, 13, 0, 0};
+        period_fault = '{17, tg_memory_probe::UNMASKED_KEPT, 'hA5, 0, 20, 0, 0};
+      end
+      default: stimulus_error($sformatf("unknown fault class %s", name));
+    endcase
+    if (offset_fault.macro_index >= 0) begin
+      tg_memory_probe::faults.push_back(offset_fault);
+      tg_memory_probe::faults.push_back(period_fault);
+      model.faulty_macros[offset_fault.macro_index] = 1;
+      model.faulty_macros[period_fault.macro_index] = 1;
+      $display("memtest: %s faults in macros %0d and %0d", name, offset_fault.macro_index, period_fault.macro_index);
+    end
+  endfunction
+
+  // Every group asks for mask 0xF. Exactly the two faulty macros fail, and
+  // every macro is tested.
+  task automatic test_memtest_fault();
+    string name;
+    if (!$value$plusargs("fault=%s", name)) name = "stuck_at";
+    plant_faults(name);
+    for (int g = 0; g < 4; g++) load_set(g, 4, 24'h024000, PATTERN_ANY);
+    wait_quiet(4'hF);
+    for (int g = 0; g < 4; g++) send(g, memtest_word(4'hF));
+    wait_session_running(4'hF);
+    wait_clocks(SETTLE_SPAN);
+    check_status('h25, 'h27);
+    wait_released(4'hF);
+    wait_clocks(SETTLE_SPAN);
+    check_status('h20, 'h27);
+    check_macros_seen(4'hF, 18);
+    if (model.memtest_fail != model.faulty_macros || model.memtest_tested != {MACROS{1'b1}})
+      stimulus_error("the model does not expect the planted faults alone");
+  endtask
+
+  // Scan test mode holds every request off. Then two masks, the second sent
+  // while the first runs, with words behind each packet.
+  task automatic test_memtest_rules();
+    longint first_clock;
+    int     functional[MACROS];
+    for (int g = 0; g < 4; g++) load_set(g, 4, 24'h024000, PATTERN_ANY);
+    wait_quiet(4'hF);
+
+    reset_all(1);
+    functional = tg_memory_probe::functional_accesses;
+    for (int g = 0; g < 4; g++) send(g, memtest_word(4'hF));
+    wait_clocks(3000);
+    check_status('h20, 'h27);
+    for (int m = 0; m < MACROS; m++) begin
+      if (tg_memory_probe::functional_accesses[m] != functional[m]) fail($sformatf("macro %0d enabled in scan test mode", m));
+    end
+    if (sessions_checked != 0 || tg_memory_probe::sessions.size() != 0) fail("a session ran in scan test mode");
+    reset_all(0);
+    check_status('h25, 'h27);
+
+    // bad_opcode keeps status_alert high through the clamped periods below
+    send(1, config_word(MEMTEST_OPCODE, 12'h000, 24'h000004));
+
+    // groups 0 and 1 first, groups 2 and 3 behind them
+    for (int g = 0; g < 2; g++) begin
+      send(g, memtest_word(4'b0011));
+      send(g, period_word(5, 24'h02_8000 + 24'(g)));
+      send(g, mode_word(0, 8'hF0));
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
+        for (int e = 0; e < TYPES; e++) send(g, offset_word(c, 5, e, table_offset(PATTERN_MIXED, g, c, 5, e)));
+      end
+      for (int n = 0; n < 12; n++) send(g, vector_word(5, random32()));
+      send(g, mode_word(0, 8'hFF));
+    end
+    wait_session_running(4'b0011);
+    wait_clocks(400);
+    for (int g = 2; g < 4; g++) begin
+      send(g, memtest_word(4'b1100));
+      for (int n = 0; n < 12; n++) send(g, vector_word(4, random32()));
+      send(g, nop_word());
+    end
+    wait_clocks(SETTLE_SPAN);
+    check_status('h20, 'h27);
+    wait_released(4'b0011);
+    check_release(4'b0011);
+    check_macros_seen(4'b0011, 9);
+    wait_armed(4'b0011);
+    sync_burst(4'b0011, first_clock);
+    wait_session_running(4'b1100);
+    wait_clocks(SETTLE_SPAN);
+    check_status('h20, 'h27);
+    wait_released(4'b1100);
+    check_release(4'b1100);
+    check_macros_seen(4'b1100, 9);
+
+    // group 2 and 3 run on offsets of zero and a clamped period
+    wait_armed(4'b1100);
+    sync_burst(4'b1100, first_clock);
+    wait_quiet(4'hF);
+    check_all_status();
+    check_status('h25, 'h27);
+  endtask
+
+  // A tclk reset stops a session and clears its registers, and a new session
+  // and table writes come in the first clocks after the reset.
+  task automatic test_memtest_tclk_reset();
+    longint    first_clock;
+    bit [39:0] offer[4];
+    bit [31:0] data;
+    for (int g = 0; g < 4; g++) load_set(g, 4, 24'h024000, PATTERN_ANY);
+    wait_quiet(4'hF);
+    for (int g = 0; g < 4; g++) begin
+      send(g, memtest_word(4'hF));
+      for (int n = 0; n < 10; n++) send(g, vector_word(4, random32()));
+    end
+    wait_session_running(4'hF);
+    tiles_stopped(4'hF);
+    wait_until_clock(model.session_x + 8000);
+    check_status('h25, 'h27);
+    cut_from = cycle;
+    offer[0] = memtest_word(4'b0001);
+    offer[1] = period_word(6, 24'h02_6000);
+    offer[2] = offset_word(3, 6, 1, 16'h1234);
+    offer[3] = mode_word(1, 8'h07);
+    tclk_reset(10, 4'hF, offer, 1, 'h25, data);
+    if (data !== 32'h0) fail($sformatf("memory test state 0x%08h read across the tclk reset", data));
+    wait_clocks(SETTLE_SPAN);
+    check_macros_seen(4'hF, 18);
+    if (sessions_cut != 18) fail($sformatf("%0d sessions cut by the tclk reset, 18 expected", sessions_cut));
+    cut_from = -1;
+    check_status('h20, 'h27);
+
+    // group 0 alone after the reset
+    wait_session_running(4'b0001);
+    wait_clocks(SETTLE_SPAN);
+    check_status('h25, 'h27);
+    wait_released(4'b0001);
+    check_macros_seen(4'b0001, 4);
+    wait_clocks(SETTLE_SPAN);
+    check_status('h25, 'h27);
+
+    // every table written again, and a burst on it
+    for (int g = 0; g < 4; g++) begin
+      load_set(g, 6, 24'h02_6000 + 24'(g) * 24'h0100, PATTERN_MIXED);
+      for (int n = 0; n < 20; n++) send(g, vector_word(6, random32()));
+      send(g, nop_word());
+    end
+    run_burst(4'hF);
+    check_all_status();
+  endtask
+
+  // An lclk reset cancels a request that waits for its partners and lets a
+  // running session end with its results.
+  task automatic test_memtest_lclk_reset();
+    longint    first_clock;
+    bit [39:0] offer[4];
+    for (int g = 0; g < 4; g++) load_set(g, 4, 24'h024000, PATTERN_ANY);
+    wait_quiet(4'hF);
+
+    // group 0 waits for group 1, which never asks
+    send(0, memtest_word(4'b0011));
+    for (int n = 0; n < 8; n++) send(0, vector_word(4, random32()));
+    wait_sent(4'b0001);
+    wait_clocks(SETTLE_SPAN);
+    check_status('h20, 'h27);
+    offer[0] = vector_word(4, 32'hFFFF_FFFF);
+    offer[1] = 0;
+    offer[2] = 0;
+    offer[3] = 0;
+    lclk_reset(6, 4'b0001, offer, 1, 'h25);
+    wait_clocks(SETTLE_SPAN + ARM_SPAN);
+    check_status('h20, 'h27);
+    send(0, nop_word());
+    run_burst(4'b0001);
+    check_macros_seen(0, 0);
+
+    // a reset in the middle of a session
+    for (int g = 0; g < 4; g++) begin
+      send(g, memtest_word(4'hF));
+      for (int n = 0; n < 10; n++) send(g, vector_word(4, random32()));
+    end
+    wait_session_running(4'hF);
+    wait_until_clock(model.session_x + 5000);
+    offer[0] = period_word(4, 24'h02_A000);
+    offer[1] = period_word(4, 24'h02_C000);
+    offer[2] = nop_word();
+    offer[3] = mode_word(1, 8'h0D);
+    lclk_reset(6, 4'hF, offer, 1, 'h25);
+    wait_clocks(200);
+    check_status('h20, 'h27);
+    wait_released(4'hF);
+    check_release(4'b1011);
+    check_macros_seen(4'hF, 18);
+    wait_clocks(SETTLE_SPAN);
+    check_status('h20, 'h27);
+    for (int g = 0; g < 4; g++) begin
+      load_set(g, 4, 24'h02_4000 + 24'(g), PATTERN_ANY);
+      for (int n = 0; n < 10; n++) send(g, vector_word(4, random32()));
+      send(g, nop_word());
+    end
+    run_burst(4'hF);
+    check_all_status();
+  endtask
+`endif
 `endif
 
   // TESTS
@@ -1917,9 +2321,12 @@ module tg_tb;
               send(g, clear_word(random_below(2), sticky_bits));
             end
             1: begin
+              int opcode;
+              opcode = 5 + random_below(3);
               data = random32();
               address = random32();
-              send(g, config_word(5 + random_below(3), 12'(address), 24'(data)));
+              if (opcode == MEMTEST_OPCODE) data[g] = 1'b0;
+              send(g, config_word(opcode, 12'(address), 24'(data)));
             end
             2: begin
               data = random32();
@@ -1941,6 +2348,172 @@ module tg_tb;
     end
     bubble_percent = 0;
     check_all_status();
+  endtask
+
+  // MEMORY TEST
+
+  task automatic wait_session_running(int mask);
+    int waited;
+    waited = 0;
+    while (model.session_mask != mask) begin
+      @(negedge tclk);
+      waited++;
+      if (waited > 400000) begin
+        fail($sformatf("no session for mask %b starts", 4'(mask)));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_released(bit [3:0] mask);
+    int  waited;
+    bit  held;
+    waited = 0;
+    held = 1;
+    while (held) begin
+      @(negedge tclk);
+      held = 0;
+      for (int g = 0; g < 4; g++) begin
+        if (mask[g] && model.groups[g].held) held = 1;
+      end
+      waited++;
+      if (waited > 400000) begin
+        fail($sformatf("groups %b are never released", mask));
+        finish_run();
+      end
+    end
+  endtask
+
+  // A session holds every FIFO of its mask, and no group takes a word from
+  // the last MEMTEST pop to the release. When the FIFOs are full at that pop,
+  // it makes room for one word in each, and the release for the next, with
+  // the same latency to link_ready. The two accepts are therefore
+  // SESSION_RELEASE clocks apart, give or take the lclk phase.
+  task automatic check_hold(bit [3:0] mask, int first_index[4]);
+    longint room[4];
+    longint release_clock[4];
+    longint last_room;
+    last_room = -1;
+    for (int g = 0; g < 4; g++) begin
+      room[g] = -1;
+      release_clock[g] = -1;
+      if (mask[g]) begin
+        longint gap;
+        int     found;
+        gap = 0;
+        found = -1;
+        for (int i = first_index[g]; i + 1 < accept_clock[g].size(); i++) begin
+          if (accept_clock[g][i + 1] - accept_clock[g][i] > gap) begin
+            gap = accept_clock[g][i + 1] - accept_clock[g][i];
+            found = i;
+          end
+        end
+        if (found <= first_index[g]) begin
+          stimulus_error($sformatf("group %0d: no hold in its link traffic", g));
+        end else begin
+          if (accept_clock[g][found] - accept_clock[g][found - 1] < 16)
+            stimulus_error($sformatf("group %0d: FIFO not full ahead of its MEMTEST pop", g));
+          room[g] = accept_clock[g][found];
+          release_clock[g] = accept_clock[g][found + 1];
+          if (room[g] > last_room) last_room = room[g];
+        end
+      end
+    end
+    for (int g = 0; g < 4; g++) begin
+      if (mask[g] && release_clock[g] >= 0) begin
+        longint held_clocks;
+        held_clocks = release_clock[g] - last_room;
+        $display("memtest: group %0d accepted a word %0d clocks after the last MEMTEST pop made room", g, held_clocks);
+        if (held_clocks < SESSION_RELEASE - 3 || held_clocks > SESSION_RELEASE + RELEASE_SLACK + 3)
+          fail($sformatf("group %0d held its FIFO for %0d clocks after the last MEMTEST pop, %0d expected",
+                         g, held_clocks, SESSION_RELEASE));
+      end
+    end
+  endtask
+
+  task automatic test_memtest();
+    longint first_clock;
+    int     first_index[4];
+
+    // a mask without the group's own bit
+    send(3, config_word(MEMTEST_OPCODE, 12'hFFF, 24'hABCDE6));
+    for (int g = 0; g < 4; g++) begin
+      load_set(g, 0, 24'h080000, PATTERN_ANY);
+      load_set(g, 1, 24'h02A000 + 24'(g) * 24'h001111, PATTERN_MIXED);
+    end
+    wait_quiet(4'hF);
+    check_status('h20, 'h27);
+
+    // Every group asks for mask 0xF behind a running burst, with its FIFO
+    // full behind the packet. Groups 0 and 2 rewrite their tables first, and
+    // groups 1 and 3 run straight on the tested tables.
+    for (int g = 0; g < 4; g++) begin
+      for (int n = 0; n < 40; n++) send(g, vector_word(0, random32()));
+      first_index[g] = accept_clock[g].size() + 40;
+      send(g, memtest_word(4'hF));
+    end
+    send(0, period_word(2, 24'h02C000));
+    for (int c = 0; c < MAX_CHANNELS; c++) begin
+      for (int e = 0; e < TYPES; e++) send(0, offset_word(c, 2, e, table_offset(PATTERN_WORK, 0, c, 2, e)));
+    end
+    for (int n = 0; n < 30; n++) send(0, vector_word(2, random32()));
+    for (int n = 0; n < 30; n++) send(1, vector_word(n % 2, random32()));
+    send(2, mode_word(1, 8'h0B));
+    load_set(2, 2, 24'h031234, PATTERN_HIGH);
+    for (int n = 0; n < 30; n++) send(2, vector_word(2, 32'hFFFF_FFFF));
+    send(2, mode_word(1, 8'h0F));
+    for (int n = 0; n < 30; n++) send(3, vector_word(1, random32()));
+    for (int g = 0; g < 4; g++) send(g, nop_word());
+    wait_armed(4'hF);
+    sync_burst(4'hF, first_clock);
+
+    // reads in the session, which is also the power window of the test
+    wait_session_running(4'hF);
+    wait_clocks(MEMTEST_SPAN);
+    $display("FIGURE memtest_start_ns %0d", longint'($realtime));
+    wait_clocks(SETTLE_SPAN);
+    check_status('h20, 'h27);
+    wait_until_clock(model.session_x + SESSION_RELEASE / 2);
+    check_status('h24, 'h27);
+    wait_until_clock(model.session_x + SESSION_RELEASE - 150);
+    $display("FIGURE memtest_end_ns %0d", longint'($realtime));
+    check_status('h25, 'h27);
+
+    // the waiting words run after the release
+    wait_released(4'hF);
+    wait_armed(4'hF);
+    sync_burst(4'hF, first_clock);
+    wait_quiet(4'hF);
+    check_hold(4'hF, first_index);
+    check_all_status();
+    check_status('h25, 'h27);
+
+    // Groups 0 and 2 ask alone while groups 1 and 3 run. No period macro is
+    // tested, so groups 0 and 2 keep their periods and lose their offsets.
+    for (int g = 0; g < 4; g++) load_set(g, 3, 24'h030000 + 24'(g) * 24'h000123, PATTERN_ANY);
+    send(1, config_word(MEMTEST_OPCODE, 12'h000, 24'hFFFFF5));
+    wait_quiet(4'hF);
+    for (int g = 1; g < 4; g += 2) begin
+      for (int n = 0; n < 7800; n++) send(g, vector_word(3, random32()));
+      send(g, nop_word());
+    end
+    wait_armed(4'b1010);
+    sync_burst(4'b1010, first_clock);
+    wait_clocks(200);
+    for (int g = 0; g < 4; g += 2) begin
+      send(g, memtest_word(4'b0101));
+      for (int n = 0; n < 20; n++) send(g, vector_word(3, random32()));
+      send(g, nop_word());
+    end
+    wait_session_running(4'b0101);
+    wait_clocks(SETTLE_SPAN);
+    check_status('h20, 'h27);
+    wait_released(4'b0101);
+    wait_armed(4'b0101);
+    sync_burst(4'b0101, first_clock);
+    wait_quiet(4'hF);
+    check_all_status();
+    check_status('h25, 'h27);
   endtask
 
   // WATCHDOG
@@ -2019,7 +2592,33 @@ module tg_tb;
     repeat (8) @(negedge lclk);
     port_check = 1;
 
-    case (test_name)
+    begin
+      string name;
+      int    first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          name = test_name.substr(first, i - 1);
+          if (first > 0) begin
+            wait_quiet(4'hF);
+            wait_clocks(40);
+            reset_all(0);
+          end
+          run_test(name);
+          first = i + 1;
+        end
+      end
+    end
+    wait_quiet(4'hF);
+    wait_clocks(40);
+`ifdef TG_BENCH_PROBES
+    probe_final();
+`endif
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "coprime": test_coprime();
       "overflow": test_overflow();
@@ -2032,18 +2631,19 @@ module tg_tb;
       "idle_wake": test_idle_wake();
       "sync_rules": test_sync_rules();
       "random": test_random();
+      "memtest": test_memtest();
 `ifdef TG_BENCH_PROBES
       "clock_gate": test_clock_gate();
       "period_clamped": test_period_clamped();
 `endif
-      default: stimulus_error($sformatf("unknown test %s", test_name));
-    endcase
-    wait_quiet(4'hF);
-    wait_clocks(40);
-`ifdef TG_BENCH_PROBES
-    probe_final();
+`ifdef TG_BENCH_MEMORY
+      "memtest_fault": test_memtest_fault();
+      "memtest_rules": test_memtest_rules();
+      "memtest_tclk_reset": test_memtest_tclk_reset();
+      "memtest_lclk_reset": test_memtest_lclk_reset();
 `endif
-    finish_run();
-  end
+      default: stimulus_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
 endmodule

@@ -211,3 +211,43 @@ help: equiv-top-help
 .PHONY: equiv-top-help
 equiv-top-help:
 	@echo "make check-equiv-top   synthesized and routed netlists of the top against its RTL"
+
+# MEMORY TEST PIN AND POP RULES
+# tb/tg_memory_probes.sv asserts the BIST pin rule at every macro and the pop
+# rule at every tile in each run of the probe benches. Each case below forces
+# one breach of a rule and must fail with that rule's own message.
+MEMORY_RULES       := $(BUILD)/memory_rules
+MEMORY_RULES_FILES := tb/tg_gate_cell.sv $(CHECK_RTL) tb/tg_probes.sv tb/tg_link_reset_rule.sv model/tg_model.sv \
+                      tb/tg_memory_probes.sv tb/tg_tb.sv $(SRAM_MODELS)
+
+$(MEMORY_RULES)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(MEMORY_RULES_FILES) > $@
+
+# $(call rule_case,NAME,TEST,DEFINE,MESSAGE) passes when the run fails and
+# its log holds MESSAGE.
+define rule_case
+	@start=$$SECONDS; log=$(MEMORY_RULES)/$(1).log; \
+	$(call simulate,$(MEMORY_RULES)/files.f,tg_tb,FUNCTIONAL TG_BENCH_PROBES TG_BENCH_MEMORY $(3)) +test=$(2) +period_ns=6.666 \
+	    > $$log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'forced:' $$log && grep -q '$(4)' $$log; then \
+	    echo "PASS  case $(1): the run failed on its rule  ($$((SECONDS - start)) s)"; \
+	else \
+	    grep -m 10 'MISMATCH\|forced' $$log || true; \
+	    echo "FAIL  case $(1): exit $$status, no '$(4)', log in $$log"; \
+	    exit 1; \
+	fi
+endef
+
+.PHONY: check-bist-pin-rule-case check-pop-rule-case
+check-bist-pin-rule-case: $(MEMORY_RULES)/files.f
+	$(call rule_case,bist_pin_rule,memtest_fault,TG_BENCH_BIST_PIN_SLIP,MISMATCH at clock [0-9]*: macro 0 A_BIST_DIN or A_BIST_BM changed at edge [0-9]*)
+
+check-pop-rule-case: $(MEMORY_RULES)/files.f
+	$(call rule_case,pop_rule,rounding,TG_BENCH_CLOSE_POPS,MISMATCH at clock [0-9]*: tile 0 pops in two clocks in a row while running)
+
+help: memory-rules-help
+.PHONY: memory-rules-help
+memory-rules-help:
+	@echo "make check-bist-pin-rule-case  the BIST pin rule on a data pin that turns over at a write, which must fail"
+	@echo "make check-pop-rule-case       the pop rule on two pops in a row at tile 0, which must fail"
