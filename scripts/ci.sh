@@ -67,9 +67,13 @@ step tile_lockstep_case make check-tile-lockstep-case
 step mutant_proofs     make check-mutant-proofs
 step link_reset_rule   make check-link-reset-rule
 step link_reset_case   make check-link-reset-rule-case
+step bist_pin_case     make check-bist-pin-rule-case
+step pop_rule_case     make check-pop-rule-case
 
 # TILE, FROM SYNTHESIS TO GDS AND VIEWS
 step tile_final        make tile-final tile-views tile-image
+step tile_frozen       make check-tile-frozen
+step tile_frozen_case  make check-tile-frozen-case
 step tile_check        own_check floorplan/tg_tile make tile-check
 step tile_early        signoff run signoff/tg_tile.toml --early build/tg_tile/3_2_place.def --out build/ci/so_tile_early -j "$JOBS"
 step tile_scan         make check-scan-tile
