@@ -13,7 +13,9 @@ second one. The rows marked C list where the specification departs from the
 plan, with the case behind each change. Rows R1 to R5 come from a review of
 release 1.1's area reductions of the tile (specification, Area), and rows
 T1 and T2 from a review of the top's change that drops the strip
-registers. Runs are those of the testbench
+registers. Rows M1 to M14 come from a review of release 1.2's memory test
+plan (specification, Memory test) against the requirements and the
+specification. Runs are those of the testbench
 (Verification plan in the specification).
 
 .. list-table::
@@ -321,3 +323,123 @@ registers. Runs are those of the testbench
      - The lclk side clears its write pointers only once it sees the read
        side in reset, through a synchronizer of that reset.
      - ``lclk_reset``, ``tclk_reset``
+   * - M1
+     - The pattern registers changed in the clock after an element's last
+       write, at the very edge that samples it. ``A_BIST_DIN`` then moves
+       about 0.45 ns after that edge against a hold of up to 1.05 ns, word
+       255 takes part of the next pattern, and the hold exception planned
+       for those pins would hide it.
+     - serious
+     - Every element starts after two clocks without access, and its data
+       and mask reach the pins with its first access, so they change only
+       at the edge that samples the second clock without access. The
+       exception then holds, with its reason in the constraints.
+     - BIST pin rule in every probe and memory test run,
+       ``make check-bist-pin-rule-case``
+   * - M2
+     - One ``A_BIST_EN`` for the period stack. Mask 0x3 tests period macro
+       0, macro 1 switches to its BIST port as well, and a PERIOD write of
+       group 2 during the session stores the test pattern.
+     - serious
+     - ``A_BIST_EN`` has a register beside each macro and follows only
+       that macro's own selection. The pattern registers stay shared.
+     - ``memtest`` (mask 0x5 with groups 1 and 3 running bursts through
+       the session, edge for edge), ``memtest_rules`` (masks 0x3 and 0xC)
+   * - M3
+     - About 60,000 um2 of test logic on the top's 927,401 um2 of rows
+       gives 67.7% against 62%, and the offset channels, held to 50% at
+       placement, have no room for it beside the macros.
+     - serious
+     - The compare checks the read word against the data pattern, which
+       drops the expected-word decoders, and the strip grows as the cells
+       need, with the outline recorded at the RTL freeze.
+     - run ``top_memtest_1`` (synthesis area, utilization and die area)
+   * - M4
+     - The period channel would carry the broadcast and the fail flags on
+       top of its planned 250 of 274 tracks.
+     - moderate
+     - None in the plan: the broadcast is 22 bits and the stage register
+       beside the period stack is placed where its loads are. Global
+       routing decides.
+     - run ``top_memtest_1`` (global-route overflow and congestion)
+   * - M5
+     - With the expected pattern loaded together with the write pattern in
+       the gap clock, the last reads of an element are compared with the
+       next element's word, and every good macro fails.
+     - moderate
+     - The compare fields travel two clocks behind their read, in step with
+       the capture register, and the data pattern stays for two clocks
+       without access after the element.
+     - ``memtest`` and every fault run (fault-free macros never fail)
+   * - M6
+     - The Liberty gives ``A_BIST_EN`` no timing arc and 3.9 fF, while the
+       LEF's antenna data suggest a large internal net, and the plan let it
+       fall one clock after the last access.
+     - moderate
+     - ``A_BIST_EN`` rises three clocks before the first access and falls
+       two clocks after the last. We add no load of our own guessing to the
+       kit's view, and the specification states that its timing rests on
+       these margins.
+     - BIST pin rule in every probe run
+   * - M7
+     - An lclk reset during a session resets the prefetch and the FIFO read
+       side. If the hold lived there, a vector written after the reset
+       would be popped and its period read would meet the test.
+     - moderate
+     - The hold is a register of its own in the slice that only a tclk reset
+       or the session's end clears.
+     - ``memtest_lclk_reset``
+   * - M8
+     - An lclk reset seen in the clock in which a mask completes could
+       start the session and cancel its requests at once.
+     - moderate
+     - No session starts while the lclk reset is seen in tclk, and a
+       request that reaches the controller then is cancelled in the next
+       clock.
+     - not reached from the ports by a run; the rule stands in the
+       controller's RTL and was read, not simulated
+   * - M9
+     - The done bit from the last session stays set while a new MEMTEST
+       packet is still in the FIFO, so a poll cannot tell the two results
+       apart.
+     - moderate
+     - Register 0x25 counts each group's finished sessions, and the
+       sequencer polls until the count changes.
+     - ``memtest`` (0x25 read during the session against the model)
+   * - M10
+     - The functional data and mask pins and the functional side of the
+       macro's input multiplexer are tested by neither the memory test nor
+       scan.
+     - moderate
+     - None: the test runs through the BIST port. The specification lists
+       these pins as untested.
+     - open
+   * - M11
+     - Masks can wait on each other in a ring, or a group can wait for a
+       partner whose burst needs a sync that the waiting group never arms
+       for. Only an lclk reset ends it.
+     - moderate
+     - The sequencer's rules in the specification: the same mask to every
+       group of it, and no MEMTEST packet behind vectors whose sync needs a
+       group of the mask. The controller stays without a reject path.
+     - ``memtest_lclk_reset`` (an lclk reset cancels a waiting request)
+   * - M12
+     - The kit's models have no faults, so no run could raise a fail bit
+       and every mutant of the compare would survive.
+     - moderate
+     - A fault planter bound to the macros in the memory test bench, one
+       class a run.
+     - ``memtest_fault`` runs, six classes
+   * - M13
+     - Words behind a MEMTEST packet keep the held tile's clock running for
+       the whole session.
+     - minor
+     - Words behind a held packet are no reason to wake the tile.
+     - ``memtest_tclk_reset`` (the held groups' tiles stay stopped)
+   * - M14
+     - The specification still said that nothing else enables a period
+       macro, that a word below 2.0 comes only from an unwritten word, and
+       that a tclk reset keeps every table.
+     - minor
+     - Rewritten.
+     - reading
