@@ -367,7 +367,7 @@ specification. Runs are those of the testbench
        the gap clock, the last reads of an element are compared with the
        next element's word, and every good macro fails.
      - moderate
-     - The compare fields travel two clocks behind their read, in step with
+     - The compare fields travel behind their read, in step with
        the capture register, and the data pattern stays for two clocks
        without access after the element.
      - ``memtest`` and every fault run (fault-free macros never fail)

@@ -638,9 +638,10 @@ the controller.
   twins) from the macro's own input registers, the same registers that
   serve table reads and writes. Only ``A_BIST_DIN``, ``A_BIST_BM`` and
   ``A_BIST_EN`` differ from the functional port.
-- Each pair of offset macros that face one channel, and the period stack,
-  have one set of pattern registers (background, invert and mask) and
-  decode the 64-bit data word and bit mask beside the macros. ``A_BIST_CLK``
+- Each macro has its own pattern registers (background, invert and mask)
+  and decodes its data word and bit mask beside its pins. The two macros
+  of a channel face each other turned by 180 degrees, so a decoder shared
+  by both would run every one of its nets along both pin edges. ``A_BIST_CLK``
   is tclk, the same net as ``A_CLK``, since the macro's Liberty times
   ``A_DOUT`` from ``A_CLK`` only.
 - The read data is captured at the pins by the capture register that also

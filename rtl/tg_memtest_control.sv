@@ -277,13 +277,13 @@ module tg_memtest_control
 
   // OPERATION REGISTER
   // The data and mask fields change only with an element's access and are
-  // held through its gaps and the flush. The compare of a read goes out two
-  // clocks after the read, when its word is in the capture register at the
-  // macro pins. A good word XOR the data pattern is then all expect_even on
+  // held through its gaps and the flush. The compare of a read goes out
+  // three clocks after the read, so that it is in the stage register when
+  // the word is in the capture register at the macro pins. A good word XOR the data pattern is then all expect_even on
   // the even bits and all expect_odd on the odd bits.
   logic        expect_even;
   logic        expect_odd;
-  logic [2:0]  compare_delay [2];
+  logic [2:0]  compare_delay [3];
   memtest_op_t op_next;
 
   assign expect_even = expect_invert ^ data_invert;
@@ -312,7 +312,7 @@ module tg_memtest_control
         op_next.mask_odd = op.mask_odd;
       end
     end
-    {op_next.compare, op_next.expect_even, op_next.expect_odd} = compare_delay[1];
+    {op_next.compare, op_next.expect_even, op_next.expect_odd} = compare_delay[2];
   end
 
   always_ff @(posedge tclk or negedge reset_n) begin
@@ -320,10 +320,12 @@ module tg_memtest_control
       op <= '0;
       compare_delay[0] <= '0;
       compare_delay[1] <= '0;
+      compare_delay[2] <= '0;
     end else begin
       op <= op_next;
       compare_delay[0] <= {op_next.read, expect_even, expect_odd};
       compare_delay[1] <= compare_delay[0];
+      compare_delay[2] <= compare_delay[1];
     end
   end
 

@@ -11,7 +11,7 @@ package tg_memtest_pkg;
     logic       data_invert;
     logic       mask_enable;        // write under the odd or even bit mask
     logic       mask_odd;
-    logic       compare;            // the read of two clocks earlier is compared
+    logic       compare;            // the read of three clocks earlier is compared
     logic       expect_even;        // read word XOR data pattern, even bits
     logic       expect_odd;         // and odd bits
   } memtest_op_t;

@@ -26,9 +26,6 @@ module tg_offset_bank
   input  logic        data_invert,
   input  logic        mask_enable,
   input  logic        mask_odd,
-  input  logic        compare,
-  input  logic        expect_even,
-  input  logic        expect_odd,
   output logic        fail
 );
 
@@ -137,8 +134,8 @@ module tg_offset_bank
     .WIDTH(64)
   ) u_check (
     .difference  (difference),
-    .expect_even (expect_even),
-    .expect_odd  (expect_odd),
+    .expect_even (op.expect_even),
+    .expect_odd  (op.expect_odd),
     .good        (good)
   );
 
@@ -147,7 +144,7 @@ module tg_offset_bank
       fail <= 1'b0;
     end else if (op.clear) begin
       fail <= 1'b0;
-    end else if (compare && !good) begin
+    end else if (op.compare && !good) begin
       fail <= 1'b1;
     end
   end

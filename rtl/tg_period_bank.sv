@@ -20,9 +20,6 @@ module tg_period_bank
   input  logic        data_invert,
   input  logic        mask_enable,
   input  logic        mask_odd,
-  input  logic        compare,
-  input  logic        expect_even,
-  input  logic        expect_odd,
   output logic        fail
 );
 
@@ -112,8 +109,8 @@ module tg_period_bank
     .WIDTH(32)
   ) u_check (
     .difference  (difference),
-    .expect_even (expect_even),
-    .expect_odd  (expect_odd),
+    .expect_even (op.expect_even),
+    .expect_odd  (op.expect_odd),
     .good        (good)
   );
 
@@ -122,7 +119,7 @@ module tg_period_bank
       fail <= 1'b0;
     end else if (op.clear) begin
       fail <= 1'b0;
-    end else if (compare && !good) begin
+    end else if (op.compare && !good) begin
       fail <= 1'b1;
     end
   end

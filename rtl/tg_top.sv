@@ -240,19 +240,11 @@ module tg_top
 
   // PERIOD STAGE
   // The period stack's register in the broadcast. Each macro takes the
-  // operation and compares only when both of its groups are in the session,
-  // since the other may serve a running burst.
+  // operation only when both of its groups are in the session, since it may
+  // serve a running burst otherwise.
   memtest_op_t       period_stage;
   logic [1:0]        period_active;
   logic [1:0]        period_fail;
-  logic [2:0]        period_data_background;
-  logic              period_data_invert;
-  logic              period_mask_enable;
-  logic              period_mask_odd;
-  logic              period_compare;
-  logic              period_expect_even;
-  logic              period_expect_odd;
-
   always_ff @(posedge tclk or negedge tclk_reset_n) begin
     if (!tclk_reset_n) begin
       period_stage <= '0;
@@ -265,22 +257,26 @@ module tg_top
     end
   end
 
-  tg_memtest_port u_period_port (
-    .tclk            (tclk),
-    .op              (period_stage),
-    .data_background (period_data_background),
-    .data_invert     (period_data_invert),
-    .mask_enable     (period_mask_enable),
-    .mask_odd        (period_mask_odd),
-    .compare         (period_compare),
-    .expect_even     (period_expect_even),
-    .expect_odd      (period_expect_odd)
-  );
-
   // PERIOD MACROS
   // Macro k serves group 2k in even slots and group 2k+1 in odd slots.
   for (genvar k = 0; k < GROUPS / 2; k++) begin : g_period
     logic [23:0] word;
+    memtest_op_t op;
+    logic [2:0]  data_background;
+    logic        data_invert;
+    logic        mask_enable;
+    logic        mask_odd;
+
+    assign op = period_active[k] ? period_stage : memtest_op_t'('0);
+
+    tg_memtest_port u_port (
+      .tclk            (tclk),
+      .op              (op),
+      .data_background (data_background),
+      .data_invert     (data_invert),
+      .mask_enable     (mask_enable),
+      .mask_odd        (mask_odd)
+    );
 
     tg_period_bank u_bank (
       .tclk           (tclk),
@@ -292,14 +288,11 @@ module tg_top
       .request_set    ('{period_set[2*k], period_set[2*k+1]}),
       .request_period ('{period_value[2*k], period_value[2*k+1]}),
       .period_word    (word),
-      .op             (period_active[k] ? period_stage : memtest_op_t'('0)),
-      .data_background (period_data_background),
-      .data_invert    (period_data_invert),
-      .mask_enable    (period_mask_enable),
-      .mask_odd       (period_mask_odd),
-      .compare        (period_compare && period_active[k]),
-      .expect_even    (period_expect_even),
-      .expect_odd     (period_expect_odd),
+      .op             (op),
+      .data_background (data_background),
+      .data_invert    (data_invert),
+      .mask_enable    (mask_enable),
+      .mask_odd       (mask_odd),
       .fail           (period_fail[k])
     );
 
