@@ -749,7 +749,7 @@ Resets, scan and clock gating
      - outcome
    * - ``tclk_rst_n`` during a session
      - The session stops at once, with every request, done, fail and tested
-       bit cleared. ``A_BIST_EN`` falls one clock after the enables, so no
+       bit cleared. ``A_BIST_EN`` falls two clocks after the enables, so no
        access is cut short. The tested macros' contents are unknown.
    * - ``lclk_rst_n`` during a session
      - The session runs to its end with its results. Its groups' FIFOs are

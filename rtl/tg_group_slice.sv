@@ -214,12 +214,10 @@ module tg_group_slice
   // macros. It stays clear unless the group is in the running session.
   memtest_op_t stage;
 
-  always_ff @(posedge tclk or negedge tclk_reset_n) begin
-    if (!tclk_reset_n) begin
-      stage <= '0;
-    end else begin
-      stage <= memtest_active ? memtest_op : '0;
-    end
+  // memtest_active has a reset, so the stage clears a clock after a reset
+  // asserts without being on the reset's tree itself.
+  always_ff @(posedge tclk) begin
+    stage <= memtest_active ? memtest_op : '0;
   end
 
   // Each macro has pattern registers of its own beside its pins, since the

@@ -197,16 +197,19 @@ module tg_memtest_control
     if (!reset_n) begin
       running <= 1'b0;
       active <= '0;
-      step <= GAP;
-      background <= '0;
-      element <= '0;
-      address <= '0;
-      second <= 1'b0;
-      gap_second <= 1'b0;
-      flush_count <= '0;
     end else if (start) begin
       running <= 1'b1;
       active <= start_mask;
+    end else if (finish) begin
+      running <= 1'b0;
+      active <= '0;
+    end
+  end
+
+  // The sequence registers mean nothing outside a session and are set at its
+  // start, so they take no reset. That keeps them off the tclk reset's tree.
+  always_ff @(posedge tclk) begin
+    if (start) begin
       step <= GAP;
       background <= '0;
       element <= '0;
@@ -243,10 +246,6 @@ module tg_memtest_control
         end
         default: begin
           flush_count <= flush_count + 3'd1;
-          if (finish) begin
-            running <= 1'b0;
-            active <= '0;
-          end
         end
       endcase
     end
@@ -315,18 +314,13 @@ module tg_memtest_control
     {op_next.compare, op_next.expect_even, op_next.expect_odd} = compare_delay[2];
   end
 
-  always_ff @(posedge tclk or negedge reset_n) begin
-    if (!reset_n) begin
-      op <= '0;
-      compare_delay[0] <= '0;
-      compare_delay[1] <= '0;
-      compare_delay[2] <= '0;
-    end else begin
-      op <= op_next;
-      compare_delay[0] <= {op_next.read, expect_even, expect_odd};
-      compare_delay[1] <= compare_delay[0];
-      compare_delay[2] <= compare_delay[1];
-    end
+  // Outside a session op_next is zero, so the operation register clears
+  // within three clocks of a reset, long before the reset ends.
+  always_ff @(posedge tclk) begin
+    op <= op_next;
+    compare_delay[0] <= {op_next.read, expect_even, expect_odd};
+    compare_delay[1] <= compare_delay[0];
+    compare_delay[2] <= compare_delay[1];
   end
 
 endmodule

@@ -48,7 +48,7 @@ module tg_period_bank
   end
 
   // A_BIST_EN has no reset of its own. It follows the stage register, so a
-  // tclk reset takes it low a clock after the enables, never inside an
+  // tclk reset takes it low two clocks after the enables, never inside an
   // access.
   logic bist_enable;
 

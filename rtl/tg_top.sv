@@ -245,15 +245,10 @@ module tg_top
   memtest_op_t       period_stage;
   logic [1:0]        period_active;
   logic [1:0]        period_fail;
-  always_ff @(posedge tclk or negedge tclk_reset_n) begin
-    if (!tclk_reset_n) begin
-      period_stage <= '0;
-      period_active <= '0;
-    end else begin
-      period_stage <= memtest_op;
-      for (int k = 0; k < GROUPS / 2; k++) begin
-        period_active[k] <= memtest_active[2*k] && memtest_active[2*k+1];
-      end
+  always_ff @(posedge tclk) begin
+    period_stage <= memtest_op;
+    for (int k = 0; k < GROUPS / 2; k++) begin
+      period_active[k] <= memtest_active[2*k] && memtest_active[2*k+1];
     end
   end
 
