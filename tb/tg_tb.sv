@@ -1235,7 +1235,9 @@ module tg_tb;
     if (session.wrong_accesses != 0)
       fail($sformatf("macro %0d: %0d accesses of its session differ from the sequence", session.macro_index, session.wrong_accesses));
     if (session.enable_rise > latest_rise) latest_rise = session.enable_rise;
-    if (session.last_access >= 0 && session.enable_fall != session.last_access + (cut ? 1 : BIST_ENABLE_FALL - LAST_ACCESS - 1))
+    // A tclk reset takes A_BIST_EN low two clocks after the enables, one
+    // clock later than at the end of a session.
+    if (session.last_access >= 0 && session.enable_fall != session.last_access + (cut ? 2 : BIST_ENABLE_FALL - LAST_ACCESS - 1))
       fail($sformatf("macro %0d: A_BIST_EN fell at edge %0d, last access at %0d%s", session.macro_index, session.enable_fall,
                      session.last_access, choose(cut, " in a session cut by a reset", "")));
     if (session.first_access >= 0 && session.first_access != session.enable_rise + FIRST_ACCESS + 1 - BIST_ENABLE_RISE)
