@@ -113,6 +113,41 @@ there. The chip routes no signal across the block, and must reach each
 signal pin from outside the outline on the pin's own layer. The north, west
 and east edges therefore need a routing channel in front of their pins.
 
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The block is delivered without fill: its GDS holds the cells, the macros,
+the tiles, the routing and the supply grid, and no fill shapes on any
+layer. No density check was run on the block, and the sign-off command's
+runs note that they do not check density. The chip's fill has to bring the
+block's area, together with the rest of the die, to the kit's density
+rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rules
+     - density
+   * - Activ
+     - AFil.g, AFil.g1 (global); AFil.g2, AFil.g3 (any 800 x 800 um window)
+     - 35% to 55%; 25% to 65%
+   * - GatPoly
+     - GFil.g (global)
+     - at least 15%
+   * - Metal1 to Metal5
+     - M1.j, M1.k, Mn.j, Mn.k (global); MFil.h, MFil.k (any 800 x 800 um
+       window, fill included)
+     - 35% to 60%; 25% to 75%
+   * - TopMetal1, TopMetal2
+     - TM1.c, TM1.d, TM2.c, TM2.d (global)
+     - 25% to 70%
+
+Metal plates wider than 35 um need slits (Slt.i). The abstract blocks
+Metal1 to TopMetal1 over the whole outline, so a fill tool that works from
+the abstract leaves the block's area empty: the fill over the block must be
+placed from its GDS, clear of its shapes by the kit's spacing rules.
+
 Pins
 ~~~~
 
@@ -361,6 +396,49 @@ Burst sync), are these:
   discards every vector up to the next config packet.
 - A status read is a four-phase handshake on ``status_req`` and
   ``status_ack``, with ``status_addr`` stable while ``status_req`` is high.
+
+Memory test
+-----------
+
+The 18 table macros carry a memory test of their own (specification, Memory
+test). The sequencer starts it with a config packet on each link and reads
+the result from the status port, so it needs no test pins and serves at
+wafer sort, at final test and at power-up on the instrument card alike. It
+runs at the rate of ``tclk``, one access a clock in every macro, so at
+150 MHz it also tests the macros at speed.
+
+A test of the whole block takes these steps:
+
+#. Both clocks run, both resets are released and ``test_mode`` is low. The
+   memory test is held off in test mode.
+#. Read status register ``0x25`` and keep the four session counts, bits
+   31:16, four bits a group.
+#. Send the MEMTEST packet ``0xD00000000F`` on every link: bit 39 set,
+   opcode 5 in bits 38:36 and the group mask 0xF in bits 3:0. Each group
+   takes it once it is IDLE, so a packet behind a burst ends that burst
+   first.
+#. Poll ``0x25`` until every group's count has changed. The session ends
+   22,383 ``tclk`` clocks (149.2 us at 150 MHz) after the last of the four
+   packets is taken from its FIFO.
+#. Read ``0x26`` (fail bits) and ``0x27`` (tested bits). At ``CHANNELS =
+   8`` a good block reads ``0x00000`` and ``0x3FFFF``. A set fail bit names
+   the macro (bit ``4g+m`` is offset macro ``m`` of group ``g``, bits 16 and
+   17 the period macros).
+#. Write every offset and period that the next burst uses. A passing test
+   leaves every word of every tested macro zero.
+
+A mask of fewer groups tests only their offset macros, and a period macro
+only when both of its groups are in the mask (0x3 and 0xC test one period
+macro each), while the other groups go on running. Every group of a mask
+gets the same mask. The fail bits do not raise ``status_alert``.
+
+At wafer sort the tester drives the links and the status port on ``lclk``
+like a sequencer, and ``tclk`` at the rate at which the macros are to be
+tested. The test finds stuck-at, transition, address decoder, coupling and
+write mask faults in every word and bit of the 18 macros. It does not
+look for retention faults, and it does not reach the macros' functional
+data and mask pins, which scan tests up to the pins only (specification,
+Memory test).
 
 Power
 -----

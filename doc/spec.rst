@@ -638,10 +638,11 @@ the controller.
   twins) from the macro's own input registers, the same registers that
   serve table reads and writes. Only ``A_BIST_DIN``, ``A_BIST_BM`` and
   ``A_BIST_EN`` differ from the functional port.
-- Each macro has its own pattern registers (background, invert and mask)
-  and decodes its data word and bit mask beside its pins. The two macros
-  of a channel face each other turned by 180 degrees, so a decoder shared
-  by both would run every one of its nets along both pin edges. ``A_BIST_CLK``
+- The two offset macros of a channel stand mirrored (Floorplan), each pin
+  level with the same pin of the other, so they share one set of pattern
+  registers (background, invert and mask) and one decoder of the data word
+  and bit mask, whose nets cross the channel straight. The two period
+  macros are stacked and each has its own. ``A_BIST_CLK``
   is tclk, the same net as ``A_CLK``, since the macro's Liberty times
   ``A_DOUT`` from ``A_CLK`` only.
 - The read data is captured at the pins by the capture register that also
@@ -653,6 +654,9 @@ the controller.
   data pattern is still at the pattern registers then, because the next
   element's comes only after two clocks without access. A mismatch sets the
   macro's fail flag. No read data crosses the strip, only 18 fail flags.
+  The fail flags have no reset: a session clears its macros' flags in clock
+  ``s+3``, and a flag counts in register ``0x26`` only once it has been
+  cleared, so a tclk reset empties ``0x26`` all the same.
 
 ``A_BIST_EN`` comes from a register beside each macro, so a period macro
 that is not tested keeps its functional port while the other is tested. It
@@ -749,8 +753,8 @@ Resets, scan and clock gating
      - outcome
    * - ``tclk_rst_n`` during a session
      - The session stops at once, with every request, done, fail and tested
-       bit cleared. ``A_BIST_EN`` falls two clocks after the enables, so no
-       access is cut short. The tested macros' contents are unknown.
+       bit cleared. The enables fall with the reset and ``A_BIST_EN`` two
+       clocks later, so no access is cut short. The tested macros' contents are unknown.
    * - ``lclk_rst_n`` during a session
      - The session runs to its end with its results. Its groups' FIFOs are
        cleared as for any lclk reset, and the groups stay held until the
@@ -1151,7 +1155,10 @@ shifts tile 1's pairs about 50 to 85 um west of the tile and tile 2's about
 
 Every macro is rotated by 90 degrees so that its 784 um pin edge stands
 vertical, and the two macros of a pair are mirrored so that their pin edges
-face each other across the channel between them. No wire can cross a macro,
+face each other across the channel between them. The second of a pair is
+the first's mirror image (R90 and MXR90), so each of its pins stands level
+with the same pin of the first; release 1.1 turned it by 180 degrees
+instead, which put the same bits at opposite ends of the channel. No wire can cross a macro,
 because Metal1 to Metal3 are blocked and the rotated Metal4 supply bars cut
 every north-south Metal4 wire. Every wire between the macro row and the strip
 therefore runs in a channel or an end gap. The two period macros are stacked

@@ -220,24 +220,28 @@ module tg_group_slice
     stage <= memtest_active ? memtest_op : '0;
   end
 
-  // Each macro has pattern registers of its own beside its pins, since the
-  // two macros of a channel face each other turned by 180 degrees, and a
-  // bit sits at opposite ends of their pin edges.
-  for (genvar m = 0; m < PAIRS; m++) begin : g_bank
-    logic [2:0] data_background;
-    logic       data_invert;
-    logic       mask_enable;
-    logic       mask_odd;
+  // The two macros of a channel stand mirrored, each pin level with the
+  // same pin of the other, so they share one set of pattern registers and
+  // their data and mask nets cross the channel straight.
+  localparam int PORTS = (PAIRS + 1) / 2;
 
+  logic [2:0] data_background [PORTS];
+  logic       data_invert [PORTS];
+  logic       mask_enable [PORTS];
+  logic       mask_odd [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
     tg_memtest_port u_port (
       .tclk            (tclk),
       .op              (stage),
-      .data_background (data_background),
-      .data_invert     (data_invert),
-      .mask_enable     (mask_enable),
-      .mask_odd        (mask_odd)
+      .data_background (data_background[p]),
+      .data_invert     (data_invert[p]),
+      .mask_enable     (mask_enable[p]),
+      .mask_odd        (mask_odd[p])
     );
+  end
 
+  for (genvar m = 0; m < PAIRS; m++) begin : g_bank
     tg_offset_bank u_bank (
       .tclk         (tclk),
       .reset_n      (tclk_reset_n),
@@ -251,10 +255,10 @@ module tg_group_slice
       .write_lanes  (offset_lanes),
       .offset_word  (offset_data[64*m +: 64]),
       .op           (stage),
-      .data_background (data_background),
-      .data_invert  (data_invert),
-      .mask_enable  (mask_enable),
-      .mask_odd     (mask_odd),
+      .data_background (data_background[m/2]),
+      .data_invert  (data_invert[m/2]),
+      .mask_enable  (mask_enable[m/2]),
+      .mask_odd     (mask_odd[m/2]),
       .fail         (memtest_fail[m])
     );
   end

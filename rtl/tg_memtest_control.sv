@@ -24,7 +24,8 @@ module tg_memtest_control
   output logic [GROUPS-1:0]     done,
   output logic [3:0]            sessions [GROUPS], // sessions ended, modulo 16
   output logic [GROUPS-1:0]     tested_offsets,
-  output logic [GROUPS/2-1:0]   tested_periods
+  output logic [GROUPS/2-1:0]   tested_periods,
+  output logic                  cleared           // the running session's fail flags are cleared
 );
 
   localparam logic [2:0] MASK_PART = 3'd7;
@@ -248,6 +249,24 @@ module tg_memtest_control
           flush_count <= flush_count + 3'd1;
         end
       endcase
+    end
+  end
+
+  // The clear goes out with the first operation and reaches the fail flags
+  // in clock s+3.
+  logic [1:0] start_delay;
+
+  always_ff @(posedge tclk) begin
+    start_delay <= {start_delay[0], start};
+  end
+
+  always_ff @(posedge tclk or negedge reset_n) begin
+    if (!reset_n) begin
+      cleared <= 1'b0;
+    end else if (start_delay[1]) begin
+      cleared <= 1'b1;
+    end else if (finish) begin
+      cleared <= 1'b0;
     end
   end
 

@@ -139,10 +139,11 @@ module tg_offset_bank
     .good        (good)
   );
 
-  always_ff @(posedge tclk or negedge reset_n) begin
-    if (!reset_n) begin
-      fail <= 1'b0;
-    end else if (op.clear) begin
+  // The fail flag takes no reset, which keeps the tclk reset's tree out of
+  // the channels. The status register shows it only once a session has
+  // cleared it.
+  always_ff @(posedge tclk) begin
+    if (op.clear) begin
       fail <= 1'b0;
     end else if (op.compare && !good) begin
       fail <= 1'b1;

@@ -213,6 +213,7 @@ module tg_top
   logic [3:0]          memtest_sessions [GROUPS];
   logic [GROUPS-1:0]   tested_offsets;
   logic [GROUPS/2-1:0] tested_periods;
+  logic                memtest_cleared;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_request
     assign memtest_request_bits[g] = memtest_request[g];
@@ -235,7 +236,8 @@ module tg_top
     .done           (memtest_done),
     .sessions       (memtest_sessions),
     .tested_offsets (tested_offsets),
-    .tested_periods (tested_periods)
+    .tested_periods (tested_periods),
+    .cleared        (memtest_cleared)
   );
 
   // PERIOD STAGE
@@ -297,7 +299,8 @@ module tg_top
 
   // STATUS
   // Macro bit 4g+m is offset macro m of group g, bits 16 and 17 the period
-  // macros.
+  // macros. A fail flag counts once its macro's last session has ended, or
+  // once the running session has cleared it, since the flags have no reset.
   logic [31:0] memtest_state;
   logic [17:0] memtest_fail_bits;
   logic [17:0] memtest_tested_bits;
@@ -310,11 +313,13 @@ module tg_top
     memtest_tested_bits = '0;
     for (int g = 0; g < GROUPS; g++) begin
       for (int m = 0; m < PAIRS; m++) begin
-        memtest_fail_bits[4*g+m] = memtest_fail[g][m];
+        memtest_fail_bits[4*g+m] = memtest_fail[g][m] && (tested_offsets[g] || (memtest_cleared && memtest_active[g]));
         memtest_tested_bits[4*g+m] = tested_offsets[g];
       end
     end
-    memtest_fail_bits[17:16] = period_fail;
+    for (int k = 0; k < GROUPS / 2; k++) begin
+      memtest_fail_bits[16+k] = period_fail[k] && (tested_periods[k] || (memtest_cleared && memtest_active[2*k] && memtest_active[2*k+1]));
+    end
     memtest_tested_bits[17:16] = tested_periods;
   end
 

@@ -101,8 +101,11 @@ set tile_top [expr {$tile_lift + $tile_height}]
 # One row under the north edge, west to east: the end gap, the offset macros
 # of tiles 0 and 1, the period slot, the offset macros of tiles 2 and 3 and
 # the other end gap. Each pair of offset macros faces one channel, so the
-# first of a pair turns its pins east (R90) and the second west (R270), and
-# neighbouring pairs stand back to back. The two period macros are stacked
+# first of a pair turns its pins east (R90) and the second west (MXR90, the
+# first's mirror image), and neighbouring pairs stand back to back. Mirrored
+# rather than turned by 180 degrees, the second macro has each pin level
+# with the same pin of the first, so a net that serves both crosses the
+# channel straight. The two period macros are stacked
 # in one slot with their pins east, facing the centre channel, and their
 # back to slot 7.
 #
@@ -148,7 +151,7 @@ foreach macro $offset_macros {
         set x [expr {$x + $period_width + $period_channel}]
     }
     set pins_east [expr {$slot % 2 == 0}]
-    set orientation [expr {$pins_east ? "R90" : "R270"}]
+    set orientation [expr {$pins_east ? "R90" : "MXR90"}]
     set west_limit [expr {$pins_east ? $east_end + $macro_back_gap : $east_end}]
     set macro_x [pin_edge_on_track $x $offset_width $pins_east $west_limit]
     place_macro -macro_name [$macro getName] -location [list $macro_x $macro_bottom] -orientation $orientation -exact
