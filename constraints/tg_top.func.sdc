@@ -85,3 +85,16 @@ set_false_path -hold -from [get_clocks lclk] -to [get_clocks tclk]
 # those pins therefore moves back by one clock, and a testbench assertion at
 # every macro checks the rule in each run of the probe bench.
 set_multicycle_path -hold 1 -to [get_pins {*/A_BIST_DIN[*] */A_BIST_BM[*]}]
+
+# MEMORY TEST COMPARE
+# An element's data pattern goes out with its first access after two clocks
+# without access, and its first read is compared two clocks after that, so
+# a fail flag only ever samples a pattern that has stood still for the two
+# clocks before (specification, Memory test). The path from the pattern
+# registers through the decoder to the fail flags therefore has three
+# clocks. A testbench assertion at every bank checks the rule in each run of
+# the probe bench.
+set memtest_pattern [get_cells {*u_port.data_background* *u_port.data_invert*}]
+set memtest_fail [get_cells {*u_bank.fail*}]
+set_multicycle_path -setup 3 -from $memtest_pattern -to $memtest_fail
+set_multicycle_path -hold 2 -from $memtest_pattern -to $memtest_fail

@@ -1752,11 +1752,15 @@ In every run of this build the probes check the memory test at the pins:
   never change at an edge at which the macro writes through its BIST port.
 - A tile in RUN never takes two entries from its prefetch queue
   (``pf_taken``) in successive clocks.
+- The background and invert registers that feed a bank's compare never
+  change at either of the two rising edges before an edge at which its
+  fail flag takes a compare.
 
 ``make check-bist-pin-rule-case`` turns over one macro's ``A_BIST_DIN``
-right after an edge at which it writes, and ``make check-pop-rule-case``
-forces a second ``pf_taken`` in the clock after a pop. Each must fail with
-its rule's message.
+right after an edge at which it writes, ``make check-pop-rule-case``
+forces a second ``pf_taken`` in the clock after a pop, and
+``make check-compare-rule-case`` turns over one pattern register's invert
+bit in the clock before a compare. Each must fail with its rule's message.
 
 A third build, the memory test bench, is the same bench with faults planted
 in the kit's functional model of the macros. Each fault run plants one class

@@ -69,6 +69,7 @@ step link_reset_rule   make check-link-reset-rule
 step link_reset_case   make check-link-reset-rule-case
 step bist_pin_case     make check-bist-pin-rule-case
 step pop_rule_case     make check-pop-rule-case
+step compare_rule_case make check-compare-rule-case
 
 # TILE, FROM SYNTHESIS TO GDS AND VIEWS
 step tile_final        make tile-final tile-views tile-image

@@ -398,3 +398,89 @@ endmodule
 
 bind tg_tb tg_close_pops u_close_pops ();
 `endif
+
+// PATTERNS AT THE COMPARE
+// The constraints give the path from the pattern registers to the fail
+// flags three clocks, so background and invert must stand still at the two
+// edges before every edge at which a fail flag takes a compare.
+module tg_compare_rule (
+  input logic       tclk,
+  input logic       compare,
+  input logic [2:0] data_background,
+  input logic       data_invert
+);
+
+  string      bank;
+  longint     clock_number = 0;
+  logic [3:0] last_pattern;         // before the last edge
+  logic [3:0] earlier_pattern;      // before the edge ahead of it
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    if (tg_probe::index_after(path, "g_period[") >= 0)
+      bank = $sformatf("period bank %0d", tg_probe::index_after(path, "g_period["));
+    else
+      bank = $sformatf("offset bank %0d of group %0d", tg_probe::index_after(path, "g_bank["),
+                       tg_probe::index_after(path, "g_group["));
+  end
+
+  always @(posedge tclk) begin
+    logic [3:0] pattern;
+    clock_number++;
+    pattern = {data_background, data_invert};
+    if (compare === 1'b1 && clock_number > 2)
+      assert (pattern === last_pattern && last_pattern === earlier_pattern)
+      else begin
+        $error("MISMATCH at clock %0d: %s compares a pattern that changed at edge %0d", clock_number, bank,
+               pattern !== last_pattern ? clock_number - 1 : clock_number - 2);
+        tg_memory_probe::assertion_failures++;
+      end
+    earlier_pattern = last_pattern;
+    last_pattern = pattern;
+  end
+
+endmodule
+
+bind tg_offset_bank tg_compare_rule u_compare_rule (
+  .tclk            (tclk),
+  .compare         (op.compare),
+  .data_background (data_background),
+  .data_invert     (data_invert)
+);
+
+bind tg_period_bank tg_compare_rule u_compare_rule (
+  .tclk            (tclk),
+  .compare         (op.compare),
+  .data_background (data_background),
+  .data_invert     (data_invert)
+);
+
+`ifdef TG_BENCH_LATE_PATTERN
+// PATTERN TURNED BEFORE A COMPARE
+// Flips data_invert of group 0's first pattern registers right after the
+// edge ahead of a compare in mid-session, so that the compare rule must fail.
+module tg_late_pattern;
+
+  logic turned;
+
+  initial begin
+    wait (tg_tb.dut.g_group[0].u_slice.stage.compare === 1'b1);
+    repeat (1000) @(posedge tg_tb.tclk);
+    forever begin
+      @(posedge tg_tb.tclk);
+      #0.5;
+      if (tg_tb.dut.g_group[0].u_slice.stage.compare === 1'b1) break;
+    end
+    turned = !tg_tb.dut.g_group[0].u_slice.g_port[0].u_port.data_invert;
+    force tg_tb.dut.g_group[0].u_slice.g_port[0].u_port.data_invert = turned;
+    $display("forced: group 0 port 0 data_invert turned over in the clock before a compare, at clock %0d", tg_tb.cycle);
+    @(posedge tg_tb.tclk);
+    #0.5;
+    release tg_tb.dut.g_group[0].u_slice.g_port[0].u_port.data_invert;
+  end
+
+endmodule
+
+bind tg_tb tg_late_pattern u_late_pattern ();
+`endif
