@@ -133,20 +133,27 @@ proc box_centre {box} {
 # CLOCK MEASURES
 # The tree's taps drive nets named clock_tap_*_net. Arrivals are of tclk,
 # midway between early and late, in ns.
-proc clock_arrival {pin corner} {
+proc clock_arrival {pin corner {which mean}} {
     with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
     if {![regexp {\(tclk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
         error "no tclk arrival at $pin"
+    }
+    if {$which eq "early"} {
+        return $early
     }
     expr {($early + $late) / 2}
 }
 
 # With ideal clocks a tile's clock pin is timed ahead of its registers by
-# the tree inside it, as its timing view gives it.
+# the tree inside it, as its timing view gives it. Only the early arrival is
+# read: before the tree is built the port's driving cell sees every clock
+# pin of the block, and once that load passed about 9 pF the late arrival
+# at the tile's pin became the driving cell's own delay (22.6 ns at 9.9 pF,
+# 3,504 pins) instead of the view's latency.
 proc tile_insertion_delay {corner} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq $::tile_macro} {
-            return [expr {-[clock_arrival [$inst getName]/tclk $corner]}]
+            return [expr {-[clock_arrival [$inst getName]/tclk $corner early]}]
         }
     }
     error "no tile"
