@@ -52,8 +52,8 @@ module tg_group_slice
   // memory test
   output logic                           memtest_request,
   output logic [3:0]                     memtest_mask,
-  input  memtest_op_t                    memtest_op,
-  input  logic                           memtest_active,
+  input  memtest_op_t                    memtest_op,       // stage register of the half row
+  input  logic                           memtest_active,   // in step with memtest_op
   input  logic                           memtest_release,
   output logic [((CHANNELS+1)/2)-1:0]    memtest_fail
 );
@@ -209,16 +209,12 @@ module tg_group_slice
     read_set_q <= rd_set;
   end
 
-  // MEMORY TEST STAGE
-  // One register in the broadcast from the controller, near this group's
-  // macros. It stays clear unless the group is in the running session.
+  // MEMORY TEST OPERATION
+  // The operation comes from the stage register of this half of the macro
+  // row and stays clear unless the group is in the running session.
   memtest_op_t stage;
 
-  // memtest_active has a reset, so the stage clears a clock after a reset
-  // asserts without being on the reset's tree itself.
-  always_ff @(posedge tclk) begin
-    stage <= memtest_active ? memtest_op : '0;
-  end
+  assign stage = memtest_active ? memtest_op : memtest_op_t'('0);
 
   // The two macros of a channel stand mirrored, each pin level with the
   // same pin of the other, so they share one set of pattern registers and

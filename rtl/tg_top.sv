@@ -198,8 +198,8 @@ module tg_top
       .sticky            (top_sticky[g]),
       .memtest_request   (memtest_request[g]),
       .memtest_mask      (memtest_mask[g]),
-      .memtest_op        (memtest_op),
-      .memtest_active    (memtest_active[g]),
+      .memtest_op        (half_stage[g/2]),
+      .memtest_active    (stage_active[g]),
       .memtest_release   (memtest_release[g]),
       .memtest_fail      (memtest_fail[g])
     );
@@ -240,18 +240,26 @@ module tg_top
     .cleared        (memtest_cleared)
   );
 
-  // PERIOD STAGE
-  // The period stack's register in the broadcast. Each macro takes the
-  // operation only when both of its groups are in the session, since it may
+  // MEMORY TEST STAGES
+  // One register in the broadcast for each half of the macro row, near its
+  // macros: groups 0 and 1 and period macro 0 in the west, groups 2 and 3
+  // and period macro 1 in the east. The session's groups are registered
+  // with them, and each macro takes the operation only when its groups are
+  // in the session; a period macro needs both of its groups, since it may
   // serve a running burst otherwise.
-  memtest_op_t       period_stage;
+  memtest_op_t       half_stage [2];
+  logic [GROUPS-1:0] stage_active;
   logic [1:0]        period_active;
   logic [1:0]        period_fail;
+
   always_ff @(posedge tclk) begin
-    period_stage <= memtest_op;
-    for (int k = 0; k < GROUPS / 2; k++) begin
-      period_active[k] <= memtest_active[2*k] && memtest_active[2*k+1];
-    end
+    half_stage[0] <= memtest_op;
+    half_stage[1] <= memtest_op;
+    stage_active <= memtest_active;
+  end
+
+  for (genvar k = 0; k < GROUPS / 2; k++) begin : g_period_active
+    assign period_active[k] = stage_active[2*k] && stage_active[2*k+1];
   end
 
   // PERIOD MACROS
@@ -264,7 +272,7 @@ module tg_top
     logic        mask_enable;
     logic        mask_odd;
 
-    assign op = period_active[k] ? period_stage : memtest_op_t'('0);
+    assign op = period_active[k] ? half_stage[k] : memtest_op_t'('0);
 
     tg_memtest_port u_port (
       .tclk            (tclk),
