@@ -38,7 +38,7 @@ proc read_corners {corners} {
 # OUTLINE
 # The die is as wide as the macro row and as tall as the tiles, the strip
 # for the top's own logic and the macro row.
-set strip_height    192.0         ;# between the tiles and the offset macros
+set strip_height    228.0         ;# between the tiles and the offset macros
 set end_gap         40.0          ;# west and east of the macro row
 set offset_channel  60.0          ;# between the macros of a facing pair
 set period_channel  70.0          ;# east of the stacked period macros
