@@ -62,3 +62,10 @@ top-area-1g,tg_top,final (strip 188 um; area recovery),0.000,0.000,0.043,0,0,561
 top-area-1h,tg_top,global route stopped (strip 184 um; setup -0.626 ns on a reset recovery path),-0.626,,0.047,0,,566080,,,top_area_1.rst
 top-area-1,tg_top,final (strip 192 um; area recovery after the tree; die 2663.52 x 2154.60 um; kept),0.000,0.000,0.043,0,0,567523,61.2,,top_area_1.rst
 release-1-1,both,make release from a clean checkout of 49aa7da (SIGNOFF PASS at both levels under the release bars with the area goals; own checks pass; release 1.0 rebuilt),0.561,0.000,0.052,0,0,567523,61.2,,release_1_1.rst
+top-memtest-1a,tg_top,global route (strip 224 um; one decoder a channel with pairs turned by 180 degrees; wire 4.68 m),,,,0,,,,,top_memtest_1.rst
+top-memtest-1c,tg_top,global route failed (strip 232 um; pattern registers a macro; overflow; reset chain -2.96 ns at placement),,,,,,,,,top_memtest_1.rst
+top-memtest-1e,tg_top,global route stopped (strip 224 um; mirrored pairs; pattern to fail flag -0.475 ns),-0.475,,,0,,,,,top_memtest_1.rst
+top-memtest-1f,tg_top,final (strip 228 um; tclk skew 1.08 ns from an unpadded tree),0.055,0.000,0.017,0,,646248,63.6,,top_memtest_1.rst
+top-memtest-1g,tg_top,final (strip 224 um; tile delay from the early arrival; 64.0%),0.030,0.000,0.019,0,,643450,64.0,,top_memtest_1.rst
+top-memtest-1h-232,tg_top,final (strip 232 um; one stage a half row; 63.5%),,,,0,,650814,63.5,,top_memtest_1.rst
+top-memtest-1,tg_top,final (strip 228 um; one stage a half row; die 2663.52 x 2188.62 um; kept),0.044,0.000,0.026,0,0,637586,62.8,,top_memtest_1.rst
