@@ -674,6 +674,16 @@ the hold check on those pins back by one clock for that reason, and a
 testbench assertion at every macro checks the rule in every run of the
 probe bench.
 
+Size
+~~~~
+
+At synthesis the test adds about 54,000 um2 of cells to the top: the
+1,088 exclusive-ORs of the compares, a data decoder for each channel and
+for each period macro, the four reduction trees of each compare and about
+330 flops, of which the controller holds 110. Routed, the top grew by
+70,000 um2, and the strip by 36 um to keep the top at 62% of its rows (run
+``top_memtest_1``).
+
 Clocks of a session
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1103,7 +1113,7 @@ stay. The bench and the model are those of release 1.0.1.
 Floorplan
 ---------
 
-The die is 2663.52 x 2154.60 um (5.74 mm2), fixed at release 1.1's RTL
+The die is 2663.52 x 2188.62 um (5.83 mm2), fixed at release 1.2's RTL
 freeze (see Outline at RTL freeze below). Its width follows from the macro row and its
 height from the tiles, the strip and the rotated macros.
 
@@ -1137,13 +1147,13 @@ height from the tiles, the strip and the rotated macros.
    * - tiles
      - 1,137.8
    * - strip
-     - 192
+     - 228
    * - macro row (256x64 macros rotated, 784.48 um)
      - 784.5
    * - margin above the row, to whole rows
-     - 10.3
+     - 8.4
    * - total
-     - 2,154.6
+     - 2,188.6
 
 The four tiles (632.16 x 1137.78 um each) stand in a row 30 um above the
 south edge, 20 um apart, which leaves about 38 um at each side
@@ -1211,9 +1221,11 @@ signals cross a tile.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's RTL is frozen at commit 4b5f0b5, and the outline rests on
+Release 1.2's RTL is frozen at commit 343fece, and the outline rests on
 it. A later RTL change needs a reason from a report, a review or a failing
-test. Release 1.0's RTL was frozen at commit d6e633f with a tile of
+test. The tile's RTL, netlist and layout are release 1.1's, frozen at
+commit 4b5f0b5, and ``make check-tile-frozen`` holds them to release 1.1's
+checksums. Release 1.0's RTL was frozen at commit d6e633f with a tile of
 632.16 x 1304.10 um and a die of 2663.52 x 2358.72 um. The outline follows
 the measured cell areas of the routed levels:
 
@@ -1224,13 +1236,15 @@ the measured cell areas of the routed levels:
   edges give 632.16 x 1137.78 um, 719,259 um2 against the goal of at most
   720,000 (run ``tile_area_2``).
 - The top's routed cells fill 62% of its core less the tiles, the table
-  macros and their keep-outs, within a point. Its strip is 192 um, and the
-  routed top has 567,523 um2 of cells on 927,401 um2, 61.2% (run
-  ``top_area_1``). A strip of 184 um missed setup at global route.
+  macros and their keep-outs, within a point. Its strip is 228 um, and the
+  routed top has 637,586 um2 of cells on 1,015,598 um2, 62.8% (run
+  ``top_memtest_1``). A strip of 224 um gave 64.0% and one of 232 um
+  63.5%. Release 1.1's strip was 192 um, with 567,523 um2 of cells at
+  61.2% (run ``top_area_1``); the memory test added about 70,000 um2.
 - The macro row, with its 2.0 um back-to-back joints (run ``top_drc_1``),
   sets the width.
 
-The die is 2663.52 x 2154.60 um (5,738,820 um2), 1.24 to 1, within the
+The die is 2663.52 x 2188.62 um (5,829,475 um2), 1.22 to 1, within the
 goal of 5,850,000 um2. The floorplan checks of both levels hold their
 outlines to these figures, and the targets check holds the routed
 utilization of each level within a point of its figure; the floorplan
@@ -1578,7 +1592,7 @@ Budgets
      - 4.0 mm2 with the macros
    * - outline at RTL freeze
      - 632.16 x 1137.78 um (0.72 mm2)
-     - 2663.52 x 2154.60 um (5.74 mm2)
+     - 2663.52 x 2188.62 um (5.83 mm2)
      -
    * - utilization
      - 68%
@@ -1728,33 +1742,38 @@ Its runs are:
        on their kept periods. Masks without the group's own bit set
        ``bad_opcode``
 
-A second build of the same bench binds probes to the tiles' clock gates, to
-the period macros and to the pins of every macro, which lie inside the
-design, and counts for coverage and mutants only. It runs ``clock_gate``
-(each tile's gated clock against the wake rule of the clock gating section,
-and every period macro access against the period prefetch section),
-``period_clamped`` (words below 2.0 preloaded into both period macros, as a
-never-written word can hold, with the clamp and the sticky bit against the
-model), and ``idle_wake``, ``underrun``, ``lclk_reset``, ``tclk_reset`` and
-``memtest`` with the probes on.
+A second build of the same bench, the probe bench, binds probes to the
+tiles' clock gates and to the pins of every macro, which lie inside the
+design, and plants faults in the kit's functional model of the macros. It
+counts for coverage and mutants only. Its probes bind only to the kit's
+cells, the macros and the tile, so it also runs on the flattened netlists
+that mutants are drawn in. Every probe takes the pins at the falling edge
+and judges them at the rising edge that follows, so no outcome depends on
+the simulator's order of processes at that edge.
 
 In every run of this build the probes check the memory test at the pins:
 
 - Each session at each macro is compared access for access with the
   algorithm (address, read or write, data and mask, and the two clocks
   without access between elements), 22,272 accesses.
-- ``A_BIST_EN`` rises at ``s+3`` and falls at ``s+22,379``, and the first
-  and last accesses are in clocks ``s+6`` and ``s+22,377``, with ``s`` two
-  clocks after the FIFO's pop of the last MEMTEST packet. A session that
-  waited for another starts after that one's ``A_BIST_EN`` has fallen.
+- ``A_BIST_EN`` rises three clocks before the first access and stays high
+  for 22,376 clocks. It falls two clocks after the last access at the end
+  of a session, and two clocks after the enables when a tclk reset cuts
+  the session. No macro's ``A_BIST_EN`` rises at the edge that follows
+  the fall of another's. The hold of 22,383 clocks from the last MEMTEST
+  packet is measured at ``link_ready`` by ``memtest``.
 - ``A_BIST_EN`` never changes at a rising edge at which, or one clock
   before which, the macro is enabled, and ``A_BIST_DIN`` and ``A_BIST_BM``
   never change at an edge at which the macro writes through its BIST port.
+- ``A_BIST_DIN`` does not change at the edge at which the macro samples a
+  BIST read (``A_BIST_EN``, ``A_MEN`` and ``A_REN`` high, ``A_WEN`` low),
+  nor at the next edge, because the fail flag takes that read's compare
+  two clocks later through the data decoder. A tclk reset in between
+  drops the compare, so that read is not judged.
 - A tile in RUN never takes two entries from its prefetch queue
   (``pf_taken``) in successive clocks.
-- The background and invert registers that feed a bank's compare never
-  change at either of the two rising edges before an edge at which its
-  fail flag takes a compare.
+- Every period macro access is the one that the group's link words call
+  for (Period prefetch).
 
 ``make check-bist-pin-rule-case`` turns over one macro's ``A_BIST_DIN``
 right after an edge at which it writes, ``make check-pop-rule-case``
@@ -1762,41 +1781,45 @@ forces a second ``pf_taken`` in the clock after a pop, and
 ``make check-compare-rule-case`` turns over one pattern register's invert
 bit in the clock before a compare. Each must fail with its rule's message.
 
-A third build, the memory test bench, is the same bench with faults planted
-in the kit's functional model of the macros. Each fault run plants one class
-in one offset macro and in one period macro of other groups, every group
-asks for mask 0xF, and exactly those two macros' fail bits must be set with
-every tested bit set.
+Each fault class is planted once in an offset macro and once in a period
+macro of another group, two classes to a run, every group asks for mask
+0xF, and exactly the faulty macros' fail bits must be set with every tested
+bit set. The runs are:
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - what it does and checks
-   * - ``memtest_fault`` with ``+fault=stuck_at``
+   * - ``clock_gate,period_clamped,idle_wake,underrun``
+     - four tests in one run, with both resets between them.
+       ``clock_gate``: each tile's gated clock against the wake rule of the
+       clock gating section, and period writes that wake an idle group.
+       ``period_clamped``: words below 2.0 preloaded into both period
+       macros, as a never-written word can hold, with the clamp and the
+       sticky bit against the model. ``idle_wake`` and ``underrun`` as in
+       the design's bench, with the probes on
+   * - ``lclk_reset``, ``tclk_reset``, ``memtest``
+     - as in the design's bench, with the probes on
+   * - ``memtest_fault`` with ``+fault=stuck_at,transition``
      - a cell stuck at 1 (offset macro 1 of group 2) and at 0 (period
-       macro 0)
-   * - ``+fault=transition``
-     - a cell that does not rise (offset macro 3 of group 0) and one that
-       does not fall (period macro 1)
-   * - ``+fault=address``
-     - a write to one address also writes another, above it (offset macro 0
-       of group 1) and below it (period macro 1)
-   * - ``+fault=word_coupling``
-     - a rising bit of one word sets the same bit of another word (offset
-       macro 2 of group 3, period macro 0)
-   * - ``+fault=bit_coupling``
+       macro 0), a cell that does not rise (offset macro 3 of group 0) and
+       one that does not fall (period macro 1)
+   * - ``memtest_fault`` with ``+fault=address,word_coupling``
+     - a write to one address also writes another, above it (offset macro
+       0 of group 1) and below it (period macro 1), and a rising bit of one
+       word sets the same bit of another word (offset macro 2 of group 3,
+       period macro 0)
+   * - ``memtest_fault`` with ``+fault=bit_coupling,write_mask``
      - a rising bit forces another bit of its word to 1 (offset macro 3 of
-       group 2) and to 0 (period macro 0)
-   * - ``+fault=write_mask``
-     - a masked bit that is written (offset macro 2 of group 1) and an
-       unmasked bit that is not (period macro 1)
+       group 2) and to 0 (period macro 0), a masked bit that is written
+       (offset macro 2 of group 1) and an unmasked bit that is not (period
+       macro 1)
    * - ``memtest_rules``
      - MEMTEST packets in scan test mode leave every macro disabled and
        the groups held until both resets; then mask 0x3, and mask 0xC
-       sent while it runs, which waits for its end; the first word behind
-       each packet is taken from ``s+22,381``, and groups 2 and 3 run on
-       zeroed tables
+       sent while it runs, which waits for its end, and groups 2 and 3 run
+       on zeroed tables
    * - ``memtest_tclk_reset``
      - the tiles of held groups stay stopped with words waiting; a tclk
        reset in mid-session stops every macro's session without cutting an
