@@ -679,8 +679,8 @@ Size
 
 At synthesis the test adds about 54,000 um2 of cells to the top: the
 1,088 exclusive-ORs of the compares, a data decoder for each channel and
-for each period macro, the four reduction trees of each compare and about
-330 flops, of which the controller holds 110. Routed, the top grew by
+for each period macro, the four reduction trees of each compare and 292
+flops, of which the controller holds 110. Routed, the top grew by
 70,000 um2, and the strip by 36 um to keep the top at 62% of its rows (run
 ``top_memtest_1``).
 

@@ -67,7 +67,7 @@ keep-outs. Release 1.1 had 567,523 um2 of routed cells, 61.2% at a
 
 The cells that the test adds at synthesis are about 54,000 um2: 1,088
 exclusive-ORs of the compare, nine data decoders, the four reduction trees
-of each macro and about 330 flops. Routed, the top grew by 70,000 um2.
+of each macro and 292 flops. Routed, the top grew by 70,000 um2.
 
 Trial a put one data decoder in each channel for both of its macros. The
 two macros of a pair stood turned by 180 degrees (R90 and R270), so the
