@@ -522,7 +522,7 @@ Capture). The capture mode's constraints (``tg_top.capture.sdc``) time
 this cycle, and the sign-off of both levels checks it as it checks the
 functional and the shift mode.
 
-.. list-table:: Chains (scan description of release 1.1, run ``release_1_1``)
+.. list-table:: Chains (placed top of release 1.2, run ``top_memtest_1``)
    :header-rows: 1
 
    * - chains
@@ -533,7 +533,7 @@ functional and the shift mode.
      - ``tclk``
      - a chain of tile ``g``, then the top's ``tclk`` flops in the strip
        above that tile
-     - 641 to 642
+     - 651 to 652
    * - 24 to 28
      - ``lclk``
      - the top's ``lclk`` flops, mostly FIFO storage
@@ -541,10 +541,11 @@ functional and the shift mode.
    * - 29 to 31
      - ``tclk``
      - the top's other ``tclk`` flops
-     - 642
+     - 652
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold
-20,014 flops. The longest chain shifts in about 26 us a pattern.
+20,306 flops. The longest chain shifts in about 26 us a pattern. The
+memory test's flops are on the top's ``tclk`` chains like every other.
 
 The scan description (``tg_top_scan_chains.txt``) is read line by line. A
 ``design`` line names the block, an ``enable`` line gives the scan enable

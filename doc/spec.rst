@@ -1533,7 +1533,7 @@ unknown. The capture mode's constraints (``tg_tile.capture.sdc``,
 ``tg_top.capture.sdc``) follow these rules, and both levels are signed off in
 capture mode as well as in the functional and shift modes.
 
-.. list-table:: Chain lengths at CHANNELS = 8 (placed top, run ``top_area_1``)
+.. list-table:: Chain lengths at CHANNELS = 8 (placed top, run ``top_memtest_1``)
    :header-rows: 1
 
    * - chains
@@ -1543,9 +1543,9 @@ capture mode as well as in the functional and shift modes.
      - flops per chain
    * - tile ``g`` and the top's tclk flops above it
      - tclk
-     - 4 x 3,550 in the tiles, 1,185 at the top
+     - 4 x 3,550 in the tiles, 1,447 at the top
      - 24
-     - 641 to 642
+     - 651 to 652
    * - top
      - lclk
      - 2,703
@@ -1553,16 +1553,16 @@ capture mode as well as in the functional and shift modes.
      - 540 to 541
    * - top
      - tclk
-     - 1,926
+     - 1,956
      - 3
-     - 642
+     - 652
 
 Each tile's six chains run on from the tile's ``scan_out`` pins through a
 segment of the top's tclk flops in the strip above that tile before they
 reach the top's ``scan_out`` ports. The segments are sized so that every
-tclk chain holds an even share of the block's 17,311 tclk flops, the
+tclk chain holds an even share of the block's 17,603 tclk flops, the
 share rounded down or up, and the top's own chains take the rounded-up
-lengths first. The block has about 20,000 flops, 625 a chain on average. The target is the even
+lengths first. The block has 20,306 flops, 635 a chain on average. The target is the even
 share: every chain of a clock holds its clock's flops divided by the
 number of its chains, within five flops, and the top's floorplan check
 holds that. At 25 MHz the longest
