@@ -95,11 +95,12 @@ mode's SDC. Our own flat timing reads the layout this way
 Placement
 ---------
 
-The outline is 2663.52 x 2154.60 um (5,738,820 um2) with its origin at the
-southwest corner (run ``top_area_1``). The block is delivered in R0, with
-the link pins on the north edge and the edge outputs on the south edge. The
-top's own cells fill 61.2% of its core less the tiles, the table macros and
-their keep-outs, against the specification's 62% (run ``release_1_1``).
+The outline is 2663.52 x 2188.62 um (5,829,475 um2) with its origin at the
+southwest corner (run ``top_memtest_1``). The block is delivered in R0,
+with the link pins on the north edge and the edge outputs on the south
+edge. The top's own cells fill 62.8% of its core less the tiles, the table
+macros and their keep-outs, against the specification's 62% (run
+``top_memtest_1``).
 
 The vernier delay lines abut the south edge. Each of the 1,408 edge outputs
 is a Metal4 pin at that edge, below the tile that drives it, so a vernier
@@ -222,10 +223,10 @@ The block's supply pins are its TopMetal2 straps (``flow/tg_top/pdn.tcl``).
 They run east to west across the whole block, from x = 0 to
 x = 2663.52 um, and each is 2.2 um wide. VSS straps stand at y = 21.16 um
 and every 75.6 um above it up to 2137.96 um, and VDD straps at y = 58.96 um
-and every 75.6 um above it up to 2100.16 um, so neighbouring straps of the
+and every 75.6 um above it up to 2175.76 um, so neighbouring straps of the
 two nets are 37.8 um apart. One more VDD strap stands at y = 14.00 um. The
-pin order lists all 58 (29 VDD and 29 VSS), one row for each of their
-shapes.
+pin order lists all 59 (30 VDD and 29 VSS), one row for each of their
+shapes. The taller die of release 1.2 gained the VDD strap at 2175.76 um.
 
 TopMetal2 is the kit's top layer, so the chip's grid meets the block in the
 same layer. Each strap must be joined by a TopMetal2 strap of the same net
@@ -234,8 +235,8 @@ straps reach both edges, and the abstract has no TopMetal2 obstruction, so
 a chip strap meets each pin at the edge. ``make check-strap-access`` checks
 this on the delivered abstract: a TopMetal2 wire of the strap's width,
 brought in from either edge at each strap's height, must overlap its pin
-without crossing an obstruction or another pin. All 58 straps pass it from
-both edges (run ``release_1_1``). Release 1.0's abstract, whose straps
+without crossing an obstruction or another pin. All 59 straps pass it from
+both edges (run ``top_memtest_1``). Release 1.0's abstract, whose straps
 ended 35.52 um inside the edges under an obstruction over the whole
 outline, fails it (run ``top_straps_1``).
 
@@ -604,16 +605,14 @@ What the figures rest on
   flop with the chain reports that the flow writes when it stitches the
   chains. No pattern generator has read it yet.
 
-Against release 1.0.1 the function, the ports, the port budgets and the set
-of hand-off files are unchanged. The tiles are 166.32 um shorter, the strip
-above them is 40 um shorter, and with the margin rounded to whole rows the
-die is 204.12 um shorter (runs ``tile_area_2`` and ``top_area_1``). In the
-pin order the north-edge pins are 204.12 um lower, the scan inputs and
-outputs and ``scan_en`` are 13.86 to 185.22 um lower, and ``test_mode`` now
-stands above ``scan_in[31]``. Each edge pin has moved by up to 3.36 um along
-the south edge, away from the middle of its tile. The ``tclk`` and
-``tclk_rst_n`` pins are where they were, the straps that remain are at the
-same heights, and the five top straps are gone. The tiles hold 3,550 flops
-instead of 4,310 and the top has no registers between the capture registers
-and the tiles, so every chain is new and patterns must be generated from the
-new scan description.
+Against release 1.1 the ports, the port budgets and the set of hand-off
+files are unchanged, and the function gains the memory test (Memory test,
+and the interface document's MEMTEST packet and status registers 0x25 to
+0x27). The tiles are release 1.1's, byte for byte. The strip is 36 um
+taller and the die 34.02 um taller, so the north-edge pins and the west
+and east edges' pins above the tiles are 34.02 um higher; the tile row,
+the edge outputs and the ``tclk`` and ``tclk_rst_n`` pins stay where they
+were. The second offset macro of each pair is now the first's mirror image
+rather than turned by 180 degrees, which the abstract does not show. The
+top has 292 more flops, so every chain is new and patterns must be
+generated from the new scan description.
