@@ -146,7 +146,9 @@ SIGNOFF_JOBS := 8
 SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-equiv-tile check-equiv-top \
                   check-flat-timing check-targets check-models check-models-case \
                   check-strap-access check-strap-access-case check-mutant-proofs \
-                  check-link-reset-rule check-link-reset-rule-case check-tile-lockstep check-tile-lockstep-case
+                  check-link-reset-rule check-link-reset-rule-case check-tile-lockstep check-tile-lockstep-case \
+                  check-tile-frozen check-tile-frozen-case check-bist-pin-rule-case check-pop-rule-case \
+                  check-compare-rule-case
 
 # The scan check of the top reads the routed database here, not the placed
 # one that CI has at that point of its run.
@@ -159,6 +161,21 @@ define signoff_level
 	@verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log); \
 	case "$$verdict" in "SIGNOFF PASS "*) result=PASS;; *) result=FAIL;; esac; \
 	echo "$$result  sign-off $(1): $${verdict:-no verdict} (log $(SIGNOFF_LOGS)/$(1).log)" | tee -a $(SIGNOFF_LOGS)/results
+endef
+
+# The top once more with the memory test's session as the workload of its
+# power and IR drop checks. Only those two run, so the verdict is PARTIAL,
+# and both must pass.
+define signoff_memtest_power
+	signoff run signoff/tg_top_memtest.toml --only power,ir --out $(BUILD)/signoff/tg_top_memtest -j $(SIGNOFF_JOBS) \
+	    > $(SIGNOFF_LOGS)/tg_top_memtest.log 2>&1 || true
+	@if grep -q '^PASS  power ' $(SIGNOFF_LOGS)/tg_top_memtest.log && grep -q '^PASS  ir ' $(SIGNOFF_LOGS)/tg_top_memtest.log; then \
+	    result=PASS; \
+	else \
+	    result=FAIL; \
+	fi; \
+	echo "$$result  sign-off tg_top_memtest, power and IR drop of the memory test (log $(SIGNOFF_LOGS)/tg_top_memtest.log)" \
+	    | tee -a $(SIGNOFF_LOGS)/results
 endef
 
 .PHONY: signoff
@@ -174,6 +191,7 @@ signoff:
 	fi
 	$(call signoff_level,tg_tile)
 	$(call signoff_level,tg_top)
+	$(call signoff_memtest_power)
 	@for check in $(SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_SETTINGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$check.log; then \
 	        result=PASS; \
