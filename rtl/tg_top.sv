@@ -154,6 +154,8 @@ module tg_top
   memtest_op_t           memtest_op;
   logic [GROUPS-1:0]     memtest_active;
   logic [GROUPS-1:0]     memtest_release;
+  memtest_op_t           half_stage [2];           // memory test stage of each half row
+  logic [GROUPS-1:0]     stage_active;
 
   // GROUPS
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -247,8 +249,6 @@ module tg_top
   // with them, and each macro takes the operation only when its groups are
   // in the session; a period macro needs both of its groups, since it may
   // serve a running burst otherwise.
-  memtest_op_t       half_stage [2];
-  logic [GROUPS-1:0] stage_active;
   logic [1:0]        period_active;
   logic [1:0]        period_fail;
 
