@@ -1221,7 +1221,7 @@ signals cross a tile.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's RTL is frozen at commit 343fece, and the outline rests on
+Release 1.2's RTL is frozen at commit 5464037, and the outline rests on
 it. A later RTL change needs a reason from a report, a review or a failing
 test. The tile's RTL, netlist and layout are release 1.1's, frozen at
 commit 4b5f0b5, and ``make check-tile-frozen`` holds them to release 1.1's
