@@ -81,10 +81,3 @@ set_max_delay 6.666 -ignore_clock_latency -from [get_clocks tclk] -to [get_clock
 set_max_delay 6.666 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks tclk]
 set_false_path -hold -from [get_clocks tclk] -to [get_clocks lclk]
 set_false_path -hold -from [get_clocks lclk] -to [get_clocks tclk]
-
-# MEMORY TEST DATA AND MASK
-# test_mode holds every macro's enables low, so no macro writes while the
-# chains shift or capture, and the pattern registers behind the BIST data and
-# mask pins shift like any other flop. The hold check at those pins moves
-# back by one clock, as in functional mode.
-set_multicycle_path -hold 1 -to [get_pins {*/A_BIST_DIN[*] */A_BIST_BM[*]}]
