@@ -334,7 +334,7 @@ specification. Runs are those of the testbench
        and mask reach the pins with its first access, so they change only
        at the edge that samples the second clock without access. The
        exception then holds, with its reason in the constraints.
-     - BIST pin rule in every probe and memory test run,
+     - BIST pin rule in every probe bench run,
        ``make check-bist-pin-rule-case``
    * - M2
      - One ``A_BIST_EN`` for the period stack. Mask 0x3 tests period macro
@@ -370,7 +370,9 @@ specification. Runs are those of the testbench
      - The compare fields travel behind their read, in step with
        the capture register, and the data pattern stays for two clocks
        without access after the element.
-     - ``memtest`` and every fault run (fault-free macros never fail)
+     - ``memtest`` and the three ``memtest_fault`` runs (fault-free macros
+       never fail), compare rule at the pins in every probe bench run,
+       ``make check-compare-rule-case``
    * - M6
      - The Liberty gives ``A_BIST_EN`` no timing arc and 3.9 fF, while the
        LEF's antenna data suggest a large internal net, and the plan let it
@@ -380,7 +382,8 @@ specification. Runs are those of the testbench
        two clocks after the last. We add no load of our own guessing to the
        kit's view, and the specification states that its timing rests on
        these margins.
-     - BIST pin rule in every probe run
+     - ``A_BIST_EN`` against the accesses and the BIST pin rule in every
+       probe bench run
    * - M7
      - An lclk reset during a session resets the prefetch and the FIFO read
        side. If the hold lived there, a vector written after the reset
@@ -427,9 +430,10 @@ specification. Runs are those of the testbench
      - The kit's models have no faults, so no run could raise a fail bit
        and every mutant of the compare would survive.
      - moderate
-     - A fault planter bound to the macros in the memory test bench, one
-       class a run.
-     - ``memtest_fault`` runs, six classes
+     - A fault planter bound to the macros in the probe bench, two classes
+       a run.
+     - ``memtest_fault`` with ``+fault=stuck_at,transition``,
+       ``+fault=address,word_coupling`` and ``+fault=bit_coupling,write_mask``
    * - M13
      - Words behind a MEMTEST packet keep the held tile's clock running for
        the whole session.

@@ -47,27 +47,19 @@ lib = { slow = "build/tg_tile/views/tg_tile_slow.lib", typical = "build/tg_tile/
 report = "build/signoff/tg_tile/report.json"
 
 # PROBE BENCH
-# The design's bench once more, with probes bound to the tiles' clock gates,
-# the period macros and every macro's pins, and the link reset and pop rules
-# asserted at every tile's port and group control. It reaches inside the
-# design, so it counts for coverage and mutants only.
+# The design's bench once more, with probes bound to the tiles' clock gates
+# and to every macro's pins, and faults planted in the macros' functional
+# models. It reaches inside the design, so it counts for coverage and
+# mutants only. Its default build binds only to the kit's cells, the macros
+# and the tile, which the mutants' flattened netlist keeps.
 [[extra_bench]]
 top = "tg_tb"
 files = ["tb/tg_probes.sv", "tb/tg_link_reset_rule.sv", "model/tg_model.sv", "tb/tg_memory_probes.sv", "tb/tg_tb.sv"]
 defines = ["TG_BENCH_PROBES", "TG_BENCH_MEMORY"]
 timescale = "1ns/1ps"
-plusargs = ["+test=clock_gate", "+test=period_clamped", "+test=idle_wake", "+test=underrun", "+test=lclk_reset", "+test=tclk_reset", "+test=memtest"]
-
-# MEMORY TEST BENCH
-# The probe bench with faults planted in the macros' functional models, one
-# class a run, and the memory test's rules, resets and scan test mode.
-[[extra_bench]]
-top = "tg_tb"
-files = ["tb/tg_probes.sv", "tb/tg_link_reset_rule.sv", "model/tg_model.sv", "tb/tg_memory_probes.sv", "tb/tg_tb.sv"]
-defines = ["TG_BENCH_PROBES", "TG_BENCH_MEMORY"]
-timescale = "1ns/1ps"
-plusargs = ["+test=memtest_fault +fault=stuck_at", "+test=memtest_fault +fault=transition", "+test=memtest_fault +fault=address",
-            "+test=memtest_fault +fault=word_coupling", "+test=memtest_fault +fault=bit_coupling", "+test=memtest_fault +fault=write_mask",
+plusargs = ["+test=clock_gate,period_clamped,idle_wake,underrun", "+test=lclk_reset", "+test=tclk_reset", "+test=memtest",
+            "+test=memtest_fault +fault=stuck_at,transition", "+test=memtest_fault +fault=address,word_coupling",
+            "+test=memtest_fault +fault=bit_coupling,write_mask",
             "+test=memtest_rules", "+test=memtest_tclk_reset", "+test=memtest_lclk_reset"]
 
 [[inserted]]

@@ -16,7 +16,10 @@ module tg_pulse_length #(
   bit first_excused;
 
   // COUNT EACH PULSE
-  always @(posedge clock or negedge rst_n) begin
+  // Sampled at the falling edge, where the registers that drive the pulse
+  // have settled, so the count does not rest on the simulator's order of
+  // processes at the rising edge.
+  always @(negedge clock or negedge rst_n) begin
     if (!rst_n) begin
       high_clocks <= 0;
       first_excused <= 0;
@@ -28,15 +31,15 @@ module tg_pulse_length #(
         $display("LINK RESET tile %0d %s high for %0d %s, %s", tile, NAME, high_clocks, UNIT, EXCUSE);
       else if (high_clocks > 0)
         $display("LINK RESET tile %0d %s high for %0d %s", tile, NAME, high_clocks, UNIT);
+
+      // RULE
+      if (rst_n === 1'b1 && high_clocks > 0)
+        assert (high_clocks >= MINIMUM || first_excused)
+        else $error("MISMATCH at clock %0d: tile %0d %s high for %0d %s, at least %0d expected",
+                    clock_number, tile, NAME, high_clocks, UNIT, MINIMUM);
       high_clocks <= 0;
     end
   end
-
-  // RULE
-  assert property (@(posedge clock) disable iff (rst_n !== 1'b1)
-                   pulse !== 1'b1 && high_clocks > 0 |-> high_clocks >= MINIMUM || first_excused)
-    else $error("MISMATCH at clock %0d: tile %0d %s high for %0d %s, at least %0d expected",
-                clock_number, tile, NAME, $sampled(high_clocks), UNIT, MINIMUM);
 
 endmodule
 
@@ -55,9 +58,9 @@ module tg_link_reset_rule (
 
   initial tile = tg_probe::index_after($sformatf("%m"), "u_tile");
 
-  always @(posedge tclk) clock_number <= clock_number + 1;
+  always @(negedge tclk) clock_number <= clock_number + 1;
 
-  always @(posedge tclk or negedge rst_n) begin
+  always @(negedge tclk or negedge rst_n) begin
     if (!rst_n) begin
       since_reset <= 0;
     end else if (since_reset < 2) begin

@@ -85,25 +85,65 @@ module tg_macro_probe #(
   int     index;
   longint edge_number = 0;
 
-  // the port that the macro's BIST multiplexer selects
-  logic             mux_memory_enable;
-  logic             mux_write_enable;
-  logic             mux_read_enable;
-  logic [7:0]       mux_address;
-  logic [WIDTH-1:0] mux_data;
-  logic [WIDTH-1:0] mux_mask;
-
-  assign mux_memory_enable = (bist_enable == 1'b1) ? bist_memory_enable : memory_enable;
-  assign mux_write_enable = (bist_enable == 1'b1) ? bist_write_enable : write_enable;
-  assign mux_read_enable = (bist_enable == 1'b1) ? bist_read_enable : read_enable;
-  assign mux_address = (bist_enable == 1'b1) ? bist_address : address;
-  assign mux_data = (bist_enable == 1'b1) ? bist_data : data;
-  assign mux_mask = (bist_enable == 1'b1) ? bist_mask : mask;
-
   initial begin
     index = macro_index($sformatf("%m"));
     if (index < 0) problems.push_back($sformatf("no status bit for the macro at %m"));
     prepare();
+  end
+
+  // PINS AT THE COMING EDGE
+  // The pins are taken at the falling edge and judged at the rising edge
+  // that follows. Read at the rising edge itself, they could show the
+  // design's old or new values, as the simulator orders the processes.
+  bit               taken = 0;
+  logic             pin_bist_enable;
+  logic             pin_enabled;            // either port's enable
+  logic             pin_bist_write;
+  logic             pin_bist_read;
+  logic             pin_access;             // through the port that A_BIST_EN selects
+  logic             pin_write;
+  logic [7:0]       pin_address;
+  logic [WIDTH-1:0] pin_data;
+  logic [WIDTH-1:0] pin_mask;
+  logic [WIDTH-1:0] pin_bist_data;
+  logic [WIDTH-1:0] pin_bist_mask;
+  bit               pin_reset;              // the bench's tclk reset pin low
+
+  // the word ahead of a write, and its write
+  bit               wrote = 0;
+  bit [7:0]         write_address;
+  logic [WIDTH-1:0] write_data;
+  logic [WIDTH-1:0] write_mask;
+  logic [WIDTH-1:0] word_before;
+
+  always @(negedge clock) begin
+    logic mux_memory_enable;
+    logic mux_write_enable;
+    logic mux_read_enable;
+    apply_faults();
+
+    mux_memory_enable = (bist_enable === 1'b1) ? bist_memory_enable : memory_enable;
+    mux_write_enable = (bist_enable === 1'b1) ? bist_write_enable : write_enable;
+    mux_read_enable = (bist_enable === 1'b1) ? bist_read_enable : read_enable;
+    pin_bist_enable = bist_enable;
+    pin_enabled = memory_enable === 1'b1 || bist_memory_enable === 1'b1;
+    pin_bist_write = bist_enable === 1'b1 && bist_memory_enable === 1'b1 && bist_write_enable === 1'b1;
+    pin_bist_read = bist_enable === 1'b1 && memory_enable === 1'b1 && read_enable === 1'b1 && write_enable === 1'b0;
+    pin_access = mux_memory_enable === 1'b1 && (mux_write_enable === 1'b1 || mux_read_enable === 1'b1);
+    pin_write = mux_write_enable === 1'b1;
+    pin_address = (bist_enable === 1'b1) ? bist_address : address;
+    pin_data = (bist_enable === 1'b1) ? bist_data : data;
+    pin_mask = (bist_enable === 1'b1) ? bist_mask : mask;
+    pin_bist_data = bist_data;
+    pin_bist_mask = bist_mask;
+    pin_reset = tg_tb.tclk_rst_n !== 1'b1;
+    taken = 1;
+
+    wrote = mux_memory_enable === 1'b1 && mux_write_enable === 1'b1;
+    write_address = pin_address;
+    write_data = pin_data;
+    write_mask = pin_mask;
+    word_before = i_SRAM_1P_behavioral_bm_bist.memory[pin_address];
   end
 
   // PIN RULES
@@ -118,34 +158,54 @@ module tg_macro_probe #(
   logic [WIDTH-1:0] previous_mask;
   bit               have_previous = 0;
 
+  // The fail flag takes the compare of a BIST read two edges after it, and
+  // the constraints give the path from the pattern registers through the
+  // data decoder three clocks, so A_BIST_DIN must stand still at the read's
+  // edge and the next. A tclk reset drops the compare.
+  logic [WIDTH-1:0] data_one_back;
+  logic [WIDTH-1:0] data_two_back;
+  bit               read_one_back = 0;
+  bit               read_two_back = 0;
+  bit               reset_one_back = 0;
+
   always @(posedge clock) begin
-    logic enabled;
-    logic bist_write;
     edge_number++;
-    enabled = memory_enable === 1'b1 || bist_memory_enable === 1'b1;
-    bist_write = bist_enable === 1'b1 && bist_memory_enable === 1'b1 && bist_write_enable === 1'b1;
-    if (have_previous) begin
-      if (bist_enable !== previous_enable)
-        assert (previous_enabled !== 1'b1 && !enabled)
+    if (taken) begin
+      if (have_previous) begin
+        if (pin_bist_enable !== previous_enable)
+          assert (previous_enabled !== 1'b1 && pin_enabled !== 1'b1)
+          else begin
+            $error("MISMATCH at clock %0d: macro %0d A_BIST_EN changed at edge %0d, with the macro enabled at that edge or the next",
+                   edge_number, index, edge_number - 1);
+            assertion_failures++;
+          end
+        if (pin_bist_data !== previous_data || pin_bist_mask !== previous_mask)
+          assert (previous_write !== 1'b1)
+          else begin
+            $error("MISMATCH at clock %0d: macro %0d A_BIST_DIN or A_BIST_BM changed at edge %0d, at which it writes",
+                   edge_number, index, edge_number - 1);
+            assertion_failures++;
+          end
+      end
+      if (read_two_back && !reset_one_back && !pin_reset)
+        assert (data_two_back === data_one_back && data_one_back === pin_bist_data)
         else begin
-          $error("MISMATCH at clock %0d: macro %0d A_BIST_EN changed at edge %0d, with the macro enabled at that edge or the next",
-                 edge_number, index, edge_number - 1);
+          $error("MISMATCH at clock %0d: macro %0d A_BIST_DIN changed at edge %0d ahead of the compare of its read at edge %0d",
+                 edge_number, index, data_two_back !== data_one_back ? edge_number - 2 : edge_number - 1, edge_number - 2);
           assertion_failures++;
         end
-      if (bist_data !== previous_data || bist_mask !== previous_mask)
-        assert (previous_write !== 1'b1)
-        else begin
-          $error("MISMATCH at clock %0d: macro %0d A_BIST_DIN or A_BIST_BM changed at edge %0d, at which it writes",
-                 edge_number, index, edge_number - 1);
-          assertion_failures++;
-        end
+      previous_enable = pin_bist_enable;
+      previous_enabled = pin_enabled;
+      previous_write = pin_bist_write;
+      previous_data = pin_bist_data;
+      previous_mask = pin_bist_mask;
+      have_previous = 1;
+      read_two_back = read_one_back;
+      read_one_back = pin_bist_read === 1'b1;
+      data_two_back = data_one_back;
+      data_one_back = pin_bist_data;
+      reset_one_back = pin_reset;
     end
-    previous_enable = bist_enable;
-    previous_enabled = enabled;
-    previous_write = bist_write;
-    previous_data = bist_data;
-    previous_mask = bist_mask;
-    have_previous = 1;
   end
 
   // ACCESSES OF A SESSION
@@ -158,88 +218,73 @@ module tg_macro_probe #(
   endfunction
 
   always @(posedge clock) begin
-    bit access;
-    access = mux_memory_enable === 1'b1 && (mux_write_enable === 1'b1 || mux_read_enable === 1'b1);
-    if (bist_enable === 1'b1 && !in_session) begin
+    if (taken && pin_bist_enable === 1'b1 && !in_session) begin
       in_session = 1;
       session = '{macro_index: index, enable_rise: edge_number - 1, enable_fall: -1, first_access: -1,
                   last_access: -1, accesses: 0, wrong_accesses: 0, missing_at_end: 0};
     end
-    if (in_session && bist_enable !== 1'b1) begin
+    if (in_session && pin_bist_enable !== 1'b1) begin
       in_session = 0;
       session.enable_fall = edge_number - 1;
       sessions.push_back(session);
     end else if (in_session) begin
-      if (access && session.first_access < 0) session.first_access = edge_number;
+      if (pin_access && session.first_access < 0) session.first_access = edge_number;
       if (session.first_access >= 0) begin
         longint offset;
         bit     wanted;
         offset = edge_number - session.first_access;
         wanted = offset < steps.size() && steps[offset].access;
-        if (access) begin
+        if (pin_access) begin
           session.accesses++;
           session.last_access = edge_number;
         end
 
         // A tclk reset may stop the accesses, so a missing one is judged
         // only when a later access shows a hole.
-        if (wanted && !access) begin
+        if (wanted && !pin_access) begin
           session.missing_at_end++;
-        end else if (access && session.missing_at_end > 0) begin
+        end else if (pin_access && session.missing_at_end > 0) begin
           session.wrong_accesses++;
           if (session.wrong_accesses <= 3)
             problems.push_back($sformatf("macro %0d: %0d accesses missing before edge %0d", index, session.missing_at_end, edge_number));
           session.missing_at_end = 0;
         end
-        if (access && !wanted) begin
+        if (pin_access && !wanted) begin
           session.wrong_accesses++;
           if (session.wrong_accesses <= 3)
             problems.push_back($sformatf("macro %0d: an access at edge %0d, step %0d of the session, where none belongs", index, edge_number, offset));
-        end else if (access) begin
-          bit write;
+        end else if (pin_access) begin
+          bit        write;
           bit [63:0] data;
           bit [63:0] mask;
-          write = mux_write_enable === 1'b1;
+          write = pin_write === 1'b1;
           data = 0;
           mask = 0;
           if (write) begin
-            data[WIDTH-1:0] = mux_data;
-            mask[WIDTH-1:0] = mux_mask;
+            data[WIDTH-1:0] = pin_data;
+            mask[WIDTH-1:0] = pin_mask;
           end
-          if (write !== steps[offset].write || mux_address !== steps[offset].address ||
+          if (write !== steps[offset].write || pin_address !== steps[offset].address ||
               (write && (data[WIDTH-1:0] !== steps[offset].data[WIDTH-1:0] || mask[WIDTH-1:0] !== steps[offset].mask[WIDTH-1:0]))) begin
             session.wrong_accesses++;
             if (session.wrong_accesses <= 3)
               problems.push_back($sformatf("macro %0d: %s at edge %0d, step %0d wants a %s", index,
-                                           describe(write, mux_address, data, mask), edge_number, offset,
+                                           describe(write, pin_address, data, mask), edge_number, offset,
                                            describe(steps[offset].write, steps[offset].address, steps[offset].data, steps[offset].mask)));
           end
         end
       end
-    end else if (access) begin
+    end else if (taken && pin_access) begin
       functional_accesses[index]++;
     end
   end
 
   // FAULTS
-  // A write is taken at the rising edge, so the faulty cells are set on the
-  // falling edge that follows, ahead of the next access. A cell that no
-  // write reaches holds 0 rather than X, which no compare would flag.
-  bit               wrote = 0;
-  bit [7:0]         write_address;
-  logic [WIDTH-1:0] write_data;
-  logic [WIDTH-1:0] write_mask;
-  logic [WIDTH-1:0] word_before;
-
-  always @(posedge clock) begin
-    wrote = mux_memory_enable === 1'b1 && mux_write_enable === 1'b1;
-    write_address = mux_address;
-    write_data = mux_data;
-    write_mask = mux_mask;
-    word_before = i_SRAM_1P_behavioral_bm_bist.memory[mux_address];
-  end
-
-  always @(negedge clock) begin
+  // A write is taken at the rising edge, so the faulty cells are set at the
+  // falling edge that follows, ahead of the next access and ahead of taking
+  // the pins for it. A cell that no write reaches holds 0 rather than X,
+  // which no compare would flag.
+  function automatic void apply_faults();
     foreach (faults[f]) begin
       if (faults[f].macro_index == index) begin
         fault_t           fault;
@@ -274,7 +319,7 @@ module tg_macro_probe #(
         else i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
       end
     end
-  end
+  endfunction
 
 `ifdef TG_BENCH_BIST_PIN_SLIP
   // A_BIST_DIN of offset macro 0 of group 0 turns over right after the
@@ -283,9 +328,9 @@ module tg_macro_probe #(
   logic [WIDTH-1:0] turned;
 
   always @(posedge clock) begin
-    if (!slipped && index == 0 && bist_enable === 1'b1 && bist_memory_enable === 1'b1 && bist_write_enable === 1'b1) begin
+    if (taken && !slipped && index == 0 && pin_bist_write === 1'b1) begin
       slipped = 1;
-      turned = ~bist_data;
+      turned = ~pin_bist_data;
       #0.5;
       force i_SRAM_1P_behavioral_bm_bist.A_BIST_DIN = turned;
       $display("forced: macro 0 A_BIST_DIN turned over after edge %0d, at which it writes", edge_number);
@@ -353,7 +398,8 @@ module tg_pop_rule (
 
   initial tile = tg_probe::index_after($sformatf("%m"), "u_tile");
 
-  always @(posedge tclk) begin
+  // Sampled at the falling edge, where the tile's registers have settled
+  always @(negedge tclk) begin
     logic run;
     clock_number++;
     run = state === 3'd2;
@@ -399,67 +445,12 @@ endmodule
 bind tg_tb tg_close_pops u_close_pops ();
 `endif
 
-// PATTERNS AT THE COMPARE
-// The constraints give the path from the pattern registers to the fail
-// flags three clocks, so background and invert must stand still at the two
-// edges before every edge at which a fail flag takes a compare.
-module tg_compare_rule (
-  input logic       tclk,
-  input logic       compare,
-  input logic [2:0] data_background,
-  input logic       data_invert
-);
-
-  string      bank;
-  longint     clock_number = 0;
-  logic [3:0] last_pattern;         // before the last edge
-  logic [3:0] earlier_pattern;      // before the edge ahead of it
-
-  initial begin
-    string path;
-    path = $sformatf("%m");
-    if (tg_probe::index_after(path, "g_period[") >= 0)
-      bank = $sformatf("period bank %0d", tg_probe::index_after(path, "g_period["));
-    else
-      bank = $sformatf("offset bank %0d of group %0d", tg_probe::index_after(path, "g_bank["),
-                       tg_probe::index_after(path, "g_group["));
-  end
-
-  always @(posedge tclk) begin
-    logic [3:0] pattern;
-    clock_number++;
-    pattern = {data_background, data_invert};
-    if (compare === 1'b1 && clock_number > 2)
-      assert (pattern === last_pattern && last_pattern === earlier_pattern)
-      else begin
-        $error("MISMATCH at clock %0d: %s compares a pattern that changed at edge %0d", clock_number, bank,
-               pattern !== last_pattern ? clock_number - 1 : clock_number - 2);
-        tg_memory_probe::assertion_failures++;
-      end
-    earlier_pattern = last_pattern;
-    last_pattern = pattern;
-  end
-
-endmodule
-
-bind tg_offset_bank tg_compare_rule u_compare_rule (
-  .tclk            (tclk),
-  .compare         (op.compare),
-  .data_background (data_background),
-  .data_invert     (data_invert)
-);
-
-bind tg_period_bank tg_compare_rule u_compare_rule (
-  .tclk            (tclk),
-  .compare         (op.compare),
-  .data_background (data_background),
-  .data_invert     (data_invert)
-);
-
 `ifdef TG_BENCH_LATE_PATTERN
 // PATTERN TURNED BEFORE A COMPARE
 // Flips data_invert of group 0's first pattern registers right after the
-// edge ahead of a compare in mid-session, so that the compare rule must fail.
+// edge ahead of a compare in mid-session, so that A_BIST_DIN of offset
+// macros 0 and 1 changes one edge after their read and the compare rule at
+// their pins must fail.
 module tg_late_pattern;
 
   logic turned;

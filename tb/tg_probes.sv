@@ -54,13 +54,24 @@ module tg_period_probe (
   input logic [7:0] A_ADDR
 );
 
-  int macro_index;
+  int                macro_index;
+  bit                access_due = 0;
+  tg_probe::access_t access;
 
   initial macro_index = tg_probe::index_after($sformatf("%m"), "g_period[");
 
-  // Memory test accesses are judged by the macro probes.
+  // The pins are taken at the falling edge and the access is logged at the
+  // rising edge that takes it, so that the design's updates at that edge
+  // cannot reach the probe first. Memory test accesses are judged by the
+  // macro probes.
+  always @(negedge A_CLK) begin
+    access_due = A_MEN === 1'b1 && A_BIST_EN !== 1'b1;
+    access = '{macro_index, A_ADDR, A_REN === 1'b1, A_WEN === 1'b1};
+  end
+
   always @(posedge A_CLK) begin
-    if (A_MEN === 1'b1 && A_BIST_EN !== 1'b1) tg_probe::accesses.push_back('{macro_index, A_ADDR, A_REN === 1'b1, A_WEN === 1'b1});
+    if (access_due) tg_probe::accesses.push_back(access);
+    access_due = 0;
   end
 
   // Preloads land on the falling edge, away from the macro's own sampling.

@@ -907,11 +907,7 @@ module tg_tb;
 
 `ifdef TG_BENCH_MEMORY
   // memory test sessions
-  longint      memtest_pop[4] = '{-1, -1, -1, -1};
-  bit [3:0]    memtest_pop_mask[4];
-  longint      release_pop[4] = '{-1, -1, -1, -1};
   longint      session_ends[$];
-  longint      latest_rise = -1;
   longint      cut_from = -1;             // a tclk reset may cut sessions that end after this clock
   bit [MACROS-1:0] macros_seen = 0;
   int          sessions_checked = 0;
@@ -1199,42 +1195,25 @@ module tg_tb;
 
 `ifdef TG_BENCH_MEMORY
   // MEMORY TEST AT THE MACRO PINS
-  // The FIFO's pop gives x, the clock in which the last MEMTEST packet of a
-  // mask leaves the FIFO. The macro probes report each macro's session in
-  // rising edges, at which the macro takes its accesses.
-
-  function automatic void fifo_pop(int g, bit [39:0] word);
-    if (word[39] && word[38:36] == 3'(MEMTEST_OPCODE) && word[g]) begin
-      memtest_pop[g] = cycle;
-      memtest_pop_mask[g] = word[3:0];
-      release_pop[g] = -1;
-      if (trace) $display("trace: clock %0d group %0d pops MEMTEST %b", cycle, g, word[3:0]);
-    end else if (memtest_pop[g] >= 0 && release_pop[g] < 0) begin
-      release_pop[g] = cycle;
-    end
-  endfunction
-
-  for (genvar g = 0; g < 4; g++) begin : g_fifo_probe
-    always @(negedge tclk) begin
-      if (dut.g_group[g].u_slice.u_fifo.pop === 1'b1) fifo_pop(g, dut.g_group[g].u_slice.u_fifo.head_word);
-    end
-  end
-
+  // The macro probes report each macro's session in rising edges, at which
+  // the macro takes its accesses. Its timing is judged from A_BIST_EN and
+  // the accesses alone, and the hold from x to the release at link_ready by
+  // the memtest run.
   function automatic void check_macro_session(tg_memory_probe::session_t session);
-    int     g;
-    longint x;
-    bit     cut;
-    g = (session.macro_index >= 16) ? 2 * (session.macro_index - 16) : session.macro_index / 4;
+    bit cut;
     macros_seen[session.macro_index] = 1;
     sessions_checked++;
     if (trace)
-      $display("trace: macro %0d session: A_BIST_EN from edge %0d to %0d, %0d accesses from %0d to %0d, %0d wrong, last MEMTEST pops %0d %0d %0d %0d",
+      $display("trace: macro %0d session: A_BIST_EN from edge %0d to %0d, %0d accesses from %0d to %0d, %0d wrong",
                session.macro_index, session.enable_rise, session.enable_fall, session.accesses, session.first_access,
-               session.last_access, session.wrong_accesses, memtest_pop[0], memtest_pop[1], memtest_pop[2], memtest_pop[3]);
+               session.last_access, session.wrong_accesses);
     cut = cut_from >= 0 && session.enable_fall >= cut_from;
     if (session.wrong_accesses != 0)
       fail($sformatf("macro %0d: %0d accesses of its session differ from the sequence", session.macro_index, session.wrong_accesses));
-    if (session.enable_rise > latest_rise) latest_rise = session.enable_rise;
+    if (session.enable_rise <= previous_end(session.enable_rise) + 1)
+      fail($sformatf("macro %0d: session from edge %0d follows the one that ended at %0d", session.macro_index, session.enable_rise,
+                     previous_end(session.enable_rise)));
+
     // A tclk reset takes A_BIST_EN low two clocks after the enables, one
     // clock later than at the end of a session.
     if (session.last_access >= 0 && session.enable_fall != session.last_access + (cut ? 2 : BIST_ENABLE_FALL - LAST_ACCESS - 1))
@@ -1246,33 +1225,17 @@ module tg_tb;
       sessions_cut++;
       return;
     end
+    if (session.first_access < 0)
+      fail($sformatf("macro %0d: A_BIST_EN high from edge %0d to %0d with no access", session.macro_index, session.enable_rise,
+                     session.enable_fall));
     if (session.missing_at_end != 0)
       fail($sformatf("macro %0d: the last %0d accesses of its session never came", session.macro_index, session.missing_at_end));
     if (session.accesses != SESSION_ACCESSES || session.last_access - session.first_access != LAST_ACCESS - FIRST_ACCESS)
       fail($sformatf("macro %0d: %0d accesses from edge %0d to %0d, %0d expected over %0d clocks", session.macro_index,
                      session.accesses, session.first_access, session.last_access, SESSION_ACCESSES, LAST_ACCESS - FIRST_ACCESS + 1));
-
-    // clocks from x, unless the session waited for another
-    x = -1;
-    if (memtest_pop[g] >= 0) begin
-      for (int h = 0; h < 4; h++) begin
-        if (memtest_pop_mask[g][h] && memtest_pop[h] > x) x = memtest_pop[h];
-      end
-    end
-    if (x < 0 || x > session.enable_rise) begin
-      fail($sformatf("macro %0d: session from edge %0d with no MEMTEST pop ahead of it", session.macro_index, session.enable_rise));
-    end else if (x + SESSION_START > previous_end(session.enable_rise)) begin
-      longint s;
-      s = x + SESSION_START;
-      if (session.enable_rise != s + BIST_ENABLE_RISE || session.first_access != s + FIRST_ACCESS + 1 ||
-          session.last_access != s + LAST_ACCESS + 1 || session.enable_fall != s + BIST_ENABLE_FALL)
-        fail($sformatf("macro %0d: x %0d, A_BIST_EN changed at edges %0d and %0d, accesses taken at edges %0d to %0d; s+%0d, s+%0d, s+%0d and s+%0d expected",
-                       session.macro_index, x, session.enable_rise, session.enable_fall, session.first_access, session.last_access,
-                       BIST_ENABLE_RISE, BIST_ENABLE_FALL, FIRST_ACCESS + 1, LAST_ACCESS + 1));
-    end else if (session.enable_rise <= previous_end(session.enable_rise) + 1) begin
-      fail($sformatf("macro %0d: session from edge %0d follows the one that ended at %0d", session.macro_index, session.enable_rise,
-                     previous_end(session.enable_rise)));
-    end
+    if (session.enable_fall - session.enable_rise != BIST_ENABLE_FALL - BIST_ENABLE_RISE)
+      fail($sformatf("macro %0d: A_BIST_EN high from edge %0d to %0d, %0d clocks expected", session.macro_index,
+                     session.enable_rise, session.enable_fall, BIST_ENABLE_FALL - BIST_ENABLE_RISE));
   endfunction
 
   function automatic longint previous_end(longint rise);
@@ -1310,32 +1273,6 @@ module tg_tb;
       fail($sformatf("sessions at macros %05h (%0d), expected %05h (%0d)", macros_seen, sessions_checked, wanted, sessions));
     macros_seen = 0;
     sessions_checked = 0;
-  endtask
-
-  // The first word after a session is taken in the release clock or soon
-  // after, and never before it. A session that waited for another starts
-  // later than x+2, so the release is counted from its A_BIST_EN.
-  task automatic check_release(bit [3:0] mask);
-    longint release_clock;
-    bit     waiting;
-    waiting = 1;
-    for (int waited = 0; waited < 2 * MEMTEST_SPAN && waiting; waited++) begin
-      @(negedge tclk);
-      waiting = 0;
-      for (int g = 0; g < 4; g++) begin
-        if (mask[g] && release_pop[g] < 0) waiting = 1;
-      end
-    end
-    release_clock = latest_rise - BIST_ENABLE_RISE + SESSION_RELEASE - SESSION_START;
-    for (int g = 0; g < 4; g++) begin
-      if (mask[g]) begin
-        $display("memtest: group %0d took its first word after the session in clock s+%0d", g,
-                 release_pop[g] - release_clock + SESSION_RELEASE - SESSION_START);
-        if (release_pop[g] < release_clock || release_pop[g] > release_clock + RELEASE_SLACK)
-          fail($sformatf("group %0d took its first word after the session in clock s+%0d, s+%0d expected", g,
-                         release_pop[g] - release_clock + SESSION_RELEASE - SESSION_START, SESSION_RELEASE - SESSION_START));
-      end
-    end
   endtask
 
   // Words that wait behind a MEMTEST packet do not wake the tile, so with no
@@ -1387,6 +1324,8 @@ module tg_tb;
       default: stimulus_error($sformatf("unknown fault class %s", name));
     endcase
     if (offset_fault.macro_index >= 0) begin
+      if (model.faulty_macros[offset_fault.macro_index] || model.faulty_macros[period_fault.macro_index])
+        stimulus_error($sformatf("%s faults planted in a macro that already has one", name));
       tg_memory_probe::faults.push_back(offset_fault);
       tg_memory_probe::faults.push_back(period_fault);
       model.faulty_macros[offset_fault.macro_index] = 1;
@@ -1395,12 +1334,20 @@ module tg_tb;
     end
   endfunction
 
-  // Every group asks for mask 0xF. Exactly the two faulty macros fail, and
-  // every macro is tested.
+  // Every group asks for mask 0xF. Exactly the faulty macros fail, and
+  // every macro is tested. +fault takes one class or a comma list, whose
+  // classes must stand in different macros.
   task automatic test_memtest_fault();
-    string name;
-    if (!$value$plusargs("fault=%s", name)) name = "stuck_at";
-    plant_faults(name);
+    string names;
+    int    first;
+    if (!$value$plusargs("fault=%s", names)) names = "stuck_at";
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.getc(i) == ",") begin
+        plant_faults(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     for (int g = 0; g < 4; g++) load_set(g, 4, 24'h024000, PATTERN_ANY);
     wait_quiet(4'hF);
     for (int g = 0; g < 4; g++) send(g, memtest_word(4'hF));
@@ -1459,7 +1406,6 @@ module tg_tb;
     wait_clocks(SETTLE_SPAN);
     check_status('h20, 'h27);
     wait_released(4'b0011);
-    check_release(4'b0011);
     check_macros_seen(4'b0011, 9);
     wait_armed(4'b0011);
     sync_burst(4'b0011, first_clock);
@@ -1467,7 +1413,6 @@ module tg_tb;
     wait_clocks(SETTLE_SPAN);
     check_status('h20, 'h27);
     wait_released(4'b1100);
-    check_release(4'b1100);
     check_macros_seen(4'b1100, 9);
 
     // group 2 and 3 run on offsets of zero and a clamped period
@@ -1566,7 +1511,6 @@ module tg_tb;
     wait_clocks(200);
     check_status('h20, 'h27);
     wait_released(4'hF);
-    check_release(4'b1011);
     check_macros_seen(4'hF, 18);
     wait_clocks(SETTLE_SPAN);
     check_status('h20, 'h27);

@@ -213,10 +213,10 @@ equiv-top-help:
 	@echo "make check-equiv-top   synthesized and routed netlists of the top against its RTL"
 
 # MEMORY TEST PIN, POP AND COMPARE RULES
-# tb/tg_memory_probes.sv asserts the BIST pin rule at every macro, the pop
-# rule at every tile and the compare rule at every bank in each run of the
-# probe benches. Each case below forces one breach of a rule and must fail
-# with that rule's own message.
+# tb/tg_memory_probes.sv asserts the BIST pin and compare rules at every
+# macro and the pop rule at every tile in each run of the probe bench. Each
+# case below forces one breach of a rule and must fail with that rule's own
+# message.
 MEMORY_RULES       := $(BUILD)/memory_rules
 MEMORY_RULES_FILES := tb/tg_gate_cell.sv $(CHECK_RTL) tb/tg_probes.sv tb/tg_link_reset_rule.sv model/tg_model.sv \
                       tb/tg_memory_probes.sv tb/tg_tb.sv $(SRAM_MODELS)
@@ -248,7 +248,7 @@ check-pop-rule-case: $(MEMORY_RULES)/files.f
 	$(call rule_case,pop_rule,rounding,TG_BENCH_CLOSE_POPS,MISMATCH at clock [0-9]*: tile 0 pops in two clocks in a row while running)
 
 check-compare-rule-case: $(MEMORY_RULES)/files.f
-	$(call rule_case,compare_rule,memtest_fault,TG_BENCH_LATE_PATTERN,MISMATCH at clock [0-9]*: offset bank [01] of group 0 compares a pattern that changed at edge [0-9]*)
+	$(call rule_case,compare_rule,memtest_fault,TG_BENCH_LATE_PATTERN,MISMATCH at clock [0-9]*: macro [01] A_BIST_DIN changed at edge [0-9]* ahead of the compare of its read)
 
 help: memory-rules-help
 .PHONY: memory-rules-help
