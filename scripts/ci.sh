@@ -55,9 +55,40 @@ own_check() {
     done
     [ "$open" -eq 1 ]
 }
+# A step that runs beside the following ones. wait_step collects its result
+# in the summary under its own name.
+declare -A background=()
+background_step() {
+    local name=$1
+    shift
+    mkdir -p build/ci
+    ( start=$SECONDS
+      if "$@" > "build/ci/$name.log" 2>&1; then echo "PASS $((SECONDS - start))"; else echo "FAIL $((SECONDS - start))"; fi
+    ) > "build/ci/$name.result" &
+    background[$name]=$!
+}
+
+wait_step() {
+    local name=$1
+    wait "${background[$name]}"
+    local result seconds
+    read -r result seconds < "build/ci/$name.result" || result=FAIL
+    if [ "$result" = PASS ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($seconds s, beside the steps above)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  (${seconds:-?} s, beside the steps above), last lines of build/ci/$name.log:"
+        tail -n 25 "build/ci/$name.log" | sed 's/^/      /'
+    fi
+}
+
 # FUNCTION
+# The top's bench, coverage and mutant checks take about 25 minutes on
+# their own, so they run beside the layout steps on part of the machine.
 step lock              signoff lock
-step top_function      signoff run signoff/tg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top_function -j "$JOBS"
+background_step top_function signoff run signoff/tg_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top_function -j "${FUNCTION_JOBS:-6}"
 step tile_function     signoff run signoff/tg_tile.toml --only lock,design --out build/ci/so_tile_function -j "$JOBS"
 step channels4         make bench-channels4
 step reset_x           make check-reset-x
@@ -102,6 +133,8 @@ step strap_access_case make check-strap-access-case
 
 # HAND-OFF SCRIPTS ON FAULTY LAYOUTS
 step handoff_cases     make handoff-cases
+
+wait_step top_function
 
 echo
 if [ "$failed" -ne 0 ]; then
