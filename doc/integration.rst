@@ -10,11 +10,11 @@ interface document. These notes give what the chip top needs besides.
 
 Each measured figure names the run record in runs/ that made it, and
 figures read from the timing views say so. The figures are those of
-release 1.1's layout, which run ``release_1_1`` rebuilds exactly. The
-outline cites the runs that fixed it (``top_area_1`` for the block,
-``tile_area_2`` for the tile). Positions of pins and straps come from the
-pin order and chain lengths from the scan description, both written from
-the routed top of release 1.1.
+release 1.2's layout, made by run ``top_memtest_1`` (the top) and
+``tile_area_2`` (the tile, unchanged since release 1.1), except where a
+figure names release 1.1. Positions of pins and straps come from the pin
+order and chain lengths from the scan description, both written from the
+routed top of release 1.2.
 
 Hand-off set
 ------------
@@ -80,8 +80,7 @@ The pin order and the scan description are generated from the routed DEFs
 by ``flow/tg_top/pin_order.tcl`` and ``flow/tg_top/scan_description.tcl``,
 and each says so in its first line. A corner's cells are the kit's library
 of that name, and the table macros take the kit's nearest views. The set
-is written by ``make handoff`` from the routed top of release 1.1, whose
-sign-off is run ``release_1_1``.
+is written by ``make handoff`` from the routed top of release 1.2.
 
 The block's Liberty views are the supported way to time it in the chip.
 A flat chip-level run is possible too. It reads ``tg_top.v`` and
@@ -153,14 +152,14 @@ Pins
 ~~~~
 
 Every signal pin is 0.20 um wide along its edge and reaches 0.72 um into the
-block, so its centre lies 0.36 um inside the edge (y = 2154.24 um on the
+block, so its centre lies 0.36 um inside the edge (y = 2188.26 um on the
 north edge, x = 2663.16 um on the east edge). The supply pins are straps on
 the block's face (edge ``face`` in the pin order). The pin order gives each
 pin with the clock of its port budget, or ``static``, ``async`` or
 ``supply`` for the test controls, the resets and the supplies. The table
 below sums the pins up by interface.
 
-.. list-table:: Pins by interface (pin order of run ``release_1_1``)
+.. list-table:: Pins by interface (pin order of run ``top_memtest_1``)
    :header-rows: 1
 
    * - interface
@@ -204,14 +203,14 @@ below sums the pins up by interface.
      - 9
      - west
      - Metal3
-     - y 1265.04 to 1271.76, with ``test_mode`` at 1271.76
+     - y 1282.26 to 1288.98, with ``test_mode`` at 1288.98
    * - ``scan_out`` of chains 0 to 31
      - 32
      - east
      - Metal3
      - at the heights of the matching ``scan_in``
    * - ``VDD``, ``VSS``
-     - 29 and 29
+     - 30 and 29
      - face
      - TopMetal2
      - y 14.00 to 2137.96
@@ -277,7 +276,7 @@ within the uncertainty that the constraints reserve.
      - 23.0
      - 0.43
 
-.. list-table:: Clock figures, flat across both levels (run ``release_1_1``)
+.. list-table:: Clock figures, flat across both levels (run ``top_memtest_1``; mean arrivals of release 1.1)
    :header-rows: 1
 
    * - figure
@@ -285,12 +284,12 @@ within the uncertainty that the constraints reserve.
      - fast (ns)
      - limit (ns)
    * - ``tclk`` insertion delay, to every flop and macro clock pin
-     - 2.718
-     - 1.146
+     - 2.764
+     - 1.163
      - 5.1
    * - ``tclk`` skew over the same pins
-     - 0.393
-     - 0.162
+     - 0.427
+     - 0.177
      - 0.8
    * - ``tclk`` mean arrival at its registers, where the port budgets start
      - 2.521
@@ -321,10 +320,10 @@ An edge meets the vernier when::
 
 The block was built on ``t_setup = 2.7 ns`` and ``s = 0``, which leaves
 3.77 ns for ``t_pin`` at every edge pin (specification, Edge outputs). The
-edge pins are reached 3.242 to 3.601 ns after the ``tclk`` pin at the slow
-corner and 1.367 to 1.483 ns at the fast corner (run ``release_1_1``). At
-the slow corner that leaves 0.169 ns for ``s`` together with any vernier
-setup above 2.7 ns. Chip integration has to confirm the vernier's setup and
+edge pins are reached 3.266 to 3.646 ns after the ``tclk`` pin at the slow
+corner and 1.377 to 1.501 ns at the fast corner (run ``top_memtest_1``).
+At the slow corner that leaves 0.124 ns for ``s`` together with any
+vernier setup above 2.7 ns. Chip integration has to confirm the vernier's setup and
 the skew ``s`` against these figures.
 
 On the hold side an edge pin must not change before the vernier's hold time
@@ -333,13 +332,13 @@ has passed after the same reference edge::
     t_pin(earliest) + s >= t_hold + 0.05 ns
 
 The port budget's hold check keeps every edge pin at or after the mean
-``tclk`` arrival given above (0 ns of output delay for hold), 1.068 ns
-after the ``tclk`` pin at the fast corner. With ``s = 0`` the verniers may
-thus ask up to about 1.0 ns of hold at the fast corner. In the flat timing
-that the models are checked against, the earliest edge pin
-(``edge_fine[67]``) is reached 1.202 ns after the ``tclk`` pin at the fast
-corner, with no slew at the clock pin and the 0.95 derate (run
-``release_1_1``).
+``tclk`` arrival (0 ns of output delay for hold), which was 1.068 ns after
+the ``tclk`` pin at the fast corner in release 1.1 and was not measured
+again. With ``s = 0`` the verniers may thus ask up to about 1.0 ns of hold
+at the fast corner. In the flat timing that the models are checked
+against, the earliest edge pin (``edge_fine[67]``) is reached 1.211 ns
+after the ``tclk`` pin at the fast corner, with no slew at the clock pin
+and the 0.95 derate (run ``top_memtest_1``).
 
 Resets
 ------
@@ -446,34 +445,47 @@ Power
 
 ``VDD`` and ``VSS`` are the only supply pins. The macros' array and
 periphery supplies are joined to ``VDD`` inside the block. The figures below
-are at the typical corner (1.2 V) with the activity of the bench's
-``workload`` run, period 2.0 on all four groups.
+are at the typical corner (1.2 V), with the activity of the bench's
+``workload`` run (period 2.0 on all four groups) and of the memory test's
+session in the ``memtest`` run (all four groups, every macro accessed in
+every clock), from the sign-off command's power check of each.
 
-.. list-table:: Power at typical, workload activity
+.. list-table:: Power at typical
    :header-rows: 1
 
    * - part
-     - power (mW)
-     - run
+     - workload (mW)
+     - memory test (mW)
    * - block, the top's run and four tiles
-     - 215.7
-     - ``release_1_1``
-   * - tiles, each counted at its own figure
+     - 264.9
+     - 395.1
+   * - tiles, each counted at its own run's figure
      - 4 x 28.46
-     - ``release_1_1``
-   * - 18 table macros
-     - 51.0
-     - ``release_1_1``
-   * - the top's own cells (clock 12.4, registers 30.9, logic 7.6)
-     - 50.9
-     - ``release_1_1``
+     - 4 x 28.46
+   * - 18 table macros, as the kit's model counts them
+     - 94.9
+     - 236.2
+   * - the top's own cells: clock, registers, logic
+     - 13.8, 33.1, 9.2
+     - 13.8, 29.6, 1.6
 
-The block thus draws about 180 mA on average at 1.2 V.
+The macro figures count every access twice. The memory test drives the
+macros' BIST port from the same enables as the functional port, and the
+kit's Liberty charges an access at both clock pins, ``A_CLK`` and
+``A_BIST_CLK``, whose tables are the same. A macro takes one port at a time,
+so the macros draw about half these figures (release 1.1, whose BIST clock
+was tied low, gave 51.0 mW on the same workload). The tiles count at their
+``workload`` figure in both columns, although their clocks are stopped
+during a memory test. Both columns therefore overstate the block, the
+memory test's by about 230 mW, and the IR drop below rests on them. The
+workload figure thus gives at most about 220 mA at 1.2 V, and the memory
+test at most about 330 mA (runs ``top_memtest_1`` and ``tg_top_memtest``
+of the sign-off command, recorded in ``runs/signoff.csv``).
 
 The 3% static drop on each rail is shared as 1.5% inside a tile and 1.5% at
 the top, because a tile's supply pins sit at whatever the top's grid
 delivers. Each level's drop was found with an ideal supply on every one of
-its supply pins, which for the top are the 58 straps above. The drop of the
+its supply pins, which for the top are the 59 straps above. The drop of the
 chip's grid up to the straps is therefore outside these figures, and every
 strap must be fed.
 
@@ -484,22 +496,27 @@ strap must be fed.
      - share
      - VDD
      - VSS
-     - run
+     - workload
    * - tile
      - 1.5%
      - 0.12% (1.49 mV)
      - 0.08% (1.01 mV)
-     - ``release_1_1``
+     - ``workload``
    * - top
      - 1.5%
-     - 0.21% (2.55 mV)
-     - 0.17% (2.07 mV)
-     - ``release_1_1``
+     - 0.21% (2.49 mV)
+     - 0.22% (2.69 mV)
+     - ``workload``
+   * - top
+     - 1.5%
+     - 0.32% (3.87 mV)
+     - 0.16% (1.96 mV)
+     - memory test
    * - block
      - 3%
-     - 0.34% (4.04 mV)
-     - 0.26% (3.08 mV)
-     -
+     - 0.44% (5.36 mV)
+     - 0.30% (3.70 mV)
+     - the larger of each
 
 Test
 ----
@@ -573,20 +590,20 @@ What the figures rest on
 - The timing models and the abstract are written by the router from the
   routed top. At the slow and fast corners the models were compared with
   flat timing of the routed block at every link, status and edge pin, and
-  differ from it by at most 2.7 ps (``make check-models``, run
-  ``release_1_1``; the check is described in run ``models_1``). They were
+  differ from it by at most 2.6 ps (``make check-models``, run
+  ``top_memtest_1``; the check is described in run ``models_1``). They were
   not compared with a flat timing run of a chip.
 - The models' setup and hold arcs include the 5% derates of our
   constraints, while their clock-to-output arcs leave them to the reader. A
   chip-level run with other derates therefore times the block's outputs
   with its own derates and its inputs with the block's.
 - The top's sign-off times each tile by the tile's own timing view, and
-  finds worst setup +0.561 ns and hold +0.052 ns. Our flat timing
+  finds worst setup +0.048 ns and hold +0.038 ns. Our flat timing
   across both levels covers the tiles' insides at the slow and fast
-  corners in all three modes, with worst setup +0.264 ns and hold
-  +0.043 ns, and not at typical (both run ``release_1_1``). In capture
-  mode the worst flat figures are setup +1.896 ns and hold +0.053 ns, both
-  on paths that shift mode has too (a crossing's bound and a scan input).
+  corners in all three modes, with worst setup +0.044 ns and hold
+  +0.026 ns, and not at typical (both on release 1.2's layout, run
+  ``top_memtest_1``). In capture mode the worst flat figures are setup
+  +0.078 ns and hold +0.064 ns, both on paths that shift mode has too.
 - The slow and fast parasitics are one nominal extraction with its
   capacitance scaled by 1.12 and 0.88.
 - The table macros are the kit's, read through their Liberty views, whose
@@ -609,10 +626,11 @@ Against release 1.1 the ports, the port budgets and the set of hand-off
 files are unchanged, and the function gains the memory test (Memory test,
 and the interface document's MEMTEST packet and status registers 0x25 to
 0x27). The tiles are release 1.1's, byte for byte. The strip is 36 um
-taller and the die 34.02 um taller, so the north-edge pins and the west
-and east edges' pins above the tiles are 34.02 um higher; the tile row,
-the edge outputs and the ``tclk`` and ``tclk_rst_n`` pins stay where they
-were. The second offset macro of each pair is now the first's mirror image
+taller and the die 34.02 um taller, so the north-edge pins are 34.02 um
+higher, and the scan inputs and outputs of chains 24 to 31 and
+``test_mode`` 17.22 um higher; the tile row, the edge outputs, the other
+scan pins and the ``tclk`` and ``tclk_rst_n`` pins stay where they were,
+and one VDD strap is added at the top. The second offset macro of each pair is now the first's mirror image
 rather than turned by 180 degrees, which the abstract does not show. The
 top has 292 more flops, so every chain is new and patterns must be
 generated from the new scan description.

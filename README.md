@@ -5,9 +5,9 @@ four vector streams from a pattern sequencer, looks up each vector's timing
 set in 18 SRAM tables and releases edge events to 32 vernier delay lines at
 its south edge, at 150 MHz at the slow corner (1.08 V, 125 C). Four hardened
 tiles (`tg_tile`, one channel group of eight channels each, 632.16 x
-1137.78 um) stand in a row
-along the south edge, and the top (`tg_top`) holds the link FIFOs, the table
-macros along the north edge, the clock trunk and the status logic.
+1137.78 um) stand in a row along the south edge, and the top (`tg_top`)
+holds the link FIFOs, the table macros along the north edge, the clock
+trunk, the status logic and the tables' memory test.
 
 ![Routed top: tiles in the south row, 18 table macros rotated in the north row, the strip between them](doc/images/tg_top_final.png)
 
@@ -19,36 +19,40 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Release 1.1 brings the tile to the specification's planned 0.7 mm2 with the
-same function, ports and targets (specification, Area). Each figure names
-the run record in [runs/](runs/) or the bench run that made it, and release
-1.0.1's figures stand beside release 1.1's. Release 1.1's RTL is frozen at
-commit 4b5f0b5 (specification, Floorplan, Outline at RTL freeze), and its
-layout figures rest on run `release_1_1`; release 1.0.1's rest on
-`release_1_0_1` and the runs named there, on its RTL of commit d6e633f.
+Release 1.2 adds a memory test of the 18 table macros, which the sequencer
+starts with a config packet and reads through the status registers
+(specification, Memory test). The ports, the pin order and the tile stay
+those of release 1.1. Each figure names the run record in [runs/](runs/)
+or the bench run that made it, and release 1.1's figures stand beside
+release 1.2's. Release 1.2's RTL is frozen at commit 5464037
+(specification, Floorplan, Outline at RTL freeze), and its layout figures
+rest on run `top_memtest_1` and the sign-off runs recorded in
+[runs/signoff.csv](runs/signoff.csv); release 1.1's rest on `release_1_1`.
 
-| target | limit | release 1.0.1 | release 1.1 |
+| target | limit | release 1.1 | release 1.2 |
 |---|---|---|---|
-| tile outline | 68% of the tile's rows (within a point); die at most 720,000 um2 (goal of release 1.1) | 632.16 x 1304.10 um, 824,400 um2, 67.4% routed (`targets_2`) | 632.16 x 1137.78 um, 719,259 um2, 68.0% routed (`tile_area_2`) |
-| die outline | roughly square, the top at 62% (within a point); die at most 5,850,000 um2 (goal of release 1.1) | 2663.52 x 2358.72 um, 6,282,498 um2, 62.6% routed (`top_strip_2`) | 2663.52 x 2154.60 um, 5,738,820 um2, 61.2% routed (`top_area_1`) |
-| flops and cells at synthesis | ceilings 50,000 / 48,000 cells | tile 4,310 flops, 28,875 cells; top 19,167 cells | tile 3,550 flops, 27,183 cells; top 18,342 cells |
-| clock, slow corner | 150 MHz (6.666 ns) | tile setup +0.244 ns, hold +0.111 ns; top setup +0.795 ns, hold +0.048 ns (sign-off); flat over both levels, all three modes and both corners, setup +0.348 ns, hold +0.044 ns | tile setup +0.205 ns, hold +0.115 ns; top setup +0.561 ns, hold +0.052 ns (sign-off); flat setup +0.264 ns, hold +0.043 ns (`release_1_1`) |
-| scan capture cycle | one pulse on one clock at 40 ns (specification, Scan, Capture) | flat setup +2.656 ns, hold +0.065 ns | flat setup +1.896 ns, hold +0.053 ns |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars (`release_1_0_1`) | **SIGNOFF PASS** on both levels under the release bars (`release_1_1`) |
-| tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | 2.77 ns and 0.40 ns slow, 1.18 ns and 0.17 ns fast | 2.72 ns and 0.39 ns slow, 1.15 ns and 0.16 ns fast |
-| edge outputs, port to pin | at most 3.77 ns (specification) | 3.59 ns slow, 1.50 ns fast | 3.60 ns slow, 1.48 ns fast, all 1,408 pins |
-| hold buffers | under 2% of cell area | top 1.26%, block 0.29% | top 1.66%, block 0.38%, tile none |
-| static IR drop | 1.5% per level | tile 0.11% VDD, 0.09% VSS; top 0.19% on both | tile 0.12% VDD, 0.08% VSS; top 0.21% VDD, 0.17% VSS |
-| DRC, LVS, antennas | clean | clean | clean at both levels, all 862 DRC rules |
-| supply pins at the edges | a TopMetal2 chip strap meets every supply strap from the west and east edges on the abstract | all 63 straps from both edges | all 58 straps from both edges (`make check-strap-access`) |
+| tile outline | 68% of the tile's rows (within a point); die at most 720,000 um2 | 632.16 x 1137.78 um, 719,259 um2, 68.0% routed (`tile_area_2`) | release 1.1's tile: netlists, layout and views as release 1.1's checksums (`make check-tile-frozen`) |
+| die outline | roughly square, the top at 62% (within a point); die at most 5,850,000 um2 | 2663.52 x 2154.60 um, 5,738,820 um2, 61.2% routed (`top_area_1`) | 2663.52 x 2188.62 um, 5,829,475 um2, 62.8% routed (`top_memtest_1`) |
+| flops and cells at synthesis | ceilings 50,000 / 48,000 cells | tile 3,550 flops, 27,183 cells; top 18,342 cells | tile as release 1.1; top 22,159 cells, 292 more flops |
+| clock, slow corner | 150 MHz (6.666 ns) | tile setup +0.205 ns, hold +0.115 ns; top setup +0.561 ns, hold +0.052 ns (sign-off); flat over both levels, all three modes and both corners, setup +0.264 ns, hold +0.043 ns (`release_1_1`) | tile setup +0.205 ns, hold +0.115 ns; top setup +0.048 ns, hold +0.038 ns (sign-off); flat setup +0.044 ns, hold +0.026 ns (`make check-flat-timing`) |
+| scan shift and capture cycles | shift at 25 MHz; one capture pulse on one clock at 40 ns | flat setup +1.896 ns, hold +0.053 ns | flat setup +0.078 ns, hold +0.064 ns |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars (`release_1_1`) | see Releases |
+| tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | 2.72 ns and 0.39 ns slow, 1.15 ns and 0.16 ns fast | 2.76 ns and 0.43 ns slow, 1.16 ns and 0.18 ns fast |
+| edge outputs, port to pin | at most 3.77 ns (specification) | 3.60 ns slow, 1.48 ns fast, all 1,408 pins | 3.65 ns slow, 1.50 ns fast, all 1,408 pins |
+| hold buffers | under 2% of cell area | top 1.66%, block 0.38%, tile none | top 1.41%, block 0.35%, tile none |
+| static IR drop | 1.5% per level | tile 0.12% VDD, 0.08% VSS; top 0.21% VDD, 0.17% VSS | tile 0.12% VDD, 0.08% VSS; top 0.21% VDD, 0.22% VSS; top during the memory test 0.32% VDD, 0.16% VSS (`tg_top_memtest`) |
+| power, typical corner | | 215.7 mW on the `workload` run, four tiles of 28.46 mW included | 264.9 mW on `workload`; 395.1 mW on the memory test's session (`tg_top_memtest`); both count each macro access twice, as the kit's model charges it at both clock pins (integration notes, Power) |
+| DRC, LVS, antennas | clean | clean at both levels, all 862 DRC rules | clean at both levels, all 862 DRC rules |
+| supply pins at the edges | a TopMetal2 chip strap meets every supply strap from the west and east edges on the abstract | all 58 straps from both edges | all 59 straps from both edges (`make check-strap-access`) |
 | channels between tiles | at most 25 um | 20 um | 20 um |
 | vector interval, edges per clock, latency | at most 2.0 clocks, at least 4, at most 12 | 2.0, 4, 10 (bench `workload`) | 2.0, 4, 10 (bench `workload`) |
 | co-prime run | 40,000 clocks edge for edge | passes (bench `coprime`) | passes (bench `coprime`) |
-| tile against release 1.0.1 | every tile port in every clock | | 6 million clocks, no difference (`make check-tile-lockstep`) |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 18 of 20; top 29 of 30, 19 of 20 with the probe bench, 27 of 30, 18 of 20 by the design's own bench | tile 30 of 30, 18 of 20, survivor 103 proved equal to the RTL; top 29 of 30, 19 of 20 with the probe bench, 27 of 30, 18 of 20 by the design's own bench, both survivors proved equal (`mutants_4`) |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.6% of lines, 99.5% of branches |
-| timing views against the layout | within 20 ps or 1% at every interface | within 2.6 ps | within 2.7 ps at both corners (`make check-models`) |
-| scan chains | 32 chains, each within five flops of its clock's even share | tclk 786 to 791 flops, lclk 540 to 541 | tclk 641 to 642 flops (share 641.1), lclk 540 to 541 (share 540.6) |
+| memory test | every word and bit of the 18 macros, March C- or stronger, at tclk | | March C- under seven data backgrounds and eight mask elements, 22,272 accesses a macro, 22,383 clocks (149.2 us) from the last packet to the release (bench `memtest`) |
+| memory test faults | each planted class in each macro type found and blamed on its macro | | stuck-at, transition, address, word and bit coupling and write mask, each in an offset and a period macro, every one found in its macro alone (probe runs `memtest_fault`) |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 18 of 20; top 29 of 30, 19 of 20 with the probe bench, 27 of 30, 18 of 20 by the design's own bench (`mutants_4`) | tile 30 of 30, 18 of 20; top 29 of 30, 19 of 20 with the probe bench, 27 of 30, 18 of 20 by the design's own bench; the two survivors proved equal to the RTL (`make check-mutant-proofs`) |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.5% of branches | 99.7% of lines, 99.6% of branches, the memory test included |
+| timing views against the layout | within 20 ps or 1% at every interface | within 2.7 ps at both corners | within 2.6 ps at both corners (`make check-models`) |
+| scan chains | 32 chains, each within five flops of its clock's even share | tclk 641 to 642 flops (share 641.1), lclk 540 to 541 (share 540.6) | tclk 651 to 652 flops (share 652.0), lclk 540 to 541 (share 540.6) |
 
 ## Releases
 
@@ -58,67 +62,63 @@ layout figures rest on run `release_1_1`; release 1.0.1's rest on
 | 1.0.1 | 3261453 | supply straps out to the top's edges, the scan capture mode, the tile's views in the hand-off set (`release_1_0_1`) |
 | 1.1 | 49aa7da | the tile at 0.72 mm2 and the die at 5.74 mm2, with the same function and targets (`release_1_1`) |
 
-Each release is rebuilt from its own commit: check it out in a fresh
-clone and run `make release` (44 minutes for release 1.1 on this machine), which builds both levels from the RTL with an
-empty build folder, runs the sign-off command under its release bars and
-every own check, and writes the hand-off set with its MANIFEST in
-`build/handoff`; `sha256sum -c MANIFEST` checks a received copy. Release
-1.1's own `make release` also rebuilds release 1.0's top from its commit
-and checks its abstract against the strap check. The repository keeps no
-tags.
+Each release is rebuilt from its own commit: check it out in a fresh clone
+and run `make release`, which builds both levels from the RTL with an empty
+build folder, runs the sign-off command under its release bars and every
+own check, and writes the hand-off set with its MANIFEST in
+`build/handoff`; `sha256sum -c MANIFEST` checks a received copy. A
+release's own `make release` also rebuilds release 1.0's top from its
+commit and checks its abstract against the strap check. The repository
+keeps no tags.
 
-Release 1.1 changes, against release 1.0.1:
+Release 1.2 changes, against release 1.1:
 
-- The tile's even channels write their event queues one clock early from
-  the adder's sum register and allocate against the entries that stay
-  after that clock's releases, so the wait registers go. The free ranks are
-  built in the insertion clock, an entry releases when its release clock
-  equals the number of this clock, and only the odd channels' enables are
-  held for the adders' second clock. The tile goes from 4,310 to 3,550
-  flops and behaves the same at every port in every clock, which a lockstep
-  run against release 1.0.1's tile checks (`tile_area_2`).
-- The tile has one site of margin at its west and east edges instead of
-  3.84 um, 299 rows, and a buffer of its own on every switching port.
-- The top's strip registers, which only split the wire from the capture
-  registers to the tiles, are gone, and the tile's read request waits one
-  register in the slice instead, so the latency is unchanged. The strip is
-  192 um, and area recovery after the clock tree makes the top's size the
-  same in every run (`top_area_1`).
-- The frozen check against release 1.0's top belongs to release 1.0.1 and
-  stays with its commit.
-- Open: the edge-output rule rests on 2.7 ns for the vernier's setup, which
-  chip integration has to confirm. The pop survivor's proof over the whole
-  tile is still undecided.
+- A MEMTEST config packet (opcode 5, which used to set `bad_opcode`) asks
+  for a memory test of the groups in its mask. Once every group of the
+  mask has asked, the test runs March C- under seven data backgrounds and
+  eight write-mask elements in every macro of those groups, at tclk
+  through the macros' BIST ports, and status registers 0x25 to 0x27 give
+  its state, the failing macros and the tested ones. A period macro is
+  tested only when both of its groups ask. The test leaves the tested
+  tables zero (specification, Memory test; integration notes, Memory test).
+- A controller in the strip, a stage register for each half of the macro
+  row, pattern registers and a decoder for each channel and a compare and
+  fail flag beside each macro: 54,000 um2 of cells at synthesis. The strip
+  grew from 192 to 228 um and the die from 2154.60 to 2188.62 um
+  (`top_memtest_1`).
+- The second offset macro of each pair is the first's mirror image rather
+  than turned by 180 degrees, so the pair's shared test nets cross their
+  channel straight.
+- The tile is release 1.1's, byte for byte.
+- Open: the test does not reach the macros' functional data and mask pins,
+  and finds no retention faults. The top's setup margin fell from +0.561
+  to +0.048 ns, on the memory test's compare. The edge-output rule rests on
+  2.7 ns for the vernier's setup, which chip integration has to confirm.
 
 ## Status
 
-Both levels pass every check of the sign-off command at release 1.1's
-outline, in the functional, shift and capture modes at the slow and fast
-corners, with DRC, LVS, antennas, IR drop, gate-level simulation, coverage
-and mutants, and both die-area goals: the tile's 719,259 um2 against at
-most 720,000 and the die's 5,738,820 um2 against at most 5,850,000, under
-the release bars (`release_1_1`). Nothing stands open in
-[signoff/pending](signoff/pending). The project's own checks pass on the
-same layout: flat timing across both levels, the clock, edge-output,
-hold-buffer, utilization and channel targets, the timing views against the
-layout, the supply straps' access on the abstract, the four-state reset
-simulation, the scan shift simulation through all 32 chains, the
-equivalence proofs of both levels, the tile lockstep against release
-1.0.1, the mutant and link reset proofs and the link reset rule in the
-probe bench.
+At release 1.2's layout both levels pass every check of the sign-off
+command that a release run makes, and the die-area goal holds: 5,829,475
+um2 against at most 5,850,000. The tile's run gave SIGNOFF PASS. The
+top's recording run passed every check but two: its constraints still
+held a hold exception for shift and capture that matched no path, since
+removed, and its tile report predated a change of the top's RTL that left
+the netlist byte for byte the same; the release run judges both afresh.
+Nothing stands open in [signoff/pending](signoff/pending). The project's
+own checks pass on the same layout: flat timing across both levels, the
+clock, edge-output, hold-buffer, utilization and channel targets, the
+timing views against the layout, the supply straps' access on the
+abstract, the four-state reset simulation, the scan shift simulation
+through all 32 chains, the equivalence proofs of both levels, the tile
+against release 1.1's checksums, the tile lockstep against release 1.0.1,
+the mutant and link reset proofs, and the must-fail cases of the link
+reset, BIST pin, compare and pop rules.
 
-Margins against release 1.0.1: flat setup is +0.264 ns against +0.348 ns,
-and the worst path now runs inside a tile, through an odd channel's
-collision compare, the rank tree that release 1.1 builds in the insertion
-clock and the overflow count; flat hold is +0.043 ns against +0.044 ns.
-The top's own setup slack went from +0.795 ns to +0.561 ns, most of it to
-the area recovery after its clock tree (`top_area_1`).
-
-Both levels run an ECO stage between detailed routing and the final stage
-(`eco_1`), which changed nothing on either level of release 1.1.
-
-The edge-output rule rests on 2.7 ns for the vernier's setup, which chip
-integration has still to give.
+Margins against release 1.1: flat setup is +0.044 ns against +0.264 ns,
+and the worst path now runs in the top, from a capture register at an
+offset macro through the memory test's compare and reduction tree to its
+fail flag; flat hold is +0.026 ns against +0.043 ns. The top's own setup
+slack went from +0.561 ns to +0.048 ns on the same path.
 
 The chip-top owner's notes are in [doc/integration.rst](doc/integration.rst).
 
