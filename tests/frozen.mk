@@ -6,11 +6,11 @@ FROZEN_LIST := tests/frozen/tile_release_1_1.sha256
 FROZEN_CASE := $(BUILD)/frozen_case
 
 .PHONY: check-tile-frozen check-tile-frozen-case
-check-tile-frozen: tile-final tile-views
+check-tile-frozen: tile-final tile-views $(TILE)/views/tg_tile_scan_chains.txt
 	python3 tests/frozen/layout_hash.py --check $(TILE) $(FROZEN_LIST)
 
 # A copy of the tile's files with one changed byte in the DEF must fail.
-check-tile-frozen-case: tile-final tile-views
+check-tile-frozen-case: tile-final tile-views $(TILE)/views/tg_tile_scan_chains.txt
 	rm -rf $(FROZEN_CASE)
 	mkdir -p $(FROZEN_CASE)
 	for file in $$(grep -v '^#' $(FROZEN_LIST) | awk '{print $$2}'); do \

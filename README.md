@@ -136,11 +136,14 @@ installed (`$PDK_ROOT`, `$FLOW_HOME`).
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks on the top, the
+command's lock, design, bench, coverage and mutant checks on the top
+(beside the layout steps, since they take about 25 minutes), the
 configuration smoke run at `CHANNELS = 4`, the four-state reset simulation,
 the tile lockstep against release 1.0.1 (and its bad case), the mutant
 and link reset proofs, the link reset rule in the probe bench (and its bad
-case), the tile from synthesis to GDS with its floorplan check, early sign-off,
+case), the bad cases of the BIST pin, pop and compare rules, the tile
+against release 1.1's checksums (and a changed DEF, which must fail),
+the tile from synthesis to GDS with its floorplan check, early sign-off,
 scan shift simulation and equivalence proof, the top from synthesis to GDS
 with its floorplan check, early sign-off, scan shift simulation (and its
 bad case) and equivalence proof, each level through its ECO stage, flat
@@ -162,6 +165,8 @@ ends with a line
 | `make check-link-reset-rule`, `make check-link-reset-rule-case` | the link reset rule's assertions in the probe bench on runs with link resets, and on a forced one-clock link reset, which must fail |
 | `make check-tile-lockstep`, `make check-tile-lockstep-case` | the tile against release 1.0.1's tile on one random stimulus, every output port in every clock, at `CHANNELS` 8 (three seeds), 4, 5 and 7, and the same on a tile whose even channels count their events a clock early, which must fail |
 | `make check-strap-access`, `make check-strap-access-case` | every supply strap of the top's abstract reached on TopMetal2 from both edges, and the same check on an abstract with a blanket TopMetal2 obstruction, which must fail |
+| `make check-tile-frozen`, `make check-tile-frozen-case` | the tile's netlists, DEF, GDS (dates set to zero), parasitics and views against release 1.1's checksums, and the same check on a changed DEF, which must fail |
+| `make check-bist-pin-rule-case`, `check-pop-rule-case`, `check-compare-rule-case` | the probe bench's rules behind the memory test's timing exceptions and the launch pipeline's proof, each on a forced breach, which must fail |
 | `make bench-channels4` | the bench at `CHANNELS = 4` |
 | `make tile-signoff` | a full sign-off run of the tile |
 | `make signoff` | both levels from source to GDS, the sign-off command on each, and the project's own checks |
@@ -170,7 +175,7 @@ ends with a line
 | `make tile-area` | the routed tile's cells by unit, by class and by master, in `build/tg_tile/reports/6_final_area_account.txt` |
 | `make check-models`, `make check-models-case` | the top's timing views against flat timing of the routed levels, and the same check on a bad view |
 | `make handoff-cases` | the pin order and scan description scripts on faulty layouts |
-| `make release` | `make signoff` under the sign-off command's release bars, release 1.0 rebuilt from its commit with its abstract failing the strap check, then `make handoff` |
+| `make release` | `make signoff` under the sign-off command's release bars, with the memory test's power and IR drop on the top's second configuration (`signoff/tg_top_memtest.toml`), release 1.0 rebuilt from its commit with its abstract failing the strap check, then `make handoff` |
 
 `build/` holds every result and is not committed. Open items of the
 sign-off stand in [signoff/pending](signoff/pending), and run records in
