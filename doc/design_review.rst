@@ -358,9 +358,11 @@ specification. Runs are those of the testbench
      - The period channel would carry the broadcast and the fail flags on
        top of its planned 250 of 274 tracks.
      - moderate
-     - None in the plan: the broadcast is 22 bits and the stage register
-       beside the period stack is placed where its loads are. Global
-       routing decides.
+     - None in the plan: the broadcast is one 22-bit operation from the
+       controller to a stage register for each half of the macro row,
+       which also serves that half's period macro, and 18 fail flags come
+       back. Global routing decides, and routed without overflow at the
+       kept strip.
      - run ``top_memtest_1`` (global-route overflow and congestion)
    * - M5
      - With the expected pattern loaded together with the write pattern in
