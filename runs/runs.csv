@@ -69,3 +69,4 @@ top-memtest-1f,tg_top,final (strip 228 um; tclk skew 1.08 ns from an unpadded tr
 top-memtest-1g,tg_top,final (strip 224 um; tile delay from the early arrival; 64.0%),0.030,0.000,0.019,0,,643450,64.0,,top_memtest_1.rst
 top-memtest-1h-232,tg_top,final (strip 232 um; one stage a half row; 63.5%),,,,0,,650814,63.5,,top_memtest_1.rst
 top-memtest-1,tg_top,final (strip 228 um; one stage a half row; die 2663.52 x 2188.62 um; kept),0.044,0.000,0.026,0,0,637586,62.8,,top_memtest_1.rst
+release-1-2,both,make release from a clean checkout of bbd0b10 (SIGNOFF PASS at both levels under the release bars with the area goals; memory test power and IR; own checks pass; release 1.0 rebuilt),0.048,0.000,0.038,0,0,637586,62.8,,release_1_2.rst

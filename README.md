@@ -26,8 +26,8 @@ those of release 1.1. Each figure names the run record in [runs/](runs/)
 or the bench run that made it, and release 1.1's figures stand beside
 release 1.2's. Release 1.2's RTL is frozen at commit 5464037
 (specification, Floorplan, Outline at RTL freeze), and its layout figures
-rest on run `top_memtest_1` and the sign-off runs recorded in
-[runs/signoff.csv](runs/signoff.csv); release 1.1's rest on `release_1_1`.
+rest on runs `top_memtest_1` and `release_1_2`; release 1.1's rest on
+`release_1_1`.
 
 | target | limit | release 1.1 | release 1.2 |
 |---|---|---|---|
@@ -36,7 +36,7 @@ rest on run `top_memtest_1` and the sign-off runs recorded in
 | flops and cells at synthesis | ceilings 50,000 / 48,000 cells | tile 3,550 flops, 27,183 cells; top 18,342 cells | tile as release 1.1; top 22,159 cells, 292 more flops |
 | clock, slow corner | 150 MHz (6.666 ns) | tile setup +0.205 ns, hold +0.115 ns; top setup +0.561 ns, hold +0.052 ns (sign-off); flat over both levels, all three modes and both corners, setup +0.264 ns, hold +0.043 ns (`release_1_1`) | tile setup +0.205 ns, hold +0.115 ns; top setup +0.048 ns, hold +0.038 ns (sign-off); flat setup +0.044 ns, hold +0.026 ns (`make check-flat-timing`) |
 | scan shift and capture cycles | shift at 25 MHz; one capture pulse on one clock at 40 ns | flat setup +1.896 ns, hold +0.053 ns | flat setup +0.078 ns, hold +0.064 ns |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars (`release_1_1`) | see Releases |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars (`release_1_1`) | **SIGNOFF PASS** on both levels under the release bars, with the memory test's power and IR drop (`release_1_2`) |
 | tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | 2.72 ns and 0.39 ns slow, 1.15 ns and 0.16 ns fast | 2.76 ns and 0.43 ns slow, 1.16 ns and 0.18 ns fast |
 | edge outputs, port to pin | at most 3.77 ns (specification) | 3.60 ns slow, 1.48 ns fast, all 1,408 pins | 3.65 ns slow, 1.50 ns fast, all 1,408 pins |
 | hold buffers | under 2% of cell area | top 1.66%, block 0.38%, tile none | top 1.41%, block 0.35%, tile none |
@@ -61,10 +61,11 @@ rest on run `top_memtest_1` and the sign-off runs recorded in
 | 1.0 | c72d59e | the block at the specification's first outline, signed off (`release_1_0`) |
 | 1.0.1 | 3261453 | supply straps out to the top's edges, the scan capture mode, the tile's views in the hand-off set (`release_1_0_1`) |
 | 1.1 | 49aa7da | the tile at 0.72 mm2 and the die at 5.74 mm2, with the same function and targets (`release_1_1`) |
+| 1.2 | bbd0b10 | the memory test of the 18 table macros, started through the link and read through the status port; the die at 5.83 mm2 (`release_1_2`) |
 
 Each release is rebuilt from its own commit: check it out in a fresh clone
-and run `make release`, which builds both levels from the RTL with an empty
-build folder, runs the sign-off command under its release bars and every
+and run `make release` (60 minutes for release 1.2 on this machine),
+which builds both levels from the RTL with an empty build folder, runs the sign-off command under its release bars and every
 own check, and writes the hand-off set with its MANIFEST in
 `build/handoff`; `sha256sum -c MANIFEST` checks a received copy. A
 release's own `make release` also rebuilds release 1.0's top from its
@@ -97,22 +98,19 @@ Release 1.2 changes, against release 1.1:
 
 ## Status
 
-At release 1.2's layout both levels pass every check of the sign-off
-command that a release run makes, and the die-area goal holds: 5,829,475
-um2 against at most 5,850,000. The tile's run gave SIGNOFF PASS. The
-top's recording run passed every check but two: its constraints still
-held a hold exception for shift and capture that matched no path, since
-removed, and its tile report predated a change of the top's RTL that left
-the netlist byte for byte the same; the release run judges both afresh.
-Nothing stands open in [signoff/pending](signoff/pending). The project's
-own checks pass on the same layout: flat timing across both levels, the
-clock, edge-output, hold-buffer, utilization and channel targets, the
-timing views against the layout, the supply straps' access on the
-abstract, the four-state reset simulation, the scan shift simulation
-through all 32 chains, the equivalence proofs of both levels, the tile
-against release 1.1's checksums, the tile lockstep against release 1.0.1,
-the mutant and link reset proofs, and the must-fail cases of the link
-reset, BIST pin, compare and pop rules.
+Release 1.2 is signed off: `make release` on a clean clone of bbd0b10 gave
+SIGNOFF PASS on the tile and on the top under the release bars, with the
+die-area goal (5,829,475 um2 against at most 5,850,000), passed the memory
+test's power and IR drop on the top's second configuration and every own
+check, and rebuilt release 1.0 from its commit (`release_1_2`). Nothing
+stands open in [signoff/pending](signoff/pending). The project's own checks
+cover flat timing across both levels, the clock, edge-output, hold-buffer,
+utilization and channel targets, the timing views against the layout, the
+supply straps' access on the abstract, the four-state reset simulation,
+the scan shift simulation through all 32 chains, the equivalence proofs of
+both levels, the tile against release 1.1's checksums, the tile lockstep
+against release 1.0.1, the mutant and link reset proofs, and the must-fail
+cases of the link reset, BIST pin, compare and pop rules.
 
 Margins against release 1.1: flat setup is +0.044 ns against +0.264 ns,
 and the worst path now runs in the top, from a capture register at an
