@@ -84,6 +84,27 @@ wait_step() {
     fi
 }
 
+# DISK
+# A whole CI run leaves about 4 GB in build/ and needs more while the
+# mutant builds run. With the disk full, every step fails on a write error
+# that hides the cause, so the run stops here first and says so.
+free_space() {
+    local need_gb=$1 free_kb
+    mkdir -p build
+    free_kb=$(df -Pk build/. | awk 'NR == 2 { print $4 }')
+    if ! [[ "$free_kb" =~ ^[0-9]+$ ]]; then
+        echo "could not read the free space of build/ from df"
+        return 1
+    fi
+    echo "free in build/: $((free_kb / 1048576)) GB, needed: $need_gb GB"
+    [ "$free_kb" -ge $((need_gb * 1048576)) ]
+}
+step disk              free_space "${CI_FREE_GB:-12}"
+if [ "$failed" -ne 0 ]; then
+    echo "ci: stopped, too little free disk space for a run"
+    exit 1
+fi
+
 # FUNCTION
 # The top's bench, coverage and mutant checks take about 25 minutes on
 # their own, so they run beside the layout steps on part of the machine.

@@ -133,7 +133,10 @@ installed (`$PDK_ROOT`, `$FLOW_HOME`).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+The test command is `make ci`, which `.ci/run` calls. It first checks that
+the build folder's disk has 12 GB free (`CI_FREE_GB`), and stops there if
+not, since on a full disk every later step fails on a write error that hides
+the cause. It then runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the top
 (beside the layout steps, since they take about 25 minutes), the
 configuration smoke run at `CHANNELS = 4`, the four-state reset simulation,
