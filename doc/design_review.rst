@@ -401,8 +401,10 @@ specification. Runs are those of the testbench
      - No session starts while the lclk reset is seen in tclk, and a
        request that reaches the controller then is cancelled in the next
        clock.
-     - not reached from the ports by a run; the rule stands in the
-       controller's RTL and was read, not simulated
+     - ``memtest_lclk_reset_edge``, which moves the reset pin's fall one
+       tclk clock at a time across mask 0011's completion; one offset meets
+       the completing clock with the reset seen, and the run fails on an RTL
+       copy whose start ignores the reset
    * - M9
      - The done bit from the last session stays set while a new MEMTEST
        packet is still in the FIFO, so a poll cannot tell the two results

@@ -1831,6 +1831,15 @@ bit set. The runs are:
        group's next word arms it; an lclk reset in mid-session clears the
        FIFOs, the session ends with its results, and words accepted after
        the reset wait for the release
+   * - ``memtest_lclk_reset_edge``
+     - twelve trials in which group 0 asks with mask 0x3 and waits, and the
+       lclk reset pin falls 1 to 12 tclk clocks after group 1's packet is
+       taken. Each trial must end in one of the two legal states, no
+       session (nothing held, group 0's done bit clear) or a whole session
+       that started before the reset was seen. The outcome may change once
+       along the sweep, from no session to a session, and every group then
+       runs a burst on rewritten tables. The model settles its session from
+       0x25, since it takes the last request at the earliest clock
 
 A config smoke run at ``CHANNELS = 4`` loads offsets and periods through the
 40-bit config packets and runs four of the bench's runs against the model.

@@ -699,6 +699,10 @@ package tg_model;
     bit [MACROS-1:0] memtest_fail;
     bit [MACROS-1:0] memtest_tested;
     bit [MACROS-1:0] faulty_macros;     // macros with a fault planted by the bench
+    bit [MACROS-1:0] fail_before;       // fail and tested bits before the session
+    bit [MACROS-1:0] tested_before;
+    bit      session_doubt;         // an lclk reset met the session's last request
+    longint  doubt_clock;
     tg_track memtest_events;
 
     function new(int channel_count);
@@ -711,6 +715,7 @@ package tg_model;
       memtest_fail = 0;
       memtest_tested = 0;
       faulty_macros = 0;
+      session_doubt = 0;
       lenient_lo = 1;
       lenient_hi = 0;
       clear_at = -1;
@@ -785,6 +790,8 @@ package tg_model;
       session_mask = mask;
       session_x = t;
       sessions_started++;
+      fail_before = memtest_fail;
+      tested_before = memtest_tested;
       memtest_fail &= ~macros;
       memtest_tested &= ~macros;
       session_tables(mask, 1);
@@ -908,6 +915,7 @@ package tg_model;
       alert.change(tclk_reset_clock, tick + RESET_SPAN, 0);
       if (session_mask != 0) session_tables(session_mask, 0);
       session_mask = 0;
+      session_doubt = 0;
       memtest_fail = 0;
       memtest_tested = 0;
       foreach (groups[g]) begin
@@ -926,10 +934,12 @@ package tg_model;
     endfunction
 
     function void lclk_reset(longint clock);
+      bit doubt;
+      doubt = session_mask != 0 && !session_doubt && clock < session_x + SESSION_START + MEMTEST_SPAN;
       foreach (groups[g]) begin
         tg_group group;
         group = groups[g];
-        if (clock - group.last_config < CONFIG_SPAN)
+        if (clock - group.last_config < CONFIG_SPAN && !(doubt && session_mask[g] && group.last_config == group.request_clock))
           group.error($sformatf("link reset at clock %0d follows a config packet at %0d too closely", clock, group.last_config));
         case (group.state)
           ARMED: begin
@@ -963,8 +973,45 @@ package tg_model;
           memtest_events.mark(clock, clock + LINK_RESET_REACH);
         end
       end
+
+      // The model takes the last request at the earliest clock, so the
+      // design may still have seen the reset first and cancelled the mask.
+      // The tables of the session's macros are then taken as unknown.
+      if (doubt) begin
+        session_doubt = 1;
+        doubt_clock = clock;
+        session_tables(session_mask, 0);
+        memtest_events.mark(clock, clock + CONFIG_SPAN);
+      end
       update_alert(clock, clock + LINK_RESET_REACH);
       collect_errors();
+    endfunction
+
+    // Session in doubt settled from the state register: it ran, or the reset
+    // cancelled its requests. A request cancelled at the controller has
+    // cleared its group's done bit, and one lost in the FIFO has not.
+    function void settle_session(bit ran, bit [GROUPS-1:0] done_bits, longint t);
+      if (!session_doubt) begin
+        errors.push_back($sformatf("clock %0d: no session in doubt to settle", t));
+        return;
+      end
+      session_doubt = 0;
+      memtest_events.mark(doubt_clock, t + MEMTEST_SPAN);
+      if (ran) begin
+        session_tables(session_mask, 1);
+        return;
+      end
+      memtest_fail = fail_before;
+      memtest_tested = tested_before;
+      sessions_started--;
+      foreach (groups[g]) begin
+        if (session_mask[g]) begin
+          groups[g].request_mask = -1;
+          groups[g].held = 0;
+          groups[g].memtest_done = done_bits[g];
+        end
+      end
+      session_mask = 0;
     endfunction
 
     // Uncertain offset settled from the pins

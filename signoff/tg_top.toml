@@ -60,7 +60,8 @@ timescale = "1ns/1ps"
 plusargs = ["+test=clock_gate,period_clamped,idle_wake,underrun", "+test=lclk_reset", "+test=tclk_reset", "+test=memtest",
             "+test=memtest_fault +fault=stuck_at,transition", "+test=memtest_fault +fault=address,word_coupling",
             "+test=memtest_fault +fault=bit_coupling,write_mask",
-            "+test=memtest_rules", "+test=memtest_tclk_reset", "+test=memtest_lclk_reset"]
+            "+test=memtest_rules", "+test=memtest_tclk_reset", "+test=memtest_lclk_reset",
+            "+test=memtest_lclk_reset_edge"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -680,10 +680,15 @@ module tg_tb;
   endtask
 
   task automatic lclk_reset(int lclk_clocks, bit [3:0] offer_mask, bit [39:0] offer_word[4], bit read_after, int read_address);
-    bit [3:0] ready_before;
     link_hold = 1;
     @(negedge lclk);
     @(negedge lclk);
+    lclk_reset_now(lclk_clocks, offer_mask, offer_word, read_after, read_address);
+  endtask
+
+  // The pin falls at once. The links must be on hold.
+  task automatic lclk_reset_now(int lclk_clocks, bit [3:0] offer_mask, bit [39:0] offer_word[4], bit read_after, int read_address);
+    bit [3:0] ready_before;
     ready_before = link_ready;
     lclk_rst_n = 0;
     lclk_reset_count++;
@@ -912,6 +917,7 @@ module tg_tb;
   bit [MACROS-1:0] macros_seen = 0;
   int          sessions_checked = 0;
   int          sessions_cut = 0;
+  longint      first_enable_rise = -1;    // earliest A_BIST_EN rise since the bench cleared it
 `endif
 
   // wake reasons seen at the ports
@@ -1203,6 +1209,7 @@ module tg_tb;
     bit cut;
     macros_seen[session.macro_index] = 1;
     sessions_checked++;
+    if (first_enable_rise < 0 || session.enable_rise < first_enable_rise) first_enable_rise = session.enable_rise;
     if (trace)
       $display("trace: macro %0d session: A_BIST_EN from edge %0d to %0d, %0d accesses from %0d to %0d, %0d wrong",
                session.macro_index, session.enable_rise, session.enable_fall, session.accesses, session.first_access,
@@ -1521,6 +1528,114 @@ module tg_tb;
     end
     run_burst(4'hF);
     check_all_status();
+  endtask
+
+  // An lclk reset swept across the clock in which mask 0011 completes. Group
+  // 0 asks first and waits, and the reset pin falls offset tclk clocks after
+  // group 1's packet is taken, one clock later in each trial. The traffic of
+  // every trial is the same, so group 1's request reaches the controller at
+  // the same clock of each, and the outcome may change only once along the
+  // sweep, from no session to a whole session.
+  localparam int EDGE_SWEEP = 12;
+
+  task automatic test_memtest_lclk_reset_edge();
+    bit ran[EDGE_SWEEP + 1];
+    int first_session;
+    for (int g = 0; g < 4; g++) load_set(g, 4, 24'h024000 + 24'(g) * 24'h000321, PATTERN_ANY);
+    wait_quiet(4'hF);
+    for (int offset = 1; offset <= EDGE_SWEEP; offset++) reset_edge_trial(offset, ran[offset]);
+
+    // outcome against the offset
+    first_session = -1;
+    for (int offset = 1; offset <= EDGE_SWEEP; offset++) begin
+      if (ran[offset] && first_session < 0) first_session = offset;
+      if (!ran[offset] && first_session > 0)
+        fail($sformatf("no session with the reset at offset %0d, after one at offset %0d", offset, first_session));
+    end
+    if (first_session < 3 || first_session > EDGE_SWEEP - 2)
+      stimulus_error($sformatf("the first session comes at offset %0d, too near an end of the sweep", first_session));
+    $display("memtest: sessions ran from reset offset %0d of 1 to %0d", first_session, EDGE_SWEEP);
+  endtask
+
+  task automatic reset_edge_trial(int offset, output bit ran);
+    bit [39:0] offer[4];
+    bit [31:0] earlier;
+    bit [31:0] state;
+    bit [31:0] expected;
+    bit        completed;
+    int        count;
+    longint    accepted;
+    longint    fall_clock;
+
+    // group 0 waits for its partner
+    send(0, memtest_word(4'b0011));
+    wait_sent(4'b0001);
+    wait_clocks(SETTLE_SPAN);
+    check_status('h25, 'h27);
+    wait_clocks(100);
+    earlier = model.memtest_state();
+    first_enable_rise = -1;
+
+    // group 1 completes the mask
+    count = accept_clock[1].size();
+    send(1, memtest_word(4'b0011));
+    while (accept_clock[1].size() == count) @(negedge tclk);
+    accepted = accept_clock[1][count];
+    while (cycle < accepted + offset) @(negedge tclk);
+    #0.5;
+    link_hold = 1;
+    fall_clock = cycle;
+    offer = '{default: 40'h0};
+    lclk_reset_now(6, 4'b0000, offer, 0, 'h25);
+
+    // Either outcome is legal. A reset seen before the last request reaches
+    // the controller cancels the mask, and one seen after the session has
+    // started lets it run. The model takes the request at the earliest clock
+    // and cannot tell which, so the state register decides, and it must hold
+    // exactly one of the two.
+    status_read('h25, 0, state, completed);
+    if (!completed) finish_run();
+    ran = state[0];
+    expected = earlier;
+    if (ran) begin
+      expected[0] = 1'b1;
+      expected[5] = 1'b1;
+      expected[9] = 1'b0;
+    end else begin
+      // group 1's done bit falls only if its request reached the controller
+      expected[4] = 1'b0;
+      expected[9] = earlier[9] && state[9];
+    end
+    $display("memtest: reset at offset %0d (clock %0d, packet taken in %0d): %s, state 0x%08h", offset, fall_clock,
+             accepted, choose(ran, "a session", "no session"), state);
+    if (state !== expected)
+      fail($sformatf("memory test state 0x%08h after the reset at offset %0d, expected 0x%08h", state, offset, expected));
+    if (model.session_doubt) model.settle_session(ran, state[11:8], cycle);
+    else if (ran != (model.session_mask != 0))
+      fail($sformatf("%s after the reset at offset %0d, the model expects otherwise", choose(ran, "a session", "no session"), offset));
+
+    // The pin passes two synchronizer stages, so the controller sees the
+    // reset from the second clock after the one in which it fell. A session
+    // must have started before that.
+    if (ran) begin
+      wait_released(4'b0011);
+      check_macros_seen(4'b0011, 9);
+      if (first_enable_rise - BIST_ENABLE_RISE >= fall_clock + 2)
+        fail($sformatf("A_BIST_EN rose at edge %0d, after the reset that fell in clock %0d", first_enable_rise, fall_clock));
+    end
+    wait_clocks(SETTLE_SPAN);
+    check_status('h20, 'h27);
+
+    // every group runs on tables written again
+    for (int g = 0; g < 4; g++) begin
+      load_set(g, 4, 24'h024000 + 24'(offset) * 24'h000111 + 24'(g), PATTERN_ANY);
+      for (int n = 0; n < 12; n++) send(g, vector_word(4, random32()));
+      send(g, nop_word());
+    end
+    run_burst(4'hF);
+    check_all_status();
+    check_status('h25, 'h27);
+    if (!ran) check_macros_seen(0, 0);
   endtask
 `endif
 `endif
@@ -2587,6 +2702,7 @@ module tg_tb;
       "memtest_rules": test_memtest_rules();
       "memtest_tclk_reset": test_memtest_tclk_reset();
       "memtest_lclk_reset": test_memtest_lclk_reset();
+      "memtest_lclk_reset_edge": test_memtest_lclk_reset_edge();
 `endif
       default: stimulus_error($sformatf("unknown test %s", name));
     endcase
