@@ -28,7 +28,7 @@ step() {
 # A sign-off run exits non-zero on FAIL or ERROR; OPEN and PARTIAL exit 0.
 
 # An own check passes, or is open when every item that it fails stands in
-# signoff/pending as PREFIX/ITEM. A failure that names no item is a failure.
+# tb/pending as PREFIX/ITEM. A failure that names no item is a failure.
 own_check() {
     local prefix=$1
     shift
@@ -46,10 +46,10 @@ own_check() {
     fi
     local item open=1
     for item in $items; do
-        if grep -qE "^$prefix/$item[[:space:]]" signoff/pending 2>/dev/null; then
-            echo "open: $prefix/$item is listed in signoff/pending"
+        if grep -qE "^$prefix/$item[[:space:]]" tb/pending 2>/dev/null; then
+            echo "open: $prefix/$item is listed in tb/pending"
         else
-            echo "not listed in signoff/pending: $prefix/$item"
+            echo "not listed in tb/pending: $prefix/$item"
             open=0
         fi
     done

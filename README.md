@@ -103,7 +103,7 @@ SIGNOFF PASS on the tile and on the top under the release bars, with the
 die-area goal (5,829,475 um2 against at most 5,850,000), passed the memory
 test's power and IR drop on the top's second configuration and every own
 check, and rebuilt release 1.0 from its commit (`release_1_2`). Nothing
-stands open in [signoff/pending](signoff/pending). The project's own checks
+stands open in [tb/pending](tb/pending). The project's own checks
 cover flat timing across both levels, the clock, edge-output, hold-buffer,
 utilization and channel targets, the timing views against the layout, the
 supply straps' access on the abstract, the four-state reset simulation,
@@ -179,5 +179,5 @@ ends with a line
 | `make release` | `make signoff` under the sign-off command's release bars, with the memory test's power and IR drop on the top's second configuration (`signoff/tg_top_memtest.toml`), release 1.0 rebuilt from its commit with its abstract failing the strap check, then `make handoff` |
 
 `build/` holds every result and is not committed. Open items of the
-sign-off stand in [signoff/pending](signoff/pending), and run records in
+sign-off stand in [tb/pending](tb/pending), and run records in
 [runs/](runs/).
