@@ -4,7 +4,10 @@ module tg_event_queue #(
   parameter bit EARLY   = 1'b0          // writes one clock ahead of the insertion clock
 ) (
   input  logic        clock,
+  input  logic        free_clock,       // the tile's clock ahead of its gate
+  input  logic        clock_enable,     // the enable of the tile's gate
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        insert,           // insertion clock, or the clock before it if EARLY
   input  logic [3:0]  new_valid,
   input  logic [19:0] new_release,      // release clock of type e in bits 5e+4:5e
@@ -130,6 +133,24 @@ module tg_event_queue #(
     end
   end
 
+  // ENTRY CLOCK GATE
+  // The entries load only in a clock in which an edge arrives, so their data
+  // registers take the clock in those clocks alone. The gate stands beside
+  // the tile's gate, on the free clock and with that gate's enable, so that
+  // it adds no stage to the tree. The load conditions stay below, so the
+  // gate changes no value.
+  logic entry_enable;
+  logic entry_clock;
+
+  assign entry_enable = clock_enable && |arriving;
+
+  tg_clock_gate u_entry_gate (
+    .clock       (free_clock),
+    .enable      (entry_enable),
+    .test_enable (test_mode),
+    .gated_clock (entry_clock)
+  );
+
   // ENTRY UPDATE
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic [3:0] granted;
@@ -164,7 +185,7 @@ module tg_event_queue #(
       end
     end
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge entry_clock) begin
       if (taken) begin
         entry_type[i] <= taken_type;
         entry_release[i] <= taken_release;

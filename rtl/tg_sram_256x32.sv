@@ -16,12 +16,15 @@ module tg_sram_256x32 (
 );
 
   // MACRO
-  // The BIST port shares the access, address and enables with the functional
-  // port, so A_BIST_EN switches only the data and the mask. Its clock is the
-  // same net, because the Liberty times A_DOUT from A_CLK alone.
+  // The BIST port shares the address with the functional port, and takes its
+  // enables only while A_BIST_EN selects it, because the Liberty charges an
+  // access at each port whose enables are high. Its clock is the same net,
+  // because the Liberty times A_DOUT from A_CLK alone.
   logic memory_enable;
+  logic bist_port;
 
   assign memory_enable = enable & ~test_mode;
+  assign bist_port = bist_enable & ~test_mode;
 
   // A period write always replaces the whole word, so the bit mask is tied high.
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
@@ -35,10 +38,10 @@ module tg_sram_256x32 (
     .A_DOUT      (read_data),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clock),
-    .A_BIST_EN   (bist_enable & ~test_mode),
-    .A_BIST_MEN  (memory_enable),
-    .A_BIST_WEN  (write_enable),
-    .A_BIST_REN  (read_enable),
+    .A_BIST_EN   (bist_port),
+    .A_BIST_MEN  (memory_enable & bist_port),
+    .A_BIST_WEN  (write_enable & bist_port),
+    .A_BIST_REN  (read_enable & bist_port),
     .A_BIST_ADDR (address),
     .A_BIST_DIN  (bist_data),
     .A_BIST_BM   (bist_mask)

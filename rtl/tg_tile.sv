@@ -255,7 +255,10 @@ module tg_tile #(
       .EARLY (EVEN)
     ) u_queue (
       .clock            (clock),
+      .free_clock       (tclk),
+      .clock_enable     (clock_enable),
       .rst_n            (rst_n),
+      .test_mode        (test_mode),
       .insert           (EVEN ? insert_early : insert),
       .new_valid        (sum_valid[c/2]),
       .new_release      (sum_release[c/2]),
@@ -293,7 +296,10 @@ module tg_tile #(
 
     tg_channel_counters u_counters (
       .clock            (clock),
+      .free_clock       (tclk),
+      .clock_enable     (clock_enable),
       .rst_n            (rst_n),
+      .test_mode        (test_mode),
       .clear            (clear_counters),
       .collision_events (collision_count_in),
       .overflow_events  (overflow_count_in),
