@@ -60,7 +60,7 @@ $(TILE)/synth/tg_tile.v: $(TILE)/synth.stamp
 TILE_SETUP := $(FLOW_LIB) $(KIT) flow/tg_tile/setup.tcl $(TILE_SDC) $(SDC_HELPER)
 
 $(TILE)/1_floorplan.stamp: $(TILE)/synth/tg_tile.v $(TILE_SETUP) flow/tg_tile/floorplan.tcl \
-                           flow/tg_tile/pins.tcl flow/tg_tile/pdn.tcl FORCE
+                           flow/tg_tile/pins.tcl flow/tg_tile/north_pins.tsv flow/tg_tile/pdn.tcl FORCE
 	$(stamp)
 
 $(TILE)/2_scan.stamp: $(TILE)/1_floorplan.odb $(TILE_SETUP) flow/tg_tile/scan.tcl FORCE

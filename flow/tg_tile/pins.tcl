@@ -42,24 +42,31 @@ set middle [expr {($core_y0 + $core_y1) / 2}]
 place_pin_row {scan_en test_mode} left $pin_layer_across_west_east [expr {$middle - 20}] [expr {$middle + 20}]
 
 # NORTH EDGE
-# Offset word m serves channels 2m and 2m+1 and enters above their slices,
-# below the macro pair that holds it.
-set offset_data [bus_bits offset_data]
-set words [expr {[llength $offset_data] / 64}]
-for {set word 0} {$word < $words} {incr word} {
-    set begin [expr {$core_x0 + 2 * $word * $slice}]
-    set end   [expr {min($core_x1, $begin + 2 * $slice)}]
-    set_io_pin_constraint -region top:[format %.2f $begin]-[format %.2f $end] \
-        -pin_names [lrange $offset_data [expr {64 * $word}] [expr {64 * $word + 63}]]
-}
-
+# The north pins keep the places of release 1.2's tile, which the top's
+# strip, channels and straps were laid out against. The table was written
+# from that tile's abstract by flow/tg_tile/north_pins.py.
 set north {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {[$bterm getFirstPinPlacementStatus] ni {NONE UNPLACED}} continue
-    if {[string match offset_data* [$bterm getName]]} continue
     lappend north [$bterm getName]
 }
-set_io_pin_constraint -region top:* -pin_names $north
-place_pins -hor_layers $pin_layer_across_west_east -ver_layers $pin_layer_across_north_south \
-    -corner_avoidance 10
+
+set table [open flow/tg_tile/north_pins.tsv]
+set placed {}
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign [split $line "\t"] name x
+    if {[lsearch -exact $north $name] < 0} {
+        error "north pin $name of the table is not a free pin of the tile"
+    }
+    place_pin -pin_name $name -layer $pin_layer_across_north_south \
+        -location [list $x $die_y1] -force_to_die_boundary
+    lappend placed $name
+}
+close $table
+set missing [lmap name $north { if {[lsearch -exact $placed $name] >= 0} continue; set name }]
+if {[llength $missing]} {
+    error "pins without a place in flow/tg_tile/north_pins.tsv: $missing"
+}
+puts "north pins placed from the table: [llength $placed]"

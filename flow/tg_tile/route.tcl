@@ -8,14 +8,17 @@ set ::clock_tree_built 1
 # Metal2 keeps the most room in hand, because the cells' pins are reached
 # from it. The 0.65 that served larger IHP blocks overflowed by 39 tracks
 # over the channel 4 queue (runs/tile_grt_1.rst), so it is held at 0.4.
+# With the side gates, two vertical edges over the queues of channels 4 and
+# 5 came one track over capacity after the repair, so the vertical layers
+# keep 0.35 and 0.15 in hand.
 if {$route_stage eq "5_1_global_route"} {
     open_stage 4_1_cts
     read_constraints
     read_kit_wires
 
-    set_global_routing_layer_adjustment Metal2 0.4
+    set_global_routing_layer_adjustment Metal2 0.35
     set_global_routing_layer_adjustment Metal3 0.2
-    set_global_routing_layer_adjustment Metal4 0.2
+    set_global_routing_layer_adjustment Metal4 0.15
     set congestion_report $report_dir/5_1_congestion.rpt
     file delete -force $congestion_report
     global_route -congestion_report_file $congestion_report -verbose
@@ -29,6 +32,14 @@ if {$route_stage eq "5_1_global_route"} {
     detailed_placement
     file delete -force $congestion_report
     global_route -end_incremental
+
+    # The incremental route around the repaired nets can leave a few edges
+    # over the queues one track over capacity, which a full route clears.
+    if {[count_markers $congestion_report] > 0} {
+        puts "incremental route: [count_markers $congestion_report] edges over capacity, routed again in full"
+        file delete -force $congestion_report
+        global_route -congestion_report_file $congestion_report -verbose
+    }
 
     # Diodes now, so that the detailed route sees them.
     estimate_parasitics -global_routing

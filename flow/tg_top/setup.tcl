@@ -82,6 +82,9 @@ set hold_margin        0.05       ;# the step from estimated to extracted wires
 set sram_hold_margin   0.1        ;# the SRAMs' hold rises steeply with slew
 set route_hold_margin  0.0        ;# on global routes, where repair pads ends near any margin
 set route_slack_floor  -0.05
+# Setup slack that the repair on the global routes aims for, since the
+# incremental route that follows gave back up to 0.27 ns of it.
+set route_setup_margin 0.2
 set top_signal_layer   Metal5
 
 # REPORTS
