@@ -120,7 +120,7 @@ include tests/checks.mk
 include tests/mutants/mutants.mk
 include tests/channels4.mk
 include tests/lockstep.mk
-include tests/frozen.mk
+include tests/lockstep_top.mk
 include flow/targets.mk
 include flow/handoff.mk
 include flow/models.mk

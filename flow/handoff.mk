@@ -147,7 +147,8 @@ SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-equiv-tile 
                   check-flat-timing check-targets check-models check-models-case \
                   check-strap-access check-strap-access-case check-mutant-proofs \
                   check-link-reset-rule check-link-reset-rule-case check-tile-lockstep check-tile-lockstep-case \
-                  check-tile-frozen check-tile-frozen-case check-bist-pin-rule-case check-pop-rule-case \
+                  check-top-lockstep check-top-lockstep-case \
+                  check-bist-pin-rule-case check-pop-rule-case \
                   check-compare-rule-case
 
 # The scan check of the top reads the routed database here, not the placed

@@ -116,6 +116,9 @@ step reset_x           make check-reset-x
 step check_cases       make check-cases
 step tile_lockstep     make check-tile-lockstep
 step tile_lockstep_case make check-tile-lockstep-case
+# The top's lockstep runs go four at a time, each on one simulation thread.
+step top_lockstep      make -j4 NUM_CORES=1 check-top-lockstep
+step top_lockstep_case make check-top-lockstep-case
 step mutant_proofs     make check-mutant-proofs
 step link_reset_rule   make check-link-reset-rule
 step link_reset_case   make check-link-reset-rule-case
@@ -125,8 +128,6 @@ step compare_rule_case make check-compare-rule-case
 
 # TILE, FROM SYNTHESIS TO GDS AND VIEWS
 step tile_final        make tile-final tile-views tile-image
-step tile_frozen       make check-tile-frozen
-step tile_frozen_case  make check-tile-frozen-case
 step tile_check        own_check floorplan/tg_tile make tile-check
 step tile_early        signoff run signoff/tg_tile.toml --early build/tg_tile/3_2_place.def --out build/ci/so_tile_early -j "$JOBS"
 step tile_scan         make check-scan-tile
