@@ -60,12 +60,27 @@ $(TOP_SCAN): $(TOP_FINAL)/tg_top.def $(TILE_SCAN) $(HANDOFF_LEFS) $(TECH_LEF) $(
 	SCAN_DEF=$< SCAN_LEFS="$(HANDOFF_LEFS)" SCAN_BLOCKS=$(TILE_SCAN) SCAN_FILE=$@ \
 	$(LAYOUT) flow/tg_top/scan_description.tcl 2>&1 | tee $(TOP)/logs/scan_description.log
 
+# Typical views with power. Each typical view gets its level's power from
+# the sign-off report, and the top's counts the tiles from the tile's own
+# report. The slow and fast views stay timing-only. A missing report stops
+# the hand-off.
+HANDOFF_POWER := $(BUILD)/handoff_power
+
+$(HANDOFF_POWER)/tg_tile_typ.lib: $(TILE_VIEWS)/tg_tile_typ.lib $(BUILD)/signoff/tg_tile/report.json flow/liberty_power.py
+	@mkdir -p $(@D)
+	python3 flow/liberty_power.py $< $(word 2,$^) -o $@
+
+$(HANDOFF_POWER)/tg_top_typ.lib: $(TOP_VIEWS)/tg_top_typ.lib $(BUILD)/signoff/tg_top/report.json \
+                                 $(BUILD)/signoff/tg_tile/report.json flow/liberty_power.py
+	@mkdir -p $(@D)
+	python3 flow/liberty_power.py $< $(word 2,$^) --block $(word 3,$^) -o $@
+
 HANDOFF_FILES := $(TOP_FINAL)/tg_top.gds $(TOP_VIEWS)/tg_top.lef \
-                 $(TOP_VIEWS)/tg_top_slow.lib $(TOP_VIEWS)/tg_top_typ.lib $(TOP_VIEWS)/tg_top_fast.lib \
+                 $(TOP_VIEWS)/tg_top_slow.lib $(HANDOFF_POWER)/tg_top_typ.lib $(TOP_VIEWS)/tg_top_fast.lib \
                  $(TOP_FINAL)/tg_top.v $(TILE_FINAL)/tg_tile.v \
                  $(TOP_FINAL)/tg_top_slow.spef $(TOP_FINAL)/tg_top_typ.spef $(TOP_FINAL)/tg_top_fast.spef \
                  $(TILE_FINAL)/tg_tile_slow.spef $(TILE_FINAL)/tg_tile_typ.spef $(TILE_FINAL)/tg_tile_fast.spef \
-                 $(TILE_VIEWS)/tg_tile_slow.lib $(TILE_VIEWS)/tg_tile_typ.lib $(TILE_VIEWS)/tg_tile_fast.lib \
+                 $(TILE_VIEWS)/tg_tile_slow.lib $(HANDOFF_POWER)/tg_tile_typ.lib $(TILE_VIEWS)/tg_tile_fast.lib \
                  $(TOP_HANDOFF_SDCS) $(TOP_PIN_ORDER) $(TOP_SCAN) \
                  doc/spec.rst doc/interface.rst doc/integration.rst model/tg_model.sv
 
@@ -164,19 +179,32 @@ define signoff_level
 	echo "$$result  sign-off $(1): $${verdict:-no verdict} (log $(SIGNOFF_LOGS)/$(1).log)" | tee -a $(SIGNOFF_LOGS)/results
 endef
 
-# The top once more with the memory test's session as the workload of its
-# power and IR drop checks. Only those two run, so the verdict is PARTIAL,
-# and both must pass.
+# The tile and the top once more with the memory test's session as the
+# workload of their power and IR drop checks. Only those two run, so the
+# verdicts are PARTIAL, and both must pass at each level. The top counts each
+# tile at the figure that its configuration names, which must be the tile's
+# own from its run here.
 define signoff_memtest_power
+	signoff run signoff/tg_tile_memtest.toml --only power,ir --out $(BUILD)/signoff/tg_tile_memtest -j $(SIGNOFF_JOBS) \
+	    > $(SIGNOFF_LOGS)/tg_tile_memtest.log 2>&1 || true
 	signoff run signoff/tg_top_memtest.toml --only power,ir --out $(BUILD)/signoff/tg_top_memtest -j $(SIGNOFF_JOBS) \
 	    > $(SIGNOFF_LOGS)/tg_top_memtest.log 2>&1 || true
-	@if grep -q '^PASS  power ' $(SIGNOFF_LOGS)/tg_top_memtest.log && grep -q '^PASS  ir ' $(SIGNOFF_LOGS)/tg_top_memtest.log; then \
+	@for level in tg_tile_memtest tg_top_memtest; do \
+	    if grep -q '^PASS  power ' $(SIGNOFF_LOGS)/$$level.log && grep -q '^PASS  ir ' $(SIGNOFF_LOGS)/$$level.log; then \
+	        result=PASS; \
+	    else \
+	        result=FAIL; \
+	    fi; \
+	    echo "$$result  sign-off $$level, power and IR drop of the memory test (log $(SIGNOFF_LOGS)/$$level.log)" \
+	        | tee -a $(SIGNOFF_LOGS)/results; \
+	done
+	@if python3 flow/check_tile_idle_power.py signoff/tg_top_memtest.toml $(BUILD)/signoff/tg_tile_memtest/report.json \
+	        > $(SIGNOFF_LOGS)/tile_idle_power.log 2>&1; then \
 	    result=PASS; \
 	else \
 	    result=FAIL; \
 	fi; \
-	echo "$$result  sign-off tg_top_memtest, power and IR drop of the memory test (log $(SIGNOFF_LOGS)/tg_top_memtest.log)" \
-	    | tee -a $(SIGNOFF_LOGS)/results
+	echo "$$result  the memory test's tile figure: $$(tail -n 1 $(SIGNOFF_LOGS)/tile_idle_power.log)" | tee -a $(SIGNOFF_LOGS)/results
 endef
 
 .PHONY: signoff
