@@ -15,7 +15,8 @@ release 1.1's area reductions of the tile (specification, Area), and rows
 T1 and T2 from a review of the top's change that drops the strip
 registers. Rows M1 to M14 come from a review of release 1.2's memory test
 plan (specification, Memory test) against the requirements and the
-specification. Runs are those of the testbench
+specification, and rows P1 to P7 from a review of release 1.3's power
+reductions (specification, Power) and of their RTL. Runs are those of the testbench
 (Verification plan in the specification).
 
 .. list-table::
@@ -451,3 +452,92 @@ specification. Runs are those of the testbench
      - minor
      - Rewritten.
      - reading
+   * - P1
+     - The tile's free clock feeds the side gates of the queues and the
+       counters as well as the root gate, and the tree builder put one more
+       stage ahead of the root gate. In a first layout the latest edge pin
+       came 96 ps later at slow (1.844 ns from the tile's clock pin against
+       1.748 ns), which would leave under 30 ps of the edge outputs' 124 ps.
+     - moderate
+     - The side gates take the free clock through a buffer of their own
+       (``clock_side``), and the tree is built balanced, with no skew on
+       purpose, of inverters and the strongest buffer (specification,
+       Power). The output registers' clock still comes later than in
+       release 1.2: the latest edge pin takes 3.761 ns at slow against
+       3.646 ns, within the 3.77 ns rule (run ``power_layout_1``).
+     - ``make check-targets`` (every edge pin within 3.77 ns of the tclk
+       port at both corners), ``make check-flat-timing``
+   * - P2
+     - The plan's estimates missed the block goal: 264.87 mW less 43.9 mW
+       at the macros and 4 x 4.6 mW in the tiles gives 202.6 mW. The
+       tile's gates open in 37% to 40% of the root clock's edges in
+       ``workload``, not in half of the run's clocks.
+     - moderate
+     - The counters' gates were added, and the savings are restated from
+       the measured figures (run ``power_2``).
+     - sign-off power goals on ``workload`` (tile at most 24.0 mW, block
+       at most 200 mW)
+   * - P3
+     - A stopped tile draws the free clock's buffers and the side gates'
+       clock pins in every clock, about 0.3 mW, where release 1.2 drew
+       about 0.1 mW. The memory test's configuration named 0.0 mW for it.
+     - minor
+     - The memory test's configuration names the figure of the tile's own
+       run with its clock stopped, and a check compares the two.
+     - the memory test's power step of ``make signoff`` and
+       ``make release`` (``flow/check_tile_idle_power.py``)
+   * - P4
+     - No test observes the side gates' enable logic. ``test_mode`` opens
+       every gate in shift and capture, so scan never sees the enables, and
+       a stuck-at-1 on an enable changes no value. The tile's mutant run
+       has a survivor (``!rst_n`` stuck at 1 in the queues' copy of the
+       root enable).
+     - minor
+     - None for scan: a closed gate loses the first edge of any burst, and
+       a copy whose entry enable came a clock late failed ``workload``. The
+       queues' survivor is equivalent, since an edge arrives at a queue only
+       with its group out of IDLE, when the root enable is high, and the
+       counters' survivor (row P7) is equivalent inside the top. No run of
+       the design's bench can tell either apart, and no proof of them was
+       made.
+     - ``workload``, the top lockstep against release 1.2, sign-off
+       mutants of ``tg_tile``
+   * - P5
+     - The documents did not follow the change: the tile freeze in the
+       outline section, the Reductions table's row on the output
+       registers, the enables' sources, the top's register banks' figure,
+       the one gate per tile in Clock gating and the Verification plan,
+       and the integration notes' power section.
+     - minor
+     - Rewritten.
+     - reading
+   * - P6
+     - A simulator that starts from a random state could leave a channel's
+       counters unreset. The tile's ``rst_n`` comes from the top's reset
+       synchronizer, whose flops have no reset. When both start low,
+       ``rst_n`` never falls, so the asynchronous reset acts only at a clock
+       edge, and the counters' gate opened only for a clear or a pending
+       event. In two-state runs with random starts 2 of 12 seeds read
+       nonzero counter words after reset. Four-state runs and silicon are
+       not affected.
+     - moderate
+     - The counters' enable also holds ``!rst_n``, as the root gate's does,
+       so the counters take an edge in reset in every simulator. Outside
+       reset the enable is unchanged. With the change every seed matched
+       release 1.2.
+     - the sign-off's gate simulation (random starts on both netlists),
+       ``overflow`` (every counter read before its first clear)
+   * - P7
+     - The counters' copy of the root enable stuck at 1 opens their gate on
+       a clear or a pending event alone. At the tile's ports it shows if
+       ``wake`` falls in the clock in which ``cfg_valid`` carries CLEAR, so
+       that the root gate closes with ``cfg_valid_q`` still high. The top
+       never gives that stimulus, since the packet at the FIFO head is a
+       wake reason in the clock in which it executes, so no run of the
+       design's bench can reach it.
+     - minor
+     - None in the RTL. The term keeps the counters' edges a subset of the
+       root gate's, which the tile's clock probe and row P4 rely on. The
+       survivor is listed with the queues' survivor of row P4.
+     - sign-off mutants of ``tg_tile``; ``overflow`` and the top lockstep
+       against release 1.2

@@ -448,7 +448,8 @@ periphery supplies are joined to ``VDD`` inside the block. The figures below
 are at the typical corner (1.2 V), with the activity of the bench's
 ``workload`` run (period 2.0 on all four groups) and of the memory test's
 session in the ``memtest`` run (all four groups, every macro accessed in
-every clock), from the sign-off command's power check of each.
+every clock), from the sign-off command's power check of each
+configuration (runs ``power_2`` and ``release_1_3``).
 
 .. list-table:: Power at typical
    :header-rows: 1
@@ -457,30 +458,33 @@ every clock), from the sign-off command's power check of each.
      - workload (mW)
      - memory test (mW)
    * - block, the top's run and four tiles
-     - 264.9
-     - 395.1
-   * - tiles, each counted at its own run's figure
-     - 4 x 28.46
-     - 4 x 28.46
+     - 196.0
+     - 283.8
+   * - tiles, each at its own run's figure
+     - 4 x 22.10
+     - 4 x 0.513
    * - 18 table macros, as the kit's model counts them
-     - 94.9
+     - 51.0
      - 236.2
    * - the top's own cells: clock, registers, logic
-     - 13.8, 33.1, 9.2
-     - 13.8, 29.6, 1.6
+     - 14.2, 33.2, 9.2
+     - 14.2, 29.6, 1.8
 
-The macro figures count every access twice. The memory test drives the
-macros' BIST port from the same enables as the functional port, and the
-kit's Liberty charges an access at both clock pins, ``A_CLK`` and
-``A_BIST_CLK``, whose tables are the same. A macro takes one port at a time,
-so the macros draw about half these figures (release 1.1, whose BIST clock
-was tied low, gave 51.0 mW on the same workload). The tiles count at their
-``workload`` figure in both columns, although their clocks are stopped
-during a memory test. Both columns therefore overstate the block, the
-memory test's by about 230 mW, and the IR drop below rests on them. The
-workload figure thus gives at most about 220 mA at 1.2 V, and the memory
-test at most about 330 mA (runs ``top_memtest_1`` and ``tg_top_memtest``
-of the sign-off command, recorded in ``runs/signoff.csv``).
+The workload column is the block's figure for a chip's power budget, with
+no correction: each table access is charged at the port that makes it, and
+the tiles' entry registers and counters take the clock only when they
+change. In the memory test column each tile counts at the figure of a tile
+whose clock is stopped, as a session leaves it (``tg_tile_memtest``). The
+macro figure of that column still needs a correction: during a test access
+both of a macro's ports are enabled, since the test drives the functional
+enables as well, and the kit's Liberty charges the access at both clock
+pins, ``A_CLK`` and ``A_BIST_CLK``, whose tables are the same. A macro takes
+one port at a time, so the macros draw about half that figure, and the
+memory test's column overstates the block by about 118 mW. The
+typical Liberty views of the hand-off set carry the workload figure of
+each level as the energy of a tclk cycle and the leakage, and the slow and
+fast views carry timing only. The workload figure gives about 165 mA at
+1.2 V.
 
 The 3% static drop on each rail is shared as 1.5% inside a tile and 1.5% at
 the top, because a tile's supply pins sit at whatever the top's grid
@@ -499,23 +503,28 @@ strap must be fed.
      - workload
    * - tile
      - 1.5%
-     - 0.12% (1.49 mV)
-     - 0.08% (1.01 mV)
+     - 0.08% (0.92 mV)
+     - 0.07% (0.89 mV)
      - ``workload``
+   * - tile
+     - 1.5%
+     - 0.02% (0.24 mV)
+     - 0.02% (0.24 mV)
+     - memory test, clock stopped
    * - top
      - 1.5%
-     - 0.21% (2.49 mV)
-     - 0.22% (2.69 mV)
+     - 0.20% (2.45 mV)
+     - 0.16% (1.91 mV)
      - ``workload``
    * - top
      - 1.5%
      - 0.32% (3.87 mV)
-     - 0.16% (1.96 mV)
+     - 0.14% (1.64 mV)
      - memory test
    * - block
      - 3%
-     - 0.44% (5.36 mV)
-     - 0.30% (3.70 mV)
+     - 0.40% (4.79 mV)
+     - 0.23% (2.80 mV)
      - the larger of each
 
 Test

@@ -259,11 +259,20 @@ the prefetch queue empty (run ``mutants_3``).
 Clock gating
 ------------
 
-Each tile has one clock gate at the root of its tree. Its enable is high when
+Each tile has a clock gate at the root of its tree. Its enable is high when
 the group is not IDLE, when its prefetch queue is not empty, or when the top
 raises the tile's wake signal (FIFO not empty, period read in flight, burst
 sync or config command pending, status read pending, either reset). In test
 mode the gate is open.
+
+Each event queue has a second gate for the data registers of its 12
+entries. It stands beside the root gate on the free-running clock, and its
+enable is the root gate's enable and an edge arriving at the queue in that
+clock, so it passes a subset of the root gate's edges. Each channel's
+counters have a gate of the same kind, enabled by the root gate's enable
+and a pending event, a clear or the reset. ``entry_valid``, the event registers and
+the output registers stay on the root's clock, and no gate stands in the
+clock path of an output register. In test mode these gates are open too.
 
 The top registers wake from its reasons, and the tile registers it once more
 on the free-running clock ahead of the gate. A reason that holds in clock
@@ -636,8 +645,11 @@ the controller.
 - The read, write and address of a BIST access reach both of a macro's pin
   sets (``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR`` and their ``A_BIST_``
   twins) from the macro's own input registers, the same registers that
-  serve table reads and writes. Only ``A_BIST_DIN``, ``A_BIST_BM`` and
-  ``A_BIST_EN`` differ from the functional port.
+  serve table reads and writes. ``A_BIST_MEN``, ``A_BIST_WEN`` and
+  ``A_BIST_REN`` follow them only while ``A_BIST_EN`` is high and are low
+  otherwise, so that a table access is charged to one port (Power).
+  ``A_BIST_DIN``, ``A_BIST_BM`` and ``A_BIST_EN`` come from the test
+  logic.
 - The two offset macros of a channel stand mirrored (Floorplan), each pin
   level with the same pin of the other, so they share one set of pattern
   registers (background, invert and mask) and one decoder of the data word
@@ -1110,6 +1122,188 @@ every two clocks, the 10-clock latency from pop to the pins, the ports, the
 status map, full scan, the clock gate per tile and the reset behaviour all
 stay. The bench and the model are those of release 1.0.1.
 
+Power
+-----
+
+Release 1.2 signed off 264.87 mW on the bench's ``workload`` run at the
+typical corner, against 215.7 mW for release 1.1 with the same function.
+Release 1.3 brings the block to at most 200 mW on that run, the four tiles
+included, and each tile to at most 24.0 mW, with the function, ports, pin
+order, interface and targets of release 1.2. The memory test's session
+keeps a figure of its own with no goal, and in it each tile counts at the
+power of a tile whose clock is stopped, as a session leaves it.
+
+Accounting of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``power_1`` splits the sign-off command's power report of each level by
+unit and by class (``flow/power_account.py``). The parts that the
+reductions below look at are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - 18 table macros (16 offset, 2 period)
+     - 94.89
+   * - tile, event queues (2,088 registers, 1,632 of them entry data)
+     - 4 x 13.88
+   * - tile, clock gate and clock tree
+     - 4 x 5.28
+   * - tile, input registers (offset words, vector fields)
+     - 4 x 2.29
+   * - top, offset banks (1,024 capture registers: 9.55)
+     - 15.42
+   * - top, clock trunk, taps and trees
+     - 13.85
+   * - top, link FIFOs (2,560 storage registers on lclk: 7.02)
+     - 10.90
+   * - top, period prefetch
+     - 7.58
+   * - top, memory test
+     - 2.50
+
+The macros' figure counts every functional access twice. The memory test
+drove the BIST port's enables from the functional port's, and the kit's
+Liberty charges the internal power of ``A_BIST_CLK`` by ``A_BIST_MEN``,
+``A_BIST_WEN`` and ``A_BIST_REN`` as it charges ``A_CLK`` by the functional
+enables. Release 1.1, whose BIST port was tied off, gave 51.0 mW for the
+same macros, so the second count is about 43.9 mW. Registers draw 39% of
+the block (clock pin and data together, since the report gives one figure a
+cell), and most of the tile's registers load in every clock behind a hold
+multiplexer.
+
+Reductions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 30 34
+
+   * - measure
+     - expected saving
+     - effect
+     - status
+   * - The BIST port's enables follow the functional enables only while
+       ``A_BIST_EN`` is high (an AND gate on each of ``A_BIST_MEN``,
+       ``A_BIST_WEN`` and ``A_BIST_REN``). The functional port is unchanged.
+     - 43.9 mW on the workload
+     - 54 gates. The enables' paths gain one gate after the ``A_BIST_EN``
+       register, which is beside its macro. No change to scan or the
+       clock tree. During a session both ports are still enabled, so the
+       memory test's figure keeps both counts.
+     - done
+   * - One clock gate for each event queue's entry registers (type,
+       release clock and fine code of its 12 entries, 204 registers),
+       enabled by the tile's gate enable and an edge arriving in that
+       clock. The gate stands beside the tile's root gate on the free
+       clock. The entries keep their load conditions, so the gate changes
+       no value, and ``entry_valid`` and the output registers stay on the
+       root's clock.
+     - 6.91 mW of entry registers and about 2.4 mW of their tree a tile,
+       times the share of clocks without an arriving edge (at most half
+       the workload's clocks insert, so at least 4.6 mW a tile)
+     - Eight gates a tile (247 um2). The gates' enables come from the
+       launch pipeline's insertion flags, the adders' valid registers and
+       the root gate's enable. The tree builder balances the gated branches
+       against the root's. In test mode the gates are open, so scan shift
+       and capture are as before, and scan does not test the enables.
+     - done
+   * - One clock gate for each channel's two 16-bit counters, enabled by
+       the tile's gate enable and a pending event, a clear or the reset,
+       beside the root gate on the free clock
+     - 1.15 mW of counter registers and about 0.3 mW of their tree a tile,
+       in the clocks without an event (the workload has none)
+     - Eight gates a tile. The enables come from the event and clear
+       registers. The counters keep their reset, which acts without a
+       clock, and their gate is open in reset, as the root gate is. Test
+       mode opens the gates.
+     - done
+   * - A gate for each entry, or for each eight entry registers, below
+       the root gate
+     - about 2 mW a tile more than one gate a queue
+     - Layout trial: the gates add a stage to every branch that the tree
+       builder balances, so the output registers' clock came 0.23 to
+       0.44 ns later, beyond the edge outputs' 124 ps margin.
+     - not done
+   * - Clock gates on the top's register banks: the capture registers, the
+       FIFO storage, the period prefetch's vectors and the memory test's
+       registers outside a session
+     - about 13 mW at 70% of capture 9.55, FIFO storage 7.02 and memory
+       test 2.50
+     - The bench, which this release keeps as it is, binds a probe to
+       every instance of the kit's clock gate cell and takes its tile from
+       the instance path. A gate outside a tile would give that probe no
+       tile to check, which weakens the bench.
+     - not done
+   * - Gates on the tile's input registers (256 offset word registers
+       that load every clock) and on the prefetch queue's entries
+     - under 0.4 mW a tile each
+     - Held back: in the workload the offset words and the vectors
+       arrive in most clocks, so a gate would stay open.
+     - not done
+   * - No gate in the clock path of the tile's output registers
+     - none
+     - The edge-output rule had 124 ps left in release 1.2. The tree still
+       reaches the output registers later than in release 1.2, since it is
+       balanced against the side gates' branches (below).
+     - kept, with the delay below
+   * - Cells sized down on paths with slack after closure
+     - not estimated
+     - Held back: the top's worst paths have under 0.1 ns of slack.
+     - not done
+
+Measured
+~~~~~~~~
+
+Run ``power_2`` compares release 1.3's sign-off power with release 1.2's
+(typical corner, ``workload``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.2 (mW)
+     - release 1.3 (mW)
+   * - block, four tiles included (goal at most 200)
+     - 264.87
+     - 195.98
+   * - tile (goal at most 24.0)
+     - 28.46
+     - 22.10
+   * - 18 table macros
+     - 94.89
+     - 51.00
+   * - the top's own cells
+     - 56.13
+     - 56.58
+   * - memory test session, each tile with its clock stopped
+     - 395.15, the tiles at their workload figure
+     - 283.84, the tiles at 0.513
+
+The macros' figure is release 1.1's again (51.0 mW), so the BIST port's
+second count was 43.9 mW. In the tile the registers gave 4.9 mW and the
+clock tree 1.4 mW. A stopped tile draws 0.513 mW, 0.45 mW of it in the free
+clock's buffers and the side gates' clock pins, which run in every clock.
+The top's own cells rose by 0.44 mW with the layout.
+
+The gates beside the root add branches that the tree builder balances
+against the root's. Given a skew limit, the builder spent it on skew on
+purpose for setup paths, with up to 1,394 tree cells of fanout 1 to 3
+against about 640, and a tree of buffers came 0.07 to 0.3 ns later at the
+output registers. The tile's tree is therefore built balanced, with no skew
+on purpose, of inverters and the strongest buffer, with the side gates
+behind a buffer of their own. Its registers' mean clock arrival comes about
+35 ps later than in release 1.2, and the latest edge pin of the block moves
+from 3.646 to 3.761 ns at slow, within the 3.77 ns rule (run
+``power_layout_1``).
+
+The tile's north-edge pins keep the places of release 1.2's tile, since
+the placer of the pins moves them whenever the netlist changes, and the
+top's strip, channels and straps were laid out against those places
+(``flow/tg_tile/north_pins.tsv``).
+
 Floorplan
 ---------
 
@@ -1221,10 +1415,11 @@ signals cross a tile.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's RTL is frozen at commit 5464037, and the outline rests on
-it. A later RTL change needs a reason from a report, a review or a failing
-test. The tile's RTL, netlist and layout are release 1.1's, frozen at
-commit 4b5f0b5, and ``make check-tile-frozen`` holds them to release 1.1's
+Release 1.3's RTL is frozen at commit 9fd3a65, and the outline rests
+on it. A later RTL change needs a reason from a report, a review or a
+failing test. The outline is release 1.2's: release 1.3's routed cells
+stay within a point of the bands below (Power). Release 1.2's RTL was
+frozen at commit 5464037, with the tile of release 1.1 held to its
 checksums. Release 1.0's RTL was frozen at commit d6e633f with a tile of
 632.16 x 1304.10 um and a die of 2663.52 x 2358.72 um. The outline follows
 the measured cell areas of the routed levels:
@@ -1285,9 +1480,10 @@ Clock distribution
 tile 0 to the strip and then east along the strip. It has taps to each
 tile's clock pin at the middle of the tile's north edge and taps up each
 offset channel and the period channel for the capture registers and the
-macro clock pins. The tile's clock gate stands at the root of the tile's own
-tree (Clock gating above), so the trunk and its taps are never gated and
-the gate's delay counts in the tile's insertion delay.
+macro clock pins. The tile's root clock gate stands at the root of the
+tile's own tree, and its side gates beside it (Clock gating above), so the
+trunk and its taps are never gated and the gates' delay counts in the
+tile's insertion delay.
 
 The vernier macros are clocked straight from the reference receiver that
 also drives ``tclk``, so they sample the edge outputs on the source clock
@@ -1742,8 +1938,9 @@ Its runs are:
        on their kept periods. Masks without the group's own bit set
        ``bad_opcode``
 
-A second build of the same bench, the probe bench, binds probes to the
-tiles' clock gates and to the pins of every macro, which lie inside the
+A second build of the same bench, the probe bench, binds probes to every
+clock gate of the tiles (the root gate and its side gates, whose edges
+count together for their tile) and to the pins of every macro, which lie inside the
 design, and plants faults in the kit's functional model of the macros. It
 counts for coverage and mutants only. Its probes bind only to the kit's
 cells, the macros and the tile, so it also runs on the flattened netlists
