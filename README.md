@@ -67,10 +67,10 @@ release 1.2's rest on `top_memtest_1` and `release_1_2`.
 | 1.0.1 | 3261453 | supply straps out to the top's edges, the scan capture mode, the tile's views in the hand-off set (`release_1_0_1`) |
 | 1.1 | 49aa7da | the tile at 0.72 mm2 and the die at 5.74 mm2, with the same function and targets (`release_1_1`) |
 | 1.2 | bbd0b10 | the memory test of the 18 table macros, started through the link and read through the status port; the die at 5.83 mm2 (`release_1_2`) |
-| 1.3 | the commit that run `release_1_3` names | the workload power from 264.9 to 196.0 mW, with the same function, ports, outline and targets (`release_1_3`) |
+| 1.3 | 4c0309c | the workload power from 264.9 to 196.0 mW, with the same function, ports, outline and targets (`release_1_3`) |
 
 Each release is rebuilt from its own commit: check it out in a fresh clone
-and run `make release` (about 60 minutes on this machine), which builds
+and run `make release` (74 minutes for release 1.3 on this machine, beside a CI run), which builds
 both levels from the RTL with an empty build folder, runs the sign-off
 command under its release bars and every own check, and writes the
 hand-off set with its MANIFEST in `build/handoff`; `sha256sum -c MANIFEST`
@@ -107,7 +107,15 @@ Release 1.3 changes, against release 1.2:
 
 ## Status
 
-Release 1.3 is cut by `make release` on a clean clone, and run `release_1_3` records its commit and figures. Nothing stands open in [tb/pending](tb/pending), whose one row the sign-off command's release bars do not allow. The project's own checks cover flat timing across both levels,
+Release 1.3 is signed off: `make release` on a clean clone of 4c0309c gave
+SIGNOFF PASS on the tile and on the top under the release bars, with the
+power goals (tile 22.10 mW against at most 24.0, block 195.98 mW against
+at most 200) and the die-area goal, passed the memory test's power and IR
+drop on the tile's and the top's second configurations and every own
+check, and rebuilt release 1.0 from its commit (`release_1_3`). The list of
+open items is [tb/pending](tb/pending), whose one row lets any item stand
+open while this release's work runs; the release bars allow none, and
+none was open. The project's own checks cover flat timing across both levels,
 the clock, edge-output, hold-buffer, utilization and channel targets, the
 timing views against the layout, the supply straps' access on the
 abstract, the four-state reset simulation, the scan shift simulation
