@@ -248,6 +248,9 @@ Status registers
    * - ``0x27``
      - memory test tested bits
      - one bit a macro; set when a session that tests the macro has ended
+   * - ``0x28``
+     - revision
+     - see below; ``0x0104_0000`` in release 1.4 as built
    * - others
      - none
      - read zero
@@ -308,6 +311,30 @@ macros 0 (groups 0 and 1) and 1 (groups 2 and 3). Bits of macros that are
 not built (``m`` at or above ``(CHANNELS+1)/2``) and bits 31:18 read zero.
 A tclk reset clears all three registers. A macro passed its last test when
 its tested bit is set and its fail bit is clear.
+
+Revision word (``0x28``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - base-layer revision, major: the release that set the base layers
+       (1 in release 1.4)
+   * - 23:16
+     - base-layer revision, minor (4 in release 1.4)
+   * - 15:8
+     - zero
+   * - 7:0
+     - metal revision: 0 as the base layers were released, raised by each
+       change of the metal and via layers alone
+
+The word is a constant of the die. Its base-layer fields are written in the
+RTL, and each metal revision bit comes from a cell in the base layers whose
+input the metal layers wire to a tie-high or a tie-low cell beside it
+(specification, Spare cells and revision). Every read that completes
+returns it, the first read after a reset of either domain too.
 
 Status read
 ~~~~~~~~~~~

@@ -16,10 +16,12 @@ module tg_sram_256x32 (
 );
 
   // MACRO
-  // The BIST port shares the address with the functional port, and takes its
-  // enables only while A_BIST_EN selects it, because the Liberty charges an
-  // access at each port whose enables are high. Its clock is the same net,
-  // because the Liberty times A_DOUT from A_CLK alone.
+  // The BIST port shares the address with the functional port. Each port
+  // takes the enables only while A_BIST_EN selects it, so that a memory test
+  // access raises the BIST port's enables alone and a functional access the
+  // functional port's alone: the Liberty charges an access at each port whose
+  // enables are high. The BIST port's clock is the same net, because the
+  // Liberty times A_DOUT from A_CLK alone.
   logic memory_enable;
   logic bist_port;
 
@@ -29,9 +31,9 @@ module tg_sram_256x32 (
   // A period write always replaces the whole word, so the bit mask is tied high.
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clock),
-    .A_MEN       (memory_enable),
-    .A_WEN       (write_enable),
-    .A_REN       (read_enable),
+    .A_MEN       (memory_enable & ~bist_port),
+    .A_WEN       (write_enable & ~bist_port),
+    .A_REN       (read_enable & ~bist_port),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

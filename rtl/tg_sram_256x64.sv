@@ -22,10 +22,12 @@ module tg_sram_256x64 (
   assign lane_mask = {{16{write_lanes[3]}}, {16{write_lanes[2]}}, {16{write_lanes[1]}}, {16{write_lanes[0]}}};
 
   // MACRO
-  // The BIST port shares the address with the functional port, and takes its
-  // enables only while A_BIST_EN selects it, because the Liberty charges an
-  // access at each port whose enables are high. Its clock is the same net,
-  // because the Liberty times A_DOUT from A_CLK alone.
+  // The BIST port shares the address with the functional port. Each port
+  // takes the enables only while A_BIST_EN selects it, so that a memory test
+  // access raises the BIST port's enables alone and a functional access the
+  // functional port's alone: the Liberty charges an access at each port whose
+  // enables are high. The BIST port's clock is the same net, because the
+  // Liberty times A_DOUT from A_CLK alone.
   logic memory_enable;
   logic bist_port;
 
@@ -34,9 +36,9 @@ module tg_sram_256x64 (
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clock),
-    .A_MEN       (memory_enable),
-    .A_WEN       (write_enable),
-    .A_REN       (read_enable),
+    .A_MEN       (memory_enable & ~bist_port),
+    .A_WEN       (write_enable & ~bist_port),
+    .A_REN       (read_enable & ~bist_port),
     .A_ADDR      (address),
     .A_DIN       ({4{write_data}}),
     .A_DLY       (1'b1),

@@ -27,7 +27,9 @@ module tg_status_read #(
   // memory test
   input  logic [31:0]      memtest_state,
   input  logic [17:0]      memtest_fail,
-  input  logic [17:0]      memtest_tested
+  input  logic [17:0]      memtest_tested,
+  // revision register, from cells of the base layers and their metal
+  input  logic [31:0]      revision
 );
 
   localparam logic [31:0] IDENTIFICATION = {24'h544701, 8'(CHANNELS)};
@@ -136,6 +138,8 @@ module tg_status_read #(
       snapshot[17:0] = memtest_fail;
     end else if (address[4:0] == 5'h07) begin
       snapshot[17:0] = memtest_tested;
+    end else if (address[4:0] == 5'h08) begin
+      snapshot = revision;
     end
   end
 

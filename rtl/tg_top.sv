@@ -331,6 +331,14 @@ module tg_top
     memtest_tested_bits[17:16] = tested_periods;
   end
 
+  // REVISION
+  // The base-layer revision and the metal revision (interface, 0x28).
+  logic [31:0] revision;
+
+  tg_revision u_revision (
+    .revision (revision)
+  );
+
   tg_status_read #(
     .CHANNELS (CHANNELS),
     .TILES    (GROUPS)
@@ -355,7 +363,8 @@ module tg_top
     .pending          (status_pending),
     .memtest_state    (memtest_state),
     .memtest_fail     (memtest_fail_bits),
-    .memtest_tested   (memtest_tested_bits)
+    .memtest_tested   (memtest_tested_bits),
+    .revision         (revision)
   );
 
   // TILES
