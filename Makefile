@@ -18,7 +18,7 @@ KIT      := $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/setRC.tcl
 # The constraints source sign-off's helper for port budgets.
 SDC_HELPER := /opt/signoff/sdc.tcl
 # The ECO's procedures enter only the ECO stages' stamps.
-FLOW_LIB := $(sort $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl)))
+FLOW_LIB := $(sort $(filter-out flow/lib/eco.tcl flow/lib/metal_eco.tcl,$(wildcard flow/lib/*.tcl)))
 
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hashes of all it reads, the tool
@@ -72,6 +72,9 @@ $(TILE)/3_1_global_place.stamp: $(TILE)/2_scan.odb $(TILE_SETUP) flow/tg_tile/gl
 $(TILE)/3_2_place.stamp: $(TILE)/3_1_global_place.odb $(TILE_SETUP) flow/tg_tile/place.tcl FORCE
 	$(stamp)
 
+$(TILE)/3_3_spares.stamp: $(TILE)/3_2_place.odb $(TILE_SETUP) flow/lib/spare_sites.py flow/tg_tile/spares.tcl FORCE
+	$(stamp)
+
 # One layout stage: STAGE.odb, STAGE.def and any further results from
 # flow/tg_tile/SCRIPT.tcl.
 define tile_stage
@@ -83,6 +86,7 @@ $(eval $(call tile_stage,1_floorplan,floorplan))
 $(eval $(call tile_stage,2_scan,scan))
 $(eval $(call tile_stage,3_1_global_place,global_place,$(TILE)/reports/3_1_scan_chains.tsv))
 $(eval $(call tile_stage,3_2_place,place,$(TILE_LEF)))
+$(eval $(call tile_stage,3_3_spares,spares,$(TILE)/reports/3_3_spares.txt))
 
 # Pictures of the tile's stages, drawn by OpenROAD's viewer from the DEF.
 $(TILE)/reports/%.png: $(TILE)/%.def flow/lib/image.tcl
@@ -93,7 +97,7 @@ $(TILE)/reports/%.png: $(TILE)/%.def flow/lib/image.tcl
 .PHONY: tile-synth tile-floorplan tile-place tile-lef tile-check tile-early tile-images
 tile-synth: $(TILE)/synth/tg_tile.v
 tile-floorplan: $(TILE)/1_floorplan.odb
-tile-place: $(TILE)/3_2_place.def $(TILE_LEF)
+tile-place: $(TILE)/3_2_place.def $(TILE)/3_3_spares.def $(TILE_LEF)
 tile-lef: $(TILE_LEF)
 tile-images: $(TILE)/reports/1_floorplan.png $(TILE)/reports/3_2_place.png
 
@@ -101,8 +105,8 @@ tile-images: $(TILE)/reports/1_floorplan.png $(TILE)/reports/3_2_place.png
 tile-check: $(TILE)/3_2_place.odb
 	$(TILE_ENV) CHECK_STAGE=3_2_place $(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(TILE)/logs/check.log
 
-tile-early: $(TILE)/3_2_place.def
-	signoff run signoff/tg_tile.toml --early $(TILE)/3_2_place.def
+tile-early: $(TILE)/3_3_spares.def
+	signoff run signoff/tg_tile.toml --early $(TILE)/3_3_spares.def
 
 # TOP
 -include flow/tg_top/top.mk

@@ -65,8 +65,10 @@ if {[llength $middles] < 2} {
 # EDGE OUTPUTS
 # The latest arrival at each edge pin counts from the tclk edge at the
 # port, through the tree and the output register, because the vernier
-# samples on the source clock.
-set edge_max 3.77
+# samples on the source clock. Beside the specification's rule, release
+# 1.4 holds the latest pin to release 1.2's figure as its goal.
+set edge_max  3.77
+set edge_goal 3.65
 set edge_report [open $flat_dir/edge_outputs_$corner.txt w]
 set edge_ports [get_ports {edge_valid[*] edge_fine[*]}]
 set worst -1e9
@@ -94,6 +96,8 @@ close $edge_report
 verdict edge_outputs_$corner [expr {[llength $edge_ports] == 1408 && $untimed == 0 && $over == 0}] \
     [format "worst %.3f ns at %s, %d of %d pins over %.2f ns, %d untimed" \
         $worst $worst_port $over [llength $edge_ports] $edge_max $untimed]
+verdict edge_outputs_goal_$corner [expr {[llength $edge_ports] == 1408 && $untimed == 0 && $worst <= $edge_goal}] \
+    [format "worst %.3f ns at %s, goal at most %.2f ns" $worst $worst_port $edge_goal]
 
 puts "flat targets $corner: $failures failed"
 exit [expr {$failures > 0}]

@@ -28,7 +28,7 @@ step() {
 # A sign-off run exits non-zero on FAIL or ERROR; OPEN and PARTIAL exit 0.
 
 # An own check passes, or is open when every item that it fails stands in
-# tb/pending as PREFIX/ITEM. A failure that names no item is a failure.
+# signoff/pending as PREFIX/ITEM. A failure that names no item is a failure.
 own_check() {
     local prefix=$1
     shift
@@ -46,10 +46,10 @@ own_check() {
     fi
     local item open=1
     for item in $items; do
-        if grep -qE "^$prefix/$item[[:space:]]" tb/pending 2>/dev/null; then
-            echo "open: $prefix/$item is listed in tb/pending"
+        if grep -qE "^$prefix/$item[[:space:]]" signoff/pending 2>/dev/null; then
+            echo "open: $prefix/$item is listed in signoff/pending"
         else
-            echo "not listed in tb/pending: $prefix/$item"
+            echo "not listed in signoff/pending: $prefix/$item"
             open=0
         fi
     done
@@ -125,18 +125,19 @@ step link_reset_case   make check-link-reset-rule-case
 step bist_pin_case     make check-bist-pin-rule-case
 step pop_rule_case     make check-pop-rule-case
 step compare_rule_case make check-compare-rule-case
+step port_select_case  make check-port-select-rule-case
 
 # TILE, FROM SYNTHESIS TO GDS AND VIEWS
 step tile_final        make tile-final tile-views tile-image
 step tile_check        own_check floorplan/tg_tile make tile-check
-step tile_early        signoff run signoff/tg_tile.toml --early build/tg_tile/3_2_place.def --out build/ci/so_tile_early -j "$JOBS"
+step tile_early        signoff run signoff/tg_tile.toml --early build/tg_tile/3_3_spares.def --out build/ci/so_tile_early -j "$JOBS"
 step tile_scan         make check-scan-tile
 step tile_equiv        make check-equiv-tile
 
 # TOP, FROM SYNTHESIS TO GDS
 step top_place         make top-place
 step top_check         own_check floorplan/tg_top make top-check
-step top_early         signoff run signoff/tg_top.toml --early build/tg_top/3_2_place.def --out build/ci/so_top_early -j "$JOBS"
+step top_early         signoff run signoff/tg_top.toml --early build/tg_top/3_3_spares.def --out build/ci/so_top_early -j "$JOBS"
 step top_scan          make check-scan-top
 step top_scan_case     make check-cases-top
 step top_final         make top-final top-final-image

@@ -75,12 +75,13 @@ proc eco_worst {corners side} {
 }
 
 # What sign-off would fail, from the figures above: setup, hold, limits or
-# none of them.
-proc eco_misses {slacks limits} {
+# none of them. A level may give floors of setup and hold slack above zero
+# that count as misses too.
+proc eco_misses {slacks limits {floors {0 0}}} {
     set misses {}
     foreach kind {setup hold} index {0 1} {
         foreach slack [dict values $slacks] {
-            if {[lindex $slack $index] < 0 && $kind ni $misses} {
+            if {[lindex $slack $index] < [lindex $floors $index] && $kind ni $misses} {
                 lappend misses $kind
             }
         }

@@ -168,6 +168,41 @@ proc count_markers {file} {
     return $count
 }
 
+# Edges of a global route's congestion report whose usage passes the
+# layer's tracks. The report also lists edges that pass only the capacity
+# that the layer adjustments leave, which is a reserve for later routing,
+# not an overflow. A marker without both figures stops the run.
+proc count_overflow_edges {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set count 0
+    set markers [regexp -all {violation type} $text]
+    set figures [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
+    if {[llength $figures] != 3 * $markers} {
+        error "$file: [expr {[llength $figures] / 3}] capacity and usage figures for $markers markers"
+    }
+    foreach {- capacity usage} $figures {
+        if {$usage > $capacity} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The router keeps its congestion markers in the block and writes them
+# again into the report of a later route that finds no congestion, so a
+# new route starts without them.
+proc clear_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
 # FINAL RESULTS
 # Plain fill cells only, because the kit's decap cells break rule M1.b.
 proc fill_and_save_final {final_dir} {
@@ -248,3 +283,34 @@ proc keep_port_buffers {static_ports} {
     return [llength $port_buffers]
 }
 
+
+# EDGE OUTPUT DRIVERS
+# Each edge port's buffer becomes buffer_master, and where register_master
+# is given, the register that feeds the buffer becomes that. Returns the
+# number of ports.
+proc size_edge_drivers {buffer_master {register_master ""}} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match edge_* [$bterm getName]]} continue
+        set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+        if {[llength [[$bterm getNet] getITerms]] != 1 || ![regexp $::kit_buffer_pattern [[$buffer getMaster] getName]]} {
+            error "[$bterm getName] has no buffer of its own"
+        }
+        set kept [$buffer isDoNotTouch]
+        $buffer setDoNotTouch 0
+        $buffer swapMaster [$db findMaster $buffer_master]
+        $buffer setDoNotTouch $kept
+        if {$register_master ne ""} {
+            set input [$buffer findITerm A]
+            set register [[[$input getNet] getFirstOutput] getInst]
+            if {![string match sg13g2_sdfrbpq* [[$register getMaster] getName]]} {
+                error "[$bterm getName] is not fed by a register through its buffer"
+            }
+            $register swapMaster [$db findMaster $register_master]
+        }
+        incr count
+    }
+    return $count
+}

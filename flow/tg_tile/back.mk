@@ -13,7 +13,7 @@ TILE_VIEWS := $(TILE)/views
 # Detailed routing runs on eight threads.
 ROUTE_CORES ?= 8
 
-$(TILE)/4_1_cts.stamp: $(TILE)/3_2_place.odb $(TILE_BACK) flow/tg_tile/cts.tcl FORCE
+$(TILE)/4_1_cts.stamp: $(TILE)/3_3_spares.odb $(TILE_BACK) flow/tg_tile/cts.tcl FORCE
 	$(stamp)
 
 $(TILE)/5_1_global_route.stamp: $(TILE)/4_1_cts.odb $(TILE_BACK) flow/tg_tile/route.tcl FORCE
@@ -28,7 +28,7 @@ $(TILE)/5_3_eco.stamp: $(TILE)/5_2_detailed_route.odb $(TILE)/5_2_detailed_route
                        constraints/tg_tile.shift.sdc flow/lib/eco.tcl flow/tg_tile/eco.tcl FORCE
 	$(stamp)
 
-$(TILE)/6_final.stamp: $(TILE)/5_3_eco.odb $(TILE_BACK) $(RC_RULES) flow/tg_tile/finish.tcl FORCE
+$(TILE)/6_final.stamp: $(TILE)/5_3_eco.odb $(TILE)/reports/3_3_spares.txt $(TILE_BACK) $(RC_RULES) flow/tg_tile/finish.tcl FORCE
 	$(stamp)
 
 # One stage of the back end: STAGE.odb, STAGE.def and any further results

@@ -1,9 +1,14 @@
 source flow/lib/setup.tcl
+source flow/lib/spares.tcl
 
 read_kit {slow fast}
 open_stage 5_3_eco
 set ::clock_tree_built 1
 read_constraints
+
+# SPARE CELLS
+# Every spare cell of the spare stage is still there, unchanged and tied.
+puts "spare cells kept: [check_spares $report_dir/3_3_spares.txt]"
 
 # FINAL DATABASE AND PARASITICS
 set final_dir $build_dir/final

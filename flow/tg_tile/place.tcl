@@ -13,6 +13,21 @@ buffer_ports
 
 # Every port that switches keeps a buffer of its own.
 puts "port buffers: [keep_port_buffers {tclk test_mode}]"
+
+# The edge outputs' delay from the tclk port binds at the top. Each edge
+# register stands among the queue logic that feeds it, up to 0.5 mm from
+# its pin, and its port buffer at the pin left that wire to the register
+# (0.09 pF, 0.6 ns from clock to output). The buffer, of the stronger size,
+# moves beside its register and drives the wire instead.
+puts "edge output drivers: [size_edge_drivers sg13g2_buf_2]"
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {![string match edge_* [$bterm getName]]} continue
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set register [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    set box [$register getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+}
 repair_design
 
 # LEGAL PLACEMENT

@@ -20,26 +20,48 @@ if {$route_stage eq "5_1_global_route"} {
     set_global_routing_layer_adjustment Metal3 0.2
     set_global_routing_layer_adjustment Metal4 0.15
     set congestion_report $report_dir/5_1_congestion.rpt
-    file delete -force $congestion_report
+    file delete -force $congestion_report $report_dir/5_1_congestion_reserve.rpt
     global_route -congestion_report_file $congestion_report -verbose
 
-    # Timing on the global routes, with the new cells routed in place.
+    # Timing on the global routes, with the new cells routed in place. The
+    # repair keeps the tile inside its utilization band: left free, it
+    # resized up on the global routes' estimates what the tree's repair had
+    # taken back, and the routed tile came 0.1 to 0.2 points over the band
+    # with 0.23 to 0.29 ns of setup slack (run spares_layout_1).
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_design
-    repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -max_utilization $repair_utilization_max
+    repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {$repair_utilization_max + 0.1}]
     detailed_placement
     file delete -force $congestion_report
     global_route -end_incremental
 
     # The incremental route around the repaired nets can leave a few edges
     # over the queues one track over capacity, which a full route clears.
-    if {[count_markers $congestion_report] > 0} {
-        puts "incremental route: [count_markers $congestion_report] edges over capacity, routed again in full"
+    if {[count_overflow_edges $congestion_report] > 0} {
+        puts "incremental route: [count_overflow_edges $congestion_report] edges over capacity, routed again in full"
         file delete -force $congestion_report
+        clear_route_markers
         global_route -congestion_report_file $congestion_report -verbose
     }
+
+    # The vertical layers' reserve is there for the repair's incremental
+    # route. Where the full route still leaves an edge over, that route
+    # takes half of the reserve back.
+    if {[count_overflow_edges $congestion_report] > 0} {
+        puts "full route: [count_overflow_edges $congestion_report] edges over capacity, routed again with half the vertical reserve"
+        set_global_routing_layer_adjustment Metal2 0.175
+        set_global_routing_layer_adjustment Metal4 0.075
+        set congestion_report $report_dir/5_1_congestion_reserve.rpt
+        file delete -force $congestion_report
+        clear_route_markers
+        global_route -congestion_report_file $congestion_report -verbose
+    }
+
+    # The count is taken here, since the diodes' incremental route below
+    # rewrites the report from the router's earlier state.
+    set overflow_edges [count_overflow_edges $congestion_report]
 
     # Diodes now, so that the detailed route sees them.
     estimate_parasitics -global_routing
@@ -53,7 +75,6 @@ if {$route_stage eq "5_1_global_route"} {
     # Detailed routing starts only from a global route without overflow and
     # with setup nearly met. The router ends with overflow left rather than
     # stop, so the overflowing edges are counted in its congestion report.
-    set overflow_edges [count_markers $congestion_report]
     puts "global route: $overflow_edges edges over capacity"
     if {$overflow_edges > 0} {
         error "global route overflows on $overflow_edges edges, see $congestion_report"

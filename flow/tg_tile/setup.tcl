@@ -17,6 +17,7 @@ set tile_height     1137.78
 set core_margin_x   0.48
 set core_margin_y   3.78
 set utilization_max 68.0          ;# percent of the core, routed
+set repair_utilization_max 68.8   ;# for the repair on the global routes, under the band's 69
 
 # LAYERS
 set signal_layers   Metal2-Metal4 ;# Metal1 carries pin access only
@@ -62,6 +63,12 @@ set place_density   0.72
 # TIMING REPAIR
 # The hold margin covers the step from estimated to extracted wires.
 set hold_margin       0.03
+
+# SPARE CELLS
+# Every logic cell has a cluster of spare cells within this many microns.
+# Three by five rectangles of 210 x 225 um cover the tile's logic with a
+# half-diagonal of 154 um, where 150 um would take three by six.
+set spare_radius      155.0
 # Detailed routing starts only from at least this setup slack at global
 # route.
 set route_slack_floor -0.05

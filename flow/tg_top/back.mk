@@ -14,7 +14,7 @@ TOP_TILE_GDS := $(TILE_FINAL)/tg_tile.gds
 # Detailed routing runs on eight threads, every other step on NUM_CORES.
 TOP_ROUTE_CORES := 8
 
-$(TOP)/4_1_cts.stamp: $(TOP)/3_2_place.odb $(TOP_BACK) flow/tg_top/cts.tcl FORCE
+$(TOP)/4_1_cts.stamp: $(TOP)/3_3_spares.odb $(TOP_BACK) flow/tg_top/cts.tcl FORCE
 	$(stamp)
 
 $(TOP)/5_1_global_route.stamp: $(TOP)/4_1_cts.odb $(TOP_BACK) flow/tg_top/route.tcl FORCE
@@ -29,7 +29,7 @@ $(TOP)/5_3_eco.stamp: $(TOP)/5_2_detailed_route.odb $(TOP)/5_2_detailed_route.de
                       $(SDC_HELPER) constraints/tg_top.shift.sdc flow/lib/eco.tcl flow/tg_top/eco.tcl FORCE
 	$(stamp)
 
-$(TOP)/6_final.stamp: $(TOP)/5_3_eco.odb $(TOP_BACK) $(RC_RULES) flow/tg_top/finish.tcl FORCE
+$(TOP)/6_final.stamp: $(TOP)/5_3_eco.odb $(TOP)/reports/3_3_spares.txt $(TOP_BACK) $(RC_RULES) flow/tg_top/finish.tcl FORCE
 	$(stamp)
 
 # One stage of the back end: STAGE.odb, STAGE.def and any further results

@@ -1,7 +1,8 @@
 source flow/lib/setup.tcl
+source flow/lib/spares.tcl
 
 read_corners {slow fast}
-open_stage 3_2_place
+open_stage 3_3_spares
 read_constraints
 read_kit_wires
 estimate_parasitics -placement
@@ -378,6 +379,10 @@ puts "delay cells on the macros' write nets: [delay_macro_inputs $sram_hold_marg
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+
+# SPARE FLOPS
+# Each spare flop's clock joins the nearest leaf of the built tree.
+puts "spare flops clocked: [clock_spare_flops]"
 
 detailed_placement
 check_placement -verbose

@@ -47,7 +47,18 @@ set limits_after $limits_before
 # table macros is mended on the compact write nets first, as in routing.
 set eco_setup_margin 0.02
 set eco_hold_margin  -0.001
-set misses [eco_misses $slacks_before $limits_before]
+
+# The top keeps release 1.3's margins (flat setup 0.096 ns, hold 0.025 ns
+# with the tiles): setup under 0.1 ns or hold under 0.02 ns counts as a
+# miss here, and the repair then aims past that.
+set eco_floors {0.1 0.02}
+if {[eco_worst $corners max] < [lindex $eco_floors 0]} {
+    set eco_setup_margin 0.12
+}
+if {[eco_worst $corners min] < [lindex $eco_floors 1]} {
+    set eco_hold_margin 0.025
+}
+set misses [eco_misses $slacks_before $limits_before $eco_floors]
 puts "misses: [list_misses $misses]"
 
 set changes [dict create added {} removed {} resized {} moved {} nets {}]

@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+source flow/lib/spares.tcl
 
 read_corners {slow fast}
 open_stage 5_3_eco
@@ -8,6 +9,11 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_constraints
+
+# SPARE CELLS
+# Every spare cell of the spare stage is still there, unchanged and tied.
+puts "spare cells kept: [check_spares $report_dir/3_3_spares.txt]"
+puts "metal revision as wired: [check_revision_bits]"
 
 # FINAL DATABASE AND PARASITICS
 set final_dir $build_dir/final

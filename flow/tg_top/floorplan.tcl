@@ -7,6 +7,27 @@ read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# METAL REVISION BITS
+# The buffer and the two tie cells of each metal revision bit, and the tie
+# nets, stay as synthesis wrote them, so that no repair removes the buffer
+# or folds the bit, and a change of metal alone can rewire it.
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {![string match u_revision.* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    if {[regexp $kit_tie_pattern [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+    incr revision_cells
+}
+if {$revision_cells != 24} {
+    error "expected 24 cells of the metal revision bits, found $revision_cells"
+}
+
 # MACROS BY MASTER
 set offset_master [$db findMaster $offset_macro]
 set period_master [$db findMaster $period_macro]

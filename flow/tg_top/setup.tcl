@@ -38,7 +38,7 @@ proc read_corners {corners} {
 # OUTLINE
 # The die is as wide as the macro row and as tall as the tiles, the strip
 # for the top's own logic and the macro row.
-set strip_height    228.0         ;# between the tiles and the offset macros
+set strip_height    235.56        ;# between the tiles and the offset macros
 set end_gap         40.0          ;# west and east of the macro row
 set offset_channel  60.0          ;# between the macros of a facing pair
 set period_channel  70.0          ;# east of the stacked period macros
@@ -79,6 +79,11 @@ set tie_group       8             ;# table macro pins on one tie cell, the kit's
 # CLOCK TREE AND TIMING REPAIR
 set clock_cluster_size 8          ;# the kit's fanout limit holds on clock nets too
 set hold_margin        0.05       ;# the step from estimated to extracted wires
+
+# SPARE CELLS
+# Every logic cell has a cluster of spare cells within this many microns.
+set spare_radius       150.0
+
 set sram_hold_margin   0.1        ;# the SRAMs' hold rises steeply with slew
 set route_hold_margin  0.0        ;# on global routes, where repair pads ends near any margin
 set route_slack_floor  -0.05

@@ -42,8 +42,11 @@ $(TOP)/3_1_global_place.stamp: $(TOP)/2_scan.odb $(TOP_SETUP) $(TOP_TILE_CHAINS)
 $(TOP)/3_2_place.stamp: $(TOP)/3_1_global_place.odb $(TOP_SETUP) flow/tg_top/place.tcl FORCE
 	$(stamp)
 
+$(TOP)/3_3_spares.stamp: $(TOP)/3_2_place.odb $(TOP_SETUP) flow/lib/spare_sites.py flow/tg_top/spares.tcl FORCE
+	$(stamp)
+
 define top_stage
-$(TOP)/$(1).odb $(TOP)/$(1).def &: $(TOP)/$(1).stamp
+$(TOP)/$(1).odb $(TOP)/$(1).def $(3) &: $(TOP)/$(1).stamp
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) $(LAYOUT) flow/tg_top/$(2).tcl 2>&1 | tee $(TOP)/logs/$(1).log
 endef
@@ -51,6 +54,7 @@ $(eval $(call top_stage,1_floorplan,floorplan))
 $(eval $(call top_stage,2_scan,scan))
 $(eval $(call top_stage,3_1_global_place,global_place))
 $(eval $(call top_stage,3_2_place,place))
+$(eval $(call top_stage,3_3_spares,spares,$(TOP)/reports/3_3_spares.txt))
 
 # A picture of a stage's DEF, drawn by OpenROAD's viewer.
 $(TOP)/reports/%.png: $(TOP)/%.def flow/tg_top/image.tcl
@@ -62,11 +66,11 @@ $(TOP)/reports/%.png: $(TOP)/%.def flow/tg_top/image.tcl
 .PHONY: top-synth top-floorplan top-place top-image top-early
 top-synth: $(TOP)/synth/tg_top.v
 top-floorplan: $(TOP)/1_floorplan.def $(TOP)/reports/1_floorplan.png
-top-place: $(TOP)/3_2_place.def $(TOP)/reports/3_2_place.png
+top-place: $(TOP)/3_2_place.def $(TOP)/3_3_spares.def $(TOP)/reports/3_2_place.png
 top-image: $(TOP)/reports/3_2_place.png
 
-top-early: $(TOP)/3_2_place.def
-	signoff run signoff/tg_top.toml --early $(TOP)/3_2_place.def
+top-early: $(TOP)/3_3_spares.def
+	signoff run signoff/tg_top.toml --early $(TOP)/3_3_spares.def
 
 help: top-help
 .PHONY: top-help
