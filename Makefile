@@ -128,6 +128,7 @@ include tests/lockstep_top.mk
 include flow/targets.mk
 include flow/handoff.mk
 include flow/models.mk
+include flow/rehearsal.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

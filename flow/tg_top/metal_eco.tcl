@@ -1,0 +1,93 @@
+source flow/lib/setup.tcl
+source $flow_lib/eco.tcl
+source $flow_lib/metal_eco.tcl
+set start [clock seconds]
+
+# START
+# The routed and filled database of a finished build, with its parasitics,
+# and the tiles' views that it was built with.
+set start_dir $::env(METAL_ECO_START)
+set corners {slow fast}
+read_corners $corners
+read_db $start_dir/6_final.odb
+foreach corner $corners {
+    read_spef -corner $corner $start_dir/final/${design}_$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints
+set slacks_before [corner_slacks $corners]
+set block [ord::get_db_block]
+
+# EDGE OUTPUTS
+# The wires from the tiles' edge pins to the port buffers carry the edge
+# rule and stay as routed. The router must not move them to make way.
+set edge_nets {}
+foreach bterm [$block getBTerms] {
+    if {![string match edge_* [$bterm getName]]} continue
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend edge_nets [[$iterm getNet] getName]
+        }
+    }
+}
+if {[llength $edge_nets] != 1408} {
+    error "expected 1408 edge output nets before the port buffers, found [llength $edge_nets]"
+}
+
+set change_file $::env(METAL_ECO_CHANGES)
+set changes [read_change_list $change_file]
+set pair_before [check_pair_slack $changes $pair_setup_floor]
+
+# CHANGES
+set before [layout_snapshot]
+global_route -start_incremental
+set done [apply_changes $changes]
+set touched [metal_only_nets $before [layout_snapshot]]
+foreach name $touched {
+    if {$name in $edge_nets} {
+        error "the change touches the edge output net $name"
+    }
+}
+puts "nets to route again: [llength $touched]"
+
+# ROUTING
+# Fill stays in place, since it is part of the base layers. Its only
+# shapes are the Metal1 rails, so the router passes over it.
+set layers_before [nets_layers $touched]
+remove_wires $touched
+global_route -end_incremental
+set drc_report $report_dir/metal_eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
+set violations [count_markers $drc_report]
+set antennas [check_antennas -report_file $report_dir/metal_eco_antennas.txt]
+
+set after [layout_snapshot]
+metal_only_nets $before $after
+set moved [lmap name [moved_wires $before $after $edge_nets] {
+    if {$name in $touched} continue
+    set name
+}]
+
+# RESULTS
+save_stage 6_final
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_def $final_dir/$design.def
+write_verilog $final_dir/$design.v
+write_verilog -include_pwr_gnd $final_dir/${design}_power.v
+extract_corners $final_dir $corners
+read_constraints
+set slacks_after [corner_slacks $corners]
+set pair_slacks [pair_slacks_after $pair_before]
+
+# REPORT
+set report $report_dir/metal_eco.txt
+write_metal_eco_report $report $block_dir/metal_eco.tcl $start_dir $change_file $done $slacks_before $slacks_after \
+    $pair_slacks $layers_before $moved $violations $antennas [expr {[clock seconds] - $start}]
+puts [read [set channel [open $report]]]
+close $channel
+if {$violations > 0 || $antennas > 0} {
+    error "$violations routing and $antennas antenna violations left"
+}
