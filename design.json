@@ -16,6 +16,8 @@
     "rtl/tg_reset_sync.sv",
     "rtl/tg_sram_256x32.sv",
     "rtl/tg_sram_256x64.sv",
+    "rtl/tg_metal_bit.sv",
+    "rtl/tg_revision.sv",
     "rtl/tg_status_read.sv",
     "rtl/tg_sync.sv",
     "rtl/tg_clock_gate.sv",

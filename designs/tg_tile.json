@@ -43,6 +43,8 @@
       "rtl/tg_reset_sync.sv",
       "rtl/tg_sram_256x32.sv",
       "rtl/tg_sram_256x64.sv",
+      "tb/tg_metal_bit_model.sv",
+      "rtl/tg_revision.sv",
       "rtl/tg_status_read.sv",
       "rtl/tg_sync.sv",
       "rtl/tg_top.sv",

@@ -16,6 +16,9 @@ package tg_model;
   localparam int SYNC_TO_T0 = 5;
   localparam int MIN_PERIOD = 'h020000;
 
+  // STATUS WORDS
+  localparam bit [31:0] REVISION = 32'h0104_0000;   // base layers 1.4, metal 0
+
   // Spans of transitions whose exact clock the RTL may choose. A status read
   // or a synchronized output is judged only outside these spans, and a link
   // word that arrives inside the underrun margins makes the stimulus invalid.
@@ -1134,6 +1137,7 @@ package tg_model;
       if (address == 'h25) return memtest_state();
       if (address == 'h26) return 32'(memtest_fail);
       if (address == 'h27) return 32'(memtest_tested);
+      if (address == 'h28) return REVISION;
       return 0;
     endfunction
 

@@ -98,6 +98,8 @@ module tg_macro_probe #(
   bit               taken = 0;
   logic             pin_bist_enable;
   logic             pin_enabled;            // either port's enable
+  logic [2:0]       pin_functional;         // A_MEN, A_WEN, A_REN
+  logic [2:0]       pin_bist;               // A_BIST_MEN, A_BIST_WEN, A_BIST_REN
   logic             pin_bist_write;
   logic             pin_bist_read;
   logic             pin_access;             // through the port that A_BIST_EN selects
@@ -127,8 +129,10 @@ module tg_macro_probe #(
     mux_read_enable = (bist_enable === 1'b1) ? bist_read_enable : read_enable;
     pin_bist_enable = bist_enable;
     pin_enabled = memory_enable === 1'b1 || bist_memory_enable === 1'b1;
+    pin_functional = {memory_enable, write_enable, read_enable};
+    pin_bist = {bist_memory_enable, bist_write_enable, bist_read_enable};
     pin_bist_write = bist_enable === 1'b1 && bist_memory_enable === 1'b1 && bist_write_enable === 1'b1;
-    pin_bist_read = bist_enable === 1'b1 && memory_enable === 1'b1 && read_enable === 1'b1 && write_enable === 1'b0;
+    pin_bist_read = bist_enable === 1'b1 && bist_memory_enable === 1'b1 && bist_read_enable === 1'b1 && bist_write_enable === 1'b0;
     pin_access = mux_memory_enable === 1'b1 && (mux_write_enable === 1'b1 || mux_read_enable === 1'b1);
     pin_write = mux_write_enable === 1'b1;
     pin_address = (bist_enable === 1'b1) ? bist_address : address;
@@ -145,6 +149,19 @@ module tg_macro_probe #(
     write_mask = pin_mask;
     word_before = i_SRAM_1P_behavioral_bm_bist.memory[pin_address];
   end
+
+  // PORT SELECT RULE
+  // A_BIST_EN picks the port that carries an access, and the other port's
+  // enables must be low, because the Liberty charges an access at each port
+  // whose enables are high. Only the first breaches of a macro are printed,
+  // since a wrong wrapper breaks the rule at every access of a session.
+  int port_breaches = 0;
+
+  function automatic void port_breach(string text);
+    port_breaches++;
+    assertion_failures++;
+    if (port_breaches <= 3) $error("MISMATCH at clock %0d: macro %0d %s", edge_number, index, text);
+  endfunction
 
   // PIN RULES
   // A_BIST_DIN and A_BIST_BM keep their value across every edge at which the
@@ -171,6 +188,12 @@ module tg_macro_probe #(
   always @(posedge clock) begin
     edge_number++;
     if (taken) begin
+      if (pin_bist_enable === 1'b1)
+        assert (pin_functional === 3'b000)
+        else port_breach($sformatf("A_MEN, A_WEN, A_REN at %b with A_BIST_EN high", pin_functional));
+      if (pin_bist_enable === 1'b0)
+        assert (pin_bist === 3'b000)
+        else port_breach($sformatf("A_BIST_MEN, A_BIST_WEN, A_BIST_REN at %b with A_BIST_EN low", pin_bist));
       if (have_previous) begin
         if (pin_bist_enable !== previous_enable)
           assert (previous_enabled !== 1'b1 && pin_enabled !== 1'b1)

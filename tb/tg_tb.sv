@@ -557,6 +557,38 @@ module tg_tb;
     check_status('h00, 'h24);
   endtask
 
+  // revision word and unused addresses
+  task automatic check_revision();
+    check_status('h28, 'h29);
+    check_status('h3F, 'h3F);
+  endtask
+
+  // Reads in mid-burst, each begun and ended with every group of the mask
+  // running. They alternate the revision word and an unused address.
+  task automatic reads_in_burst(bit [3:0] mask, int pairs);
+    bit [31:0] data;
+    bit        completed;
+    int        in_burst;
+    in_burst = 0;
+    wait_state(mask, RUN);
+    for (int n = 0; n < pairs; n++) begin
+      bit running;
+      wait_clocks(150);
+      running = groups_in(mask, RUN);
+      status_read('h28, 1, data, completed);
+      status_read('h29 + n % 23, 1, data, completed);
+      if (running && groups_in(mask, RUN)) in_burst++;
+    end
+    if (in_burst != pairs) stimulus_error($sformatf("%0d of %0d pairs of status reads fell inside the burst", in_burst, pairs));
+  endtask
+
+  function automatic bit groups_in(bit [3:0] mask, state_t state);
+    for (int g = 0; g < 4; g++) begin
+      if (mask[g] && model.groups[g].state != state) return 0;
+    end
+    return 1;
+  endfunction
+
   task automatic wait_armed(bit [3:0] mask);
     bit [31:0] data;
     bit        completed;
@@ -1667,7 +1699,10 @@ module tg_tb;
     wait_armed(4'hF);
     sync_burst(4'hF, first_clock);
     sync_lclk = lclk_cycle;
-    wait_quiet(4'hF);
+    fork
+      wait_quiet(4'hF);
+      reads_in_burst(4'hF, 8);
+    join
 
     // link rate and figures
     worst_interval = 0.0;
@@ -2021,6 +2056,7 @@ module tg_tb;
     lclk_reset(6, 4'b0101, offer, 1, 'h24);
     send(0, nop_word());
     if (model.groups[0].vectors_popped != 4) stimulus_error($sformatf("group 0 popped %0d vectors before the reset", model.groups[0].vectors_popped));
+    check_revision();
     wait_burst_end(4'hF);
     wait_quiet(4'hF);
     check_all_status();
@@ -2032,6 +2068,10 @@ module tg_tb;
     send(3, nop_word());
     run_burst(4'b1011);
     check_all_status();
+
+    // revision word in the first cycle after a link reset with every group idle
+    lclk_reset(6, 4'b0000, offer, 1, 'h28);
+    check_revision();
   endtask
 
   task automatic test_tclk_reset();
@@ -2071,6 +2111,7 @@ module tg_tb;
     tclk_reset(10, 4'b1000, offer, 1, 'h22, data);
     if ((data & model.status_mask('h22)) !== (32'h0FFF_0000 & model.status_mask('h22)))
       fail($sformatf("group 2 word read across the tclk reset: 0x%08h", data));
+    check_revision();
     wait_quiet(4'hF);
     check_all_status();
 
@@ -2087,6 +2128,11 @@ module tg_tb;
     send(2, nop_word());
     run_burst(4'b0100);
     check_all_status();
+
+    // revision word read across a tclk reset with every group idle
+    tclk_reset(10, 4'b0000, offer, 1, 'h28, data);
+    if (data !== REVISION) fail($sformatf("revision word read across the tclk reset: 0x%08h", data));
+    check_revision();
   endtask
 
   task automatic test_rounding();

@@ -16,7 +16,7 @@ bench-channels4:
 	  grep -q 'parameter int CHANNELS = 4' $(CHANNELS4)/$$file; \
 	done
 	{ echo '+define+FUNCTIONAL'; \
-	  printf '%s\n' $(SRAM_MODELS) tb/tg_gate_cell.sv; \
+	  printf '%s\n' $(SRAM_MODELS) tb/tg_gate_cell.sv tb/tg_metal_cells.sv; \
 	  printf '%s\n' $(filter-out rtl/tg_top.sv rtl/tg_tile.sv,$(sort $(wildcard rtl/*.sv))); \
 	  echo $(CHANNELS4)/rtl/tg_top.sv; echo $(CHANNELS4)/rtl/tg_tile.sv; \
 	  echo model/tg_model.sv; echo tb/tg_tb.sv; } > $(CHANNELS4)/files.f

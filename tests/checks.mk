@@ -218,8 +218,8 @@ equiv-top-help:
 # case below forces one breach of a rule and must fail with that rule's own
 # message.
 MEMORY_RULES       := $(BUILD)/memory_rules
-MEMORY_RULES_FILES := tb/tg_gate_cell.sv $(CHECK_RTL) tb/tg_probes.sv tb/tg_link_reset_rule.sv model/tg_model.sv \
-                      tb/tg_memory_probes.sv tb/tg_tb.sv $(SRAM_MODELS)
+MEMORY_RULES_FILES := tb/tg_gate_cell.sv tb/tg_metal_cells.sv $(CHECK_RTL) tb/tg_probes.sv tb/tg_link_reset_rule.sv \
+                      model/tg_model.sv tb/tg_memory_probes.sv tb/tg_tb.sv $(SRAM_MODELS)
 
 $(MEMORY_RULES)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -250,9 +250,37 @@ check-pop-rule-case: $(MEMORY_RULES)/files.f
 check-compare-rule-case: $(MEMORY_RULES)/files.f
 	$(call rule_case,compare_rule,memtest_fault,TG_BENCH_LATE_PATTERN,MISMATCH at clock [0-9]*: macro [01] A_BIST_DIN changed at edge [0-9]* ahead of the compare of its read)
 
+# PORT SELECT RULE
+# The offset macros' wrapper as it stood in release 1.3, whose functional
+# enables follow a memory test access as well. The probe bench must fail on it
+# with the port select rule's message.
+PORT_SELECT      := $(MEMORY_RULES)/port_select
+PORT_SELECT_MISS := MISMATCH at clock [0-9]*: macro [0-9]* A_MEN, A_WEN, A_REN at [01]* with A_BIST_EN high
+
+$(PORT_SELECT)/files.f: rtl/tg_sram_256x64.sv FORCE
+	@mkdir -p $(@D)
+	@sed 's/^\( *\.A_[MWR]EN *(.*_enable\) & ~bist_port)/\1)/' $< > $(@D)/tg_sram_256x64.sv
+	@test "$$(diff $< $(@D)/tg_sram_256x64.sv | grep -c '^>')" -eq 3 \
+	    || { echo "FAIL  case port_select_rule: $< has no three gated functional enables to undo"; exit 1; }
+	@printf '%s\n' $(patsubst rtl/tg_sram_256x64.sv,$(@D)/tg_sram_256x64.sv,$(MEMORY_RULES_FILES)) > $@
+
+.PHONY: check-port-select-rule-case
+check-port-select-rule-case: $(PORT_SELECT)/files.f
+	@start=$$SECONDS; log=$(PORT_SELECT)/run.log; \
+	$(call simulate,$<,tg_tb,FUNCTIONAL TG_BENCH_PROBES TG_BENCH_MEMORY) +test=memtest +period_ns=6.666 \
+	    > $$log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(PORT_SELECT_MISS)' $$log; then \
+	    echo "PASS  case port_select_rule: the run failed on its rule  ($$((SECONDS - start)) s)"; \
+	else \
+	    grep -m 10 'MISMATCH' $$log || true; \
+	    echo "FAIL  case port_select_rule: exit $$status, no '$(PORT_SELECT_MISS)', log in $$log"; \
+	    exit 1; \
+	fi
+
 help: memory-rules-help
 .PHONY: memory-rules-help
 memory-rules-help:
 	@echo "make check-bist-pin-rule-case  the BIST pin rule on a data pin that turns over at a write, which must fail"
 	@echo "make check-pop-rule-case       the pop rule on two pops in a row at tile 0, which must fail"
 	@echo "make check-compare-rule-case   the compare rule on a pattern turned in the clock before a compare, which must fail"
+	@echo "make check-port-select-rule-case  the port select rule on the offset macros' wrapper of release 1.3, which must fail"

@@ -10,6 +10,7 @@
 MUTANT_PROOFS  := $(BUILD)/mutant_proofs
 MUTANT_RTL     := $(sort $(wildcard rtl/*.sv))
 MUTANT_SCRIPTS := $(wildcard tests/mutants/*.tcl tests/mutants/*.sv)
+MUTANT_CELLS   := tests/mutants/gate_cell.sv tb/tg_metal_cells.sv
 MITER_TOOL     := yosys -q -c
 SEQUENCE_TOOL  := yosys-abc -c
 SEQUENCE_PROOF := strash; &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500
@@ -25,7 +26,7 @@ MUTANT_SRAMS   := $(addprefix $(SRAM_VERILOG)/,RM_IHPSG13_1P_256x64_c2_bm_bist.v
 burst_sync_reset_MUTANT := burst_sync_reset
 burst_sync_reset_TOP    := tg_top
 burst_sync_reset_FILES  := $(MUTANT_RTL)
-burst_sync_reset_CELLS  := tests/mutants/gate_cell.sv
+burst_sync_reset_CELLS  := $(MUTANT_CELLS)
 burst_sync_reset_BOXES  := tg_tile RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 burst_sync_reset_MODELS := $(MUTANT_SRAMS)
 burst_sync_reset_KEEP   := u_burst_sync.* u_tclk_reset.* *.u_slice.wake
@@ -66,7 +67,7 @@ pop_due_link_reset_tile_ENV    := tile_env
 link_reset_rule_DESIGN := design.il
 link_reset_rule_TOP    := tg_top
 link_reset_rule_FILES  := $(MUTANT_RTL)
-link_reset_rule_CELLS  := tests/mutants/gate_cell.sv
+link_reset_rule_CELLS  := $(MUTANT_CELLS)
 link_reset_rule_BOXES  := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 link_reset_rule_MODELS := $(MUTANT_SRAMS)
 link_reset_rule_KEEP   := u_tclk_reset.* u_tclk_link_reset.* g_group[0].u_slice.wake g_group[0].u_slice.link_rst \
@@ -76,7 +77,7 @@ link_reset_rule_PROBES := tclk_reset_n u_tile0.link_rst u_tile0.clock u_tile0.li
 link_reset_rule_ENV    := rule_env
 link_reset_rule_FREED  := SHORT_LINK_RESET
 
-$(MUTANT_PROOFS)/link_reset_rule/design.il: $(MUTANT_RTL) $(MUTANT_SCRIPTS)
+$(MUTANT_PROOFS)/link_reset_rule/design.il: $(MUTANT_RTL) $(MUTANT_SCRIPTS) $(MUTANT_CELLS)
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@RULE_TOP=$(link_reset_rule_TOP) RULE_FILES="$(link_reset_rule_FILES)" RULE_CELLS="$(link_reset_rule_CELLS)" \
@@ -85,7 +86,7 @@ $(MUTANT_PROOFS)/link_reset_rule/design.il: $(MUTANT_RTL) $(MUTANT_SCRIPTS)
 	 || { tail -n 5 $(@D)/design.log; echo "FAIL  link_reset_rule: no design, log in $(@D)/design.log"; exit 1; }
 
 # $(MUTANT_PROOFS)/NAME/miter.il, with the mutated RTL beside it
-$(MUTANT_PROOFS)/%/miter.il: $(MUTANT_RTL) $(MUTANT_SCRIPTS)
+$(MUTANT_PROOFS)/%/miter.il: $(MUTANT_RTL) $(MUTANT_SCRIPTS) $(MUTANT_CELLS)
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@tclsh tests/mutants/make_mutant.tcl $($*_MUTANT) rtl $(@D)/rtl > $(@D)/mutant.log
@@ -164,8 +165,8 @@ mutant-equiv-attempt: $(MUTANT_PROOFS)/burst_sync_reset/miter.il
 # a group control. late_release starts with a link reset that outlasts the
 # tclk reset by one clock, and must show the tail that the rules excuse.
 LINK_RULE       := $(BUILD)/link_reset_rule
-LINK_RULE_FILES := tb/tg_gate_cell.sv $(MUTANT_RTL) model/tg_model.sv tb/tg_probes.sv tb/tg_link_reset_rule.sv \
-                   tb/tg_tb.sv $(MUTANT_SRAMS)
+LINK_RULE_FILES := tb/tg_gate_cell.sv tb/tg_metal_cells.sv $(MUTANT_RTL) model/tg_model.sv tb/tg_probes.sv \
+                   tb/tg_link_reset_rule.sv tb/tg_tb.sv $(MUTANT_SRAMS)
 LINK_RULE_PORT  := ^LINK RESET tile [0-3] link_rst high for [0-9]* tclk clocks
 LINK_RULE_GROUP := ^LINK RESET tile [0-3] group link_reset high for [0-9]* group clocks
 
