@@ -5,7 +5,9 @@
 
 Registers belong to the unit in their instance name. Each combinational
 cell is split evenly over the units of the registers, clock gate and output
-ports that its fan-out reaches through other combinational cells. Fill and
+ports that its fan-out reaches through other combinational cells. The
+spare cells, with their ties and diodes, make a unit and a class of their
+own, so a spare flop never counts as a register of the design. Fill and
 decap are left out. A name that no unit or class takes stops the script, and
 so does a table that does not add up to the stage's cells.
 """
@@ -13,7 +15,7 @@ import math
 import re
 import sys
 
-from cell_growth import CLASSES, components
+from cell_growth import CLASSES, SPARES, components
 
 UNITS = [
     ("event queue", r"g_channel\[\d+\]\.u_queue\..*"),
@@ -29,6 +31,7 @@ UNITS = [
     ("output ports", None),
 ]
 UNLOADED = "unloaded cells"
+SPARE_CELLS = "spare cells"
 
 FLOPS = [
     ("flops: queue entries", r"g_channel\[\d+\]\.u_queue\.entry_(fine|release|type|valid|due)(\[\d+\])*(\$.*)?"),
@@ -44,11 +47,14 @@ FLOPS = [
 ]
 CLASS_ORDER = [label for label, _ in FLOPS] + [
     "clock gate", "synthesis logic", "resizing", "tie cells", "port buffers", "repair: slew", "repair: setup",
-    "repair: fanout", "repair: wire length", "repair: capacitance", "hold cells", "antenna diodes", "clock tree"]
+    "repair: fanout", "repair: wire length", "repair: capacitance", "hold cells", "antenna diodes", "clock tree",
+    SPARE_CELLS]
 
 
+# Latches are sg13g2_dlh* and sg13g2_dll*. The delay cells (sg13g2_dlygate*)
+# of hold repair and of the clock tree's side branches are not registers.
 def is_register(master):
-    return re.match(r"sg13g2_(s?df|dl)", master) is not None
+    return re.match(r"sg13g2_(s?df|dl[hl])", master) is not None
 
 
 def is_clock_gate(master):
@@ -136,11 +142,11 @@ def rounded(values, total):
 
 def by_unit(sizes, outputs, stage, directions, nets):
     labels = [label for label, _ in UNITS]
-    bit = {label: 1 << i for i, label in enumerate(labels)}
+    bit = {label: 1 << i for i, label in enumerate(labels + [SPARE_CELLS])}
     endpoint = {}
     for name, master in stage.items():
         if is_register(master) or is_clock_gate(master):
-            unit = first_match(name, UNITS)
+            unit = first_match(name, [(SPARE_CELLS, SPARES)] + UNITS)
             if unit is None:
                 sys.exit(f"no unit for {name} ({master})")
             endpoint[name] = unit
@@ -183,12 +189,12 @@ def by_unit(sizes, outputs, stage, directions, nets):
         return units
 
     sys.setrecursionlimit(20000)
-    rows = labels + [UNLOADED, "clock tree", "port buffers"]
+    rows = labels + [UNLOADED, "clock tree", "port buffers", SPARE_CELLS]
     table = {label: {"cells": 0.0, "flops": 0, "flop um2": 0.0, "logic um2": 0.0, "unshared": 0.0} for label in rows}
     masters, queue_masters = {}, {}
     for name, master in stage.items():
         area = sizes[master]
-        unit = endpoint.get(name) or name_class(name, ("clock tree", "port buffers"))
+        unit = endpoint.get(name) or name_class(name, ("clock tree", "port buffers", SPARE_CELLS))
         if unit:
             row = table[unit]
             row["cells"] += 1
@@ -201,7 +207,7 @@ def by_unit(sizes, outputs, stage, directions, nets):
             continue
 
         units = cone(name)
-        reached = [label for label in labels if units & bit[label]] or [UNLOADED]
+        reached = [label for label in bit if units & bit[label]] or [UNLOADED]
         for unit in reached:
             table[unit]["cells"] += 1 / len(reached)
             table[unit]["logic um2"] += area / len(reached)
@@ -225,7 +231,9 @@ def by_class(sizes, start, stage):
         area[label] += um2
 
     for name, master in stage.items():
-        if is_register(master):
+        if re.fullmatch(SPARES, name):
+            add(SPARE_CELLS, 1, sizes[master])
+        elif is_register(master):
             label = first_match(name, FLOPS)
             if label is None:
                 sys.exit(f"no flop class for {name} ({master})")

@@ -13,6 +13,7 @@ so that no cell is lost from the account.
 import re
 import sys
 
+SPARES = r"spare_\d+_\w+"
 CLASSES = [
     ("port buffers", r"(input|output)\d+|port_.*"),
     ("repair: slew", r"load_slew\d+"),
@@ -21,10 +22,11 @@ CLASSES = [
     ("repair: fanout", r"fanout\d+"),
     ("repair: capacitance", r"max_cap\d+"),
     ("hold cells", r"hold(\d+|_compact_\d+)"),
-    ("clock tree", r"(clkbuf_|clkload|clock_).*"),
+    ("clock tree", r"(clone_\d+_)?(clkbuf_|clkload|clock_).*"),  # timing repair may clone a tree buffer
     ("reset drivers", r"tile_reset_driver.*"),
     ("antenna diodes", r"(ANTENNA_|tile_diode_).*"),
     ("tie cells", r"tie_.*"),
+    ("spare cells", SPARES),
 ]
 
 
@@ -88,6 +90,12 @@ def main():
                 add("resizing", 0, now - was)
     for name, master in stage.items():
         if name in start:
+            continue
+
+        # The spare clusters' own ties end in a number too, so spare names
+        # are taken before the tie rule.
+        if re.fullmatch(SPARES, name):
+            add("spare cells", 1, sizes[master])
             continue
         if re.fullmatch(r".*_\d+", name) and master.startswith("sg13g2_tie"):
             add("tie cells", 1, sizes[master])

@@ -16,7 +16,14 @@ Attribution rules:
 - A register belongs to the unit in its instance name.
 - Clock tree: clock gates and every buffer or inverter found by walking back
   from register, macro and tile clock pins, plus clkbuf_*, clkload* and
-  clock_* buffers.
+  clock_* buffers and the clones that timing repair makes of them
+  (clone_1_clock_side7144).
+- Spare cells (spare_<n>_<kind>, spare_<n>_tie_<k>, spare_<n>_diode) are a
+  unit and a class of their own at both levels, so a spare flop counts with
+  no unit of the design. Against the report's groups, spare flops count
+  with the registers and the other spare cells with the combinational ones.
+- The buffers and tie cells of the top's metal revision bits (u_revision.*)
+  belong to the status unit.
 - Any other cell is followed forward through combinational cells to the
   registers, macro pins, tile input pins, clock gates and output ports that
   it reaches. It goes to the unit that holds most of these endpoints. A tie
@@ -81,13 +88,19 @@ TOP_UNITS = [
     ("clock trunk, taps and trees", None),
 ]
 
-CLOCK_NAMES = r"(clkbuf_|clkload|clock_)"
+CLOCK_NAMES = r"(clone_\d+_)?(clkbuf_|clkload|clock_)"
 BIST_PINS = ("A_BIST_DIN", "A_BIST_BM", "A_BIST_EN")
 SHARED_PINS = ("A_CLK", "A_MEN", "A_WEN", "A_REN", "A_ADDR")
 TO_TILES = "buses into the tiles"
 TO_PORTS = "output ports"
 NO_OUTPUT = "fill, decap and antenna cells"
 UNATTRIBUTED = "unattributed logic"
+REGISTERS = "registers (clock pin and data)"
+
+# Cells that go to a unit by name alone, whatever they drive.
+SPARE_CELLS = "spare cells"
+TILE_NAMED = [(SPARE_CELLS, r"spare_\d+_\w+$")]
+TOP_NAMED = TILE_NAMED + [("status", r"u_revision\.")]
 
 
 def fail(message):
@@ -282,7 +295,7 @@ def read_report(folder):
 
 # LEVEL
 # Sorts every instance of one level into a unit and a class.
-def account_level(label, folder, netlist_path, liberty, units, blocks):
+def account_level(label, folder, netlist_path, liberty, units, named, blocks):
     rows, figures, signoff_mw = read_report(folder)
     module, ports, instances = read_netlist(netlist_path)
     if set(rows) != set(instances):
@@ -354,20 +367,27 @@ def account_level(label, folder, netlist_path, liberty, units, blocks):
     # UNITS OF REGISTERS AND MACROS
     clock_unit = units[-1][0]
 
-    def name_unit(name):
-        for unit, pattern in units:
+    def name_unit(name, table=units):
+        for unit, pattern in table:
             if pattern and re.match(pattern, name):
                 return unit
         return None
 
-    unit_of, class_of = {}, {}
+    unit_of, class_of, spare_groups = {}, {}, {}
     for name in instances:
         cell = instances[name][0]
         if name in clock_tree:
             unit_of[name], class_of[name] = clock_unit, "clock tree"
+        elif name_unit(name, named):
+            unit_of[name] = name_unit(name, named)
+            group = REGISTERS if kind(name) == "register" else "combinational"
+            if unit_of[name] == SPARE_CELLS:
+                class_of[name], spare_groups[name] = SPARE_CELLS, group
+            else:
+                class_of[name] = group
         elif kind(name) == "register":
             unit_of[name] = name_unit(name)
-            class_of[name] = "registers (clock pin and data)"
+            class_of[name] = REGISTERS
             if unit_of[name] is None:
                 fail(f"{label}: no unit for register {name}")
         elif kind(name) == "macro":
@@ -444,20 +464,21 @@ def account_level(label, folder, netlist_path, liberty, units, blocks):
                       for pin, net in pins.items() if base(pin) in SHARED_PINS)
 
     own_mw = sum(row["internal"] + row["switching"] + row["leakage"] for row in rows.values())
-    return {"rows": rows, "unit": unit_of, "class": class_of, "figures": figures, "signoff_mw": signoff_mw,
+    return {"rows": rows, "unit": unit_of, "class": class_of, "group": {**class_of, **spare_groups},
+            "figures": figures, "signoff_mw": signoff_mw,
             "own_mw": own_mw, "module": module, "ports": ports, "clock_ports": clock_ports,
             "tiles": [name for name in instances if kind(name) == "block"], "macros": macros, "shared": shared}
 
 
 def account_release(name, tile_folder, tile_netlist, top_folder, top_netlist, liberty):
-    tile = account_level(f"{name} tile", tile_folder, tile_netlist, liberty, TILE_UNITS, {})
+    tile = account_level(f"{name} tile", tile_folder, tile_netlist, liberty, TILE_UNITS, TILE_NAMED, {})
     if tile["tiles"] or tile["macros"]:
         fail(f"{name}: {tile_netlist} holds blocks or macros, which a tile does not")
     if abs(tile["own_mw"] - tile["signoff_mw"]) > TOLERANCE_MW:
         fail(f"{name}: the tile's instances add up to {tile['own_mw']:.3f} mW, "
              f"its report says {tile['signoff_mw']:.3f} mW")
     blocks = {tile["module"]: {"ports": tile["ports"], "clock ports": tile["clock_ports"]}}
-    top = account_level(f"{name} top", top_folder, top_netlist, liberty, TOP_UNITS, blocks)
+    top = account_level(f"{name} top", top_folder, top_netlist, liberty, TOP_UNITS, TOP_NAMED, blocks)
     tiles_mw = len(top["tiles"]) * tile["own_mw"]
     if abs(top["own_mw"] + tiles_mw - top["signoff_mw"]) > TOLERANCE_MW:
         fail(f"{name}: the top's instances and {len(top['tiles'])} tiles add up to "
@@ -546,18 +567,18 @@ def main():
     print()
 
     # BY UNIT
-    tile_order = [unit for unit, _ in TILE_UNITS] + [TO_PORTS, NO_OUTPUT, UNATTRIBUTED]
+    tile_order = [unit for unit, _ in TILE_UNITS] + [SPARE_CELLS, TO_PORTS, NO_OUTPUT, UNATTRIBUTED]
     print(table("Tile by unit", "unit", names, merged([sums(r["tile"], "unit") for r in releases], tile_order)))
     top_columns = [sums(r["top"], "unit") for r in releases]
     macro_rows = sorted({label for column in top_columns for label in column if label.endswith("both ports")},
                         reverse=True)
     top_order = ["link FIFOs", "packet decoders", "period prefetch", "offset banks", "period banks", *macro_rows,
                  "memory test", "status", "burst sync", "reset synchronizers", "wake and read slot",
-                 TOP_UNITS[-1][0], TO_TILES, TO_PORTS, NO_OUTPUT, UNATTRIBUTED]
+                 TOP_UNITS[-1][0], SPARE_CELLS, TO_TILES, TO_PORTS, NO_OUTPUT, UNATTRIBUTED]
     print(table("Top's own cells and macros by unit", "unit", names, merged(top_columns, top_order)))
 
     # BY CLASS
-    class_order = ["clock tree", "registers (clock pin and data)", "combinational", *macro_rows, "leakage"]
+    class_order = ["clock tree", REGISTERS, "combinational", SPARE_CELLS, *macro_rows, "leakage"]
     tile_classes = [sums(r["tile"], "class", True) for r in releases]
     top_classes = [sums(r["top"], "class", True) for r in releases]
     print(table("Tile by class", "class", names, merged(tile_classes, class_order)))
@@ -571,11 +592,11 @@ def main():
     print(table("Block by class, tiles included", "class", names, merged(block_classes, class_order)))
 
     # AGAINST THE REPORT'S GROUPS
-    groups = [("clock tree", "clock_power_mw"), ("registers (clock pin and data)", "sequential_power_mw"),
+    groups = [("clock tree", "clock_power_mw"), (REGISTERS, "sequential_power_mw"),
               ("combinational", "combinational_power_mw")]
     for name, release in zip(names, releases):
         for level in ("tile", "top"):
-            account = sums(release[level], "class")
+            account = sums(release[level], "group")
             text = ", ".join(f"{label} {account.get(label, 0.0):.2f} mW against {release[level]['figures'].get(key, math.nan):.2f}"
                              for label, key in groups)
             print(f"Release {name}, {level}, leakage included: {text}.")
