@@ -164,7 +164,8 @@ SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-equiv-tile 
                   check-link-reset-rule check-link-reset-rule-case check-tile-lockstep check-tile-lockstep-case \
                   check-top-lockstep check-top-lockstep-case \
                   check-bist-pin-rule-case check-pop-rule-case \
-                  check-compare-rule-case
+                  check-compare-rule-case check-port-select-rule-case \
+                  rehearsal-tile-frozen rehearsal-top-frozen rehearsal-tile-case
 
 # The scan check of the top reads the routed database here, not the placed
 # one that CI has at that point of its run.

@@ -12,4 +12,4 @@ name = "tg_top_memtest"
 workload = "test=memtest"
 from_ns = "memtest_start_ns"
 to_ns = "memtest_end_ns"
-macro_mw.tg_tile = 0.513
+macro_mw.tg_tile = 0.314

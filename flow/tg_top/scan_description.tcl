@@ -68,7 +68,7 @@ foreach file $block_files {
             enable {
                 dict set block_enables $master [lrange $fields 1 2]
             }
-            constant - capture - hold {}
+            constant - capture - hold - spare {}
             period_ns {
                 if {[lindex $fields 1] != $test_period_ns} {
                     error "$file: period_ns [lindex $fields 1], where $test_period_ns was due"
@@ -219,6 +219,7 @@ proc scan_successors {start} {
 # REGISTERS OF THE LEVEL
 set registers {}
 set blocks {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -228,6 +229,12 @@ foreach inst [$block getInsts] {
         continue
     }
     if {![$master isSequential] || [$master findMTerm $gated_clock_pin] ne "NULL"} continue
+    # Spare flops stand in no chain, held reset with their data tied; the
+    # description lists them apart.
+    if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
+        lappend spare_flops [list [plain [$inst getName]] [$master getName]]
+        continue
+    }
     if {[$master findMTerm $scan_data_pin] eq "NULL"} {
         error "register [plain [$inst getName]] ([$master getName]) has no scan input"
     }
@@ -412,6 +419,12 @@ dict for {in_port chain} $chains {
         lassign $flop name cell inverted
         puts $channel "flop $number $position $name $cell $inverted"
         incr position
+    }
+}
+if {[llength $spare_flops]} {
+    puts $channel "# spare INSTANCE CELL: a spare flop on no chain, held reset with its data tied low"
+    foreach spare $spare_flops {
+        puts $channel "spare [lindex $spare 0] [lindex $spare 1]"
     }
 }
 close $channel
