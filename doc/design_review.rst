@@ -15,9 +15,11 @@ release 1.1's area reductions of the tile (specification, Area), and rows
 T1 and T2 from a review of the top's change that drops the strip
 registers. Rows M1 to M14 come from a review of release 1.2's memory test
 plan (specification, Memory test) against the requirements and the
-specification, and rows P1 to P7 from a review of release 1.3's power
-reductions (specification, Power) and of their RTL. Runs are those of the testbench
-(Verification plan in the specification).
+specification, rows P1 to P7 from a review of release 1.3's power
+reductions (specification, Power) and of their RTL, and rows S1 to S14 from
+a review of release 1.4's spare cells, revision register and edge-output
+changes (specification, Spare cells and revision). Runs are those of the
+testbench (Verification plan in the specification).
 
 .. list-table::
    :header-rows: 1
@@ -541,3 +543,123 @@ reductions (specification, Power) and of their RTL. Runs are those of the testbe
        survivor is listed with the queues' survivor of row P4.
      - sign-off mutants of ``tg_tile``; ``overflow`` and the top lockstep
        against release 1.2
+   * - S1
+     - Spare flops with their clock pin on a tie are unclocked registers,
+       which the sign-off's check of the constraints fails at both levels
+       (18 in the tile's first routed layout).
+     - serious
+     - Each spare flop's clock joins the nearest leaf net of the built tree
+       with room under the fanout limit (``clock_spare_flops``), so no
+       register stands unclocked and a flop used by a change comes clocked.
+       Its data and reset stay tied, so it has no timed path.
+     - sign-off ``structure`` and ``constrained``; ``check_spares`` at each
+       level's last stage; the early sign-off in CI now reads the spare
+       stage's DEF
+   * - S2
+     - The top's first site query gave 69 clusters, 2% of its cells, 13 of
+       them in the strip south of the tiles where only port buffers stand,
+       and the top would have left its 62% band.
+     - serious
+     - The query leaves out buffers, ties, diodes and port buffers, a flop
+       stands in every second cluster, and the top's outline takes two more
+       rows in the strip (228 to 235.56 um, die 2663.52 x 2196.18 um,
+       5,849,609 um2, under the 5,850,000 um2 goal).
+     - ``make check-targets`` (utilization of both levels); the spare
+       stage's report
+   * - S3
+     - The first routed tile with spare cells came to 69.7% of its core,
+       out of its 68% band.
+     - moderate
+     - Lighter clusters with shared ties, 15 clusters on the tile's 155 um
+       grid (0.42% of its cells), and the repair on the global routes held
+       under 68.8% (run ``spares_layout_1``).
+     - ``make check-targets``
+   * - S4
+     - A copy of the root gate for the edge registers put a clock gate
+       directly on the tile's ``tclk`` port, the shape that failed the port
+       buffer rule for ``rst_n`` in release 1.1.
+     - moderate
+     - The copy was dropped, and the hand-built free clock net sits behind
+       a buffer of the pin's own (``clock_input``).
+     - sign-off ``electrical`` (port buffers)
+   * - S5
+     - A metal-only change could not run: the ECO stage stops on
+       ``dont_touch`` nets, which every tie and revision net is, editing
+       ``rtl/tg_revision.sv`` in place rebuilds the base layers, antenna
+       repair adds cells, and a change inside a tile needs the top's
+       revision raised too.
+     - serious
+     - A metal-only stage of its own (``flow/lib/metal_eco.tcl``) lifts
+       ``dont_touch`` for its edits only and refuses any added, removed,
+       moved or resized cell. RTL and bench changes are a patch in ``eco/``
+       applied to a copy. The spare diode takes an antenna fault. The
+       integration notes say that any metal change raises the top's metal
+       revision.
+     - ``make rehearsal-tile rehearsal-top`` with the sign-off's
+       ``[frozen]`` check; ``make rehearsal-tile-case``
+   * - S6
+     - A reconnection to a spare 150 um away can pass the antenna ratio
+       (a spare flop's D allows about 109 um of minimum Metal2 or Metal3),
+       and a metal-only change can add no diode.
+     - moderate
+     - Each cluster holds a spare diode (``sg13g2_antennanp``), and the
+       metal-only stage checks antennas after its route.
+     - the rehearsals' antenna check and the sign-off's ``antenna``
+   * - S7
+     - Nothing at the end of the flow guarded the revision bits, and a bit
+       folded to 0 reads like an intact one.
+     - moderate
+     - The top's last stage checks each bit's buffer, its two ties beside
+       it, the buffer's input on one of them and its output read, and
+       prints the revision as wired (``check_revision_bits``). The top's
+       rehearsal reads 1 after the change.
+     - ``flow/tg_top/finish.tcl``; the top rehearsal's bench
+   * - S8
+     - The revision buffers' output nets were ``dont_touch`` too, so a
+       repair of the status logic behind them would stop the ECO stage.
+     - minor
+     - Only the tie nets are ``dont_touch``.
+     - the top's ECO stage
+   * - S9
+     - The specification still said that a test access reaches both pin
+       sets and that the output registers stay behind the root gate alone,
+       and the memory test's recorded power would no longer hold.
+     - moderate
+     - Rewritten (Memory test, Power, Clock gating, Edge outputs), and the
+       memory test's figures recorded again.
+     - reading; the record items of ``tg_top_memtest``
+   * - S10
+     - The area and power accounts stop on cells they cannot class (spare
+       cells, clock cells of new names).
+     - minor
+     - Spare cells are a unit and class of their own, revision bits count
+       with the status logic, and delay cells in the clock path with the
+       tree.
+     - ``make tile-area``; ``flow/power_account.py``
+   * - S11
+     - The edge registers sized up at placement were sized down again by
+       the repair after the tree (247 of 352).
+     - minor
+     - Dropped. The edge port buffers stand beside their registers and
+       drive the wire to the pin instead.
+     - ``make check-targets`` (edge outputs)
+   * - S12
+     - The failing case of the port-select rule was not in CI.
+     - minor
+     - Added (``port_select_case``).
+     - CI
+   * - S13
+     - The specification said that a read of ``0x28`` returns the word in
+       a reset, where no read completes in an lclk reset.
+     - minor
+     - Rewritten: every read that completes returns it.
+     - ``lclk_reset``, ``tclk_reset`` (a read of ``0x28`` first after
+       each reset)
+   * - S14
+     - Every tie is a tie-low, so a fix that needs a 1 takes an inverter,
+       and the last stage checked neither ``dont_touch`` nor places.
+     - minor
+     - A tie-low through one of the cluster's two inverters gives a 1.
+       ``check_spares`` checks ``dont_touch``, and the spare stage stops if
+       a cluster legalizes more than 10 um beyond its radius.
+     - ``check_spares``; the spare stage's report

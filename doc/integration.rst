@@ -10,11 +10,10 @@ interface document. These notes give what the chip top needs besides.
 
 Each measured figure names the run record in runs/ that made it, and
 figures read from the timing views say so. The figures are those of
-release 1.2's layout, made by run ``top_memtest_1`` (the top) and
-``tile_area_2`` (the tile, unchanged since release 1.1), except where a
-figure names release 1.1. Positions of pins and straps come from the pin
-order and chain lengths from the scan description, both written from the
-routed top of release 1.2.
+release 1.4's layout, made by run ``spares_layout_1``, except where a
+figure names an earlier release. Positions of pins and straps come from
+the pin order and chain lengths from the scan description, both written
+from the routed top of release 1.4.
 
 Hand-off set
 ------------
@@ -94,12 +93,13 @@ mode's SDC. Our own flat timing reads the layout this way
 Placement
 ---------
 
-The outline is 2663.52 x 2188.62 um (5,829,475 um2) with its origin at the
-southwest corner (run ``top_memtest_1``). The block is delivered in R0,
+The outline is 2663.52 x 2196.18 um (5,849,609 um2) with its origin at the
+southwest corner, two rows taller than release 1.3's for the spare cells
+(run ``spares_layout_1``). The block is delivered in R0,
 with the link pins on the north edge and the edge outputs on the south
-edge. The top's own cells fill 62.8% of its core less the tiles, the table
+edge. The top's own cells fill 62.9% of its core less the tiles, the table
 macros and their keep-outs, against the specification's 62% (run
-``top_memtest_1``).
+``spares_layout_1``).
 
 The vernier delay lines abut the south edge. Each of the 1,408 edge outputs
 is a Metal4 pin at that edge, below the tile that drives it, so a vernier
@@ -320,11 +320,11 @@ An edge meets the vernier when::
 
 The block was built on ``t_setup = 2.7 ns`` and ``s = 0``, which leaves
 3.77 ns for ``t_pin`` at every edge pin (specification, Edge outputs). The
-edge pins are reached 3.266 to 3.646 ns after the ``tclk`` pin at the slow
-corner and 1.377 to 1.501 ns at the fast corner (run ``top_memtest_1``).
-At the slow corner that leaves 0.124 ns for ``s`` together with any
-vernier setup above 2.7 ns. Chip integration has to confirm the vernier's setup and
-the skew ``s`` against these figures.
+latest edge pin is reached 3.595 ns after the ``tclk`` pin at the slow
+corner and 1.478 ns at the fast corner (run ``spares_layout_1``), so
+0.175 ns remain for ``s`` together with any vernier setup above 2.7 ns.
+Chip integration has to confirm the vernier's setup and the skew ``s``
+against these figures.
 
 On the hold side an edge pin must not change before the vernier's hold time
 has passed after the same reference edge::
@@ -440,6 +440,44 @@ look for retention faults, and it does not reach the macros' functional
 data and mask pins, which scan tests up to the pins only (specification,
 Memory test).
 
+Spare cells and metal changes
+-----------------------------
+
+Both levels carry spare cells for a fix by the metal and via layers alone
+(specification, Spare cells and revision). They stand in clusters, each
+with two ``sg13g2_inv_2``, a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a
+``sg13g2_a21oi_1``, a ``sg13g2_o21ai_1``, a ``sg13g2_mux2_1``, a
+``sg13g2_xor2_1``, a spare diode (``sg13g2_antennanp``) and, in every
+second cluster, a ``sg13g2_dfrbpq_1``. Their inputs sit on tie-low cells of
+the cluster, and the flop's clock on the nearest leaf of its level's tree,
+so a flop used by a fix comes clocked and reset until its reset pin is
+moved. Cluster ``n`` is the instances ``spare_n_*``. Each tile holds 15
+clusters, on a grid of three by five over its core, and the top 59, along
+its strip and up the channels between the macro columns; every logic cell
+has a cluster within 155 um in the tile and 150 um at the top. The spare
+stage's report of each level (``reports/3_3_spares.txt`` in the level's
+build folder) lists each cluster's place, and the hand-off netlists and
+DEFs hold every spare cell by name. The tile's abstract covers its spare
+cells with the rest of its obstructions.
+
+A change reaches the spare cells through ``flow/lib/metal_eco.tcl`` and
+each level's ``metal_eco.tcl``, on the level's routed database. Its change
+list connects and disconnects pins or puts two spare inverters in series
+on a net. The stage refuses any added, removed, moved or resized cell,
+destroys the wires of the touched nets alone and reroutes them, checks
+antennas and writes the level's views. A change of function also needs the
+same change in the RTL, as a patch in ``eco/`` that make applies to a copy,
+so that the equivalence check has a reference. A metal change of either
+level should raise the top's metal revision as well, so that software can
+tell the dies apart.
+
+Status register ``0x28`` reads ``0x0104_0000`` as released: base-layer
+revision 1.4, metal revision 0 in bits 7:0 (interface, Status registers).
+Each metal revision bit is a buffer beside a tie-high and a tie-low cell
+of its own (``u_revision.g_metal[i].u_metal_bit``), and the change list of
+``eco/rehearsal_top.txt`` shows how bit 0 is moved to 1. A rehearsal of
+both kinds of change is recorded in run ``rehearsal_1``.
+
 Power
 -----
 
@@ -449,7 +487,7 @@ are at the typical corner (1.2 V), with the activity of the bench's
 ``workload`` run (period 2.0 on all four groups) and of the memory test's
 session in the ``memtest`` run (all four groups, every macro accessed in
 every clock), from the sign-off command's power check of each
-configuration (runs ``power_2`` and ``release_1_3``).
+configuration (runs ``spares_layout_1`` and ``release_1_4``).
 
 .. list-table:: Power at typical
    :header-rows: 1
@@ -458,32 +496,29 @@ configuration (runs ``power_2`` and ``release_1_3``).
      - workload (mW)
      - memory test (mW)
    * - block, the top's run and four tiles
-     - 196.0
-     - 283.8
+     - 195.0
+     - 164.7
    * - tiles, each at its own run's figure
-     - 4 x 22.10
-     - 4 x 0.513
+     - 4 x 21.98
+     - 4 x 0.314
    * - 18 table macros, as the kit's model counts them
      - 51.0
-     - 236.2
-   * - the top's own cells: clock, registers, logic
-     - 14.2, 33.2, 9.2
-     - 14.2, 29.6, 1.8
+     - 118.3
+   * - the top's own cells
+     - 56.1 (clock 13.6, registers 33.2, logic 9.3)
+     - 45.2
 
 The workload column is the block's figure for a chip's power budget, with
 no correction: each table access is charged at the port that makes it, and
 the tiles' entry registers and counters take the clock only when they
 change. In the memory test column each tile counts at the figure of a tile
-whose clock is stopped, as a session leaves it (``tg_tile_memtest``). The
-macro figure of that column still needs a correction: during a test access
-both of a macro's ports are enabled, since the test drives the functional
-enables as well, and the kit's Liberty charges the access at both clock
-pins, ``A_CLK`` and ``A_BIST_CLK``, whose tables are the same. A macro takes
-one port at a time, so the macros draw about half that figure, and the
-memory test's column overstates the block by about 118 mW. The
+whose clock is stopped, as a session leaves it (``tg_tile_memtest``). Since
+release 1.4 a test access raises the BIST port's enables alone, so the kit's
+Liberty charges it once and the column needs no correction (release 1.3
+counted each test access at both ports, 283.8 mW). The
 typical Liberty views of the hand-off set carry the workload figure of
 each level as the energy of a tclk cycle and the leakage, and the slow and
-fast views carry timing only. The workload figure gives about 165 mA at
+fast views carry timing only. The workload figure gives about 163 mA at
 1.2 V.
 
 The 3% static drop on each rail is shared as 1.5% inside a tile and 1.5% at
@@ -503,28 +538,28 @@ strap must be fed.
      - workload
    * - tile
      - 1.5%
-     - 0.08% (0.92 mV)
-     - 0.07% (0.89 mV)
+     - 0.09% (1.10 mV)
+     - 0.08% (0.93 mV)
      - ``workload``
    * - tile
      - 1.5%
-     - 0.02% (0.24 mV)
-     - 0.02% (0.24 mV)
+     - 0.02% (0.29 mV)
+     - 0.03% (0.32 mV)
      - memory test, clock stopped
    * - top
      - 1.5%
-     - 0.20% (2.45 mV)
-     - 0.16% (1.91 mV)
+     - 0.25% (2.94 mV)
+     - 0.16% (1.93 mV)
      - ``workload``
    * - top
      - 1.5%
-     - 0.32% (3.87 mV)
-     - 0.14% (1.64 mV)
+     - 0.21% (2.55 mV)
+     - 0.14% (1.67 mV)
      - memory test
    * - block
      - 3%
-     - 0.40% (4.79 mV)
-     - 0.23% (2.80 mV)
+     - 0.34% (4.04 mV)
+     - 0.24% (2.86 mV)
      - the larger of each
 
 Test

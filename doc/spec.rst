@@ -272,7 +272,8 @@ clock, so it passes a subset of the root gate's edges. Each channel's
 counters have a gate of the same kind, enabled by the root gate's enable
 and a pending event, a clear or the reset. ``entry_valid``, the event registers and
 the output registers stay on the root's clock, and no gate stands in the
-clock path of an output register. In test mode these gates are open too.
+clock path of an output register but the root gate. In test mode these
+gates are open too.
 
 The top registers wake from its reasons, and the tile registers it once more
 on the free-running clock ahead of the gate. A reason that holds in clock
@@ -642,12 +643,13 @@ stack, and those feed the registers at the macro pins. Each field keeps its
 place in the pipeline, so the order of operations at the pins is that of
 the controller.
 
-- The read, write and address of a BIST access reach both of a macro's pin
-  sets (``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR`` and their ``A_BIST_``
-  twins) from the macro's own input registers, the same registers that
-  serve table reads and writes. ``A_BIST_MEN``, ``A_BIST_WEN`` and
-  ``A_BIST_REN`` follow them only while ``A_BIST_EN`` is high and are low
-  otherwise, so that a table access is charged to one port (Power).
+- The read, write and address of a BIST access come from the macro's own
+  input registers, the same registers that serve table reads and writes.
+  While ``A_BIST_EN`` is high they drive ``A_BIST_MEN``, ``A_BIST_WEN`` and
+  ``A_BIST_REN`` and hold ``A_MEN``, ``A_WEN`` and ``A_REN`` low, and while
+  it is low the other way round, so that every access is charged to the one
+  port that makes it (Power). ``A_ADDR`` and ``A_BIST_ADDR`` share the
+  address.
   ``A_BIST_DIN``, ``A_BIST_BM`` and ``A_BIST_EN`` come from the test
   logic.
 - The two offset macros of a channel stand mirrored (Floorplan), each pin
@@ -1187,12 +1189,13 @@ Reductions
      - status
    * - The BIST port's enables follow the functional enables only while
        ``A_BIST_EN`` is high (an AND gate on each of ``A_BIST_MEN``,
-       ``A_BIST_WEN`` and ``A_BIST_REN``). The functional port is unchanged.
+       ``A_BIST_WEN`` and ``A_BIST_REN``). Since release 1.4 the functional
+       enables are low in the same way while ``A_BIST_EN`` is high.
      - 43.9 mW on the workload
-     - 54 gates. The enables' paths gain one gate after the ``A_BIST_EN``
-       register, which is beside its macro. No change to scan or the
-       clock tree. During a session both ports are still enabled, so the
-       memory test's figure keeps both counts.
+     - 54 gates, and 54 more in release 1.4. The enables' paths gain one
+       gate after the ``A_BIST_EN`` register, which is beside its macro. No
+       change to scan or the clock tree. A test access is charged once
+       since release 1.4, so the memory test's figure needs no correction.
      - done
    * - One clock gate for each event queue's entry registers (type,
        release clock and fine code of its 12 entries, 204 registers),
@@ -1282,6 +1285,12 @@ Run ``power_2`` compares release 1.3's sign-off power with release 1.2's
      - 395.15, the tiles at their workload figure
      - 283.84, the tiles at 0.513
 
+Release 1.4's sign-off gives the block 194.98 mW (tiles 4 x 21.98, macros
+51.00, the top's own cells 56.08), with the spare cells and the tile's
+hand-built free clock net. A memory test session gives 164.67 mW (macros 118.26, the top's own cells 45.16), each
+tile at 0.314 mW with its clock stopped, since a test access no longer
+raises the functional port's enables too (run ``spares_layout_1``).
+
 The macros' figure is release 1.1's again (51.0 mW), so the BIST port's
 second count was 43.9 mW. In the tile the registers gave 4.9 mW and the
 clock tree 1.4 mW. A stopped tile draws 0.513 mW, 0.45 mW of it in the free
@@ -1304,10 +1313,120 @@ the placer of the pins moves them whenever the netlist changes, and the
 top's strip, channels and straps were laid out against those places
 (``flow/tg_tile/north_pins.tsv``).
 
+Spare cells and revision
+------------------------
+
+Release 1.4 prepares the block for changes after tape-out. Both levels
+carry spare cells spread over their logic, and the top carries a revision
+register whose metal revision field a change of the metal and via layers
+alone can set. A fix found on silicon then needs new metal masks only, and
+dies of different metal can be told apart by software.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells stand in clusters. Each cluster holds the cells that the
+fixes of this design would most likely need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - for
+   * - two ``sg13g2_inv_2``
+     - a polarity fix, a constant 1 from a tie, or a buffer of the two
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - a missing qualifier on an enable or a clear
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - an added term in a next-state or select equation
+   * - ``sg13g2_mux2_1``
+     - a choice between two values, such as a held value
+   * - ``sg13g2_xor2_1``
+     - a counter or compare fix, or a bit inverted under a condition
+   * - ``sg13g2_dfrbpq_1``, in every second cluster
+     - an added register stage, with an asynchronous reset
+   * - ``sg13g2_antennanp``
+     - a diode for an antenna fault of the change itself
+
+Tie-low cells of the cluster hold every input low, at most eight inputs on
+one tie (the kit's fanout limit), and the outputs are open. The flop's
+data and reset inputs are tied, so it stays reset. Its clock pin waits on a
+tie until the tree is built and then joins the nearest leaf net of the tree
+that has room under the fanout limit, so that a flop used by a change comes
+clocked and no register stands unclocked. A change that takes an input off
+its tie destroys and reroutes the tie net's wires with the other touched
+nets, so the other inputs on that tie stay tied.
+
+Sites are found by query on the placed logic of each level
+(``flow/lib/spare_sites.py``). Logic here means the placed cells that a
+change of function would start from, which leaves out buffers, ties,
+diodes and the ports' own buffers. The bounding box of the logic is cut
+into the fewest equal rectangles whose half-diagonal is within the radius,
+and each rectangle that holds logic gets a cluster at its centre, or at the
+logic cell nearest to it where no logic stands within 20 um. A logic cell
+left outside the radius gets a cluster of its own, and the stage stops if
+one is more than 10 um beyond it once the cells are legal. The radius is
+155 um in the tile, where three by five rectangles of 210 x 225 um cover
+the core (150 um would take three by six), and 150 um at the top.
+
+The stage runs after placement and before the clock tree
+(``flow/tg_tile/spares.tcl``, ``flow/tg_top/spares.tcl``), so the tree and
+routing see the spare cells, and they count in utilization. The scan chains
+are stitched before it, so no spare flop joins a chain. The spare cells
+other than the flops, the ties, the diodes and the tie nets are
+``dont_touch``, so no repair sizes, buffers or removes them. A
+``dont_touch`` flop would stop the tree builder, so the spare flops stay
+free of it, and they have no timed path to be repaired. The last stage of
+each level checks that every spare cell of the spare stage is still there,
+of its master, ``dont_touch`` and tied, and each spare flop on the tree
+(``check_spares``).
+
+The share is set by the coverage rule. The tile's 15 clusters take 0.42% of
+its cell area, and the top's clusters, which follow its logic along the
+strip and up the channels between the macro columns, take about 1.2% of
+the top's own cells. Leakage is the only power they draw, and the flops'
+clock pins add about one leaf load in 600 to the tree.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+Status address ``0x28`` reads the revision word (interface, Status
+registers). Bits 31:16 are the base-layer revision, written in the RTL as
+the release's major and minor numbers (``0x0104`` for release 1.4). Bits
+7:0 are the metal revision, 0 as the base layers are released. Bits 15:8
+read zero.
+
+Each metal revision bit is an instance of ``tg_metal_bit``: a
+``sg13g2_buf_1`` whose output is the bit, beside a ``sg13g2_tiehi`` and a
+``sg13g2_tielo`` of its own. The RTL wires the buffer's input to one tie
+and leaves the other open, so both values' sources stand in the base
+layers, and a change of metal and vias moves the input from one tie to the
+other. The three cells are kept through synthesis, the top's floorplan
+stage makes them and their nets ``dont_touch``, and the spare stage places
+the two tie cells beside their buffer. The read logic therefore sees a cell
+output, which no step can fold into a constant. The bit needs no clock, so
+every read of ``0x28`` that completes returns the same word, also the first
+read after a reset of either domain. A read follows the rules of any status
+read through a reset (interface, Status read).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change starts from a level's routed database. It takes spare
+inputs off their ties or moves a revision bit's buffer input to the other
+tie, connects the spare cells to the nets of the fix, destroys the wires of
+every net whose pins changed, and reroutes those nets alone on the global
+routing that the rest keeps. No cell is added, removed or moved, so the
+base layers stay those of the released layout. A change of a metal
+revision bit comes with the same change of ``METAL_REVISION`` in
+``rtl/tg_revision.sv``, so that the equivalence check has the changed RTL
+to compare against.
+
+
 Floorplan
 ---------
 
-The die is 2663.52 x 2188.62 um (5.83 mm2), fixed at release 1.2's RTL
+The die is 2663.52 x 2196.18 um (5.85 mm2), fixed at release 1.4's RTL
 freeze (see Outline at RTL freeze below). Its width follows from the macro row and its
 height from the tiles, the strip and the rotated macros.
 
@@ -1341,13 +1460,13 @@ height from the tiles, the strip and the rotated macros.
    * - tiles
      - 1,137.8
    * - strip
-     - 228
+     - 235.6
    * - macro row (256x64 macros rotated, 784.48 um)
      - 784.5
    * - margin above the row, to whole rows
      - 8.4
    * - total
-     - 2,188.6
+     - 2,196.2
 
 The four tiles (632.16 x 1137.78 um each) stand in a row 30 um above the
 south edge, 20 um apart, which leaves about 38 um at each side
@@ -1415,10 +1534,14 @@ signals cross a tile.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's RTL is frozen at commit 9fd3a65, and the outline rests
+Release 1.4's RTL is frozen at commit 0d86754, and the outline rests
 on it. A later RTL change needs a reason from a report, a review or a
-failing test. The outline is release 1.2's: release 1.3's routed cells
-stay within a point of the bands below (Power). Release 1.2's RTL was
+failing test. The tile's outline is release 1.1's, and release 1.4's
+tile, spare cells included, routes at 490,877 um2, 68.8% (run
+``spares_layout_1``). The top's strip took two more rows for its spare
+cells, and the die grew from 2663.52 x 2188.62 um (release 1.2 and 1.3)
+to the figure below. Release 1.3's RTL was frozen at commit 9fd3a65 on
+release 1.2's outline. Release 1.2's RTL was
 frozen at commit 5464037, with the tile of release 1.1 held to its
 checksums. Release 1.0's RTL was frozen at commit d6e633f with a tile of
 632.16 x 1304.10 um and a die of 2663.52 x 2358.72 um. The outline follows
@@ -1431,15 +1554,18 @@ the measured cell areas of the routed levels:
   edges give 632.16 x 1137.78 um, 719,259 um2 against the goal of at most
   720,000 (run ``tile_area_2``).
 - The top's routed cells fill 62% of its core less the tiles, the table
-  macros and their keep-outs, within a point. Its strip is 228 um, and the
-  routed top has 637,586 um2 of cells on 1,015,598 um2, 62.8% (run
-  ``top_memtest_1``). A strip of 224 um gave 64.0% and one of 232 um
-  63.5%. Release 1.1's strip was 192 um, with 567,523 um2 of cells at
-  61.2% (run ``top_area_1``); the memory test added about 70,000 um2.
+  macros and their keep-outs, within a point. Its strip is 235.56 um since
+  release 1.4, two rows more than release 1.2's 228 um, for the spare
+  cells, and the routed top has 651,088 um2 of cells on 1,035,197 um2,
+  62.9% (run ``spares_layout_1``). At 228 um, release 1.2's top had
+  637,586 um2 of cells on 1,015,598 um2, 62.8% (run ``top_memtest_1``), a
+  strip of 224 um gave 64.0% and one of 232 um 63.5%. Release 1.1's strip
+  was 192 um, with 567,523 um2 of cells at 61.2% (run ``top_area_1``); the
+  memory test added about 70,000 um2.
 - The macro row, with its 2.0 um back-to-back joints (run ``top_drc_1``),
   sets the width.
 
-The die is 2663.52 x 2188.62 um (5,829,475 um2), 1.22 to 1, within the
+The die is 2663.52 x 2196.18 um (5,849,609 um2), 1.21 to 1, within the
 goal of 5,850,000 um2. The floorplan checks of both levels hold their
 outlines to these figures, and the targets check holds the routed
 utilization of each level within a point of its figure; the floorplan
@@ -1550,6 +1676,27 @@ The rule is shared out between the levels as follows:
 The port budget's hold check (0 ns from the mean clock arrival) is met by
 the tile's tree and register alone. The vernier itself is clocked earlier
 than the mean arrival, so that check is the stricter one.
+
+Release 1.3 left 9 ps of the rule (3.761 ns). Its latest pin sat behind an
+edge register that drove a 0.5 mm wire to its port buffer at the pin
+(0.61 ns from clock to output), and behind three tree buffers that the
+tree builder had put before the root gate to balance it against the side
+gates' branches. Since release 1.4:
+
+- Each edge port buffer (``sg13g2_buf_2``) stands beside its register and
+  drives the wire to the pin, which brings the register's own load from
+  0.094 to about 0.01 pF.
+- The tile's free clock net is built by hand. The pin's own buffer drives
+  the root gate, the side gates' buffer and ``wake_q``, each gate's net
+  gets a tree of its own, and delay cells pad the side branches and
+  ``wake_q`` until their registers' mean arrival meets the root gate's.
+  The edge registers stay on the root gate's tree, so the port budget's
+  hold check keeps its margin at the fast corner.
+
+The latest edge pin is reached 3.595 ns after the ``tclk`` port at the
+slow corner and 1.478 ns at the fast corner (run ``spares_layout_1``),
+within the 3.77 ns rule and within release 1.4's goal of 3.65 ns, which
+the targets check holds as well. The trials are in the run record.
 
 Macro clock pins
 ~~~~~~~~~~~~~~~~
@@ -1788,7 +1935,7 @@ Budgets
      - 4.0 mm2 with the macros
    * - outline at RTL freeze
      - 632.16 x 1137.78 um (0.72 mm2)
-     - 2663.52 x 2188.62 um (5.83 mm2)
+     - 2663.52 x 2196.18 um (5.85 mm2)
      -
    * - utilization
      - 68%

@@ -70,3 +70,13 @@ top-memtest-1g,tg_top,final (strip 224 um; tile delay from the early arrival; 64
 top-memtest-1h-232,tg_top,final (strip 232 um; one stage a half row; 63.5%),,,,0,,650814,63.5,,top_memtest_1.rst
 top-memtest-1,tg_top,final (strip 228 um; one stage a half row; die 2663.52 x 2188.62 um; kept),0.044,0.000,0.026,0,0,637586,62.8,,top_memtest_1.rst
 release-1-2,both,make release from a clean checkout of bbd0b10 (SIGNOFF PASS at both levels under the release bars with the area goals; memory test power and IR; own checks pass; release 1.0 rebuilt),0.048,0.000,0.038,0,0,637586,62.8,,release_1_2.rst
+spares-layout-1-s2,tg_tile,final (18 spare clusters with a tie each; edge drivers sized up; gate copy after the tree),0.167,0.000,0.067,0,0,497198,69.7,,spares_layout_1.rst
+spares-layout-1-e,tg_tile,final (free net by hand; side branches padded; port buffers beside registers; gate copy; 318 hold cells on edge paths),0.202,0.000,0.076,0,0,,69.2,,spares_layout_1.rst
+spares-layout-1-f,tg_tile,final (as e without the gate copy),0.278,0.000,0.071,0,0,492599,69.0,,spares_layout_1.rst
+spares-layout-1-s4,tg_tile,final (15 clusters on a 155 um grid),0.257,0.000,0.065,0,0,491398,68.9,,spares_layout_1.rst
+spares-layout-1-g,tg_tile,final (wake_q padded; 69.1% over the band),0.287,0.000,0.070,0,0,493221,69.1,,spares_layout_1.rst
+spares-layout-1-h,tg_tile,final (repair on the global routes held under 68.8%; kept),0.201,0.000,0.074,0,0,490877,68.8,,spares_layout_1.rst
+spares-layout-1-top-a,tg_top,final (59 spare clusters; strip 235.56 um; skew 1.02 ns from an unpadded wake_q),0.112,0.000,0.023,0,0,648786,62.7,,spares_layout_1.rst
+spares-layout-1-top-b,tg_top,final (ECO to release 1.3's margins; kept),0.267,0.000,0.036,0,0,651088,62.9,,spares_layout_1.rst
+rehearsal-1-tile,tg_tile,metal-only change (spare inverter pair; frozen and equiv pass),0.174,0.000,0.086,0,0,490877,68.8,,rehearsal_1.rst
+rehearsal-1-top,tg_top,metal-only change (metal revision 1 and a spare inverter pair; frozen and equiv pass),0.267,0.000,0.149,0,0,651088,62.9,,rehearsal_1.rst

@@ -14,7 +14,7 @@ tg_tile,setup_slack_ns,0.15529
 tg_tile,synth_cells,27327
 tg_tile,timed_endpoints,25236
 tg_tile,wire_length_um,1.62054e+06
-tg_tile_memtest,power_mw,0.5129
+tg_tile_memtest,power_mw,0.313777
 tg_top,bench_edge_latency_clocks,10
 tg_top,bench_edges_per_clock_max,4
 tg_top,bench_memtest_end_ns,155712
@@ -34,4 +34,4 @@ tg_top,setup_slack_ns,0.140729
 tg_top,synth_cells,22252
 tg_top,timed_endpoints,51885
 tg_top,wire_length_um,3.81133e+06
-tg_top_memtest,power_mw,283.837
+tg_top_memtest,power_mw,164.674

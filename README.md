@@ -19,45 +19,55 @@ design review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Release 1.3 brings the block's workload power from 264.9 mW to 196.0 mW
-with the function, ports, pin order, interface and outline of release 1.2
-(specification, Power). The macros' BIST port now takes its enables only
-during a memory test access, so the kit's model charges a table access
-once, and clock gates beside each tile's root gate stop the event queues'
-entries and the counters in the clocks in which they do not change. The
-top's ports match release 1.2's in every clock of twelve bench runs
-(`make check-top-lockstep`). Each figure names the run record in
-[runs/](runs/) or the bench run that made it, and release 1.2's figures
-stand beside release 1.3's. Release 1.3's RTL is frozen at commit 9fd3a65,
-and its layout figures rest on runs `power_layout_1` and `release_1_3`;
-release 1.2's rest on `top_memtest_1` and `release_1_2`.
+Release 1.4 prepares the block for changes after tape-out, with the
+function, ports, pin order and targets of release 1.3
+(specification, Spare cells and revision). Both levels carry clusters of
+spare cells within 155 um (tile) and 150 um (top) of every logic cell, and
+status register ``0x28`` reads a revision word whose metal field a change
+of metal and vias alone can set. A metal-only stage reconnects them on a
+routed level, and a rehearsal on the release candidate passed the
+sign-off command's frozen base-layer check at both levels (`rehearsal_1`).
+The edge outputs regain release 1.2's margin: the tile's edge port
+buffers stand beside their registers, and its free clock net is built by
+hand, so the latest edge pin moves from 3.761 to 3.595 ns (run
+`spares_layout_1`). A memory test access now raises the BIST port's
+enables alone. The top's ports match release 1.3's in every clock of
+twelve bench runs but for reads of ``0x28`` (`make check-top-lockstep`).
+Each figure names the run record in [runs/](runs/) or the bench run that
+made it, and release 1.3's figures stand beside release 1.4's. Release
+1.4's RTL is frozen at commit 0d86754, with the top's new outline, and its
+layout figures rest on runs `spares_layout_1` and `release_1_4`; release
+1.3's rest on `power_layout_1` and `release_1_3`.
 
-| target | limit | release 1.2 | release 1.3 |
+| target | limit | release 1.3 | release 1.4 |
 |---|---|---|---|
-| power on `workload`, typical corner | block at most 200 mW, tile at most 24.0 mW (goals of this release) | 264.9 mW: tiles 4 x 28.46, macros 94.9, top's own cells 56.1 (`power_1`) | 196.0 mW: tiles 4 x 22.10, macros 51.0, top's own cells 56.6 (`power_2`) |
-| power during the memory test | none | 395.1 mW, the tiles counted at their workload figure | 283.8 mW, each tile at 0.513 mW, its figure with the clock stopped (`tg_top_memtest`, `tg_tile_memtest`) |
-| tile outline | 68% of the tile's rows (within a point); die at most 720,000 um2 | 632.16 x 1137.78 um, 719,259 um2, 68.0% routed | the same outline, 68.4% routed (`power_layout_1`) |
-| die outline | roughly square, the top at 62% (within a point); die at most 5,850,000 um2 | 2663.52 x 2188.62 um, 5,829,475 um2, 62.8% routed | the same outline, 62.9% routed (`power_layout_1`) |
-| flops and cells at synthesis | ceilings 50,000 / 48,000 cells | tile 3,550 flops, 27,183 cells; top 22,159 cells | tile 3,550 flops, 17 clock gates, 27,327 cells; top 22,274 cells |
-| clock, slow corner | 150 MHz (6.666 ns) | tile setup +0.205 ns, hold +0.115 ns; top setup +0.048 ns, hold +0.038 ns (sign-off); flat setup +0.044 ns, hold +0.026 ns | tile setup +0.155 ns, hold +0.097 ns; top setup +0.141 ns, hold +0.015 ns (sign-off); flat setup +0.096 ns, hold +0.025 ns (`make check-flat-timing`) |
-| scan shift and capture cycles | shift at 25 MHz; one capture pulse on one clock at 40 ns | flat setup +0.078 ns, hold +0.064 ns | flat setup +1.838 ns, hold +0.064 ns |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars, with the memory test's power and IR drop (`release_1_2`) | **SIGNOFF PASS** on both levels under the release bars, with the power goals and the memory test's power and IR drop (`release_1_3`) |
-| tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | 2.76 ns and 0.43 ns slow, 1.16 ns and 0.18 ns fast | 2.83 ns and 0.43 ns slow, 1.18 ns and 0.17 ns fast |
-| edge outputs, port to pin | at most 3.77 ns (specification) | 3.65 ns slow, 1.50 ns fast, all 1,408 pins | 3.761 ns slow, 1.534 ns fast, all 1,408 pins; the tile's tree is balanced against the side gates' branches (design review, P1) |
-| hold buffers | under 2% of cell area | top 1.41%, block 0.35%, tile none | top 1.41%, block 0.35%, tile none |
-| static IR drop | 1.5% per level | tile 0.12% VDD, 0.08% VSS; top 0.21% VDD, 0.22% VSS; top during the memory test 0.32% VDD, 0.16% VSS | tile 0.08% VDD, 0.07% VSS (0.02% with the clock stopped); top 0.20% VDD, 0.16% VSS; top during the memory test 0.32% VDD, 0.14% VSS (`tg_top_memtest`) |
-| DRC, LVS, antennas | clean | clean at both levels, all 862 DRC rules | clean at both levels, all 862 DRC rules in the recording run |
+| power on `workload`, typical corner | block at most 200 mW, tile at most 24.0 mW (goals) | 196.0 mW: tiles 4 x 22.10, macros 51.0, top's own cells 56.6 (`power_2`) | 195.0 mW: tiles 4 x 21.98, macros 51.0, top's own cells 56.1 (sign-off, `spares_layout_1`) |
+| power during the memory test | none | 283.8 mW, each tile at 0.513 mW, its figure with the clock stopped; each test access counted at both macro ports | 164.7 mW, each tile at 0.314 mW with its clock stopped, each test access counted once, at the BIST port (`tg_top_memtest`, `tg_tile_memtest`) |
+| spare cells | clusters within about 150 um of every logic cell, about 0.5% of each level's cells | none | tile 15 clusters, 128 cells, 1,998 um2 (0.42%); top 59 clusters, 502 cells, 7,786 um2 (1.1%) (`spares_layout_1`) |
+| revision register | a base-layer revision and a metal revision of at least 8 bits, readable by software | none | ``0x28`` reads ``0x0104_0000``; metal revision 1 rehearsed (`rehearsal_1`) |
+| metal-only change | passes sign-off with the base layers unchanged | none | tile and top rehearsals: frozen (base layers, placement, pins, outline) and equivalence pass, 0 cells added, moved or resized (`rehearsal_1`) |
+| tile outline | 68% of the tile's rows (within a point); die at most 720,000 um2 | 632.16 x 1137.78 um, 719,259 um2, 68.4% routed | the same outline, 68.8% routed, spare cells included (`spares_layout_1`) |
+| die outline | roughly square, the top at 62% (within a point); die at most 5,850,000 um2 | 2663.52 x 2188.62 um, 5,829,475 um2, 62.9% routed | 2663.52 x 2196.18 um, 5,849,609 um2, 62.9% routed, spare cells included (`spares_layout_1`) |
+| flops and cells at synthesis | ceilings 50,000 / 48,000 cells | tile 3,550 flops, 17 clock gates, 27,327 cells; top 22,274 cells | tile unchanged; top 22,305 cells |
+| clock, slow corner | 150 MHz (6.666 ns) | tile setup +0.155 ns, hold +0.097 ns; top setup +0.141 ns, hold +0.015 ns (sign-off); flat setup +0.096 ns, hold +0.025 ns | tile setup +0.246 ns, hold +0.094 ns; top setup +0.265 ns, hold +0.039 ns (sign-off); flat setup +0.201 ns, hold +0.036 ns (`make check-flat-timing`) |
+| scan shift and capture cycles | shift at 25 MHz; one capture pulse on one clock at 40 ns | flat setup +1.838 ns, hold +0.064 ns | flat setup +1.277 ns, hold +0.060 ns; the setup figure is the 6.666 ns crossing budget of the read side's reset state |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars, with the power goals and the memory test's power and IR drop (`release_1_3`) | **SIGNOFF PASS** on both levels in the candidate's runs, with the power goals and the memory test's power and IR drop; the release run is recorded in `release_1_4` |
+| tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | 2.83 ns and 0.43 ns slow, 1.18 ns and 0.17 ns fast | 2.74 ns and 0.51 ns slow, 1.17 ns and 0.22 ns fast |
+| edge outputs, port to pin | at most 3.77 ns (specification); release 1.4's goal at most 3.65 ns | 3.761 ns slow, 1.534 ns fast, all 1,408 pins | 3.595 ns slow, 1.478 ns fast, all 1,408 pins (`spares_layout_1`) |
+| hold buffers | under 2% of cell area | top 1.41%, block 0.35%, tile none | top 1.47%, block 0.52%, tile 0.21% |
+| static IR drop | 1.5% per level | tile 0.08% VDD, 0.07% VSS; top 0.20% VDD, 0.16% VSS; top during the memory test 0.32% VDD, 0.14% VSS | tile 0.09% VDD, 0.08% VSS (0.03% with the clock stopped); top 0.25% VDD, 0.16% VSS; top during the memory test 0.21% VDD, 0.14% VSS (`tg_top_memtest`) |
+| DRC, LVS, antennas | clean | clean at both levels, all 862 DRC rules in the recording run | clean at both levels, all 862 DRC rules |
 | supply pins at the edges | a TopMetal2 chip strap meets every supply strap from the west and east edges on the abstract | all 59 straps from both edges | all 59 straps from both edges (`make check-strap-access`) |
 | channels between tiles | at most 25 um | 20 um | 20 um |
-| vector interval, edges per clock, latency | at most 2.0 clocks, at least 4, at most 12 | 2.0, 4, 10 (bench `workload`) | 2.0, 4, 10 (bench `workload`) |
-| co-prime run | 40,000 clocks edge for edge | passes (bench `coprime`) | passes, also on both levels' routed netlists (sign-off gate simulation) |
-| function against release 1.2 | every output port in every clock | | the same in twelve bench runs (`make check-top-lockstep`); the tile as release 1.0.1's (`make check-tile-lockstep`) |
-| memory test | every word and bit of the 18 macros, March C- or stronger, at tclk | March C- under seven data backgrounds and eight mask elements, 22,272 accesses a macro, 22,383 clocks (149.2 us) | unchanged (bench `memtest`) |
-| memory test faults | each planted class in each macro type found and blamed on its macro | every class found in its macro alone (probe runs `memtest_fault`) | unchanged |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 18 of 20; top 29 of 30, 19 of 20 | tile 30 of 30, 17 of 20; top 29 of 30, 20 of 20 with the probe bench, 26 of 30, 18 of 20 by the design's own bench |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | 99.7% of lines, 99.6% of branches (98.7% and 98.6% by the design's own bench alone) |
-| timing views against the layout | within 20 ps or 1% at every interface | within 2.6 ps at both corners | within 2.6 ps at both corners (`make check-models`) |
-| scan chains | 32 chains, each within five flops of its clock's even share | tclk 651 to 652 flops, lclk 540 to 541 | tclk 651 to 652 flops, lclk 540 to 541 |
+| vector interval, edges per clock, latency | at most 2.0 clocks, at least 4, at most 12 | 2.0, 4, 10 (bench `workload`) | 2.0, 4, 10 (bench `workload`, with status reads in mid-burst) |
+| co-prime run | 40,000 clocks edge for edge | passes, also on both levels' routed netlists | passes, also on both levels' routed netlists (sign-off gate simulation) |
+| function against release 1.3 | every output port in every clock, but for reads of ``0x28`` | | the same in twelve bench runs, each read of ``0x28`` giving ``0x0104_0000`` against release 1.3's 0, and in a run of status reads about resets (`make check-top-lockstep`); the tile as release 1.0.1's (`make check-tile-lockstep`) |
+| memory test | every word and bit of the 18 macros, March C- or stronger, at tclk | 22,272 accesses a macro, 22,383 clocks (149.2 us) | unchanged, each access at the BIST port alone (bench `memtest`, probe rule of the ports' enables) |
+| memory test faults | each planted class in each macro type found and blamed on its macro | every class found in its macro alone | unchanged |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 17 of 20; top 29 of 30, 20 of 20 with the probe bench | tile 30 of 30, 17 of 20; top 29 of 30, 20 of 20 with the probe bench |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | tile 99.2% of lines, 99.1% of branches; top 99.7% of lines, 99.6% of branches |
+| timing views against the layout | within 20 ps or 1% at every interface | within 2.6 ps at both corners | within 3.9 ps at both corners (`make check-models`) |
+| scan chains | 32 chains, each within five flops of its clock's even share | tclk 651 to 652 flops, lclk 540 to 541 | tclk 651 to 652 flops, lclk 540 to 541; the spare flops stand in no chain |
 
 ## Releases
 
@@ -78,59 +88,59 @@ checks a received copy. A release's own `make release` also rebuilds
 release 1.0's top from its commit and checks its abstract against the
 strap check. The repository keeps no tags.
 
-Release 1.3 changes, against release 1.2:
+Release 1.4 changes, against release 1.3:
 
-- Each table macro's `A_BIST_MEN`, `A_BIST_WEN` and `A_BIST_REN` follow the
-  functional enables only while `A_BIST_EN` is high. The macros drew 94.9 mW
-  on the workload with every access counted at both clock pins, and now
-  51.0 mW.
-- Each event queue's 204 entry registers and each channel's two counters
-  take the clock through a gate of their own beside the tile's root gate,
-  on the free clock and with the root gate's enable, so that they clock only
-  in a clock with an arriving edge, a pending count or a clear. The tile
-  went from 28.46 to 22.10 mW. The load conditions stay, so the gates
-  change no value.
-- The tile's north pins keep release 1.2's places, and its tree is balanced
-  without skew on purpose. The tree reaches the tile's output registers
-  later than in release 1.2, since it balances the side gates' branches,
-  and the edge outputs now take 3.761 ns of their 3.77 ns.
-- The memory test's power counts each tile at the figure of a tile whose
-  clock is stopped, from its own configuration (`signoff/tg_tile_memtest.toml`).
-  The hand-off set's typical Liberty views carry each level's signed-off
-  power.
-- Open: the memory test's figure still counts each test access at both
-  ports, because the functional port's enables stay high during a test
-  access, as the bench reads them there. Clock gates on the top's register
-  banks (about 13 mW) were left out, because the bench binds a probe to every
-  gate cell and takes its tile from the instance path. The edge-output rule
-  has 9 ps left, the top's utilization 0.1 points.
+- Status register ``0x28`` reads the revision word: the base-layer
+  revision in bits 31:16, written in the RTL (``0x0104``), and the metal
+  revision in bits 7:0, eight buffers each beside a tie-high and a tie-low
+  cell of its own, whose input the metal layers wire to one of them.
+- A spare-cell stage after placement puts clusters of two inverters, a
+  NAND2, a NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a spare diode and, in
+  every second cluster, a flop with reset over the logic of each level,
+  inputs tied low, flops clocked from a leaf of the tree, all kept through
+  repair and checked at each level's last stage. A metal-only stage on the
+  routed database reconnects them (`flow/lib/metal_eco.tcl`).
+- The top's strip is two rows taller for the spare cells (die 2663.52 x
+  2196.18 um, 5.85 mm2), within the die-area goal.
+- The tile's edge port buffers stand beside their registers, and the tile's
+  free clock net is built by hand, with the side gates' branches and the
+  free register padded to the root gate's arrival. The edge outputs take
+  3.595 ns of their 3.77 ns (release 1.2: 3.646 ns).
+- A memory test access holds the macros' functional enables low, so the
+  kit's model charges it once, at the BIST port.
+- Open: flat shift-mode setup is +1.277 ns against release 1.3's +1.838 ns,
+  on the 6.666 ns crossing budget of the read side's reset state, which
+  repair buffered through a chain of small buffers. The spare cells take
+  1.1% of the top's cells, more than the 0.5% planned, because its logic
+  spreads along the strip and up the channels, and the 150 um rule sets
+  the count.
 
 ## Status
 
-Release 1.3 is signed off: `make release` on a clean clone of 4c0309c gave
-SIGNOFF PASS on the tile and on the top under the release bars, with the
-power goals (tile 22.10 mW against at most 24.0, block 195.98 mW against
-at most 200) and the die-area goal, passed the memory test's power and IR
-drop on the tile's and the top's second configurations and every own
-check, and rebuilt release 1.0 from its commit (`release_1_3`). The list of
-open items is [tb/pending](tb/pending), whose one row lets any item stand
-open while this release's work runs; the release bars allow none, and
-none was open. The project's own checks cover flat timing across both levels,
+Release 1.4's candidate passed the sign-off command on both levels
+(SIGNOFF PASS, tile 29 checks and top 31), with the power goals (tile
+21.98 mW against at most 24.0, block 194.98 mW against at most 200) and
+the die-area goals, the memory test's power and IR drop, the metal-only
+rehearsals' frozen and equivalence checks, and every own check; the
+release run from a clean clone is recorded in `release_1_4`. There are no
+open items, so the project keeps no pending list (`signoff/pending`),
+and the release bars allow none. The project's own checks cover flat timing across both levels,
 the clock, edge-output, hold-buffer, utilization and channel targets, the
 timing views against the layout, the supply straps' access on the
 abstract, the four-state reset simulation, the scan shift simulation
 through all 32 chains, the equivalence proofs of both levels, the tile
-lockstep against release 1.0.1, the top lockstep against release 1.2, the
+lockstep against release 1.0.1, the top lockstep against release 1.3, the
 mutant and link reset proofs, the memory test's tile figure against the
-tile's own run, and the must-fail cases of the link reset, BIST pin,
-compare and pop rules and of both lockstep runs.
+tile's own run, the metal-only rehearsals with their frozen check, and the
+must-fail cases of the link reset, BIST pin, port select, compare and pop
+rules, of both lockstep runs and of the metal-only stage.
 
-Margins against release 1.2: flat setup is +0.096 ns against +0.044 ns,
-still on the memory test's compare from a capture register at an offset
-macro through its reduction tree to the fail flag, whose weak cells drive
-wires along the 784 um pin edge (`power_layout_1`); flat hold is +0.025 ns
-against +0.026 ns. The tile's own setup slack went from +0.205 ns to
-+0.155 ns, its hold from +0.115 ns to +0.097 ns.
+Margins against release 1.3: flat setup is +0.201 ns against +0.096 ns and
+flat hold +0.036 ns against +0.025 ns, the top's own ECO stage now holding
+setup above 0.1 ns and hold above 0.02 ns; the tile's sign-off setup is
++0.246 ns against +0.155 ns and its hold +0.094 ns against +0.097 ns. Flat
+setup in the shift and capture modes fell from +1.838 to +1.277 ns, on the
+crossing budget of the read side's reset state.
 
 The chip-top owner's notes are in [doc/integration.rst](doc/integration.rst).
 
@@ -155,8 +165,8 @@ command's lock, design, bench, coverage and mutant checks on the top
 (beside the layout steps, since they take about 25 minutes), the
 configuration smoke run at `CHANNELS = 4`, the four-state reset simulation,
 the tile lockstep against release 1.0.1 and the top lockstep against
-release 1.2 (each with its bad case), the mutant and link reset proofs, the link reset rule in the probe bench (and its bad
-case), the bad cases of the BIST pin, pop and compare rules, the tile
+release 1.3 (each with its bad cases), the mutant and link reset proofs, the link reset rule in the probe bench (and its bad
+case), the bad cases of the BIST pin, port select, pop and compare rules, the tile
 from synthesis to GDS with its floorplan check, early sign-off,
 scan shift simulation and equivalence proof, the top from synthesis to GDS
 with its floorplan check, early sign-off, scan shift simulation (and its
@@ -179,7 +189,9 @@ ends with a line
 | `make check-link-reset-rule`, `make check-link-reset-rule-case` | the link reset rule's assertions in the probe bench on runs with link resets, and on a forced one-clock link reset, which must fail |
 | `make check-tile-lockstep`, `make check-tile-lockstep-case` | the tile against release 1.0.1's tile on one random stimulus, every output port in every clock, at `CHANNELS` 8 (three seeds), 4, 5 and 7, and the same on a tile whose even channels count their events a clock early, which must fail |
 | `make check-strap-access`, `make check-strap-access-case` | every supply strap of the top's abstract reached on TopMetal2 from both edges, and the same check on an abstract with a blanket TopMetal2 obstruction, which must fail |
-| `make check-top-lockstep`, `make check-top-lockstep-case` | the top against release 1.2's top in twelve of the bench's runs (workload, co-prime, memory test, both resets and more), every output port at every edge of both clocks, and the same on a top whose status word loads a clock late, which must fail |
+| `make check-top-lockstep`, `make check-top-lockstep-case` | the top against release 1.3's top in twelve of the bench's runs (workload, co-prime, memory test, both resets and more) and a run of status reads about resets, every output port at every edge of both clocks with reads of ``0x28`` the one difference allowed and checked, and the same on a top whose status word loads a clock late or whose revision word is wrong, which must fail |
+| `make rehearsal-tile`, `make rehearsal-top`, and `-frozen`, `-signoff` | the metal-only change of `eco/rehearsal_tile.txt` and `eco/rehearsal_top.txt` on the routed candidate in `build/rehearsal`, its frozen base-layer and equivalence checks, or a full sign-off run of it |
+| `make rehearsal-tile-case` | the metal-only stage on changes that are not metal-only or take a spare in use, which must stop |
 | `make check-bist-pin-rule-case`, `check-pop-rule-case`, `check-compare-rule-case` | the probe bench's rules behind the memory test's timing exceptions and the launch pipeline's proof, each on a forced breach, which must fail |
 | `make bench-channels4` | the bench at `CHANNELS = 4` |
 | `make tile-signoff` | a full sign-off run of the tile |
@@ -192,5 +204,5 @@ ends with a line
 | `make release` | `make signoff` under the sign-off command's release bars, with the memory test's power and IR drop on the tile's and the top's second configurations (`signoff/tg_tile_memtest.toml`, `signoff/tg_top_memtest.toml`) and the tile's figure there checked against the top's, release 1.0 rebuilt from its commit with its abstract failing the strap check, then `make handoff` |
 
 `build/` holds every result and is not committed. Open items of the
-sign-off stand in [tb/pending](tb/pending), and run records in
+sign-off would stand in `signoff/pending`, and run records are in
 [runs/](runs/).
