@@ -225,5 +225,5 @@ max = 200.0
 # layers must catch it in the rehearsal's layout.
 [[fault]]
 name = "spare_resized"
-build = "sed -i 's/^\\( *- spare_0_buf \\)sg13g2_buf_2 /\\1sg13g2_buf_4 /' build/rehearsal/tg_top/final/tg_top.def"
+build = "sed -i 's/^\\( *- spare_0_nand \\)sg13g2_nand2_1 /\\1sg13g2_nand2_2 /' build/rehearsal/tg_top/final/tg_top.def"
 fails = "frozen:base_layers"
