@@ -74,7 +74,28 @@ NAND moved by one site, caught by ``base_layers`` and ``placement``::
 ``make rehearsal-tile-case`` shows the stage itself refusing a move, a
 resize, a spare already in use and a pin already connected.
 
-Not run on the rehearsals: the full sign-off (DRC, LVS, timing, the bench
-on the patched RTL). The stage reroutes only the nets it names, and the
-frozen check holds every other layer and cell; the full runs were left out
-for the time of the release run.
+Each rehearsal then had a full sign-off run of its configuration
+(``signoff run signoff/tg_tile_rehearsal.toml --record`` and the same for
+the top, four jobs, beside other runs), which also recorded its figures in
+runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS tg_tile_rehearsal: 30 passed; not applicable: macros, rebuilt, levels, record
+
+The tile's rehearsal keeps the candidate's figures: setup +0.246 ns, hold
++0.094 ns, 21.98 mW, 490,877 um2 of cells, DRC, LVS and antennas clean,
+the bench, coverage and mutants as the candidate's.
+
+The top's full run passed 31 checks, the bench on the patched RTL and the
+model's word ``0x0104_0001`` among them, with setup +0.265 ns, hold
++0.039 ns and 194.98 mW, as the candidate's, and failed one::
+
+    SIGNOFF FAIL tg_top_rehearsal (not signed off): 31 passed; failed: faults; not applicable: rebuilt, record
+    fail spare_resized: no item of frozen:base_layers went from pass to fail
+
+The configuration's planted fault resized ``spare_0_buf``, a cell of an
+earlier cluster that the kept clusters no longer hold, so it changed
+nothing. It now resizes ``spare_0_nand``, and the faults check passed in a
+run of its own (``--only faults``: 1 of 1, the resized NAND caught by
+``base_layers``).

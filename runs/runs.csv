@@ -80,3 +80,4 @@ spares-layout-1-top-a,tg_top,final (59 spare clusters; strip 235.56 um; skew 1.0
 spares-layout-1-top-b,tg_top,final (ECO to release 1.3's margins; kept),0.267,0.000,0.036,0,0,651088,62.9,,spares_layout_1.rst
 rehearsal-1-tile,tg_tile,metal-only change (spare inverter pair; frozen and equiv pass),0.174,0.000,0.086,0,0,490877,68.8,,rehearsal_1.rst
 rehearsal-1-top,tg_top,metal-only change (metal revision 1 and a spare inverter pair; frozen and equiv pass),0.267,0.000,0.149,0,0,651088,62.9,,rehearsal_1.rst
+release-1-4,both,make release from a clean checkout of 0c253fa (SIGNOFF PASS at both levels under the release bars with the power and area goals; memory test power and IR; rehearsals' frozen checks; own checks pass; release 1.0 rebuilt),0.265,0.000,0.039,0,0,651088,62.9,,release_1_4.rst

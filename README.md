@@ -51,7 +51,7 @@ layout figures rest on runs `spares_layout_1` and `release_1_4`; release
 | flops and cells at synthesis | ceilings 50,000 / 48,000 cells | tile 3,550 flops, 17 clock gates, 27,327 cells; top 22,274 cells | tile unchanged; top 22,305 cells |
 | clock, slow corner | 150 MHz (6.666 ns) | tile setup +0.155 ns, hold +0.097 ns; top setup +0.141 ns, hold +0.015 ns (sign-off); flat setup +0.096 ns, hold +0.025 ns | tile setup +0.246 ns, hold +0.094 ns; top setup +0.265 ns, hold +0.039 ns (sign-off); flat setup +0.201 ns, hold +0.036 ns (`make check-flat-timing`) |
 | scan shift and capture cycles | shift at 25 MHz; one capture pulse on one clock at 40 ns | flat setup +1.838 ns, hold +0.064 ns | flat setup +1.277 ns, hold +0.060 ns; the setup figure is the 6.666 ns crossing budget of the read side's reset state |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars, with the power goals and the memory test's power and IR drop (`release_1_3`) | **SIGNOFF PASS** on both levels in the candidate's runs, with the power goals and the memory test's power and IR drop; the release run is recorded in `release_1_4` |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars, with the power goals and the memory test's power and IR drop (`release_1_3`) | **SIGNOFF PASS** on both levels under the release bars, with the power and die-area goals, the memory test's power and IR drop and the rehearsals' frozen check (`release_1_4`) |
 | tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | 2.83 ns and 0.43 ns slow, 1.18 ns and 0.17 ns fast | 2.74 ns and 0.51 ns slow, 1.17 ns and 0.22 ns fast |
 | edge outputs, port to pin | at most 3.77 ns (specification); release 1.4's goal at most 3.65 ns | 3.761 ns slow, 1.534 ns fast, all 1,408 pins | 3.595 ns slow, 1.478 ns fast, all 1,408 pins (`spares_layout_1`) |
 | hold buffers | under 2% of cell area | top 1.41%, block 0.35%, tile none | top 1.47%, block 0.52%, tile 0.21% |
@@ -78,9 +78,10 @@ layout figures rest on runs `spares_layout_1` and `release_1_4`; release
 | 1.1 | 49aa7da | the tile at 0.72 mm2 and the die at 5.74 mm2, with the same function and targets (`release_1_1`) |
 | 1.2 | bbd0b10 | the memory test of the 18 table macros, started through the link and read through the status port; the die at 5.83 mm2 (`release_1_2`) |
 | 1.3 | 4c0309c | the workload power from 264.9 to 196.0 mW, with the same function, ports, outline and targets (`release_1_3`) |
+| 1.4 | 0c253fa | spare cells in both levels, the revision register at ``0x28``, a metal-only change stage rehearsed at both levels, the edge outputs back to 3.60 ns, the die at 5.85 mm2 (`release_1_4`) |
 
 Each release is rebuilt from its own commit: check it out in a fresh clone
-and run `make release` (74 minutes for release 1.3 on this machine, beside a CI run), which builds
+and run `make release` (73 minutes for release 1.4 on this machine, beside a CI run), which builds
 both levels from the RTL with an empty build folder, runs the sign-off
 command under its release bars and every own check, and writes the
 hand-off set with its MANIFEST in `build/handoff`; `sha256sum -c MANIFEST`
@@ -117,12 +118,13 @@ Release 1.4 changes, against release 1.3:
 
 ## Status
 
-Release 1.4's candidate passed the sign-off command on both levels
-(SIGNOFF PASS, tile 29 checks and top 31), with the power goals (tile
-21.98 mW against at most 24.0, block 194.98 mW against at most 200) and
-the die-area goals, the memory test's power and IR drop, the metal-only
-rehearsals' frozen and equivalence checks, and every own check; the
-release run from a clean clone is recorded in `release_1_4`. There are no
+Release 1.4 is signed off: `make release` on a clean clone of 0c253fa gave
+SIGNOFF PASS on the tile (29 checks) and on the top (31) under the release
+bars, with the power goals (tile 21.98 mW against at most 24.0, block
+194.98 mW against at most 200) and the die-area goals, passed the memory
+test's power and IR drop, the metal-only rehearsals' frozen and
+equivalence checks and every own check, and rebuilt release 1.0 from its
+commit (`release_1_4`). There are no
 open items, so the project keeps no pending list (`signoff/pending`),
 and the release bars allow none. The project's own checks cover flat timing across both levels,
 the clock, edge-output, hold-buffer, utilization and channel targets, the
