@@ -98,4 +98,7 @@ The configuration's planted fault resized ``spare_0_buf``, a cell of an
 earlier cluster that the kept clusters no longer hold, so it changed
 nothing. It now resizes ``spare_0_nand``, and the faults check passed in a
 run of its own (``--only faults``: 1 of 1, the resized NAND caught by
-``base_layers``).
+``base_layers``). The top's full run, repeated with the corrected fault,
+passed every check::
+
+    SIGNOFF PASS tg_top_rehearsal: 33 passed; not applicable: rebuilt

@@ -50,9 +50,9 @@ command's frozen check kept the base layers, placement, pins, pin order,
 outline and the unchanged upper layers against the candidate at both
 levels, and equivalence passed against the candidate's synthesis (tile)
 and against the synthesis of the patched RTL (top). The release run
-repeated both checks on its own layouts. The tile rehearsal's full
-sign-off gave SIGNOFF PASS; the top rehearsal's full run is in the run
-record.
+repeated both checks on its own layouts. Full sign-off runs of both
+rehearsals gave SIGNOFF PASS (tile 30 checks, top 33), the top's after its
+planted fault was corrected to name a cell of the kept clusters.
 
 Figures
 -------
@@ -94,7 +94,8 @@ flat shift and capture setup fell from +1.838 to +1.277 ns. The block
 draws 1.0 mW less on the workload and 119 mW less during the memory test.
 
 CI ran on a clean clone of the same commit, with an empty HOME, beside the
-release run: ``ci: 38 passed, 0 failed`` in 1,126 s.
+release run: ``ci: 38 passed, 0 failed`` in 1,126 s; and on the commit of
+this record: 38 passed, 0 failed in 669 s.
 
 Hand-off set
 ------------

@@ -45,7 +45,7 @@ layout figures rest on runs `spares_layout_1` and `release_1_4`; release
 | power during the memory test | none | 283.8 mW, each tile at 0.513 mW, its figure with the clock stopped; each test access counted at both macro ports | 164.7 mW, each tile at 0.314 mW with its clock stopped, each test access counted once, at the BIST port (`tg_top_memtest`, `tg_tile_memtest`) |
 | spare cells | clusters within about 150 um of every logic cell, about 0.5% of each level's cells | none | tile 15 clusters, 128 cells, 1,998 um2 (0.42%); top 59 clusters, 502 cells, 7,786 um2 (1.1%) (`spares_layout_1`) |
 | revision register | a base-layer revision and a metal revision of at least 8 bits, readable by software | none | ``0x28`` reads ``0x0104_0000``; metal revision 1 rehearsed (`rehearsal_1`) |
-| metal-only change | passes sign-off with the base layers unchanged | none | tile and top rehearsals: frozen (base layers, placement, pins, outline) and equivalence pass, 0 cells added, moved or resized (`rehearsal_1`) |
+| metal-only change | passes sign-off with the base layers unchanged | none | tile and top rehearsals: frozen (base layers, placement, pins, outline) and equivalence pass, 0 cells added, moved or resized; full sign-off of each rehearsal SIGNOFF PASS (`rehearsal_1`) |
 | tile outline | 68% of the tile's rows (within a point); die at most 720,000 um2 | 632.16 x 1137.78 um, 719,259 um2, 68.4% routed | the same outline, 68.8% routed, spare cells included (`spares_layout_1`) |
 | die outline | roughly square, the top at 62% (within a point); die at most 5,850,000 um2 | 2663.52 x 2188.62 um, 5,829,475 um2, 62.9% routed | 2663.52 x 2196.18 um, 5,849,609 um2, 62.9% routed, spare cells included (`spares_layout_1`) |
 | flops and cells at synthesis | ceilings 50,000 / 48,000 cells | tile 3,550 flops, 17 clock gates, 27,327 cells; top 22,274 cells | tile unchanged; top 22,305 cells |
