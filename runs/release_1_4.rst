@@ -94,8 +94,8 @@ flat shift and capture setup fell from +1.838 to +1.277 ns. The block
 draws 1.0 mW less on the workload and 119 mW less during the memory test.
 
 CI ran on a clean clone of the same commit, with an empty HOME, beside the
-release run: ``ci: 38 passed, 0 failed`` in 1,126 s; and on the commit of
-this record: 38 passed, 0 failed in 669 s.
+release run: ``ci: 38 passed, 0 failed`` in 1,126 s; and on ed0ee24, the first
+commit of this record: 38 passed, 0 failed in 669 s.
 
 Hand-off set
 ------------
