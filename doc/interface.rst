@@ -87,7 +87,8 @@ Ports
      - out
      - 1
      - lclk
-     - OR of every sticky error bit of every group (synchronized)
+     - OR of the sticky error bits 12:8 of every group word (synchronized);
+       bit 13 (``overflow``) is not part of it
    * - ``edge_valid``
      - out
      - ``16*CHANNELS``
@@ -250,7 +251,7 @@ Status registers
      - one bit a macro; set when a session that tests the macro has ended
    * - ``0x28``
      - revision
-     - see below; ``0x0104_0000`` in release 1.4 as built
+     - see below; ``0x0104_0001`` in release 1.4.1 as built
    * - others
      - none
      - read zero
@@ -278,12 +279,29 @@ Group status word:
      - sticky ``period_rejected``
    * - 12
      - sticky ``bad_opcode``
+   * - 13
+     - sticky ``overflow``: a queue of a channel of the group overflowed
+       (release 1.4.1, metal revision 1; see below)
    * - 23:16
      - channel enable (mode register 0), reset value all ones
    * - 27:24
      - edge type enable (mode register 1), reset value ``0xF``
    * - others
      - zero
+
+Bit 13 sets at the tclk edge at which any local channel of the group adds
+an overflow to its overflow counter, which is also the edge at which that
+counter rises, and it sets the same way when the counter already stands at
+``0xFFFF``. A read that returns the raised count therefore returns the bit
+set, when the group word is read after it. A CLEAR with data bit 1 clears
+the bit at the edge at which it clears the group's other sticky bits, and a
+CLEAR with bit 0 alone leaves it. Should an overflow be added at the edge of
+the clear, the bit stays set. A tclk reset clears it, and an lclk reset
+alone keeps it. The bit stands in the group words alone: bit 13 of a counter
+word (``0x00`` to ``0x1F``) stays bit 13 of the overflow count, and
+``status_alert`` does not include it, because no tile pin carries it to the
+alert summary. Software tells a die with the bit from one without it by the
+revision word: metal revision 1 or later on base layers 1.4.
 
 Memory test state word (``0x25``):
 
@@ -321,14 +339,14 @@ Revision word (``0x28``):
      - field
    * - 31:24
      - base-layer revision, major: the release that set the base layers
-       (1 in release 1.4)
+       (1 in releases 1.4 and 1.4.1)
    * - 23:16
-     - base-layer revision, minor (4 in release 1.4)
+     - base-layer revision, minor (4 in releases 1.4 and 1.4.1)
    * - 15:8
      - zero
    * - 7:0
      - metal revision: 0 as the base layers were released, raised by each
-       change of the metal and via layers alone
+       change of the metal and via layers alone (1 in release 1.4.1)
 
 The word is a constant of the die. Its base-layer fields are written in the
 RTL, and each metal revision bit comes from a cell in the base layers whose
@@ -396,6 +414,9 @@ Where requests meet
        config packet is then discarded.
    * - Counter clear and a counted event in the same clock
      - Cannot happen: CLEAR executes only in IDLE, when no queue inserts.
+   * - Sticky ``overflow`` cleared and set in the same clock
+     - Cannot happen at the block's ports, for the same reason. At the
+       tile's ports the set wins and the bit stays set.
    * - A MEMTEST packet behind a running burst, or with vectors behind it
      - It ends the burst like any config packet and runs in IDLE. The words
        behind it wait in the FIFO until the session ends, and then use

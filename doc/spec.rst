@@ -1422,6 +1422,145 @@ revision bit comes with the same change of ``METAL_REVISION`` in
 ``rtl/tg_revision.sv``, so that the equivalence check has the changed RTL
 to compare against.
 
+Release 1.4.1: sticky overflow bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1 is release 1.4's base layers with new metal and via layers
+(metal revision 1). It adds bit 13, sticky ``overflow``, to each group
+status word, so that software learns from one read whether any queue of the
+group overflowed since the last clear (interface, Status registers). The
+revision word reads ``0x0104_0001``. Every other address and bit reads as
+in release 1.4.
+
+We set the bit from the counters' own event registers. Each channel's
+``overflow_pending`` (three bits, the number of overflows of one insertion)
+is added to the overflow counter at the next edge of the tile's gated
+clock, so the sticky register that takes the OR of all 24 bits at the same
+edge sets exactly when a counter rises, or would rise if it were not
+saturated. In the RTL this is ``overflow_sticky`` in ``rtl/tg_tile.sv``:
+
+.. code-block:: systemverilog
+
+   overflow_sticky <= (|overflow_added) || (overflow_sticky && !clear_sticky);
+
+``clear_sticky`` is the decode that clears the group control's sticky bits
+(CLEAR with data bit 1), so the bit clears at the same edge as they do,
+and an overflow added at that edge wins. The register resets with the tile's
+``rst_n``, which a tclk reset drives and an lclk reset alone does not. The
+tile's status select takes the bit into bit 13 of the group word only
+(select 8); the counter words keep their bit 13. At the top, bit 13 of a
+group word's snapshot comes from the tile that the address names.
+
+Tile
+^^^^
+
+The logic is made of spare cells of five clusters, on release 1.4's routed
+tile (``eco/overflow_tile.txt``). A spare input is taken off its tie and put
+on the net of the fix; the inputs that a function leaves unused stay tied.
+Two-input gates of the cluster set are used in their usual forms and as
+follows: an ``a21oi`` with both A inputs on one net is a NOR, an ``o21ai``
+whose B input is driven high by a spare inverter on its tie is a NOR, a
+``mux2`` with its select on its A1 net is an OR, and a ``mux2`` with A0 on
+its tie is an AND.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - inputs
+     - output
+   * - 7
+     - ``overflow_pending`` of channels 1 and 3
+     - ``w7``, NOR of the six
+   * - 12
+     - ``overflow_pending`` of channels 5 and 7
+     - ``w12``, NOR of the six
+   * - 8
+     - channel 0, bits 0 and 1 of channel 2, ``w7``
+     - ``W8``, NOR of the eleven
+   * - 13
+     - channel 4, bit 2 of channel 2, ``w12``, ``W8``
+     - ``T13``, OR of 21
+   * - 14
+     - channel 6, ``T13``, ``clear_sticky``, the register's output, the
+       select decode and the former bit 13 of the status register
+     - the OR of 24, the next state through an ``a21oi`` and an ``xor2``
+       used as inverter, the sticky register (the cluster's
+       ``sg13g2_dfrbpq_1``), and a ``mux2`` in front of
+       ``u_status.status_word[13]``
+
+Cluster 14's mux gives the register's output when the select decode
+``_08934_`` (``status_sel_q != 8``) is low, and release 1.4's bit 13 logic
+(``_09060_``) otherwise. The mux changes nothing at selects 0 to 7, and at
+select 8 release 1.4's bit 13 was zero. ``_06375_`` is the mode registers'
+``clear_sticky`` decode, on the D logic of ``u_control.sticky[0]`` and
+``[1]``. The nets that the fix joins and the distance from each spare cell
+to the nearest pin on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster, place (um)
+     - nets joined, distance to their nearest pin
+   * - 7, (316, 571)
+     - channel 1's bits 53 to 68 um, channel 3's 80 to 349 um (bit 0 of
+       channel 3 runs from y = 98 um to the counter gates at y = 879 um and
+       passes the cluster)
+   * - 12, (529, 571)
+     - channel 5's 69 to 175 um, channel 7's 77 to 95 um
+   * - 8, (331, 795)
+     - channel 0's 83 to 114 um, channel 2's 111 and 121 um, ``w7`` from
+       cluster 7, 224 um away
+   * - 13, (538, 795)
+     - channel 4's 94 to 102 um, channel 2's bit 2 111 um, ``w12`` and
+       ``W8`` from clusters 12 and 8, 224 and 207 um away
+   * - 14, (540, 1017)
+     - channel 6's 111 to 129 um, ``T13`` 222 um, ``clear_sticky``
+       187 um, reset net 199 um, clock leaf 31 um, select decode 31 um,
+       former bit 13 81 um
+
+The register's clock. The spare stage put cluster 14's flop on a leaf of
+channel 7's counter gate, which runs only in clocks in which channel 7's
+counters change, so it would miss the other channels' overflows and every
+CLEAR. The change moves the clock pin to ``clknet_leaf_57__00014_``, a leaf
+of the tile's gated clock (``u_clock_gate``), 31 um away, which then drives
+nine registers. That clock runs in every clock in which the bit can
+change: the pending registers that set it are on the same clock, the
+counter gates open only with the tile gate's enable, and a CLEAR comes from
+``cfg_valid_q`` on the same clock, as the group control's sticky bits do.
+
+The register's reset is ``net8248``, the net on the reset pins of
+``u_control.sticky[0]`` and ``[1]``, one of the buffered copies of the
+tile's ``rst_n``. ``link_rst`` never reaches it, so an lclk reset alone
+keeps the bit.
+
+Scan. The spare flop has no scan pins and stays off the chains, as the
+scan description lists it. It loads its functional next state at each
+capture clock, so its output is neither set nor read by the scan test. The
+cost is the stuck-at faults of the 32 spare gates of the fix and of the
+mux's A0 path, which only the functional tests reach. The rest of
+``u_status.status_word[13]``'s cone stays on the chains.
+
+Top
+^^^
+
+The top needs no spare cell. Bit 13 of the snapshot is an AND-OR of each
+tile's status word bit 13 with a select of that tile. In release 1.4 the
+selects of bit 13 held the tile's counter words (``0x00`` to ``0x1F``)
+alone, while bits 16 to 27 have selects of the same form that also hold
+the tile's group word (``0x20 + g``). The change moves four input pins of
+bit 13's gates (``_19607_``, ``_19608_``, ``_19609_``) from the former
+selects to the latter, which stand 3 to 38 um away (``eco/overflow_top.txt``).
+A group word then carries its own tile's bit 13, and no other address
+changes: an exhaustive evaluation of the cone of the snapshot's bit 13 over
+its 14 inputs gave release 1.4's value at every address but ``0x20`` to
+``0x23``, and the named tile's bit there. Metal revision bit 0 moves from its
+tie-low to its tie-high cell.
+
+Both levels keep release 1.4's cells, places, pins and outline. Only the
+touched nets are routed again, on Metal1 to Metal4 in the tile and Metal1
+to Metal5 at the top. The four tile instances take the same changed tile.
+
 
 Floorplan
 ---------

@@ -9,7 +9,8 @@ module tg_channel_counters (
   input  logic [2:0]  collision_events,
   input  logic [2:0]  overflow_events,
   output logic [15:0] collision_count,
-  output logic [15:0] overflow_count
+  output logic [15:0] overflow_count,
+  output logic        overflow_added     // overflows are added to the counter at the next clock
 );
 
   // EVENT REGISTERS
@@ -27,6 +28,10 @@ module tg_channel_counters (
       overflow_pending <= overflow_events;
     end
   end
+
+  // The group's sticky overflow bit sets at the edge at which the counter
+  // adds these events, also when the counter sits saturated.
+  assign overflow_added = |overflow_pending;
 
   // COUNTER CLOCK GATE
   // The counters change only in a clock with pending events or a clear, so

@@ -129,6 +129,7 @@ module tg_status_read #(
       snapshot[4] = tile_busy[status_group];
       snapshot[9:8] = tile_sticky[status_group];
       snapshot[12:10] = top_sticky[status_group];
+      snapshot[13] = status_word[status_group][13];     // sticky overflow, release 1.4.1
       snapshot[27:16] = status_word[status_group][27:16];
     end else if (address[4:0] == 5'h04) begin
       snapshot = IDENTIFICATION;

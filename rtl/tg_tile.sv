@@ -238,6 +238,7 @@ module tg_tile #(
   // Queued edges live only while the clock counter runs, so the number of
   // this clock is the counter's next value less one.
   logic [CHANNELS-1:0]    occupied;
+  logic [CHANNELS-1:0]    overflow_added;
   logic [32*CHANNELS-1:0] channel_words;
   logic [4:0]             release_now;
 
@@ -304,16 +305,34 @@ module tg_tile #(
       .collision_events (collision_count_in),
       .overflow_events  (overflow_count_in),
       .collision_count  (channel_words[32*c+16 +: 16]),
-      .overflow_count   (channel_words[32*c +: 16])
+      .overflow_count   (channel_words[32*c +: 16]),
+      .overflow_added   (overflow_added[c])
     );
   end
 
   assign queues_idle = !(|occupied);
 
+  // STICKY OVERFLOW BIT
+  // Release 1.4.1 (metal revision 1): set at the edge at which any channel's
+  // counter adds an overflow, also a saturated one; cleared by a CLEAR with
+  // data bit 1, an overflow of the same clock winning; reset by rst_n alone,
+  // as the group control's sticky bits. It reaches the group word alone,
+  // since no tile pin carries it to the alert summary.
+  logic overflow_sticky;
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_sticky <= 1'b0;
+    end else begin
+      overflow_sticky <= (|overflow_added) || (overflow_sticky && !clear_sticky);
+    end
+  end
+
   // STATUS
   logic [31:0] group_word;
 
-  assign group_word = {4'b0, type_enable, channel_enable, 6'b0, sticky, 3'b0, busy, group_state == 3'd1, group_state};
+  assign group_word = {4'b0, type_enable, channel_enable, 2'b0, overflow_sticky, 3'b0, sticky, 3'b0, busy,
+                       group_state == 3'd1, group_state};
 
   tg_status_select #(
     .CHANNELS (CHANNELS)
