@@ -7,6 +7,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD        := build
+# Release 1.4.1 changes the metal layers alone: its layout is release 1.4's
+# routed databases with the metal-only change of eco/. LAYOUT_BASE= (empty)
+# lays the RTL out anew instead, which no release uses.
+LAYOUT_BASE  ?= release_1_4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PLATFORM_DIR
 
@@ -59,6 +63,10 @@ $(TILE)/synth/tg_tile.v: $(TILE)/synth.stamp
 
 TILE_SETUP := $(FLOW_LIB) $(KIT) flow/tg_tile/setup.tcl $(TILE_SDC) $(SDC_HELPER)
 
+# The stages below lay the tile out from its RTL. With LAYOUT_BASE set (the
+# default) they are release 1.4's, copied from its rebuilt layout
+# (flow/metal_eco.mk).
+ifeq ($(LAYOUT_BASE),)
 $(TILE)/1_floorplan.stamp: $(TILE)/synth/tg_tile.v $(TILE_SETUP) flow/tg_tile/floorplan.tcl \
                            flow/tg_tile/pins.tcl flow/tg_tile/north_pins.tsv flow/tg_tile/pdn.tcl FORCE
 	$(stamp)
@@ -87,6 +95,7 @@ $(eval $(call tile_stage,2_scan,scan))
 $(eval $(call tile_stage,3_1_global_place,global_place,$(TILE)/reports/3_1_scan_chains.tsv))
 $(eval $(call tile_stage,3_2_place,place,$(TILE_LEF)))
 $(eval $(call tile_stage,3_3_spares,spares,$(TILE)/reports/3_3_spares.txt))
+endif
 
 # Pictures of the tile's stages, drawn by OpenROAD's viewer from the DEF.
 $(TILE)/reports/%.png: $(TILE)/%.def flow/lib/image.tcl
@@ -128,7 +137,8 @@ include tests/lockstep_top.mk
 include flow/targets.mk
 include flow/handoff.mk
 include flow/models.mk
-include flow/rehearsal.mk
+include flow/base_1_4.mk
+include flow/metal_eco.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

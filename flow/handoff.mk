@@ -165,7 +165,7 @@ SIGNOFF_CHECKS := check-reset-x check-scan-tile check-scan-top check-equiv-tile 
                   check-top-lockstep check-top-lockstep-case \
                   check-bist-pin-rule-case check-pop-rule-case \
                   check-compare-rule-case check-port-select-rule-case \
-                  rehearsal-tile-frozen rehearsal-top-frozen rehearsal-tile-case
+                  check-base-views check-base-views-case metal-eco-case
 
 # The scan check of the top reads the routed database here, not the placed
 # one that CI has at that point of its run.

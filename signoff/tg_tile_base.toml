@@ -6,6 +6,26 @@ synth = "build/tg_tile/synth/tg_tile.v"
 def = "build/tg_tile/final/tg_tile.def"
 gds = "build/tg_tile/final/tg_tile.gds"
 
+# METAL-ONLY CHANGE
+# Release 1.4.1 is release 1.4's routed tile with new metal and via layers
+# alone. The start is release 1.4's routed tile, rebuilt from its commit,
+# and the reference of the equivalence check is the synthesized RTL of
+# release 1.4.1.
+[frozen]
+start = "build/base_1_4/build/tg_tile/final/tg_tile.def"
+keep = [
+    "ports",        # the change reaches no port
+    "placement",    # no cell of release 1.4 moves or goes
+    "base_layers",  # the same cells in the same places, fill included: new metal masks only
+    "pins",         # the pin shapes that the top's abstract holds
+    "pin_order",
+    "outline",
+]
+# The signal router stops at Metal4, so the grid's straps and their vias
+# above it keep release 1.4's masks.
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "Release 1.4.1 adds the sticky overflow bit from spare cells on release 1.4's routed tile. The logic and netlist checks are left out, because spare pins move to other nets and the function changes, which the equivalence check against the changed RTL judges instead. The clock tree check is left out, because the spare flop's clock pin moves from a leaf of channel 7's counter gate to a leaf of the tile's gated clock."
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -3,11 +3,13 @@
 #   connect INSTANCE PIN NET            NET is a net, or INSTANCE/PIN for the
 #                                       net on that pin (made if it has none)
 #   disconnect INSTANCE PIN
+#   move INSTANCE PIN NET               takes the pin off its net (a spare
+#                                       input off its tie) and puts it on NET
 #   insert_pair SPARE_A SPARE_B NET     two spare inverters in series between
 #                                       the driver of NET and all its loads
 # Names are written as in the RTL, without the escapes of the database.
 # Every other command would change the base layers and is refused.
-set metal_eco_commands {connect 3 disconnect 2 insert_pair 3}
+set metal_eco_commands {connect 3 disconnect 2 move 3 insert_pair 3}
 
 # Setup slack in ns that a net must have, before the change, to take an
 # inverter pair.
@@ -234,6 +236,23 @@ proc apply_change {command arguments} {
             $iterm connect $net
             return "$instance/$pin put on [$net getName]"
         }
+        move {
+            lassign $arguments instance pin target
+            set iterm [find_iterm $instance $pin]
+            set old [$iterm getNet]
+            if {$old eq "NULL"} {
+                error "$instance/$pin is on no net, connect it instead"
+            }
+            set net [find_net $target 1]
+            if {$net eq $old} {
+                error "$instance/$pin is on [$net getName] already"
+            }
+            release_pin $iterm
+            release_net $net
+            $iterm disconnect
+            $iterm connect $net
+            return "$instance/$pin moved from [$old getName] to [$net getName]"
+        }
         insert_pair {
             lassign $arguments first second target
             lassign [free_spare_inverter $first] first_input first_output
@@ -439,6 +458,26 @@ proc write_metal_eco_report {file script start_dir change_file done slacks_befor
         puts $channel "  $name"
         puts $channel "    before: [format_layers [dict get $layers_before $name]]"
         puts $channel "    after:  [format_layers [dict get $layers_after $name]]"
+    }
+
+    # The paths that the change made or rerouted run through these nets.
+    puts $channel ""
+    puts $channel "Worst slack in ns of the paths through each touched net's driver, after"
+    puts $channel "the change, over both corners (- for a net without a driver or a timed path)."
+    puts $channel ""
+    puts $channel [format "  %-48s %9s %9s" net setup hold]
+    set block [ord::get_db_block]
+    foreach name $touched {
+        set net [$block findNet $name]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} {
+            puts $channel [format "  %-48s %9s %9s" $name - -]
+            continue
+        }
+        set slacks [lmap value [net_slack $net] {
+            expr {[string is double -strict $value] ? [format_slack $value] : "-"}
+        }]
+        puts $channel [format "  %-48s %9s %9s" $name {*}$slacks]
     }
     puts $channel ""
     puts $channel "nets whose wires the router moved to make way, as routed after: [llength $moved]"

@@ -13,6 +13,9 @@ TILE_VIEWS := $(TILE)/views
 # Detailed routing runs on eight threads.
 ROUTE_CORES ?= 8
 
+# With LAYOUT_BASE set (the default) these stages are release 1.4's, and
+# the last one is the metal-only change (flow/metal_eco.mk).
+ifeq ($(LAYOUT_BASE),)
 $(TILE)/4_1_cts.stamp: $(TILE)/3_3_spares.odb $(TILE_BACK) flow/tg_tile/cts.tcl FORCE
 	$(stamp)
 
@@ -45,6 +48,7 @@ $(eval $(call tile_back_stage,5_2_detailed_route,route,,ROUTE_STAGE=5_2_detailed
 $(eval $(call tile_back_stage,5_3_eco,eco,$(TILE)/reports/5_3_eco.txt,NUM_CORES=$(ROUTE_CORES)))
 $(eval $(call tile_back_stage,6_final,finish,$(TILE_FINAL)/tg_tile.def $(TILE_FINAL)/tg_tile.v \
     $(TILE_FINAL)/tg_tile_slow.spef $(TILE_FINAL)/tg_tile_typ.spef $(TILE_FINAL)/tg_tile_fast.spef))
+endif
 
 # GDS
 # KLayout streams the final DEF with the kit's cell layouts.

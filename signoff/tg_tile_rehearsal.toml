@@ -1,195 +1,0 @@
-# The metal-only change of eco/rehearsal_tile.txt on the routed candidate
-# tile, built apart by make rehearsal-tile. The limits are the tile's own,
-# and the rest follows signoff/tg_tile_base.toml with the rehearsal's files.
-include = "signoff/tg_tile.limits.toml"
-name = "tg_tile_rehearsal"
-design = "designs/tg_tile.json"
-
-# The tile's RTL is unchanged, so the candidate's synthesized netlist stays
-# the reference.
-[files]
-synth = "build/tg_tile/synth/tg_tile.v"
-def = "build/rehearsal/tg_tile/final/tg_tile.def"
-gds = "build/rehearsal/tg_tile/final/tg_tile.gds"
-
-# METAL-ONLY CHANGE
-# Only the metal and via layers of the Metal1 to Metal4 signal routing may
-# differ from the candidate.
-[frozen]
-start = "build/tg_tile/final/tg_tile.def"
-keep = [
-    "ports",        # the change reaches no port
-    "logic",        # an inverter pair is all that is added to the function
-    "clock_tree",   # no change touches a clock net
-    "placement",    # no cell of the candidate moves or goes
-    "base_layers",  # the same cells in the same places, fill included: new metal masks only
-    "pins",         # the pin shapes that the top's abstract holds
-    "pin_order",
-    "outline",
-]
-# The signal router stops at Metal4, so the grid's straps and their vias
-# above it keep the candidate's masks.
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "A metal-only change connects spare cells on the routed candidate. The netlist check is left out, because the spare cells' pins move to other nets, which the logic check judges instead."
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tg_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tg_tile.shift.sdc"]
-
-# The scan capture cycle, which the specification's test section defines.
-# The locked limits name func and shift only, so its clock stands here.
-[[mode]]
-name = "capture"
-sdc = ["constraints/tg_tile.capture.sdc"]
-
-[[timing.clock]]
-name = "tclk"
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.2]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
-
-# PORT BUDGETS
-# The tile's ports are registered at its edge. An input budget is the share
-# of the cycle that the top's own launch and wires take.
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "offset_data*"
-input_ns = [0.1, 4.766]
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.1, 2.666]
-
-[[timing.port]]
-name = "scan_en"
-input_ns = [0.1, 2.666]
-
-[[timing.port]]
-name = "link_rst"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "wake"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "pf_valid"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "pf_set*"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "pf_control*"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "pf_period*"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "pf_end"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "burst_start"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "cfg_*"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "status_sel*"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "test_mode"
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "pf_taken"
-output_ns = [0.0, 4.466]
-
-[[timing.port]]
-name = "status_word*"
-output_ns = [0.0, 4.466]
-
-[[timing.port]]
-name = "state*"
-output_ns = [0.0, 4.466]
-
-[[timing.port]]
-name = "busy"
-output_ns = [0.0, 4.466]
-
-[[timing.port]]
-name = "sticky*"
-output_ns = [0.0, 4.466]
-
-[[timing.port]]
-name = "rd_*"
-output_ns = [0.0, 4.966]
-
-[[timing.port]]
-name = "edge_*"                # 3.77 ns from the tclk port, less the top's clock path
-output_ns = [0.0, 5.4]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.1, 4.466]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 4.466]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift", "capture"]
-input_ns = [0.1, 16.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift", "capture"]
-output_ns = [0.0, 16.0]
-
-# Release 1.1: the tile at the specification's planned 0.7 mm2 (see the
-# specification, Area). The locked outline goal above it stays as well.
-[[goal]]
-figure = "die_area_um2"
-max = 720000
-
-# Release 1.3: the tile's workload power (see the specification, Power).
-[[goal]]
-figure = "power_mw"
-max = 24.0
-
-# A spare cell moved by one site is no metal-only change, and the frozen
-# base layers must catch it in the rehearsal's layout.
-[[fault]]
-name = "spare_moved_one_site"
-build = "perl -i -pe 's/^(\\s+- spare_0_nand \\S+ \\+ PLACED \\( )(\\d+)/$1.($2 + 480)/e' build/rehearsal/tg_tile/final/tg_tile.def"
-fails = "frozen:base_layers"
