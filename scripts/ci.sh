@@ -127,6 +127,13 @@ step pop_rule_case     make check-pop-rule-case
 step compare_rule_case make check-compare-rule-case
 step port_select_case  make check-port-select-rule-case
 
+# BASE LAYERS OF RELEASE 1.4
+# Release 1.4's layout, rebuilt from its commit and checked against its
+# MANIFEST. Each level's stages up to the ECO are copies of it, and the last
+# stage is the metal-only change of eco/.
+step base_1_4          make base-1-4
+step metal_eco_case    make metal-eco-case
+
 # TILE, FROM SYNTHESIS TO GDS AND VIEWS
 step tile_final        make tile-final tile-views tile-image
 step tile_check        own_check floorplan/tg_tile make tile-check
@@ -153,6 +160,8 @@ step models            make check-models
 step models_case       make check-models-case
 step strap_access      make check-strap-access
 step strap_access_case make check-strap-access-case
+step base_views        make check-base-views
+step base_views_case   make check-base-views-case
 
 # HAND-OFF SCRIPTS ON FAULTY LAYOUTS
 step handoff_cases     make handoff-cases

@@ -68,7 +68,7 @@ foreach file $block_files {
             enable {
                 dict set block_enables $master [lrange $fields 1 2]
             }
-            constant - capture - hold - spare {}
+            constant - capture - hold - spare - unscanned {}
             period_ns {
                 if {[lindex $fields 1] != $test_period_ns} {
                     error "$file: period_ns [lindex $fields 1], where $test_period_ns was due"
@@ -220,6 +220,7 @@ proc scan_successors {start} {
 set registers {}
 set blocks {}
 set spare_flops {}
+set unscanned_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -231,8 +232,17 @@ foreach inst [$block getInsts] {
     if {![$master isSequential] || [$master findMTerm $gated_clock_pin] ne "NULL"} continue
     # Spare flops stand in no chain, held reset with their data tied; the
     # description lists them apart.
+    # A spare flop whose data no tie holds is a register of a metal-only
+    # change, still on no chain.
     if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
-        lappend spare_flops [list [plain [$inst getName]] [$master getName]]
+        set data_net [[$inst findITerm D] getNet]
+        set data_driver [expr {$data_net eq "NULL" ? "NULL" : [$data_net getFirstOutput]}]
+        set entry [list [plain [$inst getName]] [$master getName]]
+        if {$data_driver ne "NULL" && ![regexp $::kit_tie_pattern [[[$data_driver getInst] getMaster] getName]]} {
+            lappend unscanned_flops $entry
+        } else {
+            lappend spare_flops $entry
+        }
         continue
     }
     if {[$master findMTerm $scan_data_pin] eq "NULL"} {
@@ -419,6 +429,14 @@ dict for {in_port chain} $chains {
         lassign $flop name cell inverted
         puts $channel "flop $number $position $name $cell $inverted"
         incr position
+    }
+}
+if {[llength $unscanned_flops]} {
+    puts $channel "# unscanned INSTANCE CELL: a spare flop that a metal-only change uses as a register, on no"
+    puts $channel "# chain; the scan test neither loads nor observes it, and the faults of its logic are left"
+    puts $channel "# to the functional tests"
+    foreach flop $unscanned_flops {
+        puts $channel "unscanned [lindex $flop 0] [lindex $flop 1]"
     }
 }
 if {[llength $spare_flops]} {
