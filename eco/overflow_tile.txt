@@ -1,7 +1,7 @@
 # Release 1.4.1, metal revision 1 of the tile: the sticky overflow bit of
 # the group status word (the specification, "Spare cells and revision",
 # "Release 1.4.1"). Built from spare cells of clusters 7, 8, 12, 13 and 14
-# on release 1.4's routed tile; every other cell and pin keeps its place
+# and the flop of cluster 4 on release 1.4's routed tile; every other cell and pin keeps its place
 # and net.
 #
 #   move INSTANCE PIN NET   takes the pin off its net (a spare input off
@@ -71,8 +71,8 @@ move spare_13_mux  A0 spare_13_aoi/Y
 move spare_13_mux  A1 spare_13_nand/Y
 move spare_13_mux  S  spare_13_nand/Y
 
-# CLUSTER 14: the OR of all 24 (T13 | OVF(6,*)), the sticky register and
-# bit 13 of the status word
+# CLUSTER 14: the OR of all 24 (T13 | OVF(6,*)), the next state of the
+# sticky register and bit 13 of the status word
 move spare_14_nor  A  g_channel[6].u_counters.overflow_pending[0]
 move spare_14_nor  B  g_channel[6].u_counters.overflow_pending[1]
 move spare_14_oai  A1 g_channel[6].u_counters.overflow_pending[2]
@@ -84,20 +84,21 @@ move spare_14_nand B  spare_14_oai/Y
 # registers' clear_sticky decode (cfg_valid_q, cfg_op_q == 2, cfg_data_q[1]),
 # which the group control's sticky bits take.
 move spare_14_inv_1 A  _06375_
-move spare_14_aoi  A1 spare_14_flop/Q
+move spare_14_aoi  A1 spare_4_flop/Q
 move spare_14_aoi  A2 spare_14_inv_1/Y
 move spare_14_aoi  B1 spare_14_nand/Y
 move spare_14_xor  A  spare_14_aoi/Y
 move spare_14_xor  B  spare_14_inv_0/Y
-move spare_14_flop D spare_14_xor/X
-# The register takes the tile's gated clock, on the leaf 34 um away (its
-# clock tree leaf after the tree was the gated clock of channel 7's
-# counters), and the reset of the group control's sticky bits.
-move spare_14_flop CLK clknet_leaf_57__00014_
-move spare_14_flop RESET_B net8248
+# The register is cluster 4's flop, the one spare flop whose leaf after the
+# tree is a leaf of the tile's gated clock (clknet_leaf_94__00014_), so its
+# clock pin stays as it is. Cluster 14's flop sits on a leaf of channel 7's
+# counter gate, and every leaf of the gated clock near it drives its limit
+# of eight loads. Its reset is the net of the group control's sticky bits.
+move spare_4_flop D       spare_14_xor/X
+move spare_4_flop RESET_B net8248
 # Status word bit 13: the sticky bit when the select is 8 (the group word),
 # the former bit otherwise. _08934_ is the select decode !(status_sel_q == 8).
-move spare_14_mux A0 spare_14_flop/Q
+move spare_14_mux A0 spare_4_flop/Q
 move spare_14_mux A1 _09060_
 move spare_14_mux S  _08934_
 move u_status.status_word[13]$_DFF_PN0_ D spare_14_mux/X

@@ -80,7 +80,8 @@ check-base-views-case: $(TOP_VIEWS)/tg_top.lef
 
 # STAGE CASES
 # The stage must stop on a change that is not metal-only, on a spare that is
-# already in use and on a pin that is already connected. Each case runs it
+# already in use, on a pin that is already connected and on a new fanout
+# violation (a ninth load on a clock leaf). Each case runs it
 # on release 1.4's routed tile with a change list of its own, and passes
 # when the stage stops with its message.
 METAL_ECO_CASES := $(BUILD)/metal_eco_cases
@@ -107,6 +108,7 @@ metal-eco-case: $(BASE_1_4)/rebuilt.txt
 	    'insert_pair spare_10_inv_1 spare_10_inv_0 u_launch.odd_enable[8]$$_DFFE_PP_/D',is in use)
 	$(call metal_eco_case,connected_pin,'connect spare_0_nand A spare_0_nor/Y',disconnect it first)
 	$(call metal_eco_case,same_net,'move spare_0_nand A spare_0_tie_0_net',already)
+	$(call metal_eco_case,fanout,'move spare_14_flop CLK clknet_leaf_57__00014_',fanout violations)
 
 help: metal-eco-help
 .PHONY: metal-eco-help

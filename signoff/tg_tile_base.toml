@@ -15,6 +15,7 @@ gds = "build/tg_tile/final/tg_tile.gds"
 start = "build/base_1_4/build/tg_tile/final/tg_tile.def"
 keep = [
     "ports",        # the change reaches no port
+    "clock_tree",   # the spare flop keeps the leaf of the gated clock that it stood on
     "placement",    # no cell of release 1.4 moves or goes
     "base_layers",  # the same cells in the same places, fill included: new metal masks only
     "pins",         # the pin shapes that the top's abstract holds
@@ -24,7 +25,7 @@ keep = [
 # The signal router stops at Metal4, so the grid's straps and their vias
 # above it keep release 1.4's masks.
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "Release 1.4.1 adds the sticky overflow bit from spare cells on release 1.4's routed tile. The logic and netlist checks are left out, because spare pins move to other nets and the function changes, which the equivalence check against the changed RTL judges instead. The clock tree check is left out, because the spare flop's clock pin moves from a leaf of channel 7's counter gate to a leaf of the tile's gated clock."
+reason = "Release 1.4.1 adds the sticky overflow bit from spare cells on release 1.4's routed tile. The logic and netlist checks are left out, because spare pins move to other nets and the function changes, which the equivalence check against the changed RTL judges instead."
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -413,8 +413,8 @@ proc pair_slacks_after {before} {
 }
 
 # REPORT
-proc write_metal_eco_report {file script start_dir change_file done slacks_before slacks_after pair_slacks \
-                             layers_before moved violations antennas seconds} {
+proc write_metal_eco_report {file script start_dir change_file done slacks_before slacks_after limits_before \
+                             limits_after pair_slacks layers_before moved violations antennas seconds} {
     set channel [open $file w]
     puts $channel "Metal-only change of $::design, written by $script"
     puts $channel "start: $start_dir/6_final.odb"
@@ -447,6 +447,9 @@ proc write_metal_eco_report {file script start_dir change_file done slacks_befor
                 {*}[lmap value [lrange $entry 1 end] { format_slack $value }]]
         }
     }
+    puts $channel ""
+    puts $channel "slew, capacitance and fanout violations: [join $limits_before { }] at the start,\
+        [join $limits_after { }] after"
     puts $channel ""
     puts $channel "cells added, removed, resized or moved: 0"
     puts $channel ""

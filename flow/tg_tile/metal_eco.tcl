@@ -15,6 +15,7 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_constraints
 set slacks_before [corner_slacks $corners]
+set limits_before [eco_limits]
 
 set change_file $::env(METAL_ECO_CHANGES)
 set changes [read_change_list $change_file]
@@ -56,14 +57,23 @@ write_verilog -include_pwr_gnd $final_dir/${design}_power.v
 extract_corners $final_dir $corners
 read_constraints
 set slacks_after [corner_slacks $corners]
+set limits_after [eco_limits]
 set pair_slacks [pair_slacks_after $pair_before]
 
 # REPORT
 set report $report_dir/metal_eco.txt
 write_metal_eco_report $report $block_dir/metal_eco.tcl $start_dir $change_file $done $slacks_before $slacks_after \
+    $limits_before $limits_after \
     $pair_slacks $layers_before $moved $violations $antennas [expr {[clock seconds] - $start}]
 puts [read [set channel [open $report]]]
 close $channel
+# A change must leave no new slew, capacitance or fanout violation, such as
+# a ninth load on a clock leaf of the kit's fanout limit of eight.
+foreach kind {slew capacitance fanout} before $limits_before after $limits_after {
+    if {$after > $before} {
+        error "the change leaves $after $kind violations, where the start had $before"
+    }
+}
 if {$violations > 0 || $antennas > 0} {
     error "$violations routing and $antennas antenna violations left"
 }
