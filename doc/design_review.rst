@@ -18,8 +18,11 @@ plan (specification, Memory test) against the requirements and the
 specification, rows P1 to P7 from a review of release 1.3's power
 reductions (specification, Power) and of their RTL, and rows S1 to S14 from
 a review of release 1.4's spare cells, revision register and edge-output
-changes (specification, Spare cells and revision). Runs are those of the
-testbench (Verification plan in the specification).
+changes (specification, Spare cells and revision). Rows V1 to V5 come from
+a review of release 1.4.1's metal-only change (specification, Spare cells
+and revision, Release 1.4.1) against the requirements, the specification
+and release 1.4's layout. Runs are those of the testbench (Verification
+plan in the specification).
 
 .. list-table::
    :header-rows: 1
@@ -663,3 +666,64 @@ testbench (Verification plan in the specification).
        ``check_spares`` checks ``dont_touch``, and the spare stage stops if
        a cluster legalizes more than 10 um beyond its radius.
      - ``check_spares``; the spare stage's report
+   * - V1
+     - The plan moved cluster 14's spare flop to ``clknet_leaf_57__00014_``,
+       a leaf of the tile's gated clock that drives eight registers. The
+       ninth load breaks the kit's fanout limit of eight, and the sign-off's
+       electrical check failed on it in every mode and corner. Of the 208
+       leaves of that clock, 206 drive eight loads, and the two with seven
+       stand 538 and 698 um away.
+     - serious
+     - The sticky register is cluster 4's flop, whose leaf after the tree
+       (``clknet_leaf_94__00014_``) is already a leaf of the gated clock, so
+       no clock pin moves. The metal-only stage now stops on any new slew,
+       capacitance or fanout violation.
+     - run ``metal_1_4_1``; sign-off ``electrical`` and ``frozen`` (the
+       clock tree is kept); ``make metal-eco-case`` (case ``fanout``)
+   * - V2
+     - The plan said that the scan test neither sets nor reads the spare
+       flop. ``u_status.status_word[13]`` is on a chain and captures the
+       flop's output whenever the captured select is 8, so a pattern
+       generator that takes the block for full scan sees an unknown there.
+     - moderate
+     - The specification says that the tile is full scan except for this
+       flop, which a pattern generator must take as a non-scan cell, and
+       gives the faults that only the functional tests reach. The scan
+       description lists the flop as unscanned.
+     - the scan description (``unscanned spare_4_flop``); ``make
+       check-scan-tile``
+   * - V3
+     - The RTL carries the change in place, where the requirements keep a
+       frozen design's RTL as it is and put an ECO's RTL change into a
+       patch, so a flow from ``rtl/`` would lay out release 1.4.1's logic on
+       new base layers.
+     - moderate
+     - None in the RTL, by the job's terms: release 1.4.1's RTL carries the
+       change, and release 1.4's RTL and scripts stay as they are at its
+       own commit, from which ``make base-1-4`` rebuilds its database and
+       checks it against its MANIFEST. With ``LAYOUT_BASE`` set, the
+       default, no layout stage reads ``rtl/``: the stages up to the ECO
+       are copies of release 1.4's, and only the equivalence reference is
+       synthesized from it.
+     - ``make base-1-4``; sign-off ``frozen`` against release 1.4's DEFs;
+       ``make check-base-views``
+   * - V4
+     - The top's change rested on an evaluation of the snapshot's cone
+       alone. No equivalence proof of the changed top had been run.
+     - minor
+     - The review proved the trial top equal to the changed RTL, and release
+       1.4's top different from it at ``status_data[13]``. The sign-off's
+       ``equiv`` and ``rtl`` checks and ``make check-equiv-top`` run on
+       each build.
+     - sign-off ``equiv`` and ``rtl`` of ``tg_top``; ``make
+       check-equiv-top``
+   * - V5
+     - Figures of the plan were off: the clock leaf's distance (34 against
+       31 um) and the distance of ``w7`` (the rows' spacing, not the
+       cells'). Seven of the tile's eight spare flops sit on leaves of
+       channel gates, a trap for the next change.
+     - minor
+     - The distances are now taken cell to cell from the layout. The
+       integration notes say which spare flop is on the gated clock and
+       that a change must check the leaf of the flop it takes.
+     - run ``metal_1_4_1``

@@ -462,21 +462,54 @@ cells with the rest of its obstructions.
 
 A change reaches the spare cells through ``flow/lib/metal_eco.tcl`` and
 each level's ``metal_eco.tcl``, on the level's routed database. Its change
-list connects and disconnects pins or puts two spare inverters in series
-on a net. The stage refuses any added, removed, moved or resized cell,
+list connects, disconnects and moves pins, or puts two spare inverters in
+series on a net. The stage refuses any added, removed, moved or resized cell,
 destroys the wires of the touched nets alone and reroutes them, checks
 antennas and writes the level's views. A change of function also needs the
-same change in the RTL, as a patch in ``eco/`` that make applies to a copy,
-so that the equivalence check has a reference. A metal change of either
+same change in the RTL, so that the equivalence check has a reference, and
+the release that carries it rebuilds the base layers from the commit of the
+release that set them (``make base-1-4``), since the changed RTL must never
+be laid out anew. A metal change of either
 level should raise the top's metal revision as well, so that software can
 tell the dies apart.
 
-Status register ``0x28`` reads ``0x0104_0000`` as released: base-layer
-revision 1.4, metal revision 0 in bits 7:0 (interface, Status registers).
-Each metal revision bit is a buffer beside a tie-high and a tie-low cell
-of its own (``u_revision.g_metal[i].u_metal_bit``), and the change list of
-``eco/rehearsal_top.txt`` shows how bit 0 is moved to 1. A rehearsal of
-both kinds of change is recorded in run ``rehearsal_1``.
+Status register ``0x28`` reads the revision word (interface, Status
+registers): the base-layer revision in bits 31:16 and the metal revision in
+bits 7:0. Each metal revision bit is a buffer beside a tie-high and a
+tie-low cell of its own (``u_revision.g_metal[i].u_metal_bit``).
+
+Release 1.4.1 is the first such change. It keeps release 1.4's base layers
+and adds bit 13, sticky ``overflow``, to the group status words
+(interface, Status registers). Its change lists are ``eco/overflow_tile.txt``
+and ``eco/overflow_top.txt`` (run ``metal_1_4_1``). The tile's change uses
+32 spare gates of clusters 7, 8, 12, 13 and 14 and the flop of cluster 4,
+which are no longer free: cluster 14 keeps only its flop, and clusters 7,
+8, 12 and 13 keep one inverter and the ``xor2`` each (clusters 8 and 12
+also their flops). A spare flop takes the clock of the leaf that it
+joined after the tree, and in the tile only cluster 4's flop was on a leaf
+of the tile's gated clock. The others are on leaves of the channels'
+counter and queue gates, which run only when that channel's counters or
+queue change, and the gated clock's leaves near them drive eight loads,
+the kit's limit. A later change that needs a register in the tile must
+take the leaf into account, for example through a gate's own enable. The top's change uses no
+spare cell. The abstracts, the pin order and the scan chains are release
+1.4's; the GDS, netlists, parasitics and Liberty views are new.
+
+Software tells the dies apart by ``0x28``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``0x28``
+     - die
+   * - ``0x0104_0000``
+     - release 1.4: group word bit 13 reads zero
+   * - ``0x0104_0001``
+     - release 1.4.1: group word bit 13 is the sticky ``overflow`` bit
+
+A die without the bit reads zero there, so software that finds metal
+revision 0 on base layers 1.4 must keep reading the eight counter words
+to learn of an overflow.
 
 Power
 -----

@@ -1454,8 +1454,8 @@ group word's snapshot comes from the tile that the address names.
 Tile
 ^^^^
 
-The logic is made of spare cells of five clusters, on release 1.4's routed
-tile (``eco/overflow_tile.txt``). A spare input is taken off its tie and put
+The logic is made of spare cells of five clusters and the flop of a sixth,
+on release 1.4's routed tile (``eco/overflow_tile.txt``). A spare input is taken off its tie and put
 on the net of the fix; the inputs that a function leaves unused stay tied.
 Two-input gates of the cluster set are used in their usual forms and as
 follows: an ``a21oi`` with both A inputs on one net is a NOR, an ``o21ai``
@@ -1485,9 +1485,11 @@ its tie is an AND.
      - channel 6, ``T13``, ``clear_sticky``, the register's output, the
        select decode and the former bit 13 of the status register
      - the OR of 24, the next state through an ``a21oi`` and an ``xor2``
-       used as inverter, the sticky register (the cluster's
-       ``sg13g2_dfrbpq_1``), and a ``mux2`` in front of
+       used as inverter, and a ``mux2`` in front of
        ``u_status.status_word[13]``
+   * - 4
+     - the next state from cluster 14, the reset
+     - the sticky register, the cluster's ``sg13g2_dfrbpq_1``
 
 Cluster 14's mux gives the register's output when the select decode
 ``_08934_`` (``status_sel_q != 8``) is low, and release 1.4's bit 13 logic
@@ -1495,7 +1497,8 @@ Cluster 14's mux gives the register's output when the select decode
 select 8 release 1.4's bit 13 was zero. ``_06375_`` is the mode registers'
 ``clear_sticky`` decode, on the D logic of ``u_control.sticky[0]`` and
 ``[1]``. The nets that the fix joins and the distance from each spare cell
-to the nearest pin on them:
+to the nearest pin on them, or to the spare cell that drives or takes a
+new net:
 
 .. list-table::
    :header-rows: 1
@@ -1510,36 +1513,45 @@ to the nearest pin on them:
      - channel 5's 69 to 175 um, channel 7's 77 to 95 um
    * - 8, (331, 795)
      - channel 0's 83 to 114 um, channel 2's 111 and 121 um, ``w7`` from
-       cluster 7, 224 um away
+       cluster 7, 226 um away
    * - 13, (538, 795)
      - channel 4's 94 to 102 um, channel 2's bit 2 111 um, ``w12`` and
-       ``W8`` from clusters 12 and 8, 224 and 207 um away
+       ``W8`` from clusters 12 and 8, 219 and 211 um away
    * - 14, (540, 1017)
-     - channel 6's 111 to 129 um, ``T13`` 222 um, ``clear_sticky``
-       187 um, reset net 199 um, clock leaf 31 um, select decode 31 um,
-       former bit 13 81 um
+     - channel 6's 111 to 129 um, ``T13`` 230 um, ``clear_sticky``
+       187 um, select decode 31 um, former bit 13 81 um, the register's
+       output 406 to 410 um
+   * - 4, (138, 1013)
+     - the next state from cluster 14, 418 um, reset net 314 um
 
-The register's clock. The spare stage put cluster 14's flop on a leaf of
-channel 7's counter gate, which runs only in clocks in which channel 7's
-counters change, so it would miss the other channels' overflows and every
-CLEAR. The change moves the clock pin to ``clknet_leaf_57__00014_``, a leaf
-of the tile's gated clock (``u_clock_gate``), 31 um away, which then drives
-nine registers. That clock runs in every clock in which the bit can
-change: the pending registers that set it are on the same clock, the
-counter gates open only with the tile gate's enable, and a CLEAR comes from
-``cfg_valid_q`` on the same clock, as the group control's sticky bits do.
+The register's clock. A spare flop joins the nearest leaf with room after
+the tree is built, and seven of the tile's eight spare flops landed on
+leaves of the channels' counter and queue gates. Such a leaf runs only in
+clocks in which its channel's counters or queue change, so it would miss
+the other channels' overflows and every CLEAR. Cluster 4's flop is the one
+on a leaf of the tile's gated clock (``clknet_leaf_94__00014_``, behind
+``u_clock_gate``), and the fix takes it, with its clock pin as it stands.
+That clock runs in every clock in which the bit can change: the pending
+registers that set it are on the same clock, the counter gates open only
+with the tile gate's enable, and a CLEAR comes from ``cfg_valid_q`` on the
+same clock, as the group control's sticky bits do. Moving cluster 14's flop
+to a leaf of the gated clock instead failed: every such leaf near it
+drives eight registers, the kit's fanout limit, and a ninth load failed the
+sign-off's fanout check (run ``metal_1_4_1``).
 
 The register's reset is ``net8248``, the net on the reset pins of
 ``u_control.sticky[0]`` and ``[1]``, one of the buffered copies of the
 tile's ``rst_n``. ``link_rst`` never reaches it, so an lclk reset alone
 keeps the bit.
 
-Scan. The spare flop has no scan pins and stays off the chains, as the
-scan description lists it. It loads its functional next state at each
-capture clock, so its output is neither set nor read by the scan test. The
-cost is the stuck-at faults of the 32 spare gates of the fix and of the
-mux's A0 path, which only the functional tests reach. The rest of
-``u_status.status_word[13]``'s cone stays on the chains.
+Scan. The spare flop has no scan pins and stays off the chains, and the
+scan description lists it as unscanned. The tile is then full scan except
+for this flop. It loads its functional next state at each capture clock,
+and ``u_status.status_word[13]``, which is on a chain, captures its output
+whenever the captured select is 8. A pattern generator must take the flop
+as a non-scan cell of unknown state, which masks that capture. The cost is
+the stuck-at faults of the 32 spare gates of the fix and of the mux's A0
+path, which only the functional tests reach.
 
 Top
 ^^^
@@ -2181,7 +2193,14 @@ Its runs are:
        edge for edge with the model and with no phase drift
    * - ``overflow``
      - period 2.0 with offsets near 16 on even and odd channels, every dropped
-       edge and every counter compared
+       edge and every counter compared, then group 0's counters into
+       saturation, where a sticky clear alone keeps them and the next
+       overflow sets bit 13 again. Then bit 13 on its own: rounds that
+       overflow every channel of every group once, a CLEAR of the counters
+       alone and one of the sticky bits alone, an lclk reset alone with
+       group 0 in RUN and a read in the first clock after it, and a tclk
+       reset alone in mid-burst with a read across it, each between reads
+       of every counter word and group word
    * - ``config_then_run``
      - PERIOD and OFFSET writes immediately ahead of a burst that uses them
    * - ``underrun``
@@ -2209,11 +2228,12 @@ Its runs are:
        some groups see armed, a sync during a burst
    * - ``random``
      - rounds of random tables, modes, bursts and burst ends, with bubbles
-       on the links; an opcode 5 packet always leaves its own group out of
-       the mask, so it sets ``bad_opcode``
+       on the links and status reads of any address 0x00 to 0x3F in the
+       bursts; an opcode 5 packet always leaves its own group out of the
+       mask, so it sets ``bad_opcode``. Every address is read at the end
    * - ``memtest``
      - every group asks for mask 0xF behind a running burst, with its FIFO
-       full behind the packet: status reads of 0x20 to 0x27 during the
+       full behind the packet: status reads of 0x20 to 0x28 during the
        session, the hold measured at ``link_ready`` (the word that the last
        MEMTEST pop makes room for and the first word after the release are
        accepted 22,383 clocks apart, -3 to +9 for the lclk phase and the
