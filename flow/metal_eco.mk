@@ -51,6 +51,12 @@ $(foreach corner,typ slow fast,$(TOP_FINAL)/tg_top_$(corner).spef) $(TOP)/report
 	$(TOP_ENV) METAL_ECO_START=$(BASE_1_4_TOP) METAL_ECO_CHANGES=eco/overflow_top.txt \
 	$(LAYOUT) flow/tg_top/metal_eco.tcl 2>&1 | tee $(TOP)/logs/6_final.log
 
+# No layout stage reads the synthesized netlists, but the sign-off's
+# equivalence check takes them as its reference, so each level's final
+# target builds its own from the changed RTL.
+tile-final: $(TILE)/synth/tg_tile.v
+top-final: $(TOP)/synth/tg_top.v
+
 endif
 
 # UNCHANGED ABSTRACTS AND PIN ORDER
