@@ -17,7 +17,7 @@ package tg_model;
   localparam int MIN_PERIOD = 'h020000;
 
   // STATUS WORDS
-  localparam bit [31:0] REVISION = 32'h0104_0000;   // base layers 1.4, metal 0
+  localparam bit [31:0] REVISION = 32'h0104_0001;   // base layers 1.4, metal 1
 
   // Spans of transitions whose exact clock the RTL may choose. A status read
   // or a synchronized output is judged only outside these spans, and a link
@@ -303,6 +303,7 @@ package tg_model;
     bit        period_clamped;
     bit        period_rejected;
     bit        bad_opcode;
+    bit        overflowed;          // sticky overflow, bit 13 of the group word
     bit        test_mode;           // macros disabled, table writes lost
 
     // MEMORY TEST REQUEST
@@ -380,6 +381,7 @@ package tg_model;
       period_clamped = 0;
       period_rejected = 0;
       bad_opcode = 0;
+      overflowed = 0;
     endfunction
 
     function bit [4:0] sticky();
@@ -405,6 +407,7 @@ package tg_model;
       word[3] = state == ARMED;
       word[4] = is_busy();
       word[12:8] = sticky();
+      word[13] = overflowed;
       word[23:16] = channel_enable;
       word[27:24] = type_enable;
       return word;
@@ -488,6 +491,7 @@ package tg_model;
             period_clamped = 0;
             period_rejected = 0;
             bad_opcode = 0;
+            overflowed = 0;
           end
         end
         default: bad_opcode = 1;
@@ -633,6 +637,11 @@ package tg_model;
         end
       end
       for (int c = 0; c < channels; c++) begin
+        // The sticky bit sets with the counter's add, also at saturation.
+        if (added_overflows[c] != 0 && !overflowed) begin
+          overflowed = 1;
+          word_events.mark(tick - 1, tick + 2);
+        end
         if (added_overflows[c] != 0 || added_collisions[c] != 0) begin
           overflows[c] = saturate(overflows[c], added_overflows[c]);
           collisions[c] = saturate(collisions[c], added_collisions[c]);

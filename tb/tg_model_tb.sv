@@ -122,6 +122,7 @@ module tg_model_tb;
     check(model.groups[1].overflows[1] == 24, $sformatf("24 overflows, model has %0d", model.groups[1].overflows[1]));
     check(model.status('h09) == 32'h0000_0018, "overflow counter word");
 
+
     // ALLOCATION ORDER
     // Ten entries taken by vectors 0 to 2 leave two for vector 3, which go to
     // types 0 and 1; types 2 and 3 are dropped.
@@ -196,6 +197,53 @@ module tg_model_tb;
     check(model.groups[1].period[9] == 24'h030000, "period write in test mode is lost");
     check(model.groups[1].offset[2][9][1] == 16'h1234, "offset write in test mode is lost");
     check(model.groups[1].period_rejected, "period below 2.0 rejected in test mode");
+
+    // STICKY OVERFLOW
+    // The overflow case of above once more: bit 13 of the group word sets
+    // with the counter, in the group's word alone, and a counter word keeps
+    // bit 13 of its count.
+    model = new(8);
+    model.accept(1, period_word(3, 24'h020000), 840);
+    for (int e = 0; e < 4; e++) model.accept(1, offset_word(1, 3, e, 16'hF000), 840);
+    for (int n = 0; n < 10; n++) model.accept(1, vector_word(3, 32'h0000_00F0), 840);
+    model.accept(1, nop_word(), 840);
+    start_burst(1, 900);
+    run_until(1000);
+    seen.delete();
+    check(model.status('h09) == 32'h0000_0018, "overflow counter word");
+    check(model.status('h21) == 32'h0FFF_2000, $sformatf("group word after overflow %h", model.status('h21)));
+    for (int g = 0; g < 4; g++) begin
+      if (g != 1) check(!model.status('h20 + g)[13], $sformatf("group %0d word without overflow", g));
+    end
+    check(!model.status('h09)[13], "counter word bit 13 is count bit 13");
+    check(model.alert.value == 0, "alert without the overflow bit");
+    model.accept(1, clear_word(1, 0), 1000);
+    run_until(1250);
+    check(model.status('h09) == 0 && model.status('h21)[13], "counter clear keeps bit 13");
+    model.lclk_reset(1250);
+    run_until(1260);
+    check(model.status('h21)[13], "lclk reset keeps bit 13");
+    model.accept(1, clear_word(0, 1), 1260);
+    run_until(1270);
+    check(model.status('h21) == 32'h0FFF_0000, "sticky clear clears bit 13");
+
+    // A saturated counter sets the bit again.
+    model.groups[1].overflows[1] = 16'hFFFF;
+    for (int n = 0; n < 10; n++) model.accept(1, vector_word(3, 32'h0000_00F0), 1270);
+    model.accept(1, nop_word(), 1270);
+    start_burst(1, 1350);
+    run_until(1450);
+    seen.delete();
+    check(model.status('h09) == 32'h0000_FFFF, "overflow counter saturated");
+    check(model.status('h21) == 32'h0FFF_2000, $sformatf("group word after a saturated overflow %h", model.status('h21)));
+    model.tclk_reset(1450);
+    run_until(1450 + TCLK_RESET_ACT + 4);
+    model.tclk_reset_release(clock);
+    check(model.status('h21) == 32'h0FFF_0000, "tclk reset clears bit 13");
+
+    // REVISION AND UNUSED ADDRESSES
+    check(model.status('h28) == 32'h0104_0001, $sformatf("revision word %h", model.status('h28)));
+    for (int a = 'h29; a <= 'h3F; a++) check(model.status(a) == 0, $sformatf("address 0x%02h reads zero", a));
 
     if (failures == 0) $display("MODEL PASS");
     else $display("MODEL FAIL: %0d checks", failures);

@@ -1831,9 +1831,124 @@ module tg_tb;
         stimulus_error($sformatf("channel %0d counters 0x%08h do not saturate", c, model.groups[0].counter_word(c)));
     end
     check_status('h00, 'h07);
+    check_status('h20, 'h20);
+
+    // A sticky clear alone keeps the saturated counters, and the next
+    // overflow sets bit 13 again with the counters held at 0xFFFF.
+    send(0, clear_word(0, 1));
+    wait_quiet(4'b0001);
+    check_status('h00, 'h07);
+    check_status('h20, 'h20);
+    if (model.groups[0].overflowed) stimulus_error("the sticky clear leaves bit 13 of group 0 set");
+    for (int n = 0; n < 20; n++) send(0, vector_word(40, 32'hFFFF_FFFF));
+    send(0, nop_word());
+    run_burst(4'b0001);
+    if (!model.groups[0].overflowed || model.groups[0].overflows[0] != 16'hFFFF)
+      stimulus_error("no overflow on the saturated counters of group 0");
+    check_status('h00, 'h07);
+    check_status('h20, 'h20);
     send(0, clear_word(1, 0));
     wait_quiet(4'b0001);
     check_status('h00, 'h07);
+    check_status('h20, 'h20);
+  endtask
+
+  // STICKY OVERFLOW
+  // Every round clears the counters and sticky bits of every group and then
+  // overflows one channel in each group, each group on another channel, so
+  // that every channel of every group sets its group's bit 13 once.
+  task automatic overflow_channels(int round, bit [3:0] mask, int vectors);
+    for (int g = 0; g < 4; g++) begin
+      if (mask[g]) begin
+        int c;
+        c = (round + g) % CHANNELS;
+        for (int n = 0; n < vectors; n++) send(g, vector_word(60, 32'hF << (4 * c)));
+        send(g, nop_word());
+      end
+    end
+  endtask
+
+  task automatic check_overflowed(int round, bit [3:0] mask);
+    for (int g = 0; g < 4; g++) begin
+      if (mask[g] && (!model.groups[g].overflowed || model.groups[g].overflows[(round + g) % CHANNELS] == 0))
+        stimulus_error($sformatf("round %0d: channel %0d of group %0d does not overflow", round, (round + g) % CHANNELS, g));
+    end
+  endtask
+
+  task automatic test_overflow_sticky();
+    longint    first_clock;
+    bit [39:0] offer[4];
+    bit [31:0] data;
+
+    // set 60 overflows at period 2.0, set 61 runs at period 200
+    for (int g = 0; g < 4; g++) begin
+      send(g, mode_word(0, 8'hFF));
+      send(g, mode_word(1, 8'h0F));
+      send(g, period_word(60, 24'h020000));
+      send(g, period_word(61, 24'hC80000));
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
+        for (int e = 0; e < TYPES; e++) begin
+          send(g, offset_word(c, 60, e, 16'hF000));
+          send(g, offset_word(c, 61, e, 16'h0000));
+        end
+      end
+    end
+    wait_quiet(4'hF);
+
+    // every channel of every group
+    for (int round = 0; round < CHANNELS; round++) begin
+      for (int g = 0; g < 4; g++) send(g, clear_word(1, 1));
+      wait_quiet(4'hF);
+      check_status('h20, 'h23);
+      overflow_channels(round, 4'hF, 10);
+      run_burst(4'hF);
+      check_overflowed(round, 4'hF);
+      check_status('h00, 'h23);
+    end
+
+    // counters alone keep bit 13, sticky bits alone clear it
+    for (int g = 0; g < 4; g++) send(g, clear_word(1, 0));
+    wait_quiet(4'hF);
+    check_status('h00, 'h23);
+    for (int g = 0; g < 4; g++) send(g, clear_word(0, 1));
+    wait_quiet(4'hF);
+    check_status('h20, 'h23);
+
+    // lclk reset alone with group 0 in RUN at period 200, after overflows of
+    // groups 1 and 2, and a read of group 1 in the first cycle after it
+    overflow_channels(1, 4'b0110, 20);
+    run_burst(4'b0110);
+    check_overflowed(1, 4'b0110);
+    check_status('h00, 'h23);
+    for (int n = 0; n < 8; n++) send(0, vector_word(61, 32'hFFFF_FFFF));
+    send(0, nop_word());
+    wait_armed(4'b0001);
+    sync_burst(4'b0001, first_clock);
+    wait_until_clock(first_clock + 3 * 200 + 2);
+    offer = '{default: 40'h0};
+    lclk_reset(6, 4'b0000, offer, 1, 'h21);
+    wait_burst_end(4'hF);
+    wait_quiet(4'hF);
+    check_status('h00, 'h23);
+    if (!model.groups[1].overflowed || !model.groups[2].overflowed) stimulus_error("bit 13 of groups 1 and 2 lost in the link reset");
+
+    // tclk reset alone in mid-burst, with overflows in every group, and a
+    // read of group 2 across it
+    overflow_channels(2, 4'hF, 200);
+    wait_armed(4'hF);
+    sync_burst(4'hF, first_clock);
+    wait_until_clock(first_clock + 150);
+    tclk_reset(10, 4'b0000, offer, 1, 'h22, data);
+    if ((data & model.status_mask('h22)) !== (32'h0FFF_0000 & model.status_mask('h22)))
+      fail($sformatf("group 2 word read across the tclk reset: 0x%08h", data));
+    wait_quiet(4'hF);
+    check_status('h00, 'h23);
+
+    // the bit sets again after the reset
+    overflow_channels(3, 4'hF, 10);
+    run_burst(4'hF);
+    check_overflowed(3, 4'hF);
+    check_status('h20, 'h23);
   endtask
 
   task automatic test_config_then_run();
@@ -2449,12 +2564,12 @@ module tg_tb;
         bit completed;
         wait_armed(mask);
         sync_burst(mask, first_clock);
-        for (int r = 0; r < 3; r++) status_read(random_below('h25), 0, data, completed);
+        for (int r = 0; r < 3; r++) status_read(random_below('h40), 0, data, completed);
         wait_quiet(4'hF);
       end
     end
     bubble_percent = 0;
-    check_all_status();
+    check_status('h00, 'h3F);
   endtask
 
   // MEMORY TEST
@@ -2579,9 +2694,9 @@ module tg_tb;
     wait_clocks(MEMTEST_SPAN);
     $display("FIGURE memtest_start_ns %0d", longint'($realtime));
     wait_clocks(SETTLE_SPAN);
-    check_status('h20, 'h27);
+    check_status('h20, 'h28);
     wait_until_clock(model.session_x + SESSION_RELEASE / 2);
-    check_status('h24, 'h27);
+    check_status('h24, 'h28);
     wait_until_clock(model.session_x + SESSION_RELEASE - 150);
     $display("FIGURE memtest_end_ns %0d", longint'($realtime));
     check_status('h25, 'h27);
@@ -2728,7 +2843,10 @@ module tg_tb;
     case (name)
       "workload": test_workload();
       "coprime": test_coprime();
-      "overflow": test_overflow();
+      "overflow": begin
+        test_overflow();
+        test_overflow_sticky();
+      end
       "config_then_run": test_config_then_run();
       "underrun": test_underrun();
       "lclk_reset": test_lclk_reset();

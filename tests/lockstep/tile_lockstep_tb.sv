@@ -176,6 +176,39 @@ module tile_lockstep_tb;
     gated_edge = 1'b1;
   end
 
+  // STICKY OVERFLOW BIT
+  // Release 1.0.1 has no bit 13 in its group word. The bit that the current
+  // tile must show is followed on release 1.0.1's counters, sticky clear and
+  // select register, whose names never change.
+  logic [CHANNELS-1:0] adding;
+  logic                overflow;
+  logic                group_word;
+  logic                word_bit;
+  longint              overflow_clocks;     // clocks with bit 13 set in the group word on status_word
+  int                  clears_met;          // sticky clears at an edge that adds an overflow
+  int                  clears_during_run;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_adding
+    assign adding[c] = |u_reference.g_channel[c].u_counters.overflow_pending;
+  end
+
+  lockstep_overflow_mirror #(
+    .CHANNELS (CHANNELS)
+  ) u_mirror (
+    .clock        (u_reference.clock),
+    .rst_n        (rst_n),
+    .select       (u_reference.status_sel_q),
+    .clear_sticky (u_reference.clear_sticky),
+    .adding       (adding),
+    .overflow     (overflow),
+    .group_word   (group_word),
+    .word_bit     (word_bit)
+  );
+
+  always @(posedge u_reference.clock) begin
+    if (rst_n && u_reference.clear_sticky && |adding) clears_met++;
+  end
+
   // LINK WORDS
   typedef struct {
     bit                  packet;
@@ -612,6 +645,16 @@ module tile_lockstep_tb;
     execute = head_packet && tile_idle && prefetch_idle && top.wake && &wake_age
               && (head.opcode != PERIOD || head.value[23:17] == 7'd0 || own_slot);
     next.cfg_valid = execute && (head.opcode == MODE || head.opcode == CLEAR);
+
+    // Sticky clears in dense bursts, which the top never sends there, meet
+    // the edges at which overflows are added. A clock count picks them, so
+    // that the random stream stays that of the release's stimulus.
+    if (!execute && phase == DENSE && state_now == RUN && clock % 16 == 5) begin
+      next.cfg_valid = 1'b1;
+      next.cfg_op = 2'd2;
+      next.cfg_data = 8'h02;
+      clears_during_run++;
+    end
     if (execute) begin
       next.cfg_op = head.opcode == CLEAR ? 2'd2 : {1'b0, head.select};
       next.cfg_data = head.data;
@@ -777,6 +820,33 @@ module tile_lockstep_tb;
     end
   endfunction
 
+  // The status word must be release 1.0.1's with bit 13 of a group word
+  // replaced by the followed bit.
+  function automatic void compare_status_word(logic [31:0] reference_value, logic [31:0] current_value, int clock);
+    logic [31:0] expected;
+    expected = reference_value;
+    if ($isunknown({group_word, word_bit})) begin
+      if (rst_n === 1'b1) begin
+        mismatches++;
+        $error("LOCKSTEP MISMATCH at clock %0d: the followed bit 13 is unknown after reset", clock);
+      end
+      return;
+    end
+    if (group_word) begin
+      expected[13] = word_bit;
+      if (reference_value[13] !== 1'b0) begin
+        mismatches++;
+        $error("LOCKSTEP MISMATCH at clock %0d: bit 13 of the group word is set in release 1.0.1", clock);
+      end
+      if (word_bit) overflow_clocks++;
+    end
+    if (expected !== current_value) begin
+      mismatches++;
+      $error("LOCKSTEP MISMATCH at clock %0d: status_word is %0h in release 1.0.1 and %0h now, where %0h is due",
+             clock, reference_value, current_value, expected);
+    end
+  endfunction
+
   task automatic drive_ports();
     if (!top.rst_n && rst_n) begin
       // rst_n comes from a synchronizer that asserts asynchronously.
@@ -848,7 +918,7 @@ module tile_lockstep_tb;
       compare("pf_taken", reference_pf_taken, current_pf_taken, clock);
       compare("rd_valid", reference_rd_valid, current_rd_valid, clock);
       compare("rd_set", reference_rd_set, current_rd_set, clock);
-      compare("status_word", reference_status_word, current_status_word, clock);
+      compare_status_word(reference_status_word, current_status_word, clock);
       compare("state", reference_state, current_state, clock);
       compare("busy", reference_busy, current_busy, clock);
       compare("sticky", reference_sticky, current_sticky, clock);
@@ -902,6 +972,8 @@ module tile_lockstep_tb;
     // SUMMARY
     $display("edges %0d, collisions %0d, overflows %0d, gated clocks %0d (longest stretch %0d)",
              edges, collisions, overflows, gated_clocks, longest_gate);
+    $display("clocks with bit 13 of the group word set %0d, sticky clears in bursts %0d, of them at an added overflow %0d",
+             overflow_clocks, clears_during_run, clears_met);
     $display("vectors taken %0d, bursts %0d, discards after an underrun %0d, accesses in the first clock after a reset %0d",
              taken, bursts, discards, first_clock_accesses);
     $display("phase clocks: DENSE %0d, MIXED %0d, SLOW %0d, SHORT %0d, QUIET %0d, SWEEP %0d",
@@ -916,6 +988,11 @@ module tile_lockstep_tb;
 
     // VERDICT
     missing = 1'b0;
+    if (overflow_clocks == 0 || clears_met == 0) begin
+      $error("LOCKSTEP COVERAGE: the run saw %0d clocks of bit 13 set in the group word and %0d sticky clears at an added overflow",
+             overflow_clocks, clears_met);
+      missing = 1'b1;
+    end
     if (collisions == 0 || overflows == 0 || gated_clocks == 0) begin
       $error("LOCKSTEP COVERAGE: the run saw %0d collisions, %0d overflows and %0d gated clocks", collisions, overflows, gated_clocks);
       missing = 1'b1;
