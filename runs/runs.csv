@@ -81,3 +81,6 @@ spares-layout-1-top-b,tg_top,final (ECO to release 1.3's margins; kept),0.267,0.
 rehearsal-1-tile,tg_tile,metal-only change (spare inverter pair; frozen and equiv pass),0.174,0.000,0.086,0,0,490877,68.8,,rehearsal_1.rst
 rehearsal-1-top,tg_top,metal-only change (metal revision 1 and a spare inverter pair; frozen and equiv pass),0.267,0.000,0.149,0,0,651088,62.9,,rehearsal_1.rst
 release-1-4,both,make release from a clean checkout of 0c253fa (SIGNOFF PASS at both levels under the release bars with the power and area goals; memory test power and IR; rehearsals' frozen checks; own checks pass; release 1.0 rebuilt),0.265,0.000,0.039,0,0,651088,62.9,,release_1_4.rst
+metal-1-4-1-tile-a,tg_tile,metal-only change on release 1.4 (cluster 14's flop moved to a full leaf of the gated clock; sign-off electrical fails on fanout 9),0.174,0.000,0.086,0,0,490877,68.8,,metal_1_4_1.rst
+metal-1-4-1-tile-b,tg_tile,metal-only change on release 1.4 (cluster 4's flop; frozen and equiv pass; every layout and timing check passes),0.174,0.000,0.086,0,0,490877,68.8,,metal_1_4_1.rst
+metal-1-4-1-top,tg_top,metal-only change on release 1.4 (metal revision 1 and bit 13's selects; frozen and equiv pass),0.267,0.000,0.036,0,0,651088,62.9,,metal_1_4_1.rst
