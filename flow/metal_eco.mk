@@ -53,9 +53,11 @@ $(foreach corner,typ slow fast,$(TOP_FINAL)/tg_top_$(corner).spef) $(TOP)/report
 
 # No layout stage reads the synthesized netlists, but the sign-off's
 # equivalence check takes them as its reference, so each level's final
-# target builds its own from the changed RTL.
-tile-final: $(TILE)/synth/tg_tile.v
-top-final: $(TOP)/synth/tg_top.v
+# target builds its own from the changed RTL. The checks of the placed
+# stages and the scan chains read the copies of release 1.4's stages and
+# reports, which the final targets bring along.
+tile-final: $(TILE)/synth/tg_tile.v $(BASE_TILE_FILES)
+top-final: $(TOP)/synth/tg_top.v $(BASE_TOP_FILES)
 
 endif
 
