@@ -55,9 +55,14 @@ $(foreach corner,typ slow fast,$(TOP_FINAL)/tg_top_$(corner).spef) $(TOP)/report
 # equivalence check takes them as its reference, so each level's final
 # target builds its own from the changed RTL. The checks of the placed
 # stages and the scan chains read the copies of release 1.4's stages and
-# reports, which the final targets bring along.
+# reports, which the placed and final targets and the change itself bring
+# along.
 tile-final: $(TILE)/synth/tg_tile.v $(BASE_TILE_FILES)
 top-final: $(TOP)/synth/tg_top.v $(BASE_TOP_FILES)
+tile-place: $(BASE_TILE_FILES)
+top-place: $(BASE_TOP_FILES)
+$(TILE)/6_final.stamp: | $(BASE_TILE_FILES)
+$(TOP)/6_final.stamp: | $(BASE_TOP_FILES)
 
 endif
 
