@@ -84,3 +84,4 @@ release-1-4,both,make release from a clean checkout of 0c253fa (SIGNOFF PASS at 
 metal-1-4-1-tile-a,tg_tile,metal-only change on release 1.4 (cluster 14's flop moved to a full leaf of the gated clock; sign-off electrical fails on fanout 9),0.174,0.000,0.086,0,0,490877,68.8,,metal_1_4_1.rst
 metal-1-4-1-tile-b,tg_tile,metal-only change on release 1.4 (cluster 4's flop; frozen and equiv pass; every layout and timing check passes),0.174,0.000,0.086,0,0,490877,68.8,,metal_1_4_1.rst
 metal-1-4-1-top,tg_top,metal-only change on release 1.4 (metal revision 1 and bit 13's selects; frozen and equiv pass),0.267,0.000,0.036,0,0,651088,62.9,,metal_1_4_1.rst
+release-1-4-1,both,make release from a clean checkout of 2fe0f8f (release 1.4 rebuilt from 0c253fa and checked against its MANIFEST; metal-only change; SIGNOFF PASS at both levels under the release bars with frozen base layers; memory test power and IR; own checks pass; release 1.0 rebuilt),0.265,0.000,0.039,0,0,651088,62.9,,release_1_4_1.rst

@@ -36,31 +36,31 @@ Release 1.4.1's layout figures rest on runs `metal_1_4_1` and
 
 | target | limit | release 1.4 | release 1.4.1 |
 |---|---|---|---|
-| power on `workload`, typical corner | block at most 200 mW, tile at most 24.0 mW (goals) | 195.0 mW: tiles 4 x 21.98, macros 51.0, top's own cells 56.1 (sign-off, `spares_layout_1`) | 195.0 mW: tiles 4 x 21.98, macros and the top's own cells 107.1 (sign-off, `metal_1_4_1`, `release_1_4_1`) |
-| power during the memory test | none | 164.7 mW, each tile at 0.314 mW with its clock stopped, each test access counted once, at the BIST port (`tg_top_memtest`, `tg_tile_memtest`) | the memory test's configurations in the release run (`release_1_4_1`) |
+| power on `workload`, typical corner | block at most 200 mW, tile at most 24.0 mW (goals) | 195.0 mW: tiles 4 x 21.98, macros 51.0, top's own cells 56.1 (sign-off, `spares_layout_1`) | 194.99 mW: tiles 4 x 21.98, macros and the top's own cells 107.1 (sign-off, `release_1_4_1`) |
+| power during the memory test | none | 164.7 mW, each tile at 0.314 mW with its clock stopped, each test access counted once, at the BIST port (`tg_top_memtest`, `tg_tile_memtest`) | 164.7 mW, each tile at 0.314 mW; the tile's own run gives 0.324 mW, within the check's 0.01 mW, since the bench now reads ``0x28`` during the session (`tg_top_memtest`, `tg_tile_memtest`) |
 | spare cells | clusters within about 150 um of every logic cell, about 0.5% of each level's cells | tile 15 clusters, 128 cells, 1,998 um2 (0.42%); top 59 clusters, 502 cells, 7,786 um2 (1.1%) (`spares_layout_1`) | 33 of the tile's 128 spare cells in use, 32 gates of clusters 7, 8, 12, 13 and 14 and cluster 4's flop; at the top none (`metal_1_4_1`) |
 | revision register | a base-layer revision and a metal revision of at least 8 bits, readable by software | ``0x28`` reads ``0x0104_0000``; metal revision 1 rehearsed (`rehearsal_1`) | ``0x28`` reads ``0x0104_0001``: base layers 1.4, metal revision 1 |
 | metal-only change | passes sign-off with the base layers unchanged | tile and top rehearsals: frozen (base layers, placement, pins, outline) and equivalence pass, 0 cells added, moved or resized; full sign-off of each rehearsal SIGNOFF PASS (`rehearsal_1`) | tile and top: frozen against release 1.4's routed DEFs (ports, clock tree, placement, base layers, pins, pin order, outline and the layers above the signal routing) and equivalence against the changed RTL pass; 0 cells added, removed, moved or resized; 0 router, antenna, slew, capacitance and fanout violations (`metal_1_4_1`) |
 | tile outline | 68% of the tile's rows (within a point); die at most 720,000 um2 | the same outline, 68.8% routed, spare cells included (`spares_layout_1`) | release 1.4's, 68.8% routed |
 | die outline | roughly square, the top at 62% (within a point); die at most 5,850,000 um2 | 2663.52 x 2196.18 um, 5,849,609 um2, 62.9% routed, spare cells included (`spares_layout_1`) | release 1.4's, 62.9% routed |
 | flops and cells at synthesis | ceilings 50,000 / 48,000 cells | tile unchanged; top 22,305 cells | the synthesized reference of the equivalence check: tile 3,551 flops, 27,334 cells; top 22,305 cells; the layout keeps release 1.4's cells |
-| clock, slow corner | 150 MHz (6.666 ns) | tile setup +0.246 ns, hold +0.094 ns; top setup +0.265 ns, hold +0.039 ns (sign-off); flat setup +0.201 ns, hold +0.036 ns (`make check-flat-timing`) | tile setup +0.248 ns, hold +0.093 ns (sign-off); flat setup +0.203 ns, hold +0.036 ns (`make check-flat-timing`); the new paths +1.346 ns and +0.380 ns or more (`metal_1_4_1`) |
+| clock, slow corner | 150 MHz (6.666 ns) | tile setup +0.246 ns, hold +0.094 ns; top setup +0.265 ns, hold +0.039 ns (sign-off); flat setup +0.201 ns, hold +0.036 ns (`make check-flat-timing`) | tile setup +0.248 ns, hold +0.093 ns; top setup +0.265 ns, hold +0.039 ns (sign-off); flat setup +0.203 ns, hold +0.036 ns (`make check-flat-timing`); the new paths at least +1.346 ns of setup and +0.380 ns of hold (`metal_1_4_1`) |
 | scan shift and capture cycles | shift at 25 MHz; one capture pulse on one clock at 40 ns | flat setup +1.277 ns, hold +0.060 ns; the setup figure is the 6.666 ns crossing budget of the read side's reset state | flat setup +1.277 ns, hold +0.060 ns; the tile is full scan but for its sticky overflow register, which no chain holds |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars, with the power and die-area goals, the memory test's power and IR drop and the rehearsals' frozen check (`release_1_4`) | the release run (`release_1_4_1`) |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars, with the power and die-area goals, the memory test's power and IR drop and the rehearsals' frozen check (`release_1_4`) | **SIGNOFF PASS** on both levels under the release bars, with the power and die-area goals, the frozen base layers against release 1.4 and the memory test's power and IR drop (`release_1_4_1`) |
 | tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | 2.74 ns and 0.51 ns slow, 1.17 ns and 0.22 ns fast | 2.74 ns and 0.51 ns slow, 1.17 ns and 0.22 ns fast |
 | edge outputs, port to pin | at most 3.77 ns (specification); release 1.4's goal at most 3.65 ns | 3.595 ns slow, 1.478 ns fast, all 1,408 pins (`spares_layout_1`) | 3.595 ns slow, 1.478 ns fast, all 1,408 pins |
 | hold buffers | under 2% of cell area | top 1.47%, block 0.52%, tile 0.21% | top 1.47%, block 0.53%, tile 0.21% |
-| static IR drop | 1.5% per level | tile 0.09% VDD, 0.08% VSS (0.03% with the clock stopped); top 0.25% VDD, 0.16% VSS; top during the memory test 0.21% VDD, 0.14% VSS (`tg_top_memtest`) | tile 0.09% VDD; top 0.25% VDD, 0.16% VSS (`metal_1_4_1`) |
-| DRC, LVS, antennas | clean | clean at both levels, all 862 DRC rules | the release run (`release_1_4_1`) |
+| static IR drop | 1.5% per level | tile 0.09% VDD, 0.08% VSS (0.03% with the clock stopped); top 0.25% VDD, 0.16% VSS; top during the memory test 0.21% VDD, 0.14% VSS (`tg_top_memtest`) | tile 0.09% VDD, 0.08% VSS; top 0.25% VDD, 0.16% VSS; top during the memory test 0.21% VDD, 0.14% VSS |
+| DRC, LVS, antennas | clean | clean at both levels, all 862 DRC rules | clean at both levels; the release run left the kit's extra DRC rules out, as for every release |
 | supply pins at the edges | a TopMetal2 chip strap meets every supply strap from the west and east edges on the abstract | all 59 straps from both edges (`make check-strap-access`) | all 59 straps from both edges; abstracts and pin order release 1.4's (`make check-base-views`) |
 | channels between tiles | at most 25 um | 20 um | 20 um |
 | vector interval, edges per clock, latency | at most 2.0 clocks, at least 4, at most 12 | 2.0, 4, 10 (bench `workload`, with status reads in mid-burst) | 2.0, 4, 10 (bench `workload`) |
-| co-prime run | 40,000 clocks edge for edge | passes, also on both levels' routed netlists (sign-off gate simulation) | passes on the RTL; on both levels' routed netlists in the release run's gate simulation |
+| co-prime run | 40,000 clocks edge for edge | passes, also on both levels' routed netlists (sign-off gate simulation) | passes, also on both levels' changed routed netlists (sign-off gate simulation) |
 | function against release 1.4 | every output port in every clock, but for reads of ``0x28`` and bit 13 of the group words | | the same in twelve bench runs and a run of status reads about resets, with 18 reads of ``0x28`` (``0x0104_0001`` against ``0x0104_0000``) and 147 group words with bit 13 set, each checked against the documents' rule, and seven faulty tops that must fail (`make check-top-lockstep`); the tile as release 1.0.1's but for bit 13 of the group word (`make check-tile-lockstep`) |
 | memory test | every word and bit of the 18 macros, March C- or stronger, at tclk | unchanged, each access at the BIST port alone (bench `memtest`, probe rule of the ports' enables) | unchanged |
 | memory test faults | each planted class in each macro type found and blamed on its macro | unchanged | unchanged |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 17 of 20; top 29 of 30, 20 of 20 with the probe bench | tile 30 of 30, 17 of 20; top 29 of 30, 20 of 20 with the probe bench; every mutant of the new logic that the bench's own list made is killed by the bench or a lockstep case |
-| coverage | 90% of lines and branches | tile 99.2% of lines, 99.1% of branches; top 99.7% of lines, 99.6% of branches | tile 99.25% of lines, 99.07% of branches; top 99.72% of lines, 99.65% of branches |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 17 of 20; top 29 of 30, 20 of 20 with the probe bench | tile 30 of 30, 17 of 20; top 29 of 30, 20 of 20 with the probe bench, 26 of 30 and 18 of 20 with the design's bench alone; hand-made mutants of the new logic all killed by the bench or a lockstep case |
+| coverage | 90% of lines and branches | tile 99.2% of lines, 99.1% of branches; top 99.7% of lines, 99.6% of branches | tile 99.25% of lines, 99.07% of branches; top 99.72% of lines, 99.65% of branches with the probe bench, 98.75% and 98.60% with the design's bench alone, which is what binds at a release |
 | timing views against the layout | within 20 ps or 1% at every interface | within 3.9 ps at both corners (`make check-models`) | within 3.9 ps at both corners (`make check-models`) |
 | scan chains | 32 chains, each within five flops of its clock's even share | tclk 651 to 652 flops, lclk 540 to 541; the spare flops stand in no chain | tclk 651 to 652 flops, lclk 540 to 541; the spare flops and the tile's sticky overflow register stand in no chain |
 
@@ -74,10 +74,10 @@ Release 1.4.1's layout figures rest on runs `metal_1_4_1` and
 | 1.2 | bbd0b10 | its own | the memory test of the 18 table macros, started through the link and read through the status port; the die at 5.83 mm2 (`release_1_2`) |
 | 1.3 | 4c0309c | its own | the workload power from 264.9 to 196.0 mW, with the same function, ports, outline and targets (`release_1_3`) |
 | 1.4 | 0c253fa | its own | spare cells in both levels, the revision register at ``0x28``, a metal-only change stage rehearsed at both levels, the edge outputs back to 3.60 ns, the die at 5.85 mm2 (`release_1_4`) |
-| 1.4.1 | the release record's | release 1.4's | metal revision 1: bit 13 of the group status words, sticky ``overflow``, from spare cells, by new metal and via layers alone (`release_1_4_1`) |
+| 1.4.1 | 2fe0f8f | release 1.4's | metal revision 1: bit 13 of the group status words, sticky ``overflow``, from spare cells, by new metal and via layers alone (`release_1_4_1`) |
 
 Each release is rebuilt from its own commit: check it out in a fresh clone
-and run `make release` (73 minutes for release 1.4 on this machine), which
+and run `make release` (52 minutes for release 1.4.1 on this machine), which
 builds both levels with an empty build folder, runs the sign-off command
 under its release bars and every own check, and writes the hand-off set
 with its MANIFEST in `build/handoff`; `sha256sum -c MANIFEST` checks a
@@ -111,22 +111,26 @@ Release 1.4.1 changes, against release 1.4:
 
 ## Status
 
-Release 1.4 is signed off (`release_1_4`). Release 1.4.1's layouts passed
-every layout, logic and timing check of the sign-off command in trial runs,
-frozen and equivalence among them (`metal_1_4_1`), and its bench, coverage
-and mutants pass at both levels; its release run is recorded in
-`release_1_4_1`. There are no open items, so the project keeps no pending
-list (`signoff/pending`), and the release bars allow none. The project's
-own checks cover flat timing across both levels, the clock, edge-output,
-hold-buffer, utilization and channel targets, the timing views against the
-layout, the supply straps' access on the abstract, the abstracts and pin
-order against release 1.4's, the four-state reset simulation, the scan
-shift simulation through all 32 chains, the equivalence proofs of both
-levels, the tile lockstep against release 1.0.1, the top lockstep against
-release 1.4, the mutant and link reset proofs, the memory test's tile
-figure against the tile's own run, and the must-fail cases of the link
-reset, BIST pin, port select, compare and pop rules, of both lockstep runs,
-of the unchanged abstracts and of the metal-only stage.
+Release 1.4.1 is signed off: `make release` on a clean clone of 2fe0f8f
+rebuilt release 1.4's layout from its commit and checked it against
+release 1.4's MANIFEST, applied the metal-only change, and gave SIGNOFF
+PASS on the tile (31 checks) and on the top (33) under the release bars,
+with the frozen base layers against release 1.4, the power goals (tile
+21.98 mW against at most 24.0, block 194.99 mW against at most 200) and the
+die-area goals; it passed the memory test's power and IR drop and every own
+check, and rebuilt release 1.0 from its commit (`release_1_4_1`). There are
+no open items, so the project keeps no pending list (`signoff/pending`),
+and the release bars allow none. The project's own checks cover flat timing
+across both levels, the clock, edge-output, hold-buffer, utilization and
+channel targets, the timing views against the layout, the supply straps'
+access on the abstract, the abstracts and pin order against release 1.4's,
+the four-state reset simulation, the scan shift simulation through all 32
+chains, the equivalence proofs of both levels, the tile lockstep against
+release 1.0.1, the top lockstep against release 1.4, the mutant and link
+reset proofs, the memory test's tile figure against the tile's own run, and
+the must-fail cases of the link reset, BIST pin, port select, compare and
+pop rules, of both lockstep runs, of the unchanged abstracts and of the
+metal-only stage.
 
 The chip-top owner's notes are in [doc/integration.rst](doc/integration.rst).
 
