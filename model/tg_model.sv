@@ -17,7 +17,7 @@ package tg_model;
   localparam int MIN_PERIOD = 'h020000;
 
   // STATUS WORDS
-  localparam bit [31:0] REVISION = 32'h0104_0001;   // base layers 1.4, metal 1
+  localparam bit [31:0] REVISION = 32'h0105_0000;   // base layers 1.5, metal 0
 
   // Spans of transitions whose exact clock the RTL may choose. A status read
   // or a synchronized output is judged only outside these spans, and a link
@@ -327,6 +327,8 @@ package tg_model;
     longint    armed_at;
     int        vectors_popped;
     int        underrun_index;
+    bit        link_doubt;          // link_reset unknown until read, an lclk reset met the burst's end
+    longint    doubt_clock;
 
     // EVENT QUEUES
     entry_t    queue[MAX_CHANNELS][$];
@@ -378,6 +380,7 @@ package tg_model;
       end
       underrun = 0;
       link_reset = 0;
+      link_doubt = 0;
       period_clamped = 0;
       period_rejected = 0;
       bad_opcode = 0;
@@ -386,6 +389,36 @@ package tg_model;
 
     function bit [4:0] sticky();
       return {bad_opcode, period_rejected, period_clamped, link_reset, underrun};
+    endfunction
+
+    // START TESTS WITHIN REACH OF AN LCLK RESET
+    // Walks the stream from the next pop up to the clock by which the reset
+    // has surely reached the group. Returns 1 when a vector in that span
+    // carries an edge or the stream runs out before a config packet, and
+    // sets end_due when the test that ends the burst lies in the span.
+    function bit reset_meets_edges(longint last_clock, output bit end_due);
+      longint start_phase;
+      start_phase = phase;
+      end_due = 0;
+      foreach (stream[i]) begin
+        int        set;
+        bit [31:0] control;
+        if (t0 + (start_phase >>> 16) - 1 > last_clock) return 0;
+        if (stream[i].word[39]) begin
+          end_due = 1;
+          return 0;
+        end
+        control = stream[i].word[31:0];
+        for (int c = 0; c < channels; c++) begin
+          for (int e = 0; e < TYPES; e++) begin
+            if (control[4 * c + e] && channel_enable[c] && type_enable[e]) return 1;
+          end
+        end
+        set = int'(stream[i].word[38:32]);
+        if (period_known[set] && int'(period[set]) >= MIN_PERIOD) start_phase += longint'(period[set]);
+        else start_phase += longint'(MIN_PERIOD);
+      end
+      return t0 + (start_phase >>> 16) - 1 <= last_clock;
     endfunction
 
     function bit queues_empty();
@@ -488,6 +521,7 @@ package tg_model;
           if (data[1]) begin
             underrun = 0;
             link_reset = 0;
+            link_doubt = 0;
             period_clamped = 0;
             period_rejected = 0;
             bad_opcode = 0;
@@ -960,9 +994,21 @@ package tg_model;
             group.link_reset = 1;
             group.busy.mark(clock, clock + LINK_RESET_REACH + DRAIN_SPAN);
           end
+          // Pops within reach of the reset may or may not happen, so their
+          // vectors must carry no edge. When the burst's last test also lies
+          // within reach, the normal end may come first and leave
+          // link_reset clear. The bench then settles the bit from a read.
           RUN: begin
-            if (group.next_start <= clock + LINK_RESET_REACH)
-              group.error($sformatf("link reset at clock %0d is too close to the pop at %0d", clock, group.next_start));
+            if (group.next_start <= clock + LINK_RESET_REACH) begin
+              bit end_due;
+              if (group.reset_meets_edges(clock + LINK_RESET_REACH, end_due))
+                group.error($sformatf("link reset at clock %0d is too close to the pop at %0d", clock, group.next_start));
+              group.busy.mark(clock, clock + LINK_RESET_REACH + DRAIN_SPAN);
+              if (end_due) begin
+                group.link_doubt = 1;
+                group.doubt_clock = clock;
+              end
+            end
             group.state = DRAIN;
             group.discard_after_drain = 0;
             group.link_reset = 1;
@@ -1024,6 +1070,30 @@ package tg_model;
         end
       end
       session_mask = 0;
+    endfunction
+
+    // link_reset in doubt settled from a read of the group word
+    function void settle_link_reset(int group, bit seen, longint t);
+      if (!groups[group].link_doubt) begin
+        errors.push_back($sformatf("clock %0d: link_reset of group %0d is not in doubt", t, group));
+        return;
+      end
+      groups[group].link_doubt = 0;
+      groups[group].link_reset = seen;
+      update_alert(groups[group].doubt_clock, t + 2);
+    endfunction
+
+    function bit link_doubt_open();
+      foreach (groups[g]) begin
+        if (groups[g].link_doubt) return 1;
+      end
+      return 0;
+    endfunction
+
+    // status_alert, unknown while a link_reset bit is in doubt
+    function int alert_at(longint lo, longint hi);
+      if (link_doubt_open()) return -1;
+      return alert.at(lo, hi);
     endfunction
 
     // Uncertain offset settled from the pins
@@ -1156,6 +1226,7 @@ package tg_model;
       mask = 32'hFFFF_FFFF;
       if (address >= 'h20 && address < 'h24) begin
         for (int c = channels; c < MAX_CHANNELS; c++) mask[16 + c] = 0;
+        if (groups[address % 4].link_doubt) mask[9] = 0;
       end
       return mask;
     endfunction

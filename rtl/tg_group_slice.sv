@@ -72,6 +72,23 @@ module tg_group_slice
     end
   end
 
+  // READ-SIDE RESET
+  // The FIFO's read side and the prefetch enter and leave reset a clock
+  // after the rest of tclk, from a register of the slice's own. The group
+  // control sees an lclk reset through two registers, this slice's link_rst
+  // and the tile's input register, so it then learns of the reset no later
+  // than its FIFO head and end flag are cleared. The extra clock also lets
+  // link_ready fall with the pins well before either side of the FIFO is in
+  // reset.
+  logic read_reset_q_n;
+  logic read_reset_n;
+
+  always_ff @(posedge tclk) begin
+    read_reset_q_n <= tclk_any_reset_n;
+  end
+
+  assign read_reset_n = test_mode ? tclk_any_reset_n : read_reset_q_n;
+
   // LINK FIFO
   logic        head_valid;
   logic [39:0] head_word;
@@ -89,7 +106,7 @@ module tg_group_slice
     .link_data    (link_data),
     .link_ready   (link_ready),
     .tclk         (tclk),
-    .read_reset_n (tclk_any_reset_n),
+    .read_reset_n (read_reset_n),
     .pop          (prefetch_pop || decoder_pop),
     .head_valid   (head_valid),
     .head_word    (head_word),
@@ -129,7 +146,7 @@ module tg_group_slice
     .CHANNELS(CHANNELS)
   ) u_prefetch (
     .tclk        (tclk),
-    .reset_n     (tclk_any_reset_n),
+    .reset_n     (read_reset_n),
     .head_valid  (head_free),
     .head_word   (head_word),
     .pop         (prefetch_pop),

@@ -8,8 +8,8 @@ module tg_revision (
   output logic [31:0] revision
 );
 
-  localparam logic [15:0] BASE_REVISION  = 16'h0104;  // release 1.4
-  localparam logic [7:0]  METAL_REVISION = 8'h01;  // release 1.4.1: bit 13 of the group status words
+  localparam logic [15:0] BASE_REVISION  = 16'h0105;  // release 1.5
+  localparam logic [7:0]  METAL_REVISION = 8'h00;
 
   logic [7:0] metal;
 

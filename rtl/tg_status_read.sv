@@ -16,6 +16,7 @@ module tg_status_read #(
   // tclk side
   input  logic             tclk,
   input  logic             tclk_reset_n,
+  input  logic             tclk_link_reset_n,  // lclk reset as seen in tclk
   input  logic             tclk_any_reset_n,   // either reset as seen in tclk
   output logic [3:0]       status_sel [TILES],
   input  logic [31:0]      status_word [TILES],
@@ -59,11 +60,14 @@ module tg_status_read #(
   logic [2:0] wait_count;
   logic [5:0] address;
 
+  // The request's synchronizer and the acknowledge keep their state through
+  // a tclk reset alone, so that a read answered before the reset is never
+  // answered twice. The read in progress restarts after the reset.
   tg_sync #(
     .WIDTH(1)
   ) u_request_sync (
     .clock    (tclk),
-    .reset_n  (tclk_any_reset_n),
+    .reset_n  (tclk_link_reset_n),
     .data_in  (request_registered),
     .data_out (request_synced)
   );
@@ -77,7 +81,6 @@ module tg_status_read #(
     if (!tclk_any_reset_n) begin
       pending <= 1'b0;
       wait_count <= '0;
-      acknowledge <= 1'b0;
     end else begin
       if (start) begin
         pending <= 1'b1;
@@ -85,6 +88,13 @@ module tg_status_read #(
         pending <= 1'b0;
       end
       wait_count <= pending ? wait_count + 3'd1 : 3'd0;
+    end
+  end
+
+  always_ff @(posedge tclk or negedge tclk_link_reset_n) begin
+    if (!tclk_link_reset_n) begin
+      acknowledge <= 1'b0;
+    end else begin
       if (snapshot_due) begin
         acknowledge <= 1'b1;
       end else if (!request_synced) begin
@@ -129,7 +139,7 @@ module tg_status_read #(
       snapshot[4] = tile_busy[status_group];
       snapshot[9:8] = tile_sticky[status_group];
       snapshot[12:10] = top_sticky[status_group];
-      snapshot[13] = status_word[status_group][13];     // sticky overflow, release 1.4.1
+      snapshot[13] = status_word[status_group][13];     // sticky overflow
       snapshot[27:16] = status_word[status_group][27:16];
     end else if (address[4:0] == 5'h04) begin
       snapshot = IDENTIFICATION;

@@ -93,6 +93,14 @@ module tg_top
   assign write_stop = !(lclk_reset_n && lclk_tclk_reset_n);
   assign write_clear = !lclk_read_side_reset_n;
 
+  // READY PORTS
+  // Either reset pin takes link_ready low at once, ahead of its synchronizers,
+  // so that no lclk edge offers a transfer while a side of the FIFO is in
+  // reset. A word that the FIFO still takes meanwhile is cleared with it.
+  logic [3:0] fifo_ready;
+
+  assign link_ready = fifo_ready & {4{tclk_rst_n && lclk_rst_n}};
+
   // SLOT COUNTER
   logic slot;
 
@@ -168,7 +176,7 @@ module tg_top
       .write_clear       (write_clear),
       .link_valid        (link_valid[g]),
       .link_data         (link_data[40*g +: 40]),
-      .link_ready        (link_ready[g]),
+      .link_ready        (fifo_ready[g]),
       .tclk              (tclk),
       .tclk_reset_n      (tclk_reset_n),
       .tclk_link_reset_n (tclk_link_reset_n),
@@ -339,6 +347,13 @@ module tg_top
     .revision (revision)
   );
 
+  // The lclk reset pin takes status_ack low at once, ahead of its
+  // synchronizer, so that no acknowledge reaches the sequencer while the lclk
+  // side is in reset.
+  logic status_ack_registered;
+
+  assign status_ack = status_ack_registered && lclk_rst_n;
+
   tg_status_read #(
     .CHANNELS (CHANNELS),
     .TILES    (GROUPS)
@@ -347,12 +362,13 @@ module tg_top
     .lclk_reset_n     (lclk_reset_n),
     .status_req       (status_req),
     .status_addr      (status_addr),
-    .status_ack       (status_ack),
+    .status_ack       (status_ack_registered),
     .status_data      (status_data),
     .status_busy      (status_busy),
     .status_alert     (status_alert),
     .tclk             (tclk),
     .tclk_reset_n     (tclk_reset_n),
+    .tclk_link_reset_n (tclk_link_reset_n),
     .tclk_any_reset_n (tclk_any_reset_n),
     .status_sel       (status_sel),
     .status_word      (status_word),

@@ -241,8 +241,54 @@ module tg_model_tb;
     model.tclk_reset_release(clock);
     check(model.status('h21) == 32'h0FFF_0000, "tclk reset clears bit 13");
 
+    // LCLK RESET IN RUN
+    // Far from every pop the reset ends the burst with link_reset and no
+    // underrun.
+    model = new(8);
+    model.accept(2, period_word(21, 24'hC80000), 1500);
+    model.accept(2, offset_word(0, 21, 0, 16'h0000), 1500);
+    for (int n = 0; n < 3; n++) model.accept(2, vector_word(21, 32'h0000_0001), 1500);
+    model.accept(2, nop_word(), 1500);
+    start_burst(2, 1800);
+    run_until(1810);
+    model.lclk_reset(1810);
+    check(!model.groups[2].link_doubt, "no doubt far from a pop");
+    run_until(1900);
+    seen.delete();
+    check(model.status('h22) == 32'h0FFF_0200, $sformatf("group word after a link reset in RUN %h", model.status('h22)));
+
+    // Within reach of the burst's end test the normal end may come first,
+    // so link_reset stays unknown until a read settles it. Vectors whose
+    // pops the reset may cut must carry no edge.
+    for (int trial = 0; trial < 3; trial++) begin
+      longint base;
+      base = 2000 + 300 * trial;
+      model = new(8);
+      model.accept(0, period_word(20, 24'h030000), base);
+      model.accept(0, offset_word(0, 20, 0, 16'h0000), base);
+      for (int n = 0; n < 12; n++) model.accept(0, vector_word(20, (n < 6 || trial == 2) ? 32'h0000_0001 : 32'h0), base);
+      model.accept(0, nop_word(), base);
+      start_burst(0, base + 100);
+      run_until(base + 130);
+      model.lclk_reset(base + 130);
+      if (trial == 2) begin
+        check(model.errors.size() != 0, "an edge within reach of the link reset is refused");
+        model.errors.delete();
+        continue;
+      end
+      check(model.groups[0].link_doubt && !model.status_mask('h20)[9], "link_reset in doubt near the end test");
+      check(model.alert_at(base + 140, base + 150) == -1, "alert unknown while link_reset is in doubt");
+      run_until(base + 200);
+      seen.delete();
+      model.settle_link_reset(0, trial[0], base + 200);
+      check(!model.groups[0].link_doubt && model.status_mask('h20)[9], "link_reset settled");
+      check(model.status('h20) == (trial == 0 ? 32'h0FFF_0000 : 32'h0FFF_0200), $sformatf("settled group word %h", model.status('h20)));
+      run_until(base + 220);
+      check(model.alert_at(base + 212, base + 219) == trial, $sformatf("alert %0d after the settle", model.alert_at(base + 212, base + 219)));
+    end
+
     // REVISION AND UNUSED ADDRESSES
-    check(model.status('h28) == 32'h0104_0001, $sformatf("revision word %h", model.status('h28)));
+    check(model.status('h28) == 32'h0105_0000, $sformatf("revision word %h", model.status('h28)));
     for (int a = 'h29; a <= 'h3F; a++) check(model.status(a) == 0, $sformatf("address 0x%02h reads zero", a));
 
     if (failures == 0) $display("MODEL PASS");

@@ -7,7 +7,6 @@ module tg_tb;
   localparam int CHANNELS = 8;
 `endif
   localparam int EDGES = 16 * CHANNELS;
-  localparam int REPORT_LIMIT = 30;
   localparam int SETTLE_SPAN = MEMTEST_SPAN + CONFIG_SPAN + 16;   // after a MEMTEST packet or a session's start or end
   localparam int RELEASE_SLACK = 6;        // a config packet waits for the group's wake after a session
 
@@ -79,6 +78,7 @@ module tg_tb;
   longint cycle;
   longint lclk_cycle;
   int     failures;
+  int     report_limit = 30;      // mismatches printed
   int     stimulus_errors;
   bit     edge_check;
   bit     port_check;
@@ -100,13 +100,19 @@ module tg_tb;
   bit        ack_low;
   int        lclk_reset_count;
   int        ready_wait[4];
+  int        reset_edges;         // lclk edges with a reset pin low
+  int        offered_in_reset;    // words offered at those edges
+  int        taken_in_reset;
+  bit        stop_failed;         // link_ready seen high in this reset
 
   // status port
   bit        status_port_taken;
   bit [31:0] held_data;
   bit        held_valid;
   bit        ack_was_high;
-  bit        request_before;
+  bit        request_at_edge;     // status_req at the last lclk edge
+  bit        ack_at_edge;         // status_ack just before it
+  int        ack_rises;           // for the request at the port
 
   // figures and busy edges
   int        edges_per_clock_max;
@@ -168,8 +174,8 @@ module tg_tb;
   // REPORTING
   function automatic void fail(string text);
     failures++;
-    if (failures <= REPORT_LIMIT) $display("MISMATCH at clock %0d: %s", cycle, text);
-    if (failures == 10 * REPORT_LIMIT) finish_run();
+    if (failures <= report_limit) $display("MISMATCH at clock %0d: %s", cycle, text);
+    if (failures == 10 * report_limit) finish_run();
   endfunction
 
   function automatic void stimulus_error(string text);
@@ -186,6 +192,13 @@ module tg_tb;
       $error("test %s failed", test_name);
     end
     $finish;
+  endfunction
+
+  // A conditional of two strings that differ in length gives a padded
+  // vector in Verilator, so messages pick their words here.
+  function automatic string choose(bit condition, string when_true, string when_false);
+    if (condition) return when_true;
+    return when_false;
   endfunction
 
   // RANDOM NUMBERS
@@ -355,15 +368,18 @@ module tg_tb;
   endfunction
 
   // LINK DRIVERS
+  // A word handed over while a reset pin is low is lost with the FIFO's
+  // contents. The port monitor reports the transfer.
   always @(posedge lclk) begin
     lclk_cycle = lclk_cycle + 1;
     for (int g = 0; g < 4; g++) begin
       if (link_valid[g] === 1'b1 && link_ready[g] === 1'b1) begin
-        if (ready_low) fail($sformatf("link %0d took a word while in reset", g));
-        model.accept(g, link_data[40 * g +: 40], cycle);
+        if (tclk_rst_n === 1'b1 && lclk_rst_n === 1'b1) begin
+          model.accept(g, link_data[40 * g +: 40], cycle);
 `ifdef TG_BENCH_PROBES
-        probe_accept(g, link_data[40 * g +: 40]);
+          probe_accept(g, link_data[40 * g +: 40]);
 `endif
+        end
         accept_lclk[g].push_back(lclk_cycle);
         accept_clock[g].push_back(cycle);
         void'(send_queue[g].pop_front());
@@ -611,7 +627,6 @@ module tg_tb;
   always @(negedge lclk) begin
     if (port_check && !ready_low) begin
       if (status_ack === 1'b1 && !ack_was_high) begin
-        if (!request_before) fail("status_ack rose without a request");
         held_data = status_data;
         held_valid = 1;
       end else if (held_valid && status_data !== held_data) begin
@@ -620,7 +635,26 @@ module tg_tb;
       end
     end
     ack_was_high = status_ack === 1'b1;
-    request_before = status_req === 1'b1;
+  end
+
+  // Each rising lclk edge judges the change of status_ack at the edge
+  // before it, against the request that the block sampled there. The ack
+  // rises once for each request and only while it is high, and falls only
+  // after it has fallen. A tclk reset alone leaves this rule standing.
+  always @(posedge lclk) begin
+    bit request;
+    bit ack;
+    request = status_req === 1'b1;
+    ack = status_ack === 1'b1;
+    if (port_check) begin
+      if (ack && !ack_at_edge && !request_at_edge) fail("status_ack rose with status_req low");
+      else if (ack && !ack_at_edge && ack_rises > 0) fail("status_ack rose a second time for one request");
+      if (!ack && ack_at_edge && request_at_edge) fail("status_ack fell with status_req still high");
+    end
+    if (request && !request_at_edge) ack_rises = 0;
+    if (ack && !ack_at_edge) ack_rises++;
+    request_at_edge = request;
+    ack_at_edge = ack;
   end
 
   // BURST SYNC
@@ -657,14 +691,36 @@ module tg_tb;
         if (busy_last[g] && status_busy[g] === 1'b0) busy_fall_clock[g] = cycle;
         busy_last[g] = status_busy[g] === 1'b1;
       end
-      value = model.alert.at(cycle - 9, cycle - 2);
+      value = model.alert_at(cycle - 9, cycle - 2);
       if (value >= 0 && status_alert !== value[0]) fail($sformatf("status_alert is %b, expected %0d", status_alert, value));
     end
   end
 
+  // status_ack is low at every lclk edge while lclk_rst_n is low.
+  always @(posedge lclk) begin
+    if (lclk_rst_n === 1'b0 && status_ack !== 1'b0) fail("status_ack high at an lclk edge with lclk_rst_n low");
+  end
+
   // ports in and after reset
+  // Every lclk edge with a reset pin low is judged, and the first one that
+  // shows a link ready is reported for that reset.
+  always @(posedge lclk) begin
+    if (tclk_rst_n !== 1'b1 || lclk_rst_n !== 1'b1) begin
+      reset_edges++;
+      for (int g = 0; g < 4; g++) begin
+        if (link_valid[g] === 1'b1) offered_in_reset++;
+        if (link_valid[g] === 1'b1 && link_ready[g] !== 1'b0) taken_in_reset++;
+      end
+      if (link_ready !== 4'b0000 && !stop_failed)
+        fail($sformatf("link_ready %b, link_valid %b at an lclk edge with tclk_rst_n %b and lclk_rst_n %b", link_ready, link_valid,
+                       tclk_rst_n, lclk_rst_n));
+      if (link_ready !== 4'b0000) stop_failed = 1;
+    end else begin
+      stop_failed = 0;
+    end
+  end
+
   always @(negedge lclk) begin
-    if (ready_low && link_ready !== 4'b0000) fail($sformatf("link_ready %b while in reset", link_ready));
     if (ack_low && status_ack !== 1'b0) fail("status_ack high while the link side is in reset");
     for (int g = 0; g < 4; g++) begin
       if (ready_wait[g] > 0) begin
@@ -679,21 +735,20 @@ module tg_tb;
   end
 
   // RESETS
-  // A reset pin that falls in lclk clock k stops the lclk side two clocks
-  // later: link_ready is low from the third rising lclk edge after the fall,
-  // so no word is taken after that edge.
+  // Either reset pin takes link_ready low with its fall, so no lclk edge
+  // from the fall to the pin's release offers a transfer. The monitor above
+  // judges every such edge. The pin stays low here for three lclk edges.
   task automatic check_link_stop(string pin, bit [3:0] ready_before);
     if (ready_before == 4'b0000) stimulus_error($sformatf("every link is full as %s falls, so its stop is not seen", pin));
+    ready_low = 1;
     repeat (3) @(posedge lclk);
-    #0.1;
-    if (link_ready !== 4'b0000)
-      fail($sformatf("link_ready %b at the third lclk edge after %s fell (%b before)", link_ready, pin, ready_before));
   endtask
 
   // Leaves the bench just after a tclk edge whose next lclk edge comes before
-  // the next tclk edge, so that a reset falling now can reach the lclk side at
-  // that lclk edge only by the test-mode bypass. The two clocks drift by 2 ps
-  // an lclk clock, so a bad phase passes within a few hundred clocks.
+  // the next tclk edge, so that a reset falling now can reach the lclk
+  // side's registers at that lclk edge only by the test-mode bypass. The two
+  // clocks drift by 2 ps an lclk clock, so a bad phase passes within a few
+  // hundred clocks.
   task automatic lclk_edge_ahead();
     for (int tries = 0; tries < 400; tries++) begin
       realtime low_start;
@@ -812,6 +867,58 @@ module tg_tb;
       while (status_ack !== 1'b0) @(negedge lclk);
       status_reads++;
     end
+  endtask
+
+  // One reset pin falls lead_ns ahead of a rising lclk edge while every
+  // link offers a word in each lclk clock, and rises 60 ns later. The links
+  // keep offering their words throughout, and none may be taken before the
+  // pin rises.
+  task automatic link_stop_trial(bit tclk_pin, real lead_ns);
+    int    offered;
+    int    taken;
+    int    edges;
+    string pin;
+    pin = choose(tclk_pin, "tclk_rst_n", "lclk_rst_n");
+    @(posedge lclk);
+    #(lclk_high_ns + lclk_low_ns - lead_ns);
+    for (int g = 0; g < 4; g++) begin
+      if (link_hold || send_queue[g].size() == 0 || accept_lclk[g].size() == 0 || accept_lclk[g][$] < lclk_cycle - 2)
+        stimulus_error($sformatf("link %0d takes no words in the lclk clocks ahead of %s", g, pin));
+    end
+    offered = offered_in_reset;
+    taken = taken_in_reset;
+    edges = reset_edges;
+    ready_low = 1;
+    if (tclk_pin) begin
+      tclk_rst_n = 0;
+      model.tclk_reset(cycle);
+    end else begin
+      lclk_rst_n = 0;
+      lclk_reset_count++;
+      model.lclk_reset(cycle);
+      held_valid = 0;
+      port_check = 0;
+    end
+    #60.0;
+    @(negedge tclk);
+    #0.5;
+    ready_low = 0;
+    if (tclk_pin) begin
+      tclk_rst_n = 1;
+      model.tclk_reset_release(cycle);
+    end else begin
+      lclk_rst_n = 1;
+      fork
+        begin
+          repeat (6) @(negedge lclk);
+          port_check = 1;
+        end
+      join_none
+    end
+    for (int g = 0; g < 4; g++) ready_wait[g] = 24;
+    $display("link stop: %s fell %0.2f ns ahead of an lclk edge, %0d words offered at %0d lclk edges in reset, %0d taken",
+             pin, lead_ns, offered_in_reset - offered, reset_edges - edges, taken_in_reset - taken);
+    if (offered_in_reset - offered < 4 * (reset_edges - edges)) stimulus_error("a link stops offering in the reset");
   endtask
 
   // Both resets together, which is also the only time test_mode may change
@@ -969,13 +1076,6 @@ module tg_tb;
 
   function automatic bit gate_judged_now(int g);
     return (quiet_since[g] >= 0 && cycle >= quiet_since[g] + GATE_DELAY) || cycle <= judge_until[g];
-  endfunction
-
-  // A conditional of two strings that differ in length gives a padded
-  // vector in Verilator, so messages pick their words here.
-  function automatic string choose(bit condition, string when_true, string when_false);
-    if (condition) return when_true;
-    return when_false;
   endfunction
 
   function automatic bit wake_reason(int g, longint clock);
@@ -1672,6 +1772,255 @@ module tg_tb;
 `endif
 `endif
 
+  // LINK STOP WITH WORDS ON OFFER
+  // Every group runs at period 3.0, each link offering a word in every lclk
+  // clock, as the tclk reset pin falls. The words left after the reset arm
+  // the groups again for a burst.
+  task automatic link_stop_in_run();
+    real leads[3];
+    leads = '{12.07, 8.53, 2.41};
+    for (int g = 0; g < 4; g++) load_set(g, 14, 24'h030000, PATTERN_ANY);
+    wait_quiet(4'hF);
+    foreach (leads[i]) begin
+      longint first_clock;
+      for (int g = 0; g < 4; g++) begin
+        for (int n = 0; n < 60; n++) send(g, vector_word(14, random32()));
+        send(g, nop_word());
+      end
+      wait_armed(4'hF);
+      sync_burst(4'hF, first_clock);
+      wait_until_clock(first_clock + 30);
+      link_stop_trial(1, leads[i]);
+      run_burst(4'hF);
+    end
+    check_status('h20, 'h23);
+  endtask
+
+  // Every group is armed, and its link offers a word in every lclk clock
+  // into its empty FIFO as the lclk reset pin falls.
+  task automatic link_stop_armed();
+    real leads[3];
+    leads = '{12.07, 8.53, 2.41};
+    for (int g = 0; g < 4; g++) load_set(g, 9, 24'h030000, PATTERN_ANY);
+    wait_quiet(4'hF);
+    foreach (leads[i]) begin
+      for (int g = 0; g < 4; g++) send(g, vector_word(9, random32()));
+      wait_armed(4'hF);
+      for (int g = 0; g < 4; g++) begin
+        for (int n = 0; n < 40; n++) send(g, vector_word(9, random32()));
+        send(g, nop_word());
+      end
+      repeat (6) @(negedge lclk);
+      link_stop_trial(0, leads[i]);
+      run_burst(4'hF);
+    end
+    check_status('h20, 'h23);
+  endtask
+
+  // STATUS READS ACROSS A TCLK RESET
+  // Group 0 is armed ahead of each read of its word, and the tclk reset
+  // returns it to IDLE, so a snapshot taken before the reset differs from
+  // one taken after it. The request is held for hold lclk clocks after the
+  // acknowledge. The pin falls delay tclk clocks after the request rises, or
+  // after the acknowledge is seen with from_ack, for 60 ns. The next read,
+  // of the identification word, must return its own register.
+  task automatic status_reset_trial(int hold, int delay, bit from_ack, output bit early);
+    bit [31:0] word_before;
+    bit [31:0] word_after;
+    bit [31:0] mask;
+    bit [31:0] data;
+    bit        completed;
+    bit        ack_first;
+    longint    request_clock;
+    longint    ack_clock;
+    longint    fall_clock;
+    send(0, vector_word(15, 32'hFFFF_FFFF));
+    wait_armed(4'b0001);
+    word_before = model.status('h20);
+    mask = model.status_mask('h20);
+    while (status_port_taken) @(negedge lclk);
+    status_port_taken = 1;
+    @(negedge lclk);
+    status_addr = 6'h20;
+    @(negedge lclk);
+    status_req = 1;
+    request_clock = cycle;
+    ack_clock = -1;
+    completed = 0;
+    data = 0;
+    fork
+      begin
+        if (from_ack) begin
+          while (ack_clock < 0) @(negedge tclk);
+          wait_until_clock(ack_clock + delay);
+        end else begin
+          wait_until_clock(request_clock + delay);
+        end
+        @(negedge tclk);
+        #0.5;
+        ack_first = ack_clock >= 0;
+        fall_clock = cycle;
+        ready_low = 1;
+        tclk_rst_n = 0;
+        model.tclk_reset(cycle);
+        repeat (9) @(negedge tclk);
+        #0.5;
+        ready_low = 0;
+        tclk_rst_n = 1;
+        model.tclk_reset_release(cycle);
+        for (int g = 0; g < 4; g++) ready_wait[g] = 24;
+      end
+      begin
+        int waited;
+        waited = 0;
+        while (status_ack !== 1'b1 && waited < 100) begin
+          @(negedge lclk);
+          waited++;
+        end
+        completed = status_ack === 1'b1;
+        ack_clock = cycle;
+        data = status_data;
+        repeat (hold) @(negedge lclk);
+        status_req = 0;
+        waited = 0;
+        while (status_ack !== 1'b0 && waited < 100) begin
+          @(negedge lclk);
+          waited++;
+        end
+        if (status_ack !== 1'b0) fail("status_ack stays high after status_req falls");
+      end
+    join
+    status_port_taken = 0;
+    status_reads++;
+
+    // a snapshot from before the reset or from after it
+    word_after = model.status('h20);
+    early = (data & mask) === (word_before & mask);
+    if (!completed) fail($sformatf("status read of 0x20 across the tclk reset in clock %0d got no acknowledge", fall_clock));
+    else if (!early && (data & mask) !== (word_after & mask))
+      fail($sformatf("status 0x20 read across the tclk reset in clock %0d: 0x%08h, expected 0x%08h from before it or 0x%08h from after",
+                     fall_clock, data, word_before & mask, word_after & mask));
+    else if (ack_first && !early)
+      fail($sformatf("status 0x20 acknowledged ahead of the tclk reset in clock %0d: 0x%08h, expected 0x%08h from before it",
+                     fall_clock, data, word_before & mask));
+    $display("status across reset: request in clock %0d held %0d lclk clocks after the acknowledge in %0d, tclk_rst_n fell in %0d: %s",
+             request_clock, hold, ack_clock, fall_clock, choose(early, "snapshot from before the reset", "snapshot from after it"));
+    status_read('h24, 1, data, completed);
+  endtask
+
+  // The request is held 1 to 6 lclk clocks after the acknowledge, with the
+  // pin falling ahead of the acknowledge and then between the acknowledge
+  // and the request's fall. Then it is held 12 lclk clocks, with the pin
+  // falling from just after the request to well after the acknowledge. The
+  // snapshot may change once along that sweep, from after the reset to
+  // before it.
+  task automatic status_reads_across_reset();
+    bit early;
+    int first_early;
+    load_set(0, 15, 24'h030000, PATTERN_ANY);
+    wait_quiet(4'b0001);
+    for (int hold = 1; hold <= 6; hold++) begin
+      status_reset_trial(hold, 2 + 2 * hold, 0, early);
+      status_reset_trial(hold, hold, 1, early);
+    end
+    first_early = -1;
+    for (int delay = 1; delay <= 40; delay += 3) begin
+      status_reset_trial(12, delay, 0, early);
+      if (early && first_early < 0) first_early = delay;
+      if (!early && first_early >= 0)
+        fail($sformatf("a snapshot from after the tclk reset %0d clocks after the request, but from before it at %0d clocks",
+                       delay, first_early));
+    end
+    if (first_early <= 1) stimulus_error("the sweep of the tclk reset does not cross the snapshot");
+  endtask
+
+  // LCLK RESET AT A BURST'S END
+  // Twelve vectors at period 3.0 and a closing NOP wait in each FIFO long
+  // before the sync, so every vector is on time and the burst's end test
+  // falls in clock T0 + 35. The lclk reset pin falls from 14 clocks ahead of
+  // that clock to 3 after it, one clock later in each trial. The first six
+  // vectors carry edges, and the others, whose pops the reset may cut, none.
+  // A reset that reaches the group before the end test sets link_reset, one
+  // after it sets nothing, and none sets underrun. The outcome may change
+  // once along the sweep. A short burst follows each reset, and the group
+  // word read as it arms settles the model's link_reset.
+  localparam int END_SWEEP = 18;
+  localparam int END_TEST = 35;
+
+  task automatic queue_end_burst(int g);
+    send(g, clear_word(0, 1));
+    for (int n = 0; n < 12; n++) send(g, vector_word(16, (n < 6) ? random32() : 32'h0));
+    send(g, nop_word());
+  endtask
+
+  task automatic link_reset_at_end();
+    bit link_reset_seen[4][END_SWEEP];
+    for (int g = 0; g < 4; g++) load_set(g, 16, 24'h030000, PATTERN_ANY);
+    for (int g = 0; g < 4; g++) queue_end_burst(g);
+    wait_quiet(4'hF);
+    for (int trial = 0; trial < END_SWEEP; trial++) begin
+      longint    first_clock;
+      bit [39:0] offer[4];
+      int        lead;
+      lead = END_SWEEP - 4 - trial;
+      wait_armed(4'hF);
+      sync_burst(4'hF, first_clock);
+      wait_until_clock(first_clock + END_TEST - lead);
+      @(negedge tclk);
+      #0.5;
+      link_hold = 1;
+      offer = '{default: 40'h0};
+      lclk_reset_now(6, 4'b0000, offer, 0, 'h20);
+
+      // a short burst, with the next trial's words behind it
+      for (int g = 0; g < 4; g++) begin
+        for (int n = 0; n < 3; n++) send(g, vector_word(16, random32()));
+        send(g, nop_word());
+        if (trial < END_SWEEP - 1) queue_end_burst(g);
+      end
+      for (int g = 0; g < 4; g++) begin
+        bit [31:0] data;
+        bit        completed;
+        int        tries;
+        tries = 0;
+        data = 0;
+        while (!data[3] && tries < 200) begin
+          status_read('h20 + g, 0, data, completed);
+          tries++;
+        end
+        if (!data[3]) fail($sformatf("group %0d never reads armed after the lclk reset", g));
+        if (data[8])
+          fail($sformatf("group %0d: sticky underrun after the lclk reset %0d clocks ahead of the burst's end test, word 0x%08h", g, lead, data));
+        link_reset_seen[g][trial] = data[9];
+        if (model.groups[g].link_doubt) model.settle_link_reset(g, data[9], cycle);
+        else if (data[9] != model.groups[g].link_reset)
+          fail($sformatf("group %0d: link_reset %b after the lclk reset %0d clocks ahead of the burst's end test, expected %b",
+                         g, data[9], lead, model.groups[g].link_reset));
+      end
+      $display("lclk reset at a burst's end: %0d clocks ahead of the end test, link_reset %b %b %b %b", lead,
+               link_reset_seen[0][trial], link_reset_seen[1][trial], link_reset_seen[2][trial], link_reset_seen[3][trial]);
+      sync_burst(4'hF, first_clock);
+      wait_quiet(4'hF);
+    end
+
+    // outcome against the position
+    for (int g = 0; g < 4; g++) begin
+      int last_set;
+      last_set = -1;
+      for (int trial = 0; trial < END_SWEEP; trial++) begin
+        if (link_reset_seen[g][trial]) begin
+          if (last_set != trial - 1)
+            fail($sformatf("group %0d: link_reset with the reset %0d clocks ahead of the end test, none at %0d",
+                           g, END_SWEEP - 4 - trial, END_SWEEP - 4 - (last_set + 1)));
+          last_set = trial;
+        end
+      end
+      if (last_set < 0 || last_set == END_SWEEP - 1)
+        stimulus_error($sformatf("group %0d: the sweep does not cross the burst's end test", g));
+    end
+    check_all_status();
+  endtask
+
   // TESTS
   task automatic test_workload();
     int     vectors;
@@ -2187,6 +2536,25 @@ module tg_tb;
     // revision word in the first cycle after a link reset with every group idle
     lclk_reset(6, 4'b0000, offer, 1, 'h28);
     check_revision();
+
+    // a read whose acknowledge is on its way as the pin falls
+    for (int delay = 7; delay <= 12; delay++) begin
+      fork
+        begin
+          bit [31:0] data;
+          bit        completed;
+          status_read('h28, 1, data, completed);
+        end
+      join_none
+      link_hold = 1;
+      repeat (delay) @(negedge lclk);
+      lclk_reset_now(6, 4'b0000, offer, 0, 0);
+      wait_quiet(4'hF);
+    end
+    check_revision();
+
+    link_stop_armed();
+    link_reset_at_end();
   endtask
 
   task automatic test_tclk_reset();
@@ -2248,6 +2616,9 @@ module tg_tb;
     tclk_reset(10, 4'b0000, offer, 1, 'h28, data);
     if (data !== REVISION) fail($sformatf("revision word read across the tclk reset: 0x%08h", data));
     check_revision();
+
+    link_stop_in_run();
+    status_reads_across_reset();
   endtask
 
   task automatic test_rounding();
@@ -2766,7 +3137,13 @@ module tg_tb;
     held_valid = 0;
     held_data = 0;
     ack_was_high = 0;
-    request_before = 0;
+    request_at_edge = 0;
+    ack_at_edge = 0;
+    ack_rises = 0;
+    stop_failed = 0;
+    reset_edges = 0;
+    offered_in_reset = 0;
+    taken_in_reset = 0;
     edges_per_clock_max = 0;
     latency_min = 1000;
     latency_max = -1000;
@@ -2779,6 +3156,7 @@ module tg_tb;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace = $test$plusargs("trace");
+    void'($value$plusargs("report_limit=%d", report_limit));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = mix(seed + 32'h9E37_79B9) | 32'h1;
     bubble_state = mix(seed + 32'h7F4A_7C15) | 32'h1;

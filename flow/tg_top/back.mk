@@ -14,9 +14,6 @@ TOP_TILE_GDS := $(TILE_FINAL)/tg_tile.gds
 # Detailed routing runs on eight threads, every other step on NUM_CORES.
 TOP_ROUTE_CORES := 8
 
-# With LAYOUT_BASE set (the default) these stages are release 1.4's, and
-# the last one is the metal-only change (flow/metal_eco.mk).
-ifeq ($(LAYOUT_BASE),)
 $(TOP)/4_1_cts.stamp: $(TOP)/3_3_spares.odb $(TOP_BACK) flow/tg_top/cts.tcl FORCE
 	$(stamp)
 
@@ -49,7 +46,6 @@ $(eval $(call top_back_stage,5_2_detailed_route,route,,ROUTE_STAGE=5_2_detailed_
 $(eval $(call top_back_stage,5_3_eco,eco,$(TOP)/reports/5_3_eco.txt,NUM_CORES=$(TOP_ROUTE_CORES)))
 $(eval $(call top_back_stage,6_final,finish,$(TOP_FINAL)/tg_top.def $(TOP_FINAL)/tg_top.v \
     $(TOP_FINAL)/tg_top_slow.spef $(TOP_FINAL)/tg_top_typ.spef $(TOP_FINAL)/tg_top_fast.spef))
-endif
 
 # GDS
 # KLayout streams the final DEF with the layouts of the kit's cells, the

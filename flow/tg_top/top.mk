@@ -25,9 +25,6 @@ $(TOP)/synth/tg_top.v: $(TOP)/synth.stamp
 
 TOP_SETUP := $(FLOW_LIB) flow/tg_top/setup.tcl $(TOP_SDC) $(TOP_TILE_LEF) $(TILE_SLOW_LIB)
 
-# With LAYOUT_BASE set (the default) these stages are release 1.4's
-# (flow/metal_eco.mk).
-ifeq ($(LAYOUT_BASE),)
 $(TOP)/1_floorplan.stamp: $(TOP)/synth/tg_top.v $(TOP_SETUP) flow/tg_top/floorplan.tcl \
                           flow/tg_top/pins.tcl flow/tg_top/pdn.tcl FORCE
 	$(stamp)
@@ -58,7 +55,6 @@ $(eval $(call top_stage,2_scan,scan))
 $(eval $(call top_stage,3_1_global_place,global_place))
 $(eval $(call top_stage,3_2_place,place))
 $(eval $(call top_stage,3_3_spares,spares,$(TOP)/reports/3_3_spares.txt))
-endif
 
 # A picture of a stage's DEF, drawn by OpenROAD's viewer.
 $(TOP)/reports/%.png: $(TOP)/%.def flow/tg_top/image.tcl
