@@ -60,6 +60,7 @@ module top_lockstep_revision_tb;
   // STATUS PORT
   int revision_reads;
   int reset_returns;    // reads of 0x28 that returned after the lclk reset pin fell
+  int reset_loads;      // words that came to status_data after the lclk reset pin fell
   int latency;          // lclk clocks from status_req to status_ack
 
   task automatic wait_acknowledge(bit level, string what);
@@ -101,15 +102,23 @@ module top_lockstep_revision_tb;
     finish_read('h28);
   endtask
 
-  // The pin falls at once, and status_req with it. A read cut close to its
-  // end can still return while the pin is low, because the lclk side sees
-  // the reset through its synchronizer. A read of restart_address, if 0 or
-  // more, is raised as the pin rises.
+  // The pin falls at once, and status_req with it. A read whose status_ack
+  // is already high has returned. A read cut close to its end can still
+  // load its word while the pin is low, because the lclk side sees the
+  // reset through its synchronizer, but the pin holds status_ack low. A read
+  // of restart_address, if 0 or more, is raised as the pin rises.
   task automatic lclk_reset_now(int restart_address);
+    logic [31:0] word;
+    if (status_req === 1'b1 && status_ack === 1'b1 && status_addr == 6'h28) revision_reads++;
     lclk_rst_n = 0;
     status_req = 0;
+    word = status_data;
     for (int i = 0; i < 6; i++) begin
       @(negedge lclk);
+      if (status_data !== word) begin
+        if (status_data !== 32'h0) reset_loads++;
+        word = status_data;
+      end
       if (status_ack === 1'b1) begin
         if (status_addr == 6'h28) begin
           revision_reads++;
@@ -149,6 +158,33 @@ module top_lockstep_revision_tb;
     tclk_rst_n = 1;
   endtask
 
+  // A read whose tclk reset pin falls the given number of lclk clocks after
+  // status_req rises, and whose request is held the given number of clocks
+  // after status_ack rises. A read of 0x28 follows as soon as status_ack has
+  // fallen, while the reset may still be on.
+  task automatic held_read(int address, int reset_clocks, int hold_clocks);
+    @(negedge lclk);
+    status_addr = 6'(address);
+    @(negedge lclk);
+    status_req = 1;
+    fork
+      begin
+        repeat (reset_clocks) @(negedge lclk);
+        tclk_reset();
+      end
+    join_none
+    wait_acknowledge(1, $sformatf("in a read of 0x%02h across a tclk reset", address));
+    if (address == 'h28) revision_reads++;
+    repeat (hold_clocks) @(negedge lclk);
+    status_req = 0;
+    wait_acknowledge(0, $sformatf("after a read of 0x%02h across a tclk reset", address));
+    status_addr = 6'h28;
+    @(negedge lclk);
+    status_req = 1;
+    finish_read('h28);
+    wait fork;
+  endtask
+
   // STIMULUS
   initial begin
     tclk_rst_n = 1;
@@ -163,6 +199,7 @@ module top_lockstep_revision_tb;
     scan_in = 0;
     revision_reads = 0;
     reset_returns = 0;
+    reset_loads = 0;
 
     #0.5;
     tclk_rst_n = 0;
@@ -199,7 +236,7 @@ module top_lockstep_revision_tb;
     // reads cut just before and after they return
     measure_latency();
     for (int clocks = latency - 3; clocks <= latency + 1; clocks++) cut_read(clocks, -1);
-    if (reset_returns == 0) $fatal(1, "revision bench: no read returned in an lclk reset");
+    if (reset_loads == 0) $fatal(1, "revision bench: no read loaded its word in an lclk reset");
 
     // read across a tclk reset, then one after it
     read('h24);
@@ -214,9 +251,15 @@ module top_lockstep_revision_tb;
     read('h28);
     read('h20);
 
+    // requests held past their acknowledge while the tclk reset pin falls,
+    // from before the snapshot to the end of the hold
+    for (int clocks = latency - 4; clocks <= latency + 3; clocks++) held_read('h00, clocks, 2);
+    for (int clocks = latency - 4; clocks <= latency + 13; clocks++) held_read('h24, clocks, 12);
+    read('h28);
+
     repeat (20) @(negedge lclk);
-    $display("revision bench: latency %0d lclk clocks, %0d reads of 0x28 returned in an lclk reset",
-             latency, reset_returns);
+    $display("revision bench: latency %0d lclk clocks, %0d words loaded and %0d reads of 0x28 returned in an lclk reset",
+             latency, reset_loads, reset_returns);
     $display("revision bench: %0d reads of 0x28 returned", revision_reads);
     $finish;
   end
