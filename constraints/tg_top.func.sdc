@@ -60,12 +60,20 @@ set_output_delay {*}$lclk_outside -max 4.0 [get_ports $lclk_scan_out]
 set_output_delay {*}$lclk_outside -min 0.0 [get_ports $lclk_scan_out]
 
 # RESETS
-# Both resets are asynchronous and reach only the first stages of their
-# two-stage synchronizers in each domain. Their delay is bounded by one tclk
-# period so that no domain leaves reset a clock later than designed. Hold is
+# Both resets are asynchronous and reach the first stages of their two-stage
+# synchronizers in each domain. Their delay is bounded by one tclk period so
+# that no domain leaves reset a clock later than designed. Hold is
 # meaningless against a clock that does not launch them.
 set_max_delay 6.666 -ignore_clock_latency -from [get_ports {tclk_rst_n lclk_rst_n}]
 set_false_path -hold -from [get_ports {tclk_rst_n lclk_rst_n}]
+
+# Either reset pin also takes link_ready low through a gate, and the lclk
+# pin status_ack, ahead of their synchronizers. Neither side of a link FIFO
+# and no part of the status read enters reset earlier than one lclk period
+# after the fall, so the fall must reach the sequencer within that period,
+# its output budget included.
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports {tclk_rst_n lclk_rst_n}] \
+    -to [get_ports {link_ready[*] status_ack}]
 
 # CLOCK CROSSINGS
 # tclk and lclk are asynchronous. Every path between them ends in a
