@@ -7,10 +7,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD        := build
-# Release 1.4.1 changes the metal layers alone: its layout is release 1.4's
-# routed databases with the metal-only change of eco/. LAYOUT_BASE= (empty)
-# lays the RTL out anew instead, which no release uses.
-LAYOUT_BASE  ?= release_1_4
+# The tile is release 1.4.1's: release 1.4's routed tile with the metal-only
+# change of eco/. TILE_LAYOUT_BASE= (empty) lays the tile's RTL out anew
+# instead, which no release uses. The top is laid out from its RTL.
+TILE_LAYOUT_BASE ?= release_1_4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PLATFORM_DIR
 
@@ -63,10 +63,10 @@ $(TILE)/synth/tg_tile.v: $(TILE)/synth.stamp
 
 TILE_SETUP := $(FLOW_LIB) $(KIT) flow/tg_tile/setup.tcl $(TILE_SDC) $(SDC_HELPER)
 
-# The stages below lay the tile out from its RTL. With LAYOUT_BASE set (the
-# default) they are release 1.4's, copied from its rebuilt layout
+# The stages below lay the tile out from its RTL. With TILE_LAYOUT_BASE set
+# (the default) they are release 1.4's, copied from its rebuilt layout
 # (flow/metal_eco.mk).
-ifeq ($(LAYOUT_BASE),)
+ifeq ($(TILE_LAYOUT_BASE),)
 $(TILE)/1_floorplan.stamp: $(TILE)/synth/tg_tile.v $(TILE_SETUP) flow/tg_tile/floorplan.tcl \
                            flow/tg_tile/pins.tcl flow/tg_tile/north_pins.tsv flow/tg_tile/pdn.tcl FORCE
 	$(stamp)

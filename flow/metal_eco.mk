@@ -1,32 +1,27 @@
 # METAL-ONLY CHANGE OF RELEASE 1.4.1
-# Each level's layout is release 1.4's routed database with the change list
-# of eco/ applied by the level's metal_eco.tcl: spare cells and existing
-# pins move to other nets, the touched nets alone are routed again, and no
-# cell is added, removed, moved or resized. The stages up to the ECO are
+# The tile's layout is release 1.4's routed tile with the change list of
+# eco/ applied by flow/tg_tile/metal_eco.tcl: spare cells and existing pins
+# move to other nets, the touched nets alone are routed again, and no cell
+# is added, removed, moved or resized. The tile's stages up to the ECO are
 # copies of release 1.4's, so every check of a placed or routed stage reads
-# the base layers that the change keeps.
-ifneq ($(LAYOUT_BASE),)
+# the base layers that the change keeps. The top's change of release 1.4.1
+# (eco/overflow_top.txt, flow/tg_top/metal_eco.tcl) runs at commit 2fe0f8f;
+# the top is now laid out from its RTL.
+ifneq ($(TILE_LAYOUT_BASE),)
 
 BASE_STAGES := 1_floorplan 2_scan 3_1_global_place 3_2_place 3_3_spares 4_1_cts 5_1_global_route \
                5_2_detailed_route 5_3_eco
 BASE_REPORTS := reports/3_1_scan_chains.tsv reports/3_3_spares.txt reports/5_3_eco.txt
 BASE_TILE_FILES := $(addprefix $(TILE)/,$(foreach stage,$(BASE_STAGES),$(stage).odb $(stage).def) tg_tile.lef $(BASE_REPORTS))
-BASE_TOP_FILES  := $(addprefix $(TOP)/,$(foreach stage,$(BASE_STAGES),$(stage).odb $(stage).def) $(BASE_REPORTS))
 
 $(BASE_TILE_FILES): $(TILE)/%: $(BASE_1_4)/rebuilt.txt
 	@mkdir -p $(@D)
 	cp $(BASE_1_4_TILE)/$* $@
 
-$(BASE_TOP_FILES): $(TOP)/%: $(BASE_1_4)/rebuilt.txt
-	@mkdir -p $(@D)
-	cp $(BASE_1_4_TOP)/$* $@
-
-# The routed databases and parasitics of release 1.4 that the change reads.
+# The routed database and parasitics of release 1.4's tile that the change reads.
 BASE_TILE_ROUTED := $(BASE_1_4_TILE)/6_final.odb $(BASE_1_4_TILE)/final/tg_tile_slow.spef \
                     $(BASE_1_4_TILE)/final/tg_tile_fast.spef
-BASE_TOP_ROUTED  := $(BASE_1_4_TOP)/6_final.odb $(BASE_1_4_TOP)/final/tg_top_slow.spef \
-                    $(BASE_1_4_TOP)/final/tg_top_fast.spef
-$(BASE_TILE_ROUTED) $(BASE_TOP_ROUTED): $(BASE_1_4)/rebuilt.txt ;
+$(BASE_TILE_ROUTED): $(BASE_1_4)/rebuilt.txt ;
 
 # TILE
 $(TILE)/6_final.stamp: $(BASE_TILE_ROUTED) eco/overflow_tile.txt $(TILE_BACK) $(RC_RULES) flow/lib/eco.tcl \
@@ -39,52 +34,33 @@ $(foreach corner,typ slow fast,$(TILE_FINAL)/tg_tile_$(corner).spef) $(TILE)/rep
 	$(TILE_ENV) METAL_ECO_START=$(BASE_1_4_TILE) METAL_ECO_CHANGES=eco/overflow_tile.txt \
 	$(LAYOUT) flow/tg_tile/metal_eco.tcl 2>&1 | tee $(TILE)/logs/6_final.log
 
-# TOP
-# The top's change reads the changed tile's abstract and views.
-$(TOP)/6_final.stamp: $(BASE_TOP_ROUTED) eco/overflow_top.txt $(TOP_BACK) $(RC_RULES) $(SDC_HELPER) \
-                      flow/lib/eco.tcl flow/lib/metal_eco.tcl flow/tg_top/metal_eco.tcl FORCE
-	$(stamp)
-
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP_FINAL)/tg_top.def $(TOP_FINAL)/tg_top.v \
-$(foreach corner,typ slow fast,$(TOP_FINAL)/tg_top_$(corner).spef) $(TOP)/reports/metal_eco.txt &: $(TOP)/6_final.stamp
-	@mkdir -p $(TOP)/logs
-	$(TOP_ENV) METAL_ECO_START=$(BASE_1_4_TOP) METAL_ECO_CHANGES=eco/overflow_top.txt \
-	$(LAYOUT) flow/tg_top/metal_eco.tcl 2>&1 | tee $(TOP)/logs/6_final.log
-
-# No layout stage reads the synthesized netlists, but the sign-off's
-# equivalence check takes them as its reference, so each level's final
-# target builds its own from the changed RTL. The checks of the placed
-# stages and the scan chains read the copies of release 1.4's stages and
-# reports, which the placed and final targets and the change itself bring
-# along.
+# No layout stage reads the tile's synthesized netlist, but the sign-off's
+# equivalence check takes it as its reference, so the final target builds
+# it from the RTL. The checks of the placed stages and the scan chains read
+# the copies of release 1.4's stages and reports, which the placed and final
+# targets and the change itself bring along.
 tile-final: $(TILE)/synth/tg_tile.v $(BASE_TILE_FILES)
-top-final: $(TOP)/synth/tg_top.v $(BASE_TOP_FILES)
 tile-place: $(BASE_TILE_FILES)
-top-place: $(BASE_TOP_FILES)
 $(TILE)/6_final.stamp: | $(BASE_TILE_FILES)
-$(TOP)/6_final.stamp: | $(BASE_TOP_FILES)
 
 endif
 
-# UNCHANGED ABSTRACTS AND PIN ORDER
-# A metal-only change keeps each level's abstract and the top's pin order:
-# they must be release 1.4's, by the checksums of its MANIFEST
-# (runs/release_1_4.rst) and its tile abstract. The case gives the top's
-# abstract one changed line, and the check must fail on it.
-BASE_1_4_VIEW_SUMS := 3aef670c834c58ccbccb40751265b126a270b3d362f5cd642fd08d5b81acb3e1 $(TOP_VIEWS)/tg_top.lef \
-                      d07feb1d439d326ff802844f29675d794a1bb07307f3eff8cf652957c35cfc00 $(TILE_VIEWS)/tg_tile.lef \
-                      38db1571b2f315bbd73c931f2dd9bf6cc2563fe4738bfc9ac8f8bf6c110444d6 $(TOP_PIN_ORDER)
+# UNCHANGED ABSTRACT
+# A metal-only change keeps the tile's abstract: it must be release 1.4's,
+# by its checksum. The case gives the abstract one changed line, and the
+# check must fail on it.
+BASE_1_4_TILE_LEF_SUM := d07feb1d439d326ff802844f29675d794a1bb07307f3eff8cf652957c35cfc00
 BASE_VIEW_CASES := $(BUILD)/base_view_cases
 
 .PHONY: check-base-views check-base-views-case
-check-base-views: $(TOP_VIEWS)/tg_top.lef $(TILE_VIEWS)/tg_tile.lef $(TOP_PIN_ORDER)
-	printf '%s  %s\n' $(BASE_1_4_VIEW_SUMS) | sha256sum -c -
+check-base-views: $(TILE_VIEWS)/tg_tile.lef
+	printf '%s  %s\n' $(BASE_1_4_TILE_LEF_SUM) $(TILE_VIEWS)/tg_tile.lef | sha256sum -c -
 
-check-base-views-case: $(TOP_VIEWS)/tg_top.lef
+check-base-views-case: $(TILE_VIEWS)/tg_tile.lef
 	@mkdir -p $(BASE_VIEW_CASES)
-	sed '0,/^  PIN /s//  PIN changed_/' $< > $(BASE_VIEW_CASES)/tg_top.lef
-	@! cmp -s $< $(BASE_VIEW_CASES)/tg_top.lef || { echo "no change in the case's abstract"; exit 1; }
-	@if printf '%s  %s\n' 3aef670c834c58ccbccb40751265b126a270b3d362f5cd642fd08d5b81acb3e1 $(BASE_VIEW_CASES)/tg_top.lef \
+	sed '0,/^  PIN /s//  PIN changed_/' $< > $(BASE_VIEW_CASES)/tg_tile.lef
+	@! cmp -s $< $(BASE_VIEW_CASES)/tg_tile.lef || { echo "no change in the case's abstract"; exit 1; }
+	@if printf '%s  %s\n' $(BASE_1_4_TILE_LEF_SUM) $(BASE_VIEW_CASES)/tg_tile.lef \
 	        | sha256sum -c - > $(BASE_VIEW_CASES)/check.log 2>&1; then \
 	    echo "FAIL  case changed_pin: the check passed"; exit 1; \
 	else \
@@ -126,6 +102,6 @@ metal-eco-case: $(BASE_1_4)/rebuilt.txt
 help: metal-eco-help
 .PHONY: metal-eco-help
 metal-eco-help:
-	@echo "make base-1-4            release 1.4's layout rebuilt from its commit in $(BASE_1_4), checked against its MANIFEST"
-	@echo "make check-base-views    the abstracts and the top's pin order are release 1.4's"
+	@echo "make base-1-4            release 1.4's tile rebuilt from its commit in $(BASE_1_4), checked against its MANIFEST"
+	@echo "make check-base-views    the tile's abstract is release 1.4's"
 	@echo "make metal-eco-case      the metal-only stage must refuse changes that are not metal-only"

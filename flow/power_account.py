@@ -83,7 +83,7 @@ TOP_UNITS = [
     ("period banks", r"g_period\[\d+\]\.u_bank\."),
     ("status", r"u_status\."),
     ("burst sync", r"u_burst_sync\."),
-    ("reset synchronizers", r"(u_(tclk|lclk)_\w+\.u_sync\.|u_lclk_read_side\.|tclk_any_reset_q_n|g_group\[\d+\]\.u_slice\.link_rst)"),
+    ("reset synchronizers", r"(u_(tclk|lclk)_\w+\.u_sync\.|u_lclk_read_side\.|tclk_any_reset_q_n|g_group\[\d+\]\.u_slice\.(link_rst|read_reset_q_n))"),
     ("wake and read slot", r"(slot\$|g_group\[\d+\]\.u_slice\.(own_slot|wake|tile_idle))"),
     ("clock trunk, taps and trees", None),
 ]

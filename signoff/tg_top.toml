@@ -8,10 +8,3 @@ name = "tg_top"
 [[goal]]
 figure = "power_mw"
 max = 200.0
-
-# A spare cell of another size is no metal-only change, and the frozen base
-# layers must catch it.
-[[fault]]
-name = "spare_resized"
-build = "sed -i 's/^\\( *- spare_0_nand \\)sg13g2_nand2_1 /\\1sg13g2_nand2_2 /' build/tg_top/final/tg_top.def"
-fails = "frozen:base_layers"

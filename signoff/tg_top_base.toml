@@ -7,28 +7,6 @@ synth = "build/tg_top/synth/tg_top.v"
 def = "build/tg_top/final/tg_top.def"
 gds = "build/tg_top/final/tg_top.gds"
 
-# METAL-ONLY CHANGE
-# Release 1.4.1 is release 1.4's routed top with new metal and via layers
-# alone, and the changed tile in each of its four places. The start is
-# release 1.4's routed top, rebuilt from its commit, and the reference of
-# the equivalence check is the synthesized RTL of release 1.4.1.
-[frozen]
-start = "build/base_1_4/build/tg_top/final/tg_top.def"
-keep = [
-    "ports",        # the change reaches no port
-    "clock_tree",   # no change touches a clock net
-    "placement",    # no cell of release 1.4 moves or goes
-    "base_layers",  # the same cells in the same places, fill included: new metal masks only
-    "pins",         # the pin shapes of the chip top's abstract
-    "pin_order",
-    "outline",
-]
-# The signal router stops at Metal5, so the grid's TopMetal1 and TopMetal2
-# straps and their vias keep release 1.4's masks.
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "Release 1.4.1 sets metal revision bit 0 and moves four inputs of the snapshot's bit 13 gates to the group word selects on release 1.4's routed top. The function changes, so the equivalence check against the changed RTL stands in for the logic check, and the netlist check is left out, because pins move to other nets."
-
-
 [[mode]]
 name = "func"
 sdc = ["constraints/tg_top.func.sdc"]

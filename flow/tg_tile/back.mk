@@ -13,9 +13,9 @@ TILE_VIEWS := $(TILE)/views
 # Detailed routing runs on eight threads.
 ROUTE_CORES ?= 8
 
-# With LAYOUT_BASE set (the default) these stages are release 1.4's, and
-# the last one is the metal-only change (flow/metal_eco.mk).
-ifeq ($(LAYOUT_BASE),)
+# With TILE_LAYOUT_BASE set (the default) these stages are release 1.4's,
+# and the last one is the metal-only change (flow/metal_eco.mk).
+ifeq ($(TILE_LAYOUT_BASE),)
 $(TILE)/4_1_cts.stamp: $(TILE)/3_3_spares.odb $(TILE_BACK) flow/tg_tile/cts.tcl FORCE
 	$(stamp)
 

@@ -371,7 +371,11 @@ repair_timing -setup
 # lower than it began, which a small change elsewhere decides: one run
 # removed 4,044 buffers there and the next none (RSZ-9930), 68,000 um2
 # apart. Recovery on half of the paths with slack makes the step the same
-# in every run.
+# in every run. Its sizing comes first and can spend the slack that the
+# buffer removal needs, which then is taken back, 8,000 um2 apart between
+# two netlists that differ by a few gates. A first recovery without sizing
+# down removes the buffers, and the second sizes down.
+repair_timing -recover_power 50 -skip_size_down
 repair_timing -recover_power 50
 
 # HOLD AT THE TABLE MACROS

@@ -39,6 +39,15 @@ puts "metal revision bits: $bits"
 puts "spare clusters: [insert_spares $spare_radius $report_dir/3_3_spares.txt]"
 puts [read [open $report_dir/3_3_spares.txt]]
 
+# The revision cells stay where they now stand. The clock tree stage's
+# repair and legalization move cells, and can take a tie further from its
+# buffer than the 20 um that the final stage checks.
+foreach inst [$block getInsts] {
+    if {[regexp {^u_revision\.g_metal\\\[\d+\\\]\.u_metal_bit\.} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 estimate_parasitics -placement
 report_stage 3_3_spares
 save_stage 3_3_spares
