@@ -347,8 +347,9 @@ Both resets are active low and asynchronous at the pins. Each domain takes
 its reset through a two-stage synchronizer, and the block clears the link
 FIFOs in a fixed order of its own, so the pins may fall and rise in either
 order. Both clocks must run while either pin is low, and a pulse must last
-at least 8 ``tclk`` clocks and 4 ``lclk`` clocks (60 ns at the nominal
-rates). The full rules are in the specification (Resets).
+at least 8 ``tclk`` clocks and 4 ``lclk`` clocks (53.3 ns at 150 and
+75 MHz). Either pin also takes ``link_ready`` low through logic, and
+``lclk_rst_n`` takes ``status_ack`` low, ahead of the synchronizers. The full rules are in the specification (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -361,14 +362,15 @@ rates). The full rules are in the specification (Resets).
        registers are cleared, both sides of every link FIFO are cleared and
        ``link_ready`` is low. The tables keep their contents.
      - Link words once ``link_ready`` is high, within 8 ``lclk`` clocks of
-       the pin's rise. A status read in progress completes with a snapshot
-       taken after the reset.
+       the pin's rise. A status read in progress completes, with its
+       snapshot from before the reset if it was already taken and from
+       after it otherwise (interface, Where requests meet).
    * - ``lclk_rst_n``
      - The link FIFOs and the prefetch are cleared. An ARMED or RUN burst
-       ends as an underrun would, with sticky ``link_reset``, and vectors
-       already popped still produce their edges. Counters, sticky bits,
-       mode registers and tables are kept. A status read in progress is
-       abandoned.
+       ends as an underrun would, with sticky ``link_reset`` (not
+       ``underrun``), and vectors already popped still produce their edges.
+       Counters, sticky bits, mode registers and tables are kept. A status
+       read in progress is abandoned.
      - Link words and status reads from the first ``lclk`` clock after
        ``link_ready`` rises. An abandoned read is started again.
 
@@ -387,8 +389,8 @@ Burst sync), are these:
 
 - A group arms on its first vector. ``sync_start`` is sent only once every
   group of the burst reads ``armed`` (bit 3 of its status word), and it is
-  high and then low for at least one ``lclk`` clock each. A group that is not
-  ARMED ignores it.
+  high and then low for at least one ``lclk`` clock and two ``tclk`` clocks
+  each. A group that is not ARMED ignores it.
 - Config packets (table, mode and clear writes) are executed only while
   their group is IDLE. A config packet behind a burst waits at the FIFO head
   and ends the burst, so every burst ends with one (NOP will do).
@@ -492,8 +494,13 @@ counter and queue gates, which run only when that channel's counters or
 queue change, and the gated clock's leaves near them drive eight loads,
 the kit's limit. A later change that needs a register in the tile must
 take the leaf into account, for example through a gate's own enable. The top's change uses no
-spare cell. The abstracts, the pin order and the scan chains are release
-1.4's; the GDS, netlists, parasitics and Liberty views are new.
+spare cell.
+
+Release 1.5 keeps release 1.4.1's tile, its abstract and its views, and
+lays the top out anew from its RTL with the reset repairs (specification,
+Release 1.5: reset repairs). The top's spare clusters are new and all
+free, and its GDS, abstract, netlists, parasitics and Liberty views are
+new. Its pins keep their places and order.
 
 Software tells the dies apart by ``0x28``:
 
@@ -506,6 +513,8 @@ Software tells the dies apart by ``0x28``:
      - release 1.4: group word bit 13 reads zero
    * - ``0x0104_0001``
      - release 1.4.1: group word bit 13 is the sticky ``overflow`` bit
+   * - ``0x0105_0000``
+     - release 1.5: as release 1.4.1, with the reset repairs
 
 A die without the bit reads zero there, so software that finds metal
 revision 0 on base layers 1.4 must keep reading the eight counter words

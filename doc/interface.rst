@@ -82,13 +82,17 @@ Ports
      - out
      - 4
      - lclk
-     - group is in RUN, DRAIN or DISCARD (synchronized, two lclk clocks late)
+     - group is in RUN, DRAIN or DISCARD, through a two-flop synchronizer, so
+       it changes at the second or third lclk edge after the tclk edge at
+       which the group enters or leaves those states
    * - ``status_alert``
      - out
      - 1
      - lclk
-     - OR of the sticky error bits 12:8 of every group word (synchronized);
-       bit 13 (``overflow``) is not part of it
+     - OR of the sticky error bits 12:8 of every group word, registered on
+       tclk and passed through a two-flop synchronizer, so it changes at the
+       second or third lclk edge after the tclk edge that follows the bit's
+       change. Bit 13 (``overflow``) is not part of it
    * - ``edge_valid``
      - out
      - ``16*CHANNELS``
@@ -195,8 +199,8 @@ Config packet
      - MODE
      - 24 register
      - 7:0 value
-     - register 0 is the channel enable (bit ``c`` for local channel ``c``),
-       register 1 the edge type enable (bits 3:0)
+     - register 0 is the channel enable (bit ``c`` for local channel ``c``,
+       group word bits 23:16), register 1 the edge type enable (bits 3:0)
    * - 4
      - CLEAR
      - ignored
@@ -251,7 +255,7 @@ Status registers
      - one bit a macro; set when a session that tests the macro has ended
    * - ``0x28``
      - revision
-     - see below; ``0x0104_0001`` in release 1.4.1 as built
+     - see below; ``0x0105_0000`` in release 1.5 as built
    * - others
      - none
      - read zero
@@ -274,16 +278,19 @@ Group status word:
    * - 9
      - sticky ``link_reset``: an lclk reset ended an ARMED or RUN burst
    * - 10
-     - sticky ``period_clamped``: a period below 2.0 was read and used as 2.0
+     - sticky ``period_clamped``: set when the prefetch reads a period below
+       2.0, which is used as 2.0, also for a vector that is never popped
    * - 11
      - sticky ``period_rejected``
    * - 12
      - sticky ``bad_opcode``
    * - 13
      - sticky ``overflow``: a queue of a channel of the group overflowed
-       (release 1.4.1, metal revision 1; see below)
+       (from release 1.4.1; see below)
    * - 23:16
-     - channel enable (mode register 0), reset value all ones
+     - channel enable (mode register 0), reset value ``0xFF``. It has 8 bits
+       at every ``CHANNELS``, and bits at or above ``CHANNELS`` keep what is
+       written and enable nothing
    * - 27:24
      - edge type enable (mode register 1), reset value ``0xF``
    * - others
@@ -301,7 +308,8 @@ alone keeps it. The bit stands in the group words alone: bit 13 of a counter
 word (``0x00`` to ``0x1F``) stays bit 13 of the overflow count, and
 ``status_alert`` does not include it, because no tile pin carries it to the
 alert summary. Software tells a die with the bit from one without it by the
-revision word: metal revision 1 or later on base layers 1.4.
+revision word: metal revision 1 or later on base layers 1.4, or base
+layers 1.5 or later.
 
 Memory test state word (``0x25``):
 
@@ -339,14 +347,16 @@ Revision word (``0x28``):
      - field
    * - 31:24
      - base-layer revision, major: the release that set the base layers
-       (1 in releases 1.4 and 1.4.1)
+       (1 in releases 1.4 to 1.5)
    * - 23:16
-     - base-layer revision, minor (4 in releases 1.4 and 1.4.1)
+     - base-layer revision, minor (4 in releases 1.4 and 1.4.1, 5 in
+       release 1.5)
    * - 15:8
      - zero
    * - 7:0
      - metal revision: 0 as the base layers were released, raised by each
-       change of the metal and via layers alone (1 in release 1.4.1)
+       change of the metal and via layers alone (1 in release 1.4.1, 0 in
+       release 1.5)
 
 The word is a constant of the die. Its base-layer fields are written in the
 RTL, and each metal revision bit comes from a cell in the base layers whose
@@ -363,6 +373,23 @@ it on ``status_data`` and raises ``status_ack``. The sequencer then drops
 ``status_req``, the block drops ``status_ack``, and the next read may start.
 ``status_data`` keeps its value until the next read returns, and is zero
 after an lclk reset.
+
+Let ``L`` be the lclk edge that first samples ``status_req`` high, and ``E``
+the tclk edge at which the request's synchronizer takes it, the first or
+second tclk edge after ``L``. The snapshot is taken in clock ``E + 9``
+(60 to 73.3 ns after ``L``), and ``status_ack`` rises with the data at lclk
+edge ``L + 8`` (106.7 ns after ``L``). A faster tclk can bring it earlier,
+never later. ``status_ack`` falls at the fourth lclk edge after the edge that
+first samples ``status_req`` low.
+
+The snapshot shows the registers as they are in clock ``E + 9``, except
+that the counter words and a group word's bits 13 and 27:16 pass the tile's
+status register and show clock ``E + 8``. A snapshot taken in clock
+``x + 4`` or later shows every effect of a config packet that its group took
+from the FIFO in clock ``x``, and one taken in clock ``x`` or earlier shows
+none. Which effects a snapshot of clocks ``x + 1`` to ``x + 3`` shows is
+free. A collision or overflow of vector ``n`` is counted in every snapshot
+taken in clock ``T0 + S(n) + 11`` or later and in none taken earlier.
 
 Edge outputs
 ------------
@@ -403,12 +430,24 @@ Where requests meet
    * - A PERIOD or OFFSET write followed by a vector of the same set
      - The vector uses the new value.
    * - A status read across a tclk reset
-     - The read completes after the reset with a snapshot taken after it.
+     - A read whose snapshot was taken before the tclk side entered reset
+       (the second tclk edge after ``tclk_rst_n`` falls, or the third where
+       the synchronizer takes the pin late) keeps its acknowledge and
+       completes with that snapshot, also while ``tclk_rst_n`` is still low.
+       Any other read is served once the tclk side leaves reset, with a
+       snapshot taken after it. No read is acknowledged twice.
    * - A status read across an lclk reset
-     - The read is abandoned. ``status_ack`` is low while the lclk side is in
-       reset; the sequencer starts the read again.
+     - The read is abandoned. ``status_ack`` falls with ``lclk_rst_n``
+       through logic, ahead of the synchronizer, within the same 13.333 ns as
+       ``link_ready`` (specification, Resets), and is low while the lclk side
+       is in reset. A request that is still high when the lclk side leaves
+       reset is served as a new read.
    * - ``sync_start`` while a group is IDLE, RUN, DRAIN or DISCARD
      - Ignored by that group. Every ARMED group starts on the same clock.
+   * - A group that arms in the clocks around a burst sync
+     - The sync starts every group that is ARMED in clock ``T0 = E1 + 5``
+       (specification, Burst sync). A group that arms later waits for the
+       next sync.
    * - A late vector (underrun)
      - The burst ends with sticky ``underrun``. Every vector up to the next
        config packet is then discarded.
@@ -435,5 +474,5 @@ Where requests meet
      - The session stops, the memory test registers are cleared, and the
        tested macros' contents are unknown.
    * - An lclk reset during a session
-     - The session runs to its end. A request that waits for its partners
-       is cancelled.
+     - The session runs to its end. Every request whose session has not
+       started is cancelled (specification, Memory test).

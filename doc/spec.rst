@@ -18,10 +18,14 @@ Clocks and numbering
 --------------------
 
 ``tclk`` runs at 150 MHz (6.666 ns) and ``lclk`` at 75 MHz (13.333 ns). The
-two are asynchronous. Clock ``t`` is the tclk cycle that begins at rising edge
-``t``. A register written "in clock ``t``" holds its new value from edge
-``t+1``. An output is "high in clock ``t``" when it changes at edge ``t`` and
-the next edge samples it.
+two are asynchronous. The rules and figures of this specification, the
+interface document and the integration notes hold with tclk at least twice
+as fast as lclk, as at these rates, and a figure in ns is at these rates.
+
+Clock ``t`` is the tclk cycle that begins at rising edge ``t``. A register
+written "in clock ``t``" holds its new value from edge ``t+1``. An output is
+"high in clock ``t``" when it changes at edge ``t`` and the next edge samples
+it.
 
 Number formats
 --------------
@@ -171,7 +175,8 @@ Burst sync
 first samples it high after it was low, and ``E1`` the first tclk rising edge
 after ``A``. The burst's first clock is ``T0 = E1 + 5`` in every ARMED
 group. A sync that finds a group in any other state has no effect on it.
-``sync_start`` must stay high and then low for at least one lclk clock each.
+``sync_start`` must stay high and then low for at least one lclk clock and two
+tclk clocks each.
 
 Period prefetch
 ---------------
@@ -210,18 +215,27 @@ Resets
 ------
 
 Both resets are active low and need both clocks running. A reset pulse is at
-least 8 tclk clocks and 4 lclk clocks long (60 ns at the nominal rates).
+least 8 tclk clocks and 4 lclk clocks long (53.3 ns at 150 and 75 MHz).
 
 Each domain takes a reset through a two-stage synchronizer, so that every
 register of the domain enters and leaves reset on a clock edge of its own
 domain. An asynchronous reset edge can then never change a FIFO word, a
 pointer or a macro input inside another register's setup window. The link
-FIFOs are cleared in a fixed order: the tclk side stops popping and writing
-tables and clears its pointers first, and the lclk side clears its write
-pointers only once it sees the tclk side in reset. The lclk side stops
-accepting words two lclk clocks after either reset pin falls. After both
-pins rise, ``link_ready`` stays low until the tclk side has left reset and
-the lclk side has seen it, which takes at most 8 lclk clocks.
+FIFOs are cleared in a fixed order. The tclk side stops popping and writing
+tables and clears its read pointers first. The FIFO read sides and the
+period prefetch enter and leave reset one tclk clock after the rest of the
+tclk domain, for either reset, so a group's control sees an lclk reset in
+the same clock as its cleared ``pf_end``. The lclk side clears its write
+pointers only once it sees the read side in reset.
+
+``link_ready`` falls with either reset pin through logic, ahead of the
+synchronizers. The path is timed so that every lclk edge 13.333 ns or more
+after the fall sees it low at the sequencer, within the port's output
+budget, and neither side of a FIFO is in reset before then. A word that an
+earlier edge still transfers is discarded with the FIFO's contents and never
+reaches a group. After both pins rise, ``link_ready`` stays low until the
+tclk side has left reset and the lclk side has seen it, which takes at most
+8 lclk clocks.
 
 .. list-table::
    :header-rows: 1
@@ -237,14 +251,21 @@ the lclk side has seen it, which takes at most 8 lclk clocks.
        exception (Memory test).
    * - ``lclk_rst_n`` alone
      - Both sides of every link FIFO and the prefetch are cleared. An ARMED or
-       RUN burst ends as an underrun would, with sticky ``link_reset`` and no
-       discard; vectors already popped still produce their edges. A DISCARD
-       state ends. Counters, sticky bits, mode registers and tables are
-       kept. A status read in progress is abandoned.
+       RUN burst ends as an underrun would, with sticky ``link_reset`` (not
+       ``underrun``) and no discard, and vectors already popped still produce
+       their edges. A burst whose normal end came first sets neither bit. The
+       reset also cancels the DISCARD that an underrun's DRAIN would lead to,
+       and the group goes to IDLE. A DISCARD state ends. Counting the first
+       tclk edge after the pin falls as edge 1, the read side and the
+       prefetch are cleared at edge 3, the group pops no vector from clock 4
+       on, and an ARMED, RUN or DISCARD group changes state at edge 5. All
+       three come a clock later where the synchronizer takes the pin late.
+       Counters, sticky bits, mode registers and tables are kept. A status
+       read in progress is abandoned.
 
-``link_ready`` is low while either side of its FIFO is in reset. In test
-mode every reset synchronizer passes its reset port straight through, so
-shifting never resets a chain.
+In test mode every reset synchronizer passes its reset port straight
+through, and the read sides and the prefetch take the reset without the
+extra clock, so shifting never resets a chain.
 
 A tile sees an lclk reset as ``link_rst``, high for at least 7 tclk clocks:
 a pulse of 8 tclk periods whose ends both meet tclk edges leaves 7 clean
@@ -785,7 +806,9 @@ Resets, scan and clock gating
        session ends, since only a tclk reset or the session's end clears
        the hold.
    * - ``lclk_rst_n`` while a request waits for its partners
-     - The request is cancelled and the group's hold ends, with no done bit.
+     - An lclk reset cancels every request whose session has not started,
+       one that waits for another mask's session too. The group's hold ends,
+       with no done bit.
        A request that reaches the controller while the reset is seen in
        tclk is cancelled in the next clock, and no session starts then.
    * - status read during a session
@@ -1392,7 +1415,7 @@ Revision register
 
 Status address ``0x28`` reads the revision word (interface, Status
 registers). Bits 31:16 are the base-layer revision, written in the RTL as
-the release's major and minor numbers (``0x0104`` for release 1.4). Bits
+the release's major and minor numbers (``0x0105`` for release 1.5). Bits
 7:0 are the metal revision, 0 as the base layers are released. Bits 15:8
 read zero.
 
@@ -1407,7 +1430,7 @@ the two tie cells beside their buffer. The read logic therefore sees a cell
 output, which no step can fold into a constant. The bit needs no clock, so
 every read of ``0x28`` that completes returns the same word, also the first
 read after a reset of either domain. A read follows the rules of any status
-read through a reset (interface, Status read).
+read through a reset (interface, Where requests meet).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1428,9 +1451,9 @@ Release 1.4.1: sticky overflow bit
 Release 1.4.1 is release 1.4's base layers with new metal and via layers
 (metal revision 1). It adds bit 13, sticky ``overflow``, to each group
 status word, so that software learns from one read whether any queue of the
-group overflowed since the last clear (interface, Status registers). The
-revision word reads ``0x0104_0001``. Every other address and bit reads as
-in release 1.4.
+group overflowed since the last clear (interface, Status registers). Its
+revision word reads ``0x0104_0001``. The tile below is also the tile of
+release 1.5.
 
 We set the bit from the counters' own event registers. Each channel's
 ``overflow_pending`` (three bits, the number of overflows of one insertion)
@@ -1556,23 +1579,35 @@ path, which only the functional tests reach.
 Top
 ^^^
 
-The top needs no spare cell. Bit 13 of the snapshot is an AND-OR of each
-tile's status word bit 13 with a select of that tile. In release 1.4 the
-selects of bit 13 held the tile's counter words (``0x00`` to ``0x1F``)
-alone, while bits 16 to 27 have selects of the same form that also hold
-the tile's group word (``0x20 + g``). The change moves four input pins of
-bit 13's gates (``_19607_``, ``_19608_``, ``_19609_``) from the former
-selects to the latter, which stand 3 to 38 um away (``eco/overflow_top.txt``).
-A group word then carries its own tile's bit 13, and no other address
-changes: an exhaustive evaluation of the cone of the snapshot's bit 13 over
-its 14 inputs gave release 1.4's value at every address but ``0x20`` to
-``0x23``, and the named tile's bit there. Metal revision bit 0 moves from its
-tie-low to its tie-high cell.
+Release 1.4.1's top took no spare cell. It moved four input pins of the
+snapshot's bit 13 gates from the counter words' tile selects to the group
+words' (``eco/overflow_top.txt``, which runs at commit 2fe0f8f) and metal
+revision bit 0 to its tie-high cell. From release 1.5 the top is laid out
+from its RTL, which holds the same function.
 
-Both levels keep release 1.4's cells, places, pins and outline. Only the
-touched nets are routed again, on Metal1 to Metal4 in the tile and Metal1
-to Metal5 at the top. The four tile instances take the same changed tile.
+Release 1.5: reset repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 1.5 repairs what a reset of one clock domain alone does at the
+block's ports (Resets, and interface, Where requests meet):
+
+- A status read whose acknowledge was set before a tclk reset keeps it, and
+  the request's synchronizer keeps its state, so the read is never
+  acknowledged twice. Both now reset with the lclk reset alone.
+- The FIFO read sides and the period prefetch enter and leave reset a tclk
+  clock after the rest of the tclk domain, so an lclk reset reaches a
+  group's control in the same clock as its cleared FIFO head and end flag,
+  and a burst that it ends sets sticky ``link_reset`` and never
+  ``underrun``.
+- Either reset pin takes ``link_ready`` low through logic, and
+  ``lclk_rst_n`` takes ``status_ack`` low, ahead of their synchronizers, so
+  no transfer and no acknowledge is offered while the logic behind the port
+  is in reset.
+
+All three are in the top, so the tile is release 1.4.1's, built as before
+on release 1.4's base layers. The top is laid out anew from its RTL, with
+new spare clusters, all unused, and the revision word reads
+``0x0105_0000``, base layers 1.5 and metal revision 0.
 
 Floorplan
 ---------
@@ -2209,11 +2244,20 @@ Its runs are:
        correct new burst
    * - ``lclk_reset``
      - ``lclk_rst_n`` alone in mid-burst at a long period, then a new burst
-       and link and status accesses in the first lclk clock after the reset
+       and link and status accesses in the first lclk clock after the reset.
+       A status read whose acknowledge is on its way as the pin falls, at six
+       positions. Link stop trials with every link offering a word in every
+       clock and the groups armed. The pin swept over the last 14 clocks
+       before a burst's end test and 3 after it, each followed by a new
+       burst and reads of the group words (sticky ``link_reset`` or nothing,
+       never ``underrun``)
    * - ``tclk_reset``
      - ``tclk_rst_n`` alone in mid-traffic and during config writes, with
        the tables kept, counters, modes and sticky bits cleared, and accesses
-       in the first clock after the reset
+       in the first clock after the reset. Link stop trials with the groups
+       in RUN. Status reads across the reset, with the request held 1 to 6
+       and 12 lclk clocks after the acknowledge and the pin swept from before
+       the acknowledge to after it, each followed by a read of ``0x24``
    * - ``rounding,status``
      - two tests in one run, with both resets between them. ``rounding``:
        start fractions 0xFFE0 to 0xFFFF with offset zero and the largest
@@ -2243,6 +2287,11 @@ Its runs are:
        burst through the whole session, edge for edge, and afterwards run
        on their kept periods. Masks without the group's own bit set
        ``bad_opcode``
+
+In every run, no lclk edge with a reset pin low may see ``link_ready`` or,
+with ``lclk_rst_n`` low, ``status_ack`` high, and ``status_ack`` must rise
+once for each request, only while ``status_req`` is high, and fall only
+after it.
 
 A second build of the same bench, the probe bench, binds probes to every
 clock gate of the tiles (the root gate and its side gates, whose edges
