@@ -85,3 +85,8 @@ metal-1-4-1-tile-a,tg_tile,metal-only change on release 1.4 (cluster 14's flop m
 metal-1-4-1-tile-b,tg_tile,metal-only change on release 1.4 (cluster 4's flop; frozen and equiv pass; every layout and timing check passes),0.174,0.000,0.086,0,0,490877,68.8,,metal_1_4_1.rst
 metal-1-4-1-top,tg_top,metal-only change on release 1.4 (metal revision 1 and bit 13's selects; frozen and equiv pass),0.267,0.000,0.036,0,0,651088,62.9,,metal_1_4_1.rst
 release-1-4-1,both,make release from a clean checkout of 2fe0f8f (release 1.4 rebuilt from 0c253fa and checked against its MANIFEST; metal-only change; SIGNOFF PASS at both levels under the release bars with frozen base layers; memory test power and IR; own checks pass; release 1.0 rebuilt),0.265,0.000,0.039,0,0,651088,62.9,,release_1_4_1.rst
+repairs-layout-1-tile,tg_tile,global route (repair stopped at the 68.8% cap; the tile stays release 1.4.1's),,,,,,486292,68.2,31732,repairs_layout_1.rst
+repairs-layout-1-top-a,tg_top,final stage stopped (a revision tie 23.5 um from its buffer),,,,,,,,,repairs_layout_1.rst
+repairs-layout-1-top-b,tg_top,final (utilization 63.8% over the band),0.198,0.000,0.054,0,0,660803,63.8,,repairs_layout_1.rst
+repairs-layout-1-top-c,tg_top,detailed route stopped (644680 um2 after the tree),,,,,,660839,,,repairs_layout_1.rst
+repairs-layout-1-top-d,tg_top,final (recovery without sizing down first; kept; SIGNOFF PASS),0.122,0.000,0.053,0,0,648341,62.6,,repairs_layout_1.rst

@@ -35,20 +35,20 @@ tg_top,bench_edges_per_clock_max,4
 tg_top,bench_memtest_end_ns,155712
 tg_top,bench_memtest_start_ns,7820
 tg_top,bench_vector_interval_clocks,2
-tg_top,cell_area_um2,639126
-tg_top,core_area_um2,5.63476e+06
-tg_top,die_area_um2,5.82943e+06
-tg_top,excepted_endpoints,6742
-tg_top,exceptions,27
-tg_top,hold_slack_ns,0.014616
-tg_top,max_delays_ns,26.666
+tg_top,cell_area_um2,648341
+tg_top,core_area_um2,5.65435e+06
+tg_top,die_area_um2,5.84957e+06
+tg_top,excepted_endpoints,6793
+tg_top,exceptions,28
+tg_top,hold_slack_ns,0.05265
+tg_top,max_delays_ns,39.999
 tg_top,multicycles,6
 tg_top,period_ns,6.666
-tg_top,power_mw,195.984
-tg_top,setup_slack_ns,0.140729
-tg_top,synth_cells,22252
-tg_top,timed_endpoints,51885
-tg_top,wire_length_um,3.81133e+06
+tg_top,power_mw,194.671
+tg_top,setup_slack_ns,0.122471
+tg_top,synth_cells,22275
+tg_top,timed_endpoints,51909
+tg_top,wire_length_um,3.7913e+06
 tg_top_memtest,power_mw,164.674
 tg_top_rehearsal,bench_edge_latency_clocks,10
 tg_top_rehearsal,bench_edges_per_clock_max,4
