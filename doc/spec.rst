@@ -2250,14 +2250,18 @@ Its runs are:
        clock and the groups armed. The pin swept over the last 14 clocks
        before a burst's end test and 3 after it, each followed by a new
        burst and reads of the group words (sticky ``link_reset`` or nothing,
-       never ``underrun``)
+       never ``underrun``). Pulses of the minimum length (53.4 ns) at six
+       phases with every link offering words, the first where the FIFO's
+       write clear comes after the pin's rise, each followed by a burst of
+       the words taken after it
    * - ``tclk_reset``
      - ``tclk_rst_n`` alone in mid-traffic and during config writes, with
        the tables kept, counters, modes and sticky bits cleared, and accesses
        in the first clock after the reset. Link stop trials with the groups
        in RUN. Status reads across the reset, with the request held 1 to 6
        and 12 lclk clocks after the acknowledge and the pin swept from before
-       the acknowledge to after it, each followed by a read of ``0x24``
+       the acknowledge to after it, each followed by a read of ``0x24``.
+       Pulses of the minimum length as in ``lclk_reset``
    * - ``rounding,status``
      - two tests in one run, with both resets between them. ``rounding``:
        start fractions 0xFFE0 to 0xFFFF with offset zero and the largest

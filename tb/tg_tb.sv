@@ -1817,6 +1817,118 @@ module tg_tb;
     check_status('h20, 'h23);
   endtask
 
+  // MINIMUM RESET PULSES
+  // A pulse of the minimum length can end before the lclk side has cleared
+  // its write pointers, so a word taken in that gap would be lost with them.
+  // Each trial lets the pin fall lead_ns ahead of a rising lclk edge while
+  // every link offers a vector in each lclk clock, and raises it exactly one
+  // minimum pulse later. Every vector taken after the rise must then run in
+  // the burst that follows, where a lost one shifts or drops edges.
+  task automatic short_reset_trial(bit tclk_pin, real lead_ns, real tclk_lead_ns);
+    real    pulse_ns;
+    int     offered;
+    int     taken;
+    int     edges;
+    longint rise_lclk;
+    int     first_after;
+    string  pin;
+    pin = choose(tclk_pin, "tclk_rst_n", "lclk_rst_n");
+    pulse_ns = $ceil(40.0 * (lclk_high_ns + lclk_low_ns)) / 10.0;
+    for (int g = 0; g < 4; g++) begin
+      for (int n = 0; n < 16; n++) send(g, vector_word(17, random32()));
+      send(g, nop_word());
+    end
+    repeat (4) @(negedge lclk);
+    @(posedge lclk);
+    #(lclk_high_ns + lclk_low_ns - lead_ns);
+    for (int g = 0; g < 4; g++) begin
+      if (link_hold || send_queue[g].size() == 0 || accept_lclk[g].size() == 0 || accept_lclk[g][$] < lclk_cycle - 1)
+        stimulus_error($sformatf("link %0d takes no words in the lclk clocks ahead of %s", g, pin));
+    end
+    offered = offered_in_reset;
+    taken = taken_in_reset;
+    edges = reset_edges;
+    ready_low = 1;
+    if (tclk_pin) begin
+      tclk_rst_n = 0;
+      model.tclk_reset(cycle);
+    end else begin
+      lclk_rst_n = 0;
+      lclk_reset_count++;
+      model.lclk_reset(cycle);
+      held_valid = 0;
+      port_check = 0;
+    end
+    #(pulse_ns);
+    ready_low = 0;
+    rise_lclk = lclk_cycle;
+    if (tclk_pin) begin
+      tclk_rst_n = 1;
+      model.tclk_reset_release(cycle);
+    end else begin
+      lclk_rst_n = 1;
+      fork
+        begin
+          repeat (6) @(negedge lclk);
+          port_check = 1;
+        end
+      join_none
+    end
+    for (int g = 0; g < 4; g++) ready_wait[g] = 24;
+    if (offered_in_reset - offered < 4 * (reset_edges - edges)) stimulus_error("a link stops offering in the reset");
+
+    // first transfer after the rise, for the log
+    repeat (12) @(negedge lclk);
+    first_after = 0;
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < accept_lclk[g].size(); i++) begin
+        if (accept_lclk[g][i] > rise_lclk && (first_after == 0 || accept_lclk[g][i] - rise_lclk < first_after))
+          first_after = int'(accept_lclk[g][i] - rise_lclk);
+      end
+    end
+    $display("short reset: %s fell %0.2f ns ahead of an lclk edge and %0.2f ns ahead of a tclk edge for %0.1f ns, %0d words offered at %0d lclk edges in reset, %0d taken, first taken at lclk edge %0d after the rise",
+             pin, lead_ns, tclk_lead_ns, pulse_ns, offered_in_reset - offered, reset_edges - edges, taken_in_reset - taken, first_after);
+
+    run_burst(4'hF);
+  endtask
+
+  // The pin falls at six phases of the lclk clock, and the first of them
+  // lies between a tclk edge and the lclk edge that follows it, where the
+  // pulse ends before the clear. The clocks drift apart by 2 ps an lclk
+  // clock, so each trial first waits until that interval is wide enough.
+  // The other phases keep 0.25 ns clear of every clock edge.
+  task automatic short_resets(bit tclk_pin);
+    real tclk_ns;
+    real leads[6];
+    tclk_ns = tclk_high_ns + tclk_low_ns;
+    leads = '{0.0, 2.2, 4.6, 7.0, 9.4, 11.8};
+    for (int g = 0; g < 4; g++) load_set(g, 17, 24'h028000, PATTERN_ANY);
+    wait_quiet(4'hF);
+    foreach (leads[i]) begin
+      real lag;
+      real lead;
+      real tclk_lead;
+      for (int tries = 0; tries < 400; tries++) begin
+        realtime tclk_edge;
+        @(posedge tclk);
+        tclk_edge = $realtime;
+        @(posedge lclk);
+        lag = $realtime - tclk_edge;
+        while (lag > tclk_ns) lag = lag - tclk_ns;
+        if (lag >= 0.6) break;
+      end
+      if (lag < 0.6) stimulus_error("no tclk edge lies clear of the lclk edge after it");
+      lead = (i == 0) ? lag / 2.0 : leads[i];
+      if (i > 0 && (lead - lag < 0.25 && lag - lead < 0.25 || lead - lag - tclk_ns < 0.25 && lag + tclk_ns - lead < 0.25))
+        lead = lead + 0.5;
+      tclk_lead = lead - lag;
+      while (tclk_lead > tclk_ns) tclk_lead = tclk_lead - tclk_ns;
+      while (tclk_lead <= 0.0) tclk_lead = tclk_lead + tclk_ns;
+      short_reset_trial(tclk_pin, lead, tclk_lead);
+    end
+    check_all_status();
+  endtask
+
   // STATUS READS ACROSS A TCLK RESET
   // Group 0 is armed ahead of each read of its word, and the tclk reset
   // returns it to IDLE, so a snapshot taken before the reset differs from
@@ -2555,6 +2667,7 @@ module tg_tb;
 
     link_stop_armed();
     link_reset_at_end();
+    short_resets(0);
   endtask
 
   task automatic test_tclk_reset();
@@ -2619,6 +2732,7 @@ module tg_tb;
 
     link_stop_in_run();
     status_reads_across_reset();
+    short_resets(1);
   endtask
 
   task automatic test_rounding();
