@@ -90,3 +90,4 @@ repairs-layout-1-top-a,tg_top,final stage stopped (a revision tie 23.5 um from i
 repairs-layout-1-top-b,tg_top,final (utilization 63.8% over the band),0.198,0.000,0.054,0,0,660803,63.8,,repairs_layout_1.rst
 repairs-layout-1-top-c,tg_top,detailed route stopped (644680 um2 after the tree),,,,,,660839,,,repairs_layout_1.rst
 repairs-layout-1-top-d,tg_top,final (recovery without sizing down first; kept; SIGNOFF PASS),0.122,0.000,0.053,0,0,648341,62.6,,repairs_layout_1.rst
+release-1-5,both,make release from a clean checkout of 09c7ce2 (release 1.4's tile rebuilt and checked against its MANIFEST; tile metal-only change; top laid out from its RTL; SIGNOFF PASS at both levels under the release bars; memory test power and IR; own checks pass; release 1.0 rebuilt),0.122,0.000,0.053,0,0,648341,62.6,,release_1_5.rst

@@ -33,13 +33,13 @@ metal-only change of [eco/overflow_tile.txt](eco/overflow_tile.txt).
 Status register ``0x28`` reads ``0x0105_0000``. Each figure names the run
 record in [runs/](runs/) or the bench run that made it, and release
 1.4.1's figures stand beside release 1.5's. Release 1.5's layout figures
-rest on run `repairs_layout_1`; release 1.4.1's on
+rest on runs `repairs_layout_1` and `release_1_5`; release 1.4.1's on
 `metal_1_4_1` and `release_1_4_1`.
 
 | target | limit | release 1.4.1 | release 1.5 |
 |---|---|---|---|
-| power on `workload`, typical corner | block at most 200 mW, tile at most 24.0 mW (goals) | 194.99 mW: tiles 4 x 21.98, macros and the top's own cells 107.1 (sign-off, `release_1_4_1`) | 194.67 mW: tiles 4 x 21.98, macros and the top's own cells 106.75 (sign-off, `repairs_layout_1`) |
-| power during the memory test | none | 164.7 mW, each tile at 0.314 mW; the tile's own run gives 0.324 mW, within the check's 0.01 mW (`tg_top_memtest`, `tg_tile_memtest`) | measured by the release run |
+| power on `workload`, typical corner | block at most 200 mW, tile at most 24.0 mW (goals) | 194.99 mW: tiles 4 x 21.98, macros and the top's own cells 107.1 (sign-off, `release_1_4_1`) | 194.67 mW: tiles 4 x 21.98, macros and the top's own cells 106.75 (sign-off, `release_1_5`) |
+| power during the memory test | none | 164.7 mW, each tile at 0.314 mW; the tile's own run gives 0.324 mW, within the check's 0.01 mW (`tg_top_memtest`, `tg_tile_memtest`) | 164.6 mW, each tile at 0.314 mW; the tile's own run gives 0.324 mW, within the check's 0.01 mW (`tg_top_memtest`, `tg_tile_memtest`, `release_1_5`) |
 | reset of one domain alone | the specification's outcome of each; no port accepts a transfer while the logic behind it is in reset | a status read held across a tclk reset acknowledged twice; an lclk reset before a burst's last deadline giving ``underrun``; up to three link words taken with a side of the FIFO in reset | every lclk edge with a pin low sees ``link_ready`` low, and with ``lclk_rst_n`` low ``status_ack``; each status read acknowledged once; ``link_reset`` and never ``underrun`` over an lclk reset swept across a burst's end (bench `lclk_reset`, `tclk_reset`, each test failing on release 1.4.1's RTL) |
 | spare cells | clusters within about 150 um of every logic cell, about 0.5% of each level's cells | 33 of the tile's 128 spare cells in use, 32 gates of clusters 7, 8, 12, 13 and 14 and cluster 4's flop; at the top none (`metal_1_4_1`) | the tile's as in release 1.4.1; top 58 clusters, 493 cells, 7,630 um2, all free (`repairs_layout_1`) |
 | revision register | a base-layer revision and a metal revision of at least 8 bits, readable by software | ``0x28`` reads ``0x0104_0001``: base layers 1.4, metal revision 1 | ``0x28`` reads ``0x0105_0000``: base layers 1.5, metal revision 0 |
@@ -49,11 +49,11 @@ rest on run `repairs_layout_1`; release 1.4.1's on
 | flops and cells at synthesis | ceilings 50,000 / 48,000 cells | tile 3,551 flops, 27,334 cells; top 22,305 cells | tile unchanged; top 22,275 cells |
 | clock, slow corner | 150 MHz (6.666 ns) | tile setup +0.248 ns, hold +0.093 ns; top setup +0.265 ns, hold +0.039 ns (sign-off); flat setup +0.203 ns, hold +0.036 ns (`make check-flat-timing`) | tile setup +0.248 ns, hold +0.093 ns; top setup +0.122 ns, hold +0.053 ns (sign-off); flat setup +0.133 ns, hold +0.049 ns (`make check-flat-timing`); the reset pins to ``link_ready`` 1.735 ns inside their 13.333 ns bound |
 | scan shift and capture cycles | shift at 25 MHz; one capture pulse on one clock at 40 ns | flat setup +1.277 ns, hold +0.060 ns | flat setup +1.892 ns, hold +0.068 ns; the tile is full scan but for its sticky overflow register, which no chain holds |
-| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars, with the power and die-area goals, the frozen base layers against release 1.4 and the memory test's power and IR drop (`release_1_4_1`) | **SIGNOFF PASS** on the tile (31 checks, frozen against release 1.4's tile) and the top (30), with the power and die-area goals, outside the release bars (`repairs_layout_1`) |
+| sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** on both levels under the release bars, with the power and die-area goals, the frozen base layers against release 1.4 and the memory test's power and IR drop (`release_1_4_1`) | **SIGNOFF PASS** on both levels under the release bars, with the power and die-area goals, the tile frozen against release 1.4's and the memory test's power and IR drop (`release_1_5`) |
 | tclk insertion delay, skew | at most 5.1 ns and 0.8 ns block-wide | 2.74 ns and 0.51 ns slow, 1.17 ns and 0.22 ns fast | 2.76 ns and 0.50 ns slow, 1.18 ns and 0.22 ns fast |
 | edge outputs, port to pin | at most 3.77 ns (specification); release 1.4's goal at most 3.65 ns | 3.595 ns slow, 1.478 ns fast, all 1,408 pins | 3.617 ns slow, 1.482 ns fast, all 1,408 pins |
 | hold buffers | under 2% of cell area | top 1.47%, block 0.53%, tile 0.21% | top 1.47%, block 0.52%, tile 0.21% |
-| static IR drop | 1.5% per level | tile 0.09% VDD, 0.08% VSS; top 0.25% VDD, 0.16% VSS; top during the memory test 0.21% VDD, 0.14% VSS | tile as release 1.4.1; top 0.17% VDD, 0.20% VSS; top during the memory test measured by the release run |
+| static IR drop | 1.5% per level | tile 0.09% VDD, 0.08% VSS; top 0.25% VDD, 0.16% VSS; top during the memory test 0.21% VDD, 0.14% VSS | tile as release 1.4.1; top 0.17% VDD, 0.20% VSS; top during the memory test 0.16% VDD, 0.13% VSS |
 | DRC, LVS, antennas | clean | clean at both levels; the release run left the kit's extra DRC rules out, as for every release | clean at both levels, all 862 DRC rules at the top (`repairs_layout_1`) |
 | supply pins at the edges | a TopMetal2 chip strap meets every supply strap from the west and east edges on the abstract | all 59 straps from both edges; abstracts and pin order release 1.4's (`make check-base-views`) | all 59 straps from both edges; the tile's abstract and the top's pin order release 1.4's (`make check-base-views`, checksum) |
 | channels between tiles | at most 25 um | 20 um | 20 um |
@@ -62,8 +62,8 @@ rest on run `repairs_layout_1`; release 1.4.1's on
 | function against release 1.4.1 | every output port in every clock, but for reads of ``0x28``, ``link_ready`` and ``status_ack`` in a reset and a status read across a tclk reset | | the same in twelve bench runs and a run of status reads about resets, against release 1.4.1's top with its read sides' reset a clock late as in this release: 57 reads of ``0x28`` (``0x0105_0000`` against ``0x0104_0001``), ``link_ready`` held low by a reset pin at 502 lclk edges, ``status_ack`` held low by ``lclk_rst_n`` at 8, and 51 status reads across a tclk reset, each checked against the documents' rule, and eleven faulty tops that must fail (`make check-top-lockstep`); the tile as release 1.0.1's but for bit 13 of the group word (`make check-tile-lockstep`) |
 | memory test | every word and bit of the 18 macros, March C- or stronger, at tclk | unchanged | unchanged |
 | memory test faults | each planted class in each macro type found and blamed on its macro | unchanged | unchanged |
-| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 17 of 20; top 29 of 30, 20 of 20 with the probe bench, 26 of 30 and 18 of 20 with the design's bench alone | tile 30 of 30, 17 of 20; top 29 of 30, 19 of 20 with the probe bench, 26 of 30 and 17 of 20 with the design's bench alone |
-| coverage | 90% of lines and branches | tile 99.25% of lines, 99.07% of branches; top 99.72% and 99.65% with the probe bench, 98.75% and 98.60% with the design's bench alone | tile as release 1.4.1; top 99.72% of lines and 99.66% of branches with the probe bench, 98.8% and 98.6% with the design's bench alone |
+| mutants | 26 of 30, 14 of 20 in control | tile 30 of 30, 17 of 20; top 29 of 30, 20 of 20 with the probe bench, 26 of 30 and 18 of 20 with the design's bench alone | tile 30 of 30, 17 of 20; top 29 of 30, 20 of 20 with the probe bench (CI), 26 of 30 and 18 of 20 with the design's bench alone (release run); the minimum-length reset pulses kill the survivor that holds ``write_stop`` inactive |
+| coverage | 90% of lines and branches | tile 99.25% of lines, 99.07% of branches; top 99.72% and 99.65% with the probe bench, 98.75% and 98.60% with the design's bench alone | tile as release 1.4.1; top 99.72% of lines and 99.66% of branches with the probe bench (CI), 98.76% and 98.62% with the design's bench alone (release run) |
 | timing views against the layout | within 20 ps or 1% at every interface | within 3.9 ps at both corners (`make check-models`) | within 6.5 ps at both corners (`make check-models`) |
 | scan chains | 32 chains, each within five flops of its clock's even share | tclk 651 to 652 flops, lclk 540 to 541; the spare flops and the tile's sticky overflow register stand in no chain | tclk 652 to 653 flops, lclk 540 to 541; the spare flops and the tile's sticky overflow register stand in no chain |
 
@@ -78,10 +78,11 @@ rest on run `repairs_layout_1`; release 1.4.1's on
 | 1.3 | 4c0309c | its own | the workload power from 264.9 to 196.0 mW, with the same function, ports, outline and targets (`release_1_3`) |
 | 1.4 | 0c253fa | its own | spare cells in both levels, the revision register at ``0x28``, a metal-only change stage rehearsed at both levels, the edge outputs back to 3.60 ns, the die at 5.85 mm2 (`release_1_4`) |
 | 1.4.1 | 2fe0f8f | release 1.4's | metal revision 1: bit 13 of the group status words, sticky ``overflow``, from spare cells, by new metal and via layers alone (`release_1_4_1`) |
+| 1.5 | 09c7ce2 | its own at the top; the tile release 1.4.1's | the reset repairs at the status and link ports, with the top laid out anew (`release_1_5`) |
 
 Each release is rebuilt from its own commit: check it out in a fresh clone
-and run `make release` (52 minutes for release 1.4.1 on this
-machine), which builds both levels with an empty build folder, runs the
+and run `make release` (120 minutes for release 1.5 on this
+machine, beside a CI run), which builds both levels with an empty build folder, runs the
 sign-off command under its release bars and every own check, and writes
 the hand-off set with its MANIFEST in `build/handoff`; `sha256sum -c
 MANIFEST` checks a received copy. Up to release 1.4 a release lays its
@@ -115,11 +116,15 @@ interface, Where requests meet):
 
 ## Status
 
-The repairs are laid out and signed off outside the release bars: SIGNOFF
-PASS on the tile (31 checks, release 1.4.1's tile frozen against release
-1.4's) and on the top (30), with the power goals (tile 21.98 mW against at
-most 24.0, block 194.67 mW against at most 200) and the die-area goals
-(`repairs_layout_1`); CI passes every own check. There are no open items,
+Release 1.5 is signed off: `make release` on a clean clone of 09c7ce2
+rebuilt release 1.4's tile from its commit and checked it against release
+1.4's MANIFEST, applied the tile's metal-only change, laid the top out from
+its RTL, and gave SIGNOFF PASS on the tile (31 checks) and on the top (31)
+under the release bars, with the tile frozen against release 1.4's, the
+power goals (tile 21.98 mW against at most 24.0, block 194.67 mW against at
+most 200) and the die-area goals; it passed the memory test's power and IR
+drop and every own check, and rebuilt release 1.0 from its commit
+(`release_1_5`). There are no open items,
 so the project keeps no pending list (`signoff/pending`). The project's
 own checks cover flat timing across both levels, the clock, edge-output,
 hold-buffer, utilization and channel targets, the timing views against the
