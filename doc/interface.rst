@@ -379,8 +379,8 @@ the tclk edge at which the request's synchronizer takes it, the first or
 second tclk edge after ``L``. The snapshot is taken in clock ``E + 9``
 (60 to 73.3 ns after ``L``), and ``status_ack`` rises with the data at lclk
 edge ``L + 8`` (106.7 ns after ``L``). A faster tclk can bring it earlier,
-never later. ``status_ack`` falls at the fourth lclk edge after the edge that
-first samples ``status_req`` low.
+never later. ``status_ack`` falls at the third or fourth lclk edge after the
+edge that first samples ``status_req`` low.
 
 The snapshot shows the registers as they are in clock ``E + 9``, except
 that the counter words and a group word's bits 13 and 27:16 pass the tile's
